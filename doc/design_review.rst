@@ -1,0 +1,146 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported only faults that they could show. Findings R1 to
+R10 come from that review. The pass and load handling was changed as a result,
+and the changed plan was reviewed again in the same way, which gave S1 to S3.
+Every fix below is in the specification.
+
+The last column names the testbench run (``+test=NAME``) or flow run that
+covers each case. Their results are kept in the run table, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - res_ready low for one cycle while chunks stream. A read issued before
+       the stall is seen is captured over the chunk still waiting in the
+       capture register, or a held macro gives X after an idle cycle. A chunk
+       is lost and every later row number shifts.
+     - high
+     - The registers after the macros are held by the stall. While stalled,
+       each macro reads again at its last unstalled address, and a FIFO entry
+       is freed only after an unstalled capture.
+     - stalls: res_ready low for 1, 2 and 3 cycles in every phase of a chunk
+       stream.
+   * - R2
+     - The FIFO drains, the idle stall holds the pipeline, then a load is
+       requested. The pass end cannot pass the held x read, fill_ready never
+       rises and the streamer waits for it.
+     - high
+     - The idle term counts only unstalled cycles since the last issue, needs
+       an empty FIFO and input register, and is never set while a pass end, a
+       load or a descriptor is waiting.
+     - passes: pass end and load after more than 100 idle cycles.
+       reset_core: first load after a reset.
+   * - R3
+     - Read as a ring turning with the clock, one bubble after a row's first
+       chunk puts its contributions into partials 0, 2, 3, 0. With 2^24, 1, 1,
+       -2^24 the block gives 2 and the model 1.
+     - high
+     - The four partials are registers indexed by the row's own chunk count j.
+     - longrows: rows of 2 to 12 chunks with cancelling large values, random
+       gaps and stalls.
+   * - R4
+     - A pass end requested over AXI overtakes queued chunks, or, issued after
+       the FIFO drains, swallows the next job's first row. The last row leaves
+       39 to 41 cycles after its beat at best.
+     - high
+     - The issue stage ends the pass right behind its last chunk, counted
+       against the pass's length.
+     - passes: pass end with the FIFO full and res_ready low, next pass
+       streamed at once, last-row latency measured.
+   * - R5
+     - First load after reset. The pass end's slot-0 flag closes a row that
+       never opened, and {START_ROW, +0} leaves as a result.
+     - medium
+     - An issue-stage row-open bit. A token or first chunk with no row open
+       closes nothing and makes no beat.
+     - reset_core: load after reset. passes: load-only descriptors between
+       passes. Both count result beats.
+   * - R6
+     - Stall and fill_ready rise together. Fill beats are registered, so the
+       writes land a cycle later and a 256-row load holds compute for 257
+       cycles.
+     - medium
+     - The stall follows accepted fill beats by one cycle, so it covers only
+       the write cycles.
+     - workload: load_stall_max for a 256-row load with fill_valid held high.
+   * - R7
+     - At LANES = 2, one lane per beat makes every closing chunk two beats, so
+       rows of four nonzeros run at half a chunk per cycle. The hold for the
+       second beat had no stall term.
+     - medium
+     - Results are packed in row and lane order. Only a chunk with more than
+       four results splits, with a hold decided one stage before the result
+       register.
+     - Trial synthesis at LANES = 2. A throughput run at LANES = 2 only if that
+       value is chosen.
+   * - R8
+     - Sums that wait for the closing add and the slot fields carried with
+       them bring about 8,000 flip-flops, not 6,000. The planned core would
+       sit at 58 to 62%.
+     - medium
+     - Estimate raised to 8,000 to 10,000 flip-flops and a core of about
+       192 x 96 to 199 x 100 um. Increments travel down the pipeline instead
+       of 24-bit rows.
+     - First synthesis: cell and flip-flop counts, then the floorplan sized
+       from them.
+   * - R9
+     - Last nonzero in slot 3 and the next beat six cycles later. The result
+       leaves 41 cycles after the beat with the last nonzero, and the format
+       cannot mark a row's end.
+     - medium
+     - The limit holds with the streamer keeping up (36 cycles). After a gap
+       it counts from the beat with the closing flag (35). The integration
+       notes say so.
+     - workload: row_latency_max with the streamer keeping up. random: the
+       35-cycle bound from the closing beat after input gaps.
+   * - R10
+     - "b when b's segment starts with a flag", read literally, gives p1 + p3
+       for a row opening at slot 3 with flags at 1 and 3.
+     - medium
+     - The rule reads "b when a flag lies in any slot that b covers".
+     - flags: all 16 flag patterns, with and without a carried row.
+   * - S1
+     - Passes of 100 and 200 chunks streamed back to back. A PASS_CHUNKS write
+       lands before or after the first pass's last chunk issues, so one pass
+       swallows or cuts the other, and START_ROW and the load apply to the
+       wrong pass.
+     - high
+     - PASS_CHUNKS, START_ROW and LOAD_ROWS form one descriptor, committed by
+       one write and taken when the pass starts. A pass's first chunk waits in
+       the FIFO until its descriptor is committed.
+     - passes: descriptors committed early, late and with the slot full, first
+       chunks ahead of their descriptors. axi: COMMIT refused with SLVERR.
+   * - S2
+     - The load stall rises after the token and falls only with the last fill
+       write. A streamer that holds fill data until the previous pass's last
+       results arrive never gets them, and a 100-cycle fill gap gives 356
+       stalled cycles.
+     - high
+     - The load term is set only for cycles in which an accepted fill row is
+       written. In every other cycle the pipeline drains.
+     - passes: fill held until the previous pass's last result, and a
+       100-cycle fill gap, with LOAD_CYCLES equal to the rows loaded.
+       workload: load_stall_max.
+   * - S3
+     - Passes of 100 chunks back to back. Each pass-end token takes a chunk's
+       issue slot, so the block accepts 990 chunks per 1,000 cycles, the
+       backlog grows by a chunk per pass and latency passes 40 cycles after
+       five passes.
+     - high
+     - The next pass's first chunk, when it can issue directly behind, closes
+       the old row with its forced slot-0 flag. A separate token only goes in
+       an otherwise empty issue slot.
+     - workload: chunks per 1,000 cycles and row_latency_max over back-to-back
+       passes.

@@ -1,0 +1,609 @@
+=========================
+Diaspore-SpMM interface
+=========================
+
+The block has a streamer side and a control side. The streamer side on the
+south edge carries the nonzero, fill and result buses on core_clk. The control
+side on the west edge carries clocks, resets, an AXI4-Lite slave and irq on
+cfg_clk, and the scan ports. Budgets are external delays against the clock of
+the port, and edges are the side of the core that the pin sits on. What the
+block computes from the streams is in the specification (spec.rst).
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 10 6 12 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+     - Description
+   * - core_clk
+     - in
+     - 1
+     -
+     - west
+     -
+     - Core clock, 1.0 ns.
+   * - cfg_clk
+     - in
+     - 1
+     -
+     - west
+     -
+     - Configuration clock, 2.0 ns, rising on every other core_clk rising edge.
+   * - core_rst_n
+     - in
+     - 1
+     - core_clk
+     - west
+     - 400 ps in
+     - Core reset, active low, synchronous.
+   * - cfg_rst_n
+     - in
+     - 1
+     - cfg_clk
+     - west
+     - 1.0 ns in
+     - Configuration reset, active low, synchronous.
+   * - nz_data
+     - in
+     - 192
+     - core_clk
+     - south
+     - 400 ps in
+     - One chunk of four nonzeros.
+   * - nz_valid
+     - in
+     - 1
+     - core_clk
+     - south
+     - 400 ps in
+     - nz_data holds a chunk.
+   * - nz_ready
+     - out
+     - 1
+     - core_clk
+     - south
+     - 450 ps out
+     - The block can take a chunk. Driven from a register.
+   * - fill_data
+     - in
+     - 128
+     - core_clk
+     - south
+     - 400 ps in
+     - One row of the x tile.
+   * - fill_valid
+     - in
+     - 1
+     - core_clk
+     - south
+     - 400 ps in
+     - fill_data holds a row.
+   * - fill_ready
+     - out
+     - 1
+     - core_clk
+     - south
+     - 450 ps out
+     - A tile load can take a row.
+   * - res_data
+     - out
+     - 240
+     - core_clk
+     - south
+     - 450 ps out
+     - Four result slots.
+   * - res_valid
+     - out
+     - 1
+     - core_clk
+     - south
+     - 450 ps out
+     - A result beat moves in this cycle.
+   * - res_ready
+     - in
+     - 1
+     - core_clk
+     - south
+     - 400 ps in
+     - The streamer can take a beat in the next cycle.
+   * - axi_awaddr
+     - in
+     - 12
+     - cfg_clk
+     - west
+     - 1.0 ns in
+     - Write address (byte address).
+   * - axi_awvalid
+     - in
+     - 1
+     - cfg_clk
+     - west
+     - 1.0 ns in
+     - Write address valid.
+   * - axi_awready
+     - out
+     - 1
+     - cfg_clk
+     - west
+     - 1.0 ns out
+     - Write address ready.
+   * - axi_wdata
+     - in
+     - 32
+     - cfg_clk
+     - west
+     - 1.0 ns in
+     - Write data.
+   * - axi_wstrb
+     - in
+     - 4
+     - cfg_clk
+     - west
+     - 1.0 ns in
+     - Write byte strobes.
+   * - axi_wvalid
+     - in
+     - 1
+     - cfg_clk
+     - west
+     - 1.0 ns in
+     - Write data valid.
+   * - axi_wready
+     - out
+     - 1
+     - cfg_clk
+     - west
+     - 1.0 ns out
+     - Write data ready.
+   * - axi_bresp
+     - out
+     - 2
+     - cfg_clk
+     - west
+     - 1.0 ns out
+     - Write response.
+   * - axi_bvalid
+     - out
+     - 1
+     - cfg_clk
+     - west
+     - 1.0 ns out
+     - Write response valid.
+   * - axi_bready
+     - in
+     - 1
+     - cfg_clk
+     - west
+     - 1.0 ns in
+     - Write response ready.
+   * - axi_araddr
+     - in
+     - 12
+     - cfg_clk
+     - west
+     - 1.0 ns in
+     - Read address (byte address).
+   * - axi_arvalid
+     - in
+     - 1
+     - cfg_clk
+     - west
+     - 1.0 ns in
+     - Read address valid.
+   * - axi_arready
+     - out
+     - 1
+     - cfg_clk
+     - west
+     - 1.0 ns out
+     - Read address ready.
+   * - axi_rdata
+     - out
+     - 32
+     - cfg_clk
+     - west
+     - 1.0 ns out
+     - Read data.
+   * - axi_rresp
+     - out
+     - 2
+     - cfg_clk
+     - west
+     - 1.0 ns out
+     - Read response.
+   * - axi_rvalid
+     - out
+     - 1
+     - cfg_clk
+     - west
+     - 1.0 ns out
+     - Read data valid.
+   * - axi_rready
+     - in
+     - 1
+     - cfg_clk
+     - west
+     - 1.0 ns in
+     - Read data ready.
+   * - irq
+     - out
+     - 1
+     - cfg_clk
+     - west
+     - 1.0 ns out
+     - Interrupt, active high, driven from a register.
+   * - scan_en
+     - in
+     - 1
+     - both
+     - west
+     - 2.0 ns in (shift)
+     - Shift enable and test enable of the clock gates. Low in func mode.
+   * - scan_in
+     - in
+     - 16
+     - both
+     - west
+     - 2.0 ns in (shift)
+     - Chain inputs. Each chain belongs to one clock.
+   * - scan_out
+     - out
+     - 16
+     - both
+     - west
+     - 2.0 ns out (shift)
+     - Chain outputs. The chains invert (SDFHx1 has only QN).
+
+The streamer pins on the south edge are on M5 and the west pins on M4. Bit 0
+of each bus is its westmost pin. The order of the pins along the south edge is
+given in the floorplan section of the specification.
+
+
+Field layouts
+=============
+
+Nonzero beat
+------------
+
+nz_data holds four slots. Slot i (i = 0 to 3) is at [48i+47:48i].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Field
+     - Bits of slot i
+     - Meaning
+   * - value
+     - [48i+31:48i]
+     - FP32 value of the nonzero.
+   * - column
+     - [48i+39:48i+32]
+     - Row of the x tile (0 to 255) that multiplies the value.
+   * - increment
+     - [48i+47:48i+40]
+     - Row increment over the slot before. Not zero starts a new row.
+
+For example, slot 3 has its value at [175:144], its column at [183:176] and its
+increment at [191:184].
+
+Fill beat
+---------
+
+Lane L of the x row is at fill_data[32L+31:32L]. Bits above 32 x LANES are not
+read, so at LANES = 1 only [31:0] is used. The rows of one load arrive in order
+0, 1, 2 and so on.
+
+Result beat
+-----------
+
+res_data holds four slots. Slot i is at [60i+59:60i].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Field
+     - Bits of slot i
+     - Meaning
+   * - sum
+     - [60i+31:60i]
+     - FP32 sum of the row in this lane.
+   * - lane
+     - [60i+33:60i+32]
+     - Lane, 0 at LANES = 1, 0 or 1 at LANES = 2.
+   * - row
+     - [60i+57:60i+34]
+     - Row number, 24 bits.
+   * - valid
+     - [60i+58]
+     - The slot holds a result.
+   * - reserved
+     - [60i+59]
+     - Driven low.
+
+A beat fills its slots from slot 0 upward, in row order and then lane order.
+Unused slots are all zero. res_data carries no meaning in a cycle with
+res_valid low.
+
+
+Handshakes
+==========
+
+Nonzero and fill
+----------------
+
+nz and fill follow the usual valid/ready rule. A beat moves on a rising
+core_clk edge at which valid and ready are both high. The block does not need
+valid to stay high until the beat moves.
+
+nz_ready is a register. It is high while the input register and the FIFO have
+room for two more beats and the core is out of reset. It falls only when the
+FIFO fills or the core is reset.
+
+fill_ready is a register. It is high only during a tile load, from the cycle in
+which the load can take its first row until the cycle in which it accepts row
+LOAD_ROWS - 1. The load takes exactly LOAD_ROWS beats. With no load running,
+fill_ready is low and no fill beat is accepted, however long fill_valid stays
+high.
+
+Result
+------
+
+The result port has a ready latency of one cycle. res_valid can be high in a
+cycle only if res_ready was high in the cycle before, and every cycle with
+res_valid high moves one beat, whatever res_ready is in that cycle.
+
+For example, if res_ready falls in cycle 10, a beat can still leave in cycle 10,
+because res_ready was high in cycle 9. From cycle 11 res_valid stays low until
+the cycle after res_ready is high again. The block never waits for res_ready
+within a beat, and no beat leaves twice.
+
+
+AXI4-Lite
+=========
+
+The slave has a 12-bit byte address and 32-bit data and no protection signals.
+Address bits [1:0] are ignored. Responses are OKAY (2'b00), SLVERR (2'b10) and
+DECERR (2'b11).
+
+Every AXI output comes from a register, because the 1.0 ns budgets on each side
+leave no time for a path from an AXI input to an AXI output. This fixes the
+timing:
+
+* **Write.** In a cycle in which awvalid and wvalid are both high, bvalid is
+  low and awready is low, the slave raises awready and wready together for the
+  next cycle only. The write takes effect at the end of that cycle, and bvalid
+  is high from the following cycle until a cycle with bready high.
+* **Read.** In a cycle in which arvalid is high, rvalid is low and arready is
+  low, the slave raises arready for the next cycle only. rdata is the
+  register's value at the end of that cycle, and rvalid is high from the
+  following cycle until a cycle with rready high.
+
+The write and read channels are independent, so a write and a read can be
+accepted in the same cycle. wstrb selects the bytes written in RW registers.
+Bits above a field's width read as 0 and ignore writes. A write to a RO register
+is ignored with OKAY. An address outside the map reads 0 with DECERR, and a
+write to it is ignored with DECERR.
+
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 20 7 14 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x53504101
+     - [31:8] 0x535041 ('SPA'), [7:0] LANES (0x53504102 at LANES = 2).
+   * - 0x004
+     - CTRL
+     - RW
+     - 0 (cfg)
+     - [0] irq enable for load done, [1] irq enable for pass done.
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - [0] descriptor pending, [1] loading, [2] pass open, [3] core in reset,
+       [15:8] FIFO level.
+   * - 0x00C
+     - IRQ_STATUS
+     - W1C
+     - 0 (cfg)
+     - [0] load done, [1] pass done. Writing 1 clears a bit.
+   * - 0x010
+     - PASS_CHUNKS
+     - RW
+     - 0 (cfg)
+     - [23:0] staging, chunks in the pass.
+   * - 0x014
+     - START_ROW
+     - RW
+     - 0 (cfg)
+     - [23:0] staging, the row before the pass's first nonzero.
+   * - 0x018
+     - LOAD_ROWS
+     - RW
+     - 0 (cfg)
+     - [8:0] staging, rows to load first (0 for none, 1 to 256).
+   * - 0x01C
+     - COMMIT
+     - WO
+     - reads 0
+     - Any write commits the three staging registers as one descriptor.
+       Data and strobes are ignored.
+   * - 0x020
+     - CHUNKS_ACCEPTED
+     - RO
+     - 0 (core)
+     - [31:0] nonzero beats accepted, wraps.
+   * - 0x024
+     - RESULTS_EMITTED
+     - RO
+     - 0 (core)
+     - [31:0] result slots sent (valid slots of every beat), wraps.
+   * - 0x028
+     - RESULT_STALL_CYCLES
+     - RO
+     - 0 (core)
+     - [31:0] cycles in which the stall's result term is set, wraps.
+   * - 0x02C
+     - LOAD_CYCLES
+     - RO
+     - 0 (core)
+     - [31:0] cycles in which the stall's load term is set, wraps.
+
+Registers marked (cfg) are cleared by cfg_rst_n and those marked (core) by
+core_rst_n. Addresses 0x030 to 0xFFC are outside the map.
+
+STATUS bits
+-----------
+
+* **descriptor pending** is set from the cycle after a COMMIT takes effect and
+  clears within two cfg_clk cycles after the issue stage takes the descriptor.
+  After a cfg reset it shows whether the core still holds a descriptor.
+* **loading** is high from the take of a descriptor with LOAD_ROWS above 0
+  until its last row is written.
+* **pass open** is high from the take of a descriptor with PASS_CHUNKS above 0
+  until its pass end issues. Back-to-back passes with merged pass ends keep it
+  high.
+* **core in reset** is core_rst_q as it stands at the cfg_clk edge.
+* **FIFO level** is the number of chunks in the FIFO macros, 0 to 128.
+
+Bits [1], [2] and [15:8] read 0 while the core is in reset.
+
+Descriptors and interrupts
+--------------------------
+
+A COMMIT is answered OKAY and commits the staging registers as one descriptor,
+unless one of these holds at the edge where the write takes effect, in which
+case it is answered SLVERR and changes nothing:
+
+* descriptor pending is 1,
+* core in reset is 1,
+* LOAD_ROWS is above 256.
+
+A descriptor with PASS_CHUNKS = 0 loads the tile and opens no pass. A descriptor
+with PASS_CHUNKS = 0 and LOAD_ROWS = 0 is taken and does nothing.
+
+IRQ_STATUS load done is set when a load's last row is written. Pass done is set
+when a pass's end (its token, or the next pass's first chunk that closes it)
+leaves the result register. A load-only descriptor sets no pass done. irq is a
+register that is high from the cycle after any bit of IRQ_STATUS is 1 with its
+enable in CTRL set, and low from the cycle after there is none.
+
+
+When requests meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - COMMIT while the pending slot is full
+     - SLVERR. The pending descriptor and the staging registers are unchanged.
+   * - PASS_CHUNKS, START_ROW or LOAD_ROWS written while a pass runs
+     - Only the staging register changes. The running pass and any pending
+       descriptor are unaffected.
+   * - A pass's first chunk arrives before its descriptor is committed
+     - The chunk is accepted into the FIFO while there is room and waits at
+       the head until the descriptor is committed. The previous pass, if any,
+       ends with a token.
+   * - Descriptor committed after the previous pass's last chunk has issued
+     - The previous pass ends with a token. The new pass is not affected.
+   * - AXI read of a counter or STATUS while it changes
+     - The value as it stands at the cfg_clk edge that ends the arready cycle.
+   * - Read and write of one address accepted in the same cycle
+     - The read returns the value from before the write.
+   * - W1C of an IRQ_STATUS bit in the cycle its event sets it
+     - The bit stays set.
+   * - Fill beats with no load running
+     - fill_ready is low, so none is accepted.
+   * - Fill beats beyond LOAD_ROWS
+     - fill_ready is low after the last row, so none is accepted.
+   * - Nonzero beats during a tile load
+     - Accepted while the FIFO has room. They wait until the load is done.
+   * - res_ready low during a tile load
+     - Fill rows are still accepted and written, and the load finishes.
+       Results wait. A cycle with both terms set counts in both
+       RESULT_STALL_CYCLES and LOAD_CYCLES.
+   * - Write to ID, STATUS or a counter
+     - Ignored, OKAY.
+
+
+Resets
+======
+
+Each reset is active low, sampled on its own clock and registered at the pin.
+The registered copy is high from the first edge that samples the pin low to the
+first edge that samples it high, and that span is what this section calls the
+reset. The first cycle after the reset starts at the edge that samples the pin
+high. The pin must be low for at least four edges of its own clock, which is
+4 ns for core_rst_n and 8 ns for cfg_rst_n. Shorter pulses are not supported.
+The two resets can overlap in any way and be released in either order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Own domain
+     - Other domain
+   * - core alone
+     - The FIFO empties, chunks in flight and any open pass or load are
+       dropped, and the pending descriptor is dropped. The counters read 0.
+       nz_ready, fill_ready and res_valid are low from the first cycle of the
+       reset. A beat that moved at the edge which first sampled the reset is
+       dropped with the rest. The x copies keep their contents, but a load cut
+       short leaves the tile incomplete.
+     - STATUS shows core in reset, and descriptor pending reads 0. COMMIT is
+       answered SLVERR. A load done or pass done in flight is lost, and none
+       is created. CTRL, the staging registers and IRQ_STATUS keep their
+       values.
+   * - cfg alone
+     - CTRL, IRQ_STATUS and the staging registers clear, irq goes low, and
+       every AXI ready and valid output is low. A transaction in progress is
+       dropped without a response.
+     - The core keeps streaming its pass and keeps its pending descriptor. A
+       COMMIT that takes effect at the edge that first samples cfg_rst_n low
+       may or may not be taken, and its response is lost. It is never taken
+       twice. A load done or pass done in flight is lost.
+   * - both
+     - As each alone.
+     - Nothing is left to cross. After both end the block is as after power-up.
+
+No reset creates an event. A commit, load done or pass done is seen by the
+other side at most once.
+
+First access after a reset
+--------------------------
+
+After a core reset, nz_ready is high by the second cycle after the reset ends
+and a beat offered from the first cycle is accepted normally. The stream must
+start with a pass's first chunk, and software commits a new descriptor once
+STATUS shows the core out of reset. A COMMIT that takes effect at a cfg_clk
+edge where core in reset is 0 is taken normally.
+
+After a cfg reset, an AXI request presented in the first cycle after the reset
+is accepted in the next cycle, as at any other time. A read of CTRL,
+IRQ_STATUS or a staging register then returns 0.

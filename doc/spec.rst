@@ -1,0 +1,559 @@
+=================================
+Diaspore-SpMM block specification
+=================================
+
+Diaspore-SpMM multiplies a sparse matrix A by a dense tile x. A arrives as COO
+nonzeros sorted by row, four to a chunk, and x holds 256 rows of LANES columns.
+Each nonzero is multiplied by the x row that its column selects, and a segmented
+scan adds up the products of each matrix row. Every row and lane that closes
+leaves the block as one result of row number, lane and FP32 sum. The block takes
+one chunk per cycle at 1.0 GHz while its ports keep up, which is four
+multiply-adds per cycle at one lane.
+
+The block is hardened flat in ASAP7 as the level ``diaspore_spmm``. It has about
+50,000 placed cells and seven SRAM macros, and it abuts its panel streamer on
+the south edge. The chip holds 32 of these engines. Ports, field layouts and
+registers are specified in the interface document (interface.rst).
+
+LANES is 1 or 2 and is planned to be 1. It is set from the first synthesis
+(see `Lanes`_). Unless a paragraph says otherwise, figures below are for
+LANES = 1.
+
+
+Data flow
+=========
+
+A chunk is one 192-bit beat with four slots. Each slot holds an FP32 value, an
+8-bit column into the x tile and an 8-bit row increment. An increment other
+than zero starts a new row. The streamer sends a row gap larger than 255 as extra
+nonzeros of value zero, and each of them closes as a row of its own with a zero
+sum.
+
+A beat is registered at the port and written into the nonzero FIFO, which is
+three 128x64 macros side by side, 128 chunks deep. The FIFO absorbs the
+streamer's bursts. The issue stage looks at the chunk at the FIFO head, works
+out its row-change flags and row numbers, and sends its four columns to the x
+copies. Each slot reads its own copy of the tile, so four single-port macros
+deliver four x rows in one cycle. Four multipliers per lane form the products,
+the scan forms the segment sums of the chunk, and the accumulator closes rows,
+including rows carried in from earlier chunks. The result register packs the
+rows that one chunk closes into one beat.
+
+The pipeline below counts unstalled core_clk cycles from the edge that accepts
+the beat. The x read ends in the x data capture register (stage ``xd``), which
+is the boundary between the control side and the datapath.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 60
+
+   * - Stage
+     - Cycles
+     - Work
+   * - Input register
+     - 1
+     - Register the beat at the port.
+   * - FIFO
+     - 3
+     - Write the three macros, read the head, capture the read data.
+   * - Issue
+     - 0
+     - Flags, row numbers and columns, combinational into the x address and
+       control registers.
+   * - x read
+     - 2
+     - Each slot reads its copy at its column. The data is captured in ``xd``.
+   * - Multiply
+     - 4
+     - Four FP32 multipliers per lane.
+   * - Scan
+     - 8
+     - Two levels of four-stage FP32 adders, four adders per lane.
+   * - Carry wait
+     - 4
+     - The carried row's last contribution leaves the loop adder.
+   * - Reduce
+     - 8
+     - Add the four partial sums of the carried row, two levels.
+   * - Close
+     - 4
+     - Add the closing segment.
+   * - Result register
+     - 1
+     - Pack the beat at the port.
+   * - Total
+     - 35
+     -
+
+We give every FP32 adder four stages. The loop adder of the carried row keeps
+four interleaved partial sums, and a partial is used again at the earliest four
+cycles after its last add started, so the loop never waits.
+
+Latency
+-------
+
+A chunk's beat leaves 35 cycles after the chunk was accepted. A row closes when
+the flag of the next row arrives. When a row's last nonzero is in slot 3, the
+flag is in the next chunk, which the streamer sends one cycle later, so the row
+leaves 36 cycles after the beat with its last nonzero. The limit is 40 cycles,
+which leaves a margin of 4.
+
+The nonzero format cannot mark the end of a row. When the input has a gap after
+a row's last nonzero, the row waits for the next beat and leaves 35 cycles
+after the beat that carries its closing flag. The last row of a pass is closed
+by the pass end that issues directly behind the pass's last chunk (see
+`Passes and descriptors`_), so it also leaves within 36 cycles. Stalled cycles
+add to all of these figures.
+
+Throughput
+----------
+
+The issue stage sends one chunk per cycle while the FIFO has one. A pass end
+costs no issue slot when the next pass follows at once, because it rides on the
+next pass's first chunk, and a separate pass-end token only goes in a cycle in
+which no chunk could issue. At LANES = 1 a chunk closes at most four results,
+which fit in one beat, so the result port keeps up whenever res_ready is high.
+The workload run of the testbench measures the rate (1,000 chunks per 1,000
+cycles is the target).
+
+
+Arithmetic
+==========
+
+The results are bit-exact. The reference model in ``model/`` implements this
+section and the testbench compares every result beat with it.
+
+Number format
+-------------
+
+* IEEE binary32, rounded to nearest even after every multiply and every add.
+  There is no fused operation.
+* A subnormal input (a value or an x element) is taken as a zero of the same
+  sign.
+* A result is first rounded to 24 bits with an unbounded exponent. If its
+  magnitude is then below 2^-126, it is flushed to a zero of the same sign.
+  For example, an exact result of 2^-126 x (1 - 2^-25) rounds up to 2^-126 and
+  is kept, while 2^-127 is flushed.
+* Overflow after rounding gives an infinity of the result's sign.
+* Every NaN result is 0x7FC00000. This covers NaN inputs, infinity times zero
+  and infinity minus infinity.
+* The sign of a product is the XOR of the operand signs, zero and infinite
+  products included. An exact zero sum is +0 (x + (-x) and (+0) + (-0)),
+  except that (-0) + (-0) is -0.
+
+Flags and rows
+--------------
+
+The product of slot i is ``p_i = value_i * x[column_i][lane]``. The flag of
+slot i, f(i), is set when the slot's row increment is not zero, and also on the
+first nonzero of a pass. The row of slot i is the row of the slot before plus
+its increment, modulo 2^24. The row before the first nonzero of a pass is the
+pass's START_ROW. The first nonzero of a pass normally carries increment 0, so
+it falls in row START_ROW.
+
+Scan
+----
+
+Each lane has a segmented Sklansky scan over p0 to p3:
+
+.. code-block:: text
+
+   level 1:  s1 = p0 (+) p1       t3 = p2 (+) p3
+   level 2:  s2 = s1 (+) p2       s3 = s1 (+) t3
+             s0 = p0
+
+Here ``a (+) b`` is b when a flag lies in any slot that b covers, and a + b
+otherwise. Operand p1 covers slot 1, p2 slot 2, p3 slot 3 and t3 slots 2 and 3.
+A flag at slot 0 never takes part. Then s_i is the sum of the segment that ends
+at slot i. A chunk without flags gives ``s3 = (p0 + p1) + (p2 + p3)``, and with
+flags at slots 1 and 3 it gives ``s2 = p1 + p2`` and ``s3 = p3``.
+
+Closing rows
+------------
+
+A row that starts and ends inside one chunk is closed by the flag at slot i
+that follows it, and its result is s_(i-1). The row of slot 3 is always still
+open at the end of the chunk. It becomes the carried row, and its tail s3 is
+its contribution 0.
+
+The carried row keeps four partial sums a[0] to a[3], all starting at +0.
+Contribution j goes to partial a[j mod 4] as a real add,
+``a[j mod 4] = a[j mod 4] + contribution``, so a first contribution of -0
+leaves +0. Each later chunk without any flag adds its s3 as the next
+contribution. When a chunk's first flag is at slot f, the carried row closes
+with
+
+.. code-block:: text
+
+   ((a0 + a1) + (a2 + a3)) + s_(f-1)     for f = 1, 2, 3
+   ((a0 + a1) + (a2 + a3))               for f = 0
+
+Partials that the row never wrote are +0. The carried row's number is the row
+of slot 3 of the chunk issued before. Because j counts the row's own chunks,
+gaps and stalls in the input never change a result.
+
+The order matters, and we keep the model to it. A row that spans five chunks with
+contributions 2^24, 1, 1 and -2^24 and closes at f = 0 gives
+(2^24 + 1) + (1 - 2^24) = 2^24 + (-16777215) = 1, not the exact sum 2.
+The first add rounds to even.
+
+Results of a chunk
+------------------
+
+The flags of a chunk are taken in slot order:
+
+* The first flag, when a row is carried in, closes the carried row as above.
+* Any other flag at slot i >= 1 closes the row of slot i-1 with s_(i-1).
+* A flag at slot 0 with no row carried in (the first chunk after reset or
+  after a pass-end token) closes nothing.
+
+The results of one chunk are packed from result slot 0 upward in slot order,
+then lane order, so the rows of a pass leave in ascending order. At LANES = 1 a
+chunk closes at most four results, which is one beat. A chunk that closes
+nothing makes no beat. At LANES = 2 a chunk can close eight results, and only a
+chunk with more than four takes a second beat.
+
+For example, take START_ROW = 100 and a pass whose first chunk has increments
+0, 0, 2, 0. Its rows are 100, 100, 102 and 102, and its flags are set at slots
+0 and 2. The flag at slot 2 closes row 100 with s1 = p0 + p1. Row 101 has no
+nonzeros and gets no result. Row 102 is carried with contribution p2 + p3.
+
+
+Passes and descriptors
+======================
+
+A pass is a run of chunks that share one START_ROW. Software describes each
+pass with a descriptor of three values: PASS_CHUNKS (24 bits), START_ROW (24
+bits) and LOAD_ROWS (0 for no load, or 1 to 256). It writes three staging
+registers and commits them with one write to COMMIT. The committed descriptor
+waits in a one-entry pending slot on the core side, and a second commit is
+refused while that slot is full. Staging writes never touch the running pass.
+
+The issue stage takes the pending descriptor when no pass is open, and the slot
+is then free again. If LOAD_ROWS is not zero the tile load runs first, and the
+pass's chunks issue after it. A descriptor with PASS_CHUNKS = 0 only loads the
+tile and opens no pass. The issue stage counts the chunks it issues against
+PASS_CHUNKS. The first chunk of a pass stays at the FIFO head until its
+descriptor is committed, so the stream may run ahead of software.
+
+The pass ends right behind its last chunk, in one of two ways.
+
+* **Merged.** In the first unstalled cycle after the last chunk issues, the
+  next pass's first chunk is at the FIFO head and its descriptor is pending
+  with PASS_CHUNKS above 0 and LOAD_ROWS = 0. The issue stage takes the
+  descriptor and issues that chunk at once, marked as a pass end. Its forced
+  slot-0 flag closes the old pass's last row.
+* **Token.** Otherwise a pass-end token issues in that cycle. The token is a
+  chunk with no products (values +0) and a flag at slot 0 only, and it closes
+  the open row. After a token no row is open.
+
+After either, the row counter restarts at the new descriptor's START_ROW. An
+issue-stage bit records whether a row is open, and a chunk carries it down the
+pipeline as ``carry_open``. A token or first chunk with no row open closes
+nothing. Every pass leaves one row open at its end, so in practice this guards
+the first chunk after reset and after a token.
+
+A descriptor with both PASS_CHUNKS and LOAD_ROWS zero is taken like any other
+and does nothing.
+
+
+Tile load and the stall
+=======================
+
+The tile load writes LOAD_ROWS rows into all four x copies, starting at row 0.
+It waits until the last pass end has passed the x read, that is until no valid
+chunk is presented to the x macros. Then fill_ready rises, and each accepted
+fill beat writes its row into the four copies one cycle after acceptance. Issue
+stays blocked until the last row is written. Chunks of the next pass are
+accepted into the FIFO during the load and wait there.
+
+The stall is one registered signal, copied near its loads as equal registers.
+Its next value is the OR of three terms:
+
+* **Result term.** res_ready is low, or, at LANES = 2, the result register
+  still has a chunk's second beat to send. That split hold is decided one stage
+  before the result register.
+* **Load term.** A fill beat is accepted in this cycle, so the stall is high
+  in the cycle in which that row is written. The x copies' single port is busy
+  with the write in that cycle.
+* **Idle term.** The input register and the FIFO hold no beat, nothing has
+  issued for more than 40 unstalled cycles, and no pass end, load or pending
+  descriptor is waiting. It only saves clock power on an empty pipeline. It
+  clears as soon as a beat is in the input register, so the first chunk after
+  an idle period is not delayed.
+
+In a stalled cycle, every pipeline register from the FIFO read side to the
+result register holds. Every macro on the compute side keeps its enable and
+reads again at its last unstalled address (the FIFO at the read pointer before
+it advanced, each x copy at a held copy of its column), so its read data is
+valid again in the first cycle after the stall. A FIFO entry is freed only once
+its word has been captured in an unstalled cycle. The open-row accumulator
+holds, and res_valid is low except when a split hold sends a chunk's second
+beat. The input register, the FIFO write port and the fill writes are not held,
+because they have their own flow control.
+
+Because the load term is set only in write cycles, the pipeline drains in
+every cycle without a fill write. A streamer that holds back fill data until
+the previous pass's last results arrive therefore gets them, and a gap in the
+fill stream costs no stalled cycles. A load of N rows stalls the pipeline for
+exactly N cycles, at most 256.
+
+
+Flow control
+============
+
+nz_ready is a register that is high while the input register and the FIFO have
+room for two more beats. The spare place covers the beat that can arrive in the
+cycle in which nz_ready falls. While the FIFO is empty and chunks are still in
+flight, the issue stage sends bubbles and the pipeline keeps moving.
+
+fill_ready is high only during a tile load, until the load's last row has been
+accepted.
+
+The result port has a ready latency of one cycle, because the stall is
+registered and the datapath has no skid buffer. res_ready low in one cycle
+raises the stall in the next, which holds the result register and keeps
+res_valid low. The exact rule is in the interface document.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 8 42
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Count
+     - Use
+   * - Nonzero FIFO
+     - fakeregfile_128x64 (1R1W)
+     - 8.36 x 33.6
+     - 3
+     - 128 chunks of 192 bits. Read and write clocks are both core_clk,
+       ungated.
+   * - x copies
+     - fakeram7_256x32 (single port)
+     - 8.36 x 42.0
+     - 4
+     - One copy per slot, clocked by core_clk. At LANES = 2 they become
+       fakeram_256x64 (16.72 x 42.0 um).
+
+Each macro sits behind a wrapper, ``fifo_ram`` for the FIFO and ``x_ram`` for
+the x copies. The kit's own models do not match the macros' ports, so the
+project writes the behavioural models in ``sim/``. They give X on the read data
+after a cycle without a read and do not OR colliding writes. A read of the
+address that the 1R1W macro writes in the same cycle returns the old data. The
+single-port macro writes when ce and we are high and reads when ce is high and
+we is low.
+
+The macros have typical-corner timing models only (0.7 V, 25 C), which give
+218 ps from clock to read data and 50 ps setup and hold on every input. All SRAM timing
+in this document and in the timing reports is therefore an estimate.
+
+
+Clocks
+======
+
+core_clk runs at 1.0 ns. cfg_clk runs at 2.0 ns and rises on every other
+core_clk rising edge, phase aligned (cfg_clk edges at 0, 2 and 4 ns, core_clk
+edges at 0, 1 and 2 ns). The two clocks come from one source in the chip and
+enter on their own pins. They are synchronous and related, so there are no
+synchronizers. Every path between the domains is a timed single-cycle path of
+1.0 ns, from a core_clk edge to the next cfg_clk edge or from a cfg_clk edge to
+the next core_clk edge. The two trees are balanced at the crossing registers.
+
+Events cross as toggles. A commit on the cfg side flips a toggle register, and
+the core side compares it with its own copy, so it sees each commit once. Load
+done, pass done and descriptor taken cross the other way in the same manner.
+Levels that software only reads (the counters, FIFO level, loading, pass open
+and core in reset) are read directly over the timed path, as they stand at the
+cfg_clk edge.
+
+
+Resets
+======
+
+core_rst_n and cfg_rst_n are active low and released synchronously by the chip.
+Each is registered at its pin on its own clock (``core_rst_q <= ~core_rst_n``,
+and likewise for cfg), because ASAP7 has no scan flop with an asynchronous
+reset. Only control state is reset: valid bits, pointers, counters, state
+machines and handshake registers. Data registers and the macros are not reset,
+and the x copies keep their contents.
+
+A core reset alone empties the FIFO, clears every pipeline valid bit, closes
+any pass or load and drops the pending descriptor. It clears the stall and the
+counters. A load cut short leaves a partly written tile, which software loads
+again. On the cfg side STATUS shows the core in reset, the pending flag clears
+and COMMIT is refused. Toggles from the core are resynchronised without an
+event, so a load done or pass done in flight is lost.
+
+A cfg reset alone clears the registers, the AXI state and IRQ_STATUS, and irq
+goes low. The core keeps streaming its current pass and keeps any pending
+descriptor. The core side copies the cfg toggles without an event, so a commit
+that is on its way at the reset may be lost. The pending flag that software
+reads still shows a descriptor held by the core.
+
+Each side treats the other side's registered reset as a signal to resynchronise
+its toggle copies. The minimum length of each reset is four cycles of its own
+clock (4 ns for core_rst_n, 8 ns for cfg_rst_n). Four core cycles span two
+cfg_clk edges, and at the second one the core's toggles already hold their
+reset values, so the cfg side resynchronises to settled values. Four cfg cycles
+span eight core edges, which is ample the other way. The ready outputs and
+res_valid of a domain are forced low while its registered reset is active
+(for example ``nz_ready = nz_ready_q & ~core_rst_q``), so no port accepts a
+transfer while the logic behind it is in reset. The interface document lists
+what each reset shows at the ports and registers.
+
+
+Modes and clock gating
+======================
+
+There are two modes. In func mode scan_en is low and both clocks run at speed.
+In shift mode both clocks run at 5.0 ns (200 MHz) and scan_en is high.
+
+Every multi-bit register bank with a load enable (pipeline stages, data
+registers, configuration registers and counters) sits on a gated clock from a
+``clock_gate`` wrapper around ICGx1_ASAP7_75t_R, and has no enable mux. One
+gate serves a bank of a unit for one stall copy. Single-bit control state may
+use next-state logic instead. The gate's test enable is scan_en, so every gated
+bank is clocked during shift. The FP32 adders and multipliers take the gated
+clock of their parent and have no enable.
+
+Scan uses 16 chains of about equal length, and each chain holds flops of one
+clock only. The RTL ties scan_out low and leaves scan_in unread. After the
+floorplan a script swaps the flops to SDFHx1, which has only a QN output, so the
+chains invert. The chains are stitched by location after the first global
+placement, and their lengths come from that run.
+
+
+Floorplan
+=========
+
+Core size
+---------
+
+The cell estimate is 7,700 to 8,500 um2 of standard cells (about 50,000 cells,
+of which 8,000 to 10,000 are flip-flops as SDFHx1). The macros take 2,247 um2
+(three FIFO macros of 281 um2 and four x copies of 351 um2). At a starting
+utilization of 54%, counting the macros, the core needs 18,400 to 19,900 um2.
+As a 2:1 rectangle with the long edge south that is about 192 x 96 um to
+199 x 100 um. The first synthesis counts the cells and fixes the size, and the
+outline is frozen with the RTL.
+
+Macros and channels
+-------------------
+
+We put the macros in one row, flush against the north edge, so the south half
+stays free for the wide buses and their registers. The three FIFO macros sit
+above the nonzero pins and the four x copies above the fill pins. Each macro
+has its pins on one long side, and that side faces a channel at least 10 um
+wide for the address logic and the hold buffers that the 50 ps hold time needs.
+Even with a separate channel at each of the seven pin sides, the row is
+25.1 + 33.4 + 70 = 128.5 um wide against a core of at least 192 um. The x
+copies are 42 um tall, which leaves about 54 um below them for the datapath.
+
+Data flows west to east along the south half, from the nonzero pins to the
+result pins. The AXI registers and the control sit at the west edge. The column
+indices and the stall both start near the FIFO at the north-west, which keeps
+their one-cycle paths to the x copies short.
+
+Pins and layers
+---------------
+
+All streamer pins are on the south edge on M5, in the streamer's order from west
+to east with each bus bit-ascending:
+
+.. code-block:: text
+
+   nz_data[0..191] nz_valid nz_ready fill_data[0..127] fill_valid fill_ready
+   res_data[0..239] res_valid res_ready
+
+That is 192 + 1 + 1 + 128 + 1 + 1 + 240 + 1 + 1 = 566 pins. A 192 um edge has
+4,000 M5 tracks at the 48 nm pitch. The pins would fill 27.2 um at one per
+track, so they can be spread to lie below the units they feed, about seven
+tracks apart if spread over the whole edge. The project writes this order once
+as the pin-order file, and the pin placement reads it.
+
+Clocks, resets, AXI4-Lite, irq and scan use the west edge on M4, 144 pins on
+about 2,000 M4 tracks. The north and east edges have no pins. Signals route on
+M1 to M7. The power grid has M1 and M2 rails, straps whose size the IR analysis
+sets, and M8 and M9 straps that carry the block's supply pins.
+
+
+Budgets and margins
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - Item
+     - Figure
+     - Derivation or source
+   * - Latency
+     - 36 cycles worst case, limit 40
+     - 35 stage cycles, plus 1 when the closing flag is in the next chunk.
+       Measured by the workload run (row_latency_max).
+   * - Tile load
+     - LOAD_ROWS stalled cycles, at most 256
+     - The load term is set only in write cycles. Measured by the workload
+       run (load_stall_max).
+   * - Throughput
+     - one chunk per cycle
+     - Merged pass ends take no issue slot. Measured by the workload run.
+   * - Streamer inputs
+     - 570 ps inside the block
+     - 1,000 ps minus 400 ps external and 30 ps uncertainty, for the pin to its
+       register. Input registers are placed next to their pins.
+   * - Streamer outputs
+     - 520 ps inside the block
+     - 1,000 ps minus 450 ps external and 30 ps uncertainty, for clock to Q of
+       the port register and the wire to the pin.
+   * - res_ready to stall
+     - 570 ps
+     - res_ready enters at the east end of the south edge and must reach every
+       stall copy across the block, so this input path is watched first.
+   * - AXI4-Lite
+     - 970 ps in, 970 ps out
+     - 2,000 ps minus 1,000 ps external and 30 ps. An input-to-output path
+       would have no time left, so every AXI output comes from a register.
+   * - Domain crossings
+     - 1,000 ps
+     - Single-cycle paths between phase-aligned clocks.
+   * - Clock skew
+     - 80 ps within core_clk
+     - Measured on the final layout by the project's skew script.
+   * - Vt mix
+     - SLVT at most 32% of cells
+     - At 50,000 cells that is 16,000 SLVT cells. LVT is unrestricted.
+       Measured by the project's Vt mix script.
+   * - IR drop
+     - 3% per rail
+     - 21 mV on VDD and on VSS at the typical corner's 0.7 V, at the workload
+       run's activity. The seven macros count 2 mW each (14 mW, 20 mA). The
+       cell power comes from the workload run and is not known yet.
+   * - Area
+     - 54% starting utilization
+     - See `Core size`_. Fixed by the first synthesis.
+
+Figures that will come from later runs are the cell and flip-flop counts, the
+core size, the cell power and IR drop, the skew, the Vt mix and every timing
+slack. Until those runs exist, the core size above is an estimate, and SRAM
+timing stays an estimate even after them.
+
+
+Lanes
+=====
+
+LANES is a parameter of the RTL package, set by the define ``DIASPORE_LANES``.
+The first synthesis at LANES = 1 counts the placed cells, and a trial synthesis
+at LANES = 2 counts them again. LANES takes the value whose count is nearest
+50,000. The plan is 1.
+
+At LANES = 2 the x copies become fakeram_256x64, the fill port uses bits 0 to
+63, a chunk can close eight results and the result term gains the split hold.
+The port widths do not change. The macro area grows to about 3,650 um2, so the
+core would be sized again from that synthesis.

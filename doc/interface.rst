@@ -335,6 +335,14 @@ A beat fills its slots from slot 0 upward, in row order and then lane order.
 Unused slots are all zero. res_data carries no meaning in a cycle with
 res_valid low.
 
+The order of results never depends on timing, but their grouping into beats
+can at a pass boundary. When the next pass's first chunk issues directly behind
+the last chunk of a pass, the old pass's last row and the rows that this chunk
+closes leave in one beat. When a pass-end token closes the old row instead,
+that row leaves in a beat of its own. A checker should therefore compare
+results slot by slot, or use passes whose first chunk closes nothing beyond
+slot 0, as the testbench's vectors do.
+
 
 Handshakes
 ==========

@@ -192,8 +192,8 @@ Partials that the row never wrote are +0. The carried row's number is the row
 of slot 3 of the chunk issued before. Because j counts the row's own chunks,
 gaps and stalls in the input never change a result.
 
-The order matters, and we keep the model to it. A row that spans five chunks with
-contributions 2^24, 1, 1 and -2^24 and closes at f = 0 gives
+The order matters, and we keep the model to it. A row carried over four chunks
+with contributions 2^24, 1, 1 and -2^24 and closed at f = 0 of the fifth gives
 (2^24 + 1) + (1 - 2^24) = 2^24 + (-16777215) = 1, not the exact sum 2.
 The first add rounds to even.
 

@@ -1,0 +1,457 @@
+#!/usr/bin/env python3
+"""Write the testbench vectors in tests/cases from the reference model."""
+
+import argparse
+import random
+from pathlib import Path
+
+from fp32 import INF, QNAN, SIGN
+from spmm import Descriptor, Nonzero, expected
+
+GENERATOR = 'model/gen_cases.py'
+CASES_DIR = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
+MAX_GAP = 255
+
+
+# values
+
+def power(exponent, sign=0):
+    return sign << 31 | (127 + exponent) << 23
+
+
+def normal(rng, low=-6, high=6):
+    return rng.getrandbits(1) << 31 | (127 + rng.randint(low, high)) << 23 | rng.getrandbits(23)
+
+
+def special(rng):
+    sign = rng.getrandbits(1) << 31
+    choices = [
+        sign,
+        sign | rng.randint(1, 0x7FFFFF),
+        sign | 0x00800000,
+        sign | 0x7F7FFFFF,
+        sign | power(rng.randint(-126, -100)) | rng.getrandbits(23),
+        sign | power(rng.randint(100, 127)) | rng.getrandbits(23),
+        sign | INF,
+        QNAN,
+        0xFFFFFFFF,
+        0x7F800001,
+    ]
+    return rng.choice(choices)
+
+
+def value(rng, special_rate=0.0):
+    return special(rng) if rng.random() < special_rate else normal(rng)
+
+
+def integer(number):
+    """Bits of a small integer, exact in binary32."""
+    if number == 0:
+        return 0
+    sign = int(number < 0)
+    magnitude = abs(number)
+    exponent = magnitude.bit_length() - 1
+    return sign << 31 | (127 + exponent) << 23 | ((magnitude << (23 - exponent)) & 0x7FFFFF)
+
+
+# x tile
+
+def fill_word(rng, lanes, lane_values):
+    """Fill beat with junk above the lanes in use, which the block must not read."""
+    word = rng.getrandbits(128 - 32 * lanes) << (32 * lanes)
+    for lane, bits in enumerate(lane_values):
+        word |= bits << (32 * lane)
+    return word
+
+
+def random_tile(rng, rows, lanes, special_rows=0):
+    values = [[normal(rng, -3, 3) for _ in range(lanes)] for _ in range(rows)]
+    for row in rng.sample(range(rows), special_rows):
+        lane = rng.randrange(lanes)
+        values[row][lane] = rng.choice([0, SIGN, rng.randint(1, 0x7FFFFF), power(-120), power(90)])
+    return [fill_word(rng, lanes, lane_values) for lane_values in values]
+
+
+# rows to chunks
+
+def expand(gap, entries):
+    """Nonzeros of one row, with a gap above 255 rows padded by zero values as the streamer does."""
+    nonzeros = []
+    while gap > MAX_GAP:
+        nonzeros.append(Nonzero(0, 0, MAX_GAP))
+        gap -= MAX_GAP
+    for position, (bits, column) in enumerate(entries):
+        nonzeros.append(Nonzero(bits, column, gap if position == 0 else 0))
+    return nonzeros
+
+
+def chunked(nonzeros):
+    while len(nonzeros) % 4:
+        nonzeros.append(Nonzero(0, 0, 0))
+    return [tuple(nonzeros[start:start + 4]) for start in range(0, len(nonzeros), 4)]
+
+
+def build_pass(count, make_row, merge_safe):
+    """Exactly count chunks of rows from make_row(first), cut at the end."""
+    nonzeros = []
+    first = True
+    while len(nonzeros) < 4 * count:
+        gap, entries = make_row(first)
+
+        # A first chunk with no flag beyond slot 0 gives the same beats whether the block merges
+        # it with the pass end or sends a token, so the expected beats do not depend on timing.
+        if first and merge_safe:
+            gap = min(gap, MAX_GAP)
+            while len(entries) < 4:
+                entries = entries + entries[:4 - len(entries)]
+        nonzeros.extend(expand(gap, entries))
+        first = False
+    return chunked(nonzeros[:4 * count])
+
+
+def row_maker(rng, columns, lengths, special_rate=0.0, pad_rate=0.0):
+    """Rows of realistic shape: mostly adjacent, some wider gaps, a few padded ones."""
+    def make_row(first):
+        draw = rng.random()
+        if first:
+            gap = rng.choice([0, 0, 0, 1, rng.randint(2, 255)])
+        elif draw < pad_rate:
+            gap = rng.randint(256, 800)
+        elif draw < 0.2:
+            gap = rng.randint(2, 40)
+        else:
+            gap = 1
+        length = lengths(rng)
+        picks = sorted(rng.sample(range(columns), min(length, columns)))
+        picks += [rng.randrange(columns) for _ in range(length - len(picks))]
+        return gap, [(value(rng, special_rate), column) for column in picks]
+    return make_row
+
+
+def short_skewed(rng, longest=40):
+    draw = rng.random()
+    if draw < 0.45:
+        return rng.randint(1, 4)
+    if draw < 0.85:
+        return rng.randint(5, 16)
+    return rng.randint(17, longest)
+
+
+def moderate(rng):
+    return min(30, max(1, int(rng.expovariate(1 / 9)) + 1))
+
+
+# cases
+
+def case_workload(rng):
+    lanes = 1
+    fill = random_tile(rng, 256, lanes)
+    make_row = row_maker(rng, 256, moderate, pad_rate=0.004)
+    descriptors = []
+    chunks = []
+    for number, length in enumerate([160, 420, 75, 610, 300, 512, 96, 330]):
+        start_row = 0x1000 * number + rng.randrange(0x800)
+        descriptors.append(Descriptor(length, start_row, 256 if number == 0 else 0))
+        chunks += build_pass(length, make_row, merge_safe=number > 0)
+    return lanes, descriptors, chunks, fill
+
+
+def random_case(rng, lanes, lengths):
+    fill = []
+    descriptors = []
+    chunks = []
+    plan = [(150, 256), (120, 0), (200, 100), (90, 0), (240, 37)]
+    for number, (length, load_rows) in enumerate(plan):
+        if load_rows:
+            fill += random_tile(rng, load_rows, lanes, special_rows=2)
+        start_row = rng.randrange(1 << 24)
+        if number == 3:
+            start_row = (1 << 24) - 40
+        descriptors.append(Descriptor(length, start_row, load_rows))
+        make_row = row_maker(rng, 256, lengths, special_rate=0.01, pad_rate=0.01)
+        chunks += build_pass(length, make_row, merge_safe=load_rows == 0)
+    return lanes, descriptors, chunks, fill
+
+
+def case_random(rng):
+    return random_case(rng, 1, short_skewed)
+
+
+def case_random_lanes2(rng):
+    # more rows of one to three nonzeros, so that chunks closing three or four rows take two beats
+    def lengths(rng):
+        return rng.randint(1, 3) if rng.random() < 0.6 else short_skewed(rng)
+    return random_case(rng, 2, lengths)
+
+
+def case_longrows(rng):
+    lanes = 1
+    one = integer(1)
+    tile = [[one]] * 16 + [[power(exponent)] for exponent in range(-8, 8)]
+    tile += [[normal(rng, -3, 3)] for _ in range(224)]
+    fill = [fill_word(rng, lanes, lane_values) for lane_values in tile]
+    descriptors = []
+    chunks = []
+
+    # one row of contributions 2^24, 1, 1, -2^24, closed at slot 0 and at slot 2
+    zero = Nonzero(0, 0, 0)
+    for closing_slot in (0, 2):
+        row = [(Nonzero(power(24), 0, 0), zero, zero, zero),
+               (Nonzero(one, 1, 0), zero, zero, zero),
+               (Nonzero(one, 2, 0), zero, zero, zero),
+               (Nonzero(power(24, 1), 3, 0), zero, zero, zero)]
+        tail = [Nonzero(integer(3), 4, 0)] * closing_slot + [Nonzero(integer(5), 5, 1)]
+        tail += [Nonzero(integer(7), 6, 0)] * (3 - closing_slot)
+        chunks += row + [tuple(tail)]
+        descriptors.append(Descriptor(5, 0x400 * (closing_slot + 1), 256 if not descriptors else 0))
+
+    def long_row(first):
+        length = rng.randint(5, 45)
+        big = power(rng.choice([24, 25, 30, 40]), rng.getrandbits(1))
+        style = rng.random()
+        if style < 0.4:
+            entries = [(integer(rng.randint(-8, 8) or 1), rng.randrange(16)) for _ in range(length)]
+            entries[0] = (big, rng.randrange(16))
+            entries[-1] = (big ^ SIGN, rng.randrange(16))
+        elif style < 0.7:
+            entries = [(integer(rng.choice([1, 1, 2, -1, 3])), rng.randrange(16)) for _ in range(length)]
+            for position in range(0, length, 4):
+                step = position // 4
+                if step % 4 == 0:
+                    entries[position] = (big, rng.randrange(16))
+                elif step % 4 == 3:
+                    entries[position] = (big ^ SIGN, rng.randrange(16))
+        else:
+            entries = [(normal(rng), rng.randrange(256)) for _ in range(length)]
+            first_big, second_big = sorted(rng.sample(range(length), 2))
+            entries[first_big] = (big, rng.randrange(16))
+            entries[second_big] = (big ^ SIGN, rng.randrange(16))
+        gap = 0 if first else rng.choice([1, 1, 1, 2, 7])
+        return gap, entries
+
+    for length in (300, 250, 200):
+        descriptors.append(Descriptor(length, rng.randrange(1 << 20), 0))
+        chunks += build_pass(length, long_row, merge_safe=True)
+    return lanes, descriptors, chunks, fill
+
+
+FLAG_TILE = [
+    integer(1), integer(-1), integer(2), power(-1),
+    0, SIGN, INF, INF | SIGN,
+    QNAN, 0xFFC12345, 0x00000001, 0x807FFFFF,
+    0x00800000, 0x7F7FFFFF, power(-70), power(70),
+    power(100), power(-100, 1), power(-64) | 0x7FFFFE, power(-63),
+]
+
+
+def case_flags(rng):
+    lanes = 1
+    tile = FLAG_TILE + [integer(1)] * (32 - len(FLAG_TILE))
+    tile += [normal(rng, -3, 3) for _ in range(256 - len(tile))]
+    fill = [fill_word(rng, lanes, [bits]) for bits in tile]
+    ones = [0] + list(range(20, 32))
+    descriptors = []
+    chunks = []
+
+    def pattern_chunk(pattern, first=False):
+        nonzeros = []
+        for slot in range(4):
+            flagged = pattern >> slot & 1
+            increment = rng.choice([1, 1, 2, 3, 255]) if flagged else 0
+            if first and slot == 0:
+                increment = rng.choice([0, 0, 1])
+            if rng.random() < 0.7:
+                bits, column = integer(rng.randint(-9, 9)), rng.choice(ones)
+            else:
+                bits, column = normal(rng), rng.randrange(32, 256)
+            nonzeros.append(Nonzero(bits, column, increment))
+        return tuple(nonzeros)
+
+    # every pattern behind carries of 0, 1, 3 and 6 whole chunks
+    section = [pattern_chunk(0b0001, first=True)]
+    for pattern in range(16):
+        for depth in (0, 1, 3, 6):
+            section.append(pattern_chunk(rng.choice([0b0010, 0b0100, 0b1000, 0b0101])))
+            section += [pattern_chunk(0) for _ in range(depth)]
+            section.append(pattern_chunk(pattern))
+    descriptors.append(Descriptor(len(section), 0x100, 256))
+    chunks += section
+
+    # patterns with slot 0 set on a first chunk with no row open, after a load or a load-only descriptor
+    for number, pattern in enumerate(range(1, 16, 2)):
+        reload_rows = rng.randint(1, 24)
+        fill += fill[:reload_rows]
+        start_row = 0x2000 + 0x40 * number
+        if number % 2:
+            descriptors += [Descriptor(0, 0, reload_rows), Descriptor(3, start_row, 0)]
+        else:
+            descriptors.append(Descriptor(3, start_row, reload_rows))
+        chunks += [pattern_chunk(pattern, first=True), pattern_chunk(rng.randrange(16)),
+                   pattern_chunk(rng.randrange(16))]
+
+    # arithmetic corners, one row each
+    one, minus_one = integer(1), integer(-1)
+    corner_rows = [
+        [(QNAN, 0)], [(one, 8)], [(minus_one, 9)], [(0x7FA00000, 0), (one, 0)],
+        [(INF, 4)], [(0, 6)], [(SIGN, 7)], [(one, 6), (one, 7)], [(INF, 0), (one, 0)],
+        [(one, 7), (integer(5), 0)],
+        [(SIGN, 0)], [(SIGN, 0), (SIGN, 0)], [(0, 0), (SIGN, 0)], [(one, 0), (minus_one, 0)],
+        [(minus_one, 0), (one, 0)], [(SIGN, 0)] * 9, [(one, 5)], [(minus_one, 5)],
+        [(0x00000001, 0)], [(0x80400000, 0)], [(one, 10)], [(minus_one, 11)],
+        [(0x00000001, 0), (one, 0)], [(0x00400000, 0), (0x80400000, 0)],
+        [(power(-60), 14)], [(power(-64, 1), 19)], [(0x00800000, 3)], [(power(-63) + 1, 18)],
+        [(power(-63) - 1, 19)], [(power(-63, 1), 19)],
+        [(0x00C00000, 0), (0x80A00000, 0)], [(0x80C00000, 0), (0x00A00000, 0)],
+        [(0x7F7FFFFF, 2)], [(power(100), 16)], [(0x7F7FFFFF, 0), (0x7F7FFFFF, 0)],
+        [(0xFF7FFFFF, 0), (0xFF7FFFFF, 0)], [(0x7F7FFFFF, 0), (power(103), 0)],
+        [(0x7F7FFFFE, 0), (power(103), 0)], [(power(-100), 16)], [(power(70), 15), (power(80), 15)],
+        [(power(24), 0), (one, 0), (one, 0), (power(24, 1), 0)],
+        [(power(24), 0), (power(24, 1), 0), (one, 0), (one, 0)],
+        [(power(30), 0), (one, 0)] + [(one, 0)] * 6 + [(power(30, 1), 0)],
+        [(power(-24), 0), (one, 0), (power(-24), 0), (power(-24), 0)],
+    ]
+    corner_nonzeros = []
+    for entries in corner_rows:
+        gap = 1 if corner_nonzeros else 0
+        corner_nonzeros += expand(gap, entries)
+        corner_nonzeros += expand(1, [(integer(rng.randint(1, 9)), 0)])
+    corner_chunks = chunked(corner_nonzeros)
+    descriptors.append(Descriptor(len(corner_chunks), 0x3000, 16))
+    fill += fill[:16]
+    chunks += corner_chunks
+
+    # specials mixed into random rows, then back-to-back passes starting at slot 0 only
+    make_row = row_maker(rng, 32, lambda rng: rng.randint(1, 6), special_rate=0.15, pad_rate=0.02)
+    descriptors.append(Descriptor(120, 0x4000, 0))
+    chunks += build_pass(120, make_row, merge_safe=True)
+    for number in range(6):
+        length = rng.randint(1, 4)
+        descriptors.append(Descriptor(length, 0x5000 + rng.choice([0, 0x10, 0xFFFFFF - 0x5000]), 0))
+        chunks += build_pass(length, make_row, merge_safe=True)
+    return lanes, descriptors, chunks, fill
+
+
+def case_passes(rng):
+    lanes = 1
+    fill = random_tile(rng, 256, lanes)
+    descriptors = [Descriptor(0, 0, 256)]
+    chunks = []
+    make_row = row_maker(rng, 256, lambda rng: rng.randint(1, 6), special_rate=0.005, pad_rate=0.03)
+    for _ in range(150):
+        draw = rng.random()
+        load_rows = 0
+        if draw < 0.1:
+            rows = rng.choice([rng.randint(1, 64), rng.randint(1, 64), 256])
+            fill += random_tile(rng, rows, lanes)
+            descriptors.append(Descriptor(0, 0, rows))
+        elif draw < 0.13:
+            descriptors.append(Descriptor(0, 0, 0))
+        elif draw < 0.38:
+            load_rows = rng.choice([rng.randint(1, 16), rng.randint(1, 64), rng.randint(65, 200)])
+            fill += random_tile(rng, load_rows, lanes)
+        length = rng.randint(1, 5)
+        start_row = rng.choice([rng.randrange(1 << 24), (1 << 24) - rng.randint(1, 8), 0])
+        descriptors.append(Descriptor(length, start_row, load_rows))
+        merge_safe = load_rows == 0 and descriptors[-2].pass_chunks > 0
+        chunks += build_pass(length, make_row, merge_safe)
+    return lanes, descriptors, chunks, fill
+
+
+def case_short(rng):
+    lanes = 1
+    fill = random_tile(rng, 16, lanes)
+    make_row = row_maker(rng, 16, lambda rng: rng.randint(1, 12))
+    chunks = build_pass(24, make_row, merge_safe=False)
+    return lanes, [Descriptor(24, 0x000200, 16)], chunks, fill
+
+
+CASES = {
+    'workload': (case_workload, 1),
+    'random': (case_random, 2),
+    'random_lanes2': (case_random_lanes2, 3),
+    'longrows': (case_longrows, 4),
+    'flags': (case_flags, 5),
+    'passes': (case_passes, 6),
+    'short': (case_short, 7),
+}
+
+
+# vector files
+
+def chunk_word(chunk):
+    word = 0
+    for slot, nonzero in enumerate(chunk):
+        if not (0 <= nonzero.column < 256 and 0 <= nonzero.increment <= MAX_GAP):
+            raise ValueError(f'bad nonzero {nonzero}')
+        word |= (nonzero.value | nonzero.column << 32 | nonzero.increment << 40) << (48 * slot)
+    return word
+
+
+def descriptor_word(descriptor):
+    return descriptor.pass_chunks << 40 | descriptor.start_row << 16 | descriptor.load_rows
+
+
+def generate(name):
+    """Inputs and expected outputs of one case, checked to be free of issue timing."""
+    build, seed = CASES[name]
+    lanes, descriptors, chunks, fill = build(random.Random(seed))
+    beats, lasts = expected(descriptors, chunks, fill, lanes)
+    if (beats, lasts) != expected(descriptors, chunks, fill, lanes, merge=True):
+        raise ValueError(f'case {name} depends on whether a first chunk merges with the pass end')
+    return {
+        'lanes': lanes,
+        'counts': [len(chunks), len(fill), len(descriptors), len(beats), 0],
+        'chunks': [chunk_word(chunk) for chunk in chunks],
+        'fill': fill,
+        'desc': [descriptor_word(descriptor) for descriptor in descriptors],
+        'expect': beats,
+        'lastnz': lasts,
+    }
+
+
+DIGITS = {'counts': 8, 'chunks': 48, 'fill': 32, 'desc': 16, 'expect': 60, 'lastnz': 16}
+
+
+def write_case(name, folder):
+    vectors = generate(name)
+    folder.mkdir(parents=True, exist_ok=True)
+    for kind, digits in DIGITS.items():
+        lines = [f'// generated by {GENERATOR}, case {name}']
+        lines += [f'{word:0{digits}x}' for word in vectors[kind]]
+        (folder / f'{kind}.hex').write_text('\n'.join(lines) + '\n')
+    return vectors
+
+
+def read_case(folder):
+    """Words of every vector file in a case folder."""
+    vectors = {}
+    for kind, digits in DIGITS.items():
+        words = []
+        for line in (Path(folder) / f'{kind}.hex').read_text().splitlines():
+            line = line.strip()
+            if not line or line.startswith('//'):
+                continue
+            if len(line) != digits:
+                raise ValueError(f'{folder}/{kind}.hex: line {line!r} is not {digits} digits')
+            words.append(int(line, 16))
+        vectors[kind] = words
+    return vectors
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('cases', nargs='*', help='cases to write (default all)')
+    parser.add_argument('--out', type=Path, default=CASES_DIR, help='folder that holds the case folders')
+    arguments = parser.parse_args()
+    unknown = sorted(set(arguments.cases) - set(CASES))
+    if unknown:
+        parser.error(f'unknown case {", ".join(unknown)}; known: {", ".join(CASES)}')
+    for name in arguments.cases or CASES:
+        vectors = write_case(name, arguments.out / name)
+        chunks, fill, descriptors, beats, _ = vectors['counts']
+        print(f'{name}: LANES {vectors["lanes"]}, {chunks} chunks, {fill} fill rows, '
+              f'{descriptors} descriptors, {beats} beats')
+
+
+if __name__ == '__main__':
+    main()

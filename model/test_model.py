@@ -1,0 +1,504 @@
+#!/usr/bin/env python3
+"""Self-tests of the reference model and of the committed vectors."""
+
+import random
+import sys
+import unittest
+from fractions import Fraction
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import gen_cases
+from fp32 import INF, QNAN, SIGN, add, from_float, mul, to_float
+from spmm import Descriptor, Nonzero, Result, expected, pack_beat, run, scan, split_beats
+
+ONE = 0x3F800000
+MAX = 0x7F7FFFFF
+MIN_NORMAL = 0x00800000
+
+
+def power(exponent, sign=0):
+    return sign << 31 | (127 + exponent) << 23
+
+
+def bits_of(number):
+    return from_float(number)
+
+
+# independent references
+
+def exact_value(bits):
+    """Fraction of a normal or zero input, subnormals as zero."""
+    exponent = (bits >> 23) & 0xFF
+    if exponent == 0:
+        return Fraction(0)
+    magnitude = Fraction((bits & 0x7FFFFF) | 0x800000) * Fraction(2) ** (exponent - 150)
+    return -magnitude if bits >> 31 else magnitude
+
+
+def exact_round(value, sign_if_zero):
+    """Binary32 bits of an exact value: 24-bit RNE with unbounded exponent, then flush or overflow."""
+    if value == 0:
+        return sign_if_zero << 31
+    sign = int(value < 0)
+    magnitude = abs(value)
+    exponent = magnitude.numerator.bit_length() - magnitude.denominator.bit_length()
+    while Fraction(2) ** exponent > magnitude:
+        exponent -= 1
+    while Fraction(2) ** (exponent + 1) <= magnitude:
+        exponent += 1
+    significand = round(magnitude / Fraction(2) ** (exponent - 23))
+    if significand == 1 << 24:
+        significand >>= 1
+        exponent += 1
+    if exponent < -126:
+        return sign << 31
+    if exponent > 127:
+        return sign << 31 | INF
+    return sign << 31 | (exponent + 127) << 23 | (significand - (1 << 23))
+
+
+def random_operand(rng):
+    draw = rng.random()
+    if draw < 0.05:
+        return rng.choice([0, SIGN, INF, INF | SIGN, QNAN, 0xFFFFFFFF, 0x7F800001, MAX, MIN_NORMAL])
+    if draw < 0.08:
+        return rng.getrandbits(1) << 31 | rng.randint(1, 0x7FFFFF)
+    if draw < 0.5:
+        exponent = rng.randint(1, 254)
+    else:
+        exponent = rng.randint(100, 154)
+    return rng.getrandbits(1) << 31 | exponent << 23 | rng.getrandbits(23)
+
+
+def near(rng, bits):
+    """Operand whose exponent is within 30 of the given one, to reach cancellation and ties."""
+    exponent = min(254, max(1, ((bits >> 23) & 0xFF) + rng.randint(-30, 30)))
+    if rng.random() < 0.3:
+        exponent = (bits >> 23) & 0xFF or 1
+    return rng.getrandbits(1) << 31 | exponent << 23 | rng.getrandbits(23)
+
+
+class Fp32AgainstNumpy(unittest.TestCase):
+    """numpy.float32 is IEEE RNE, so it agrees with the model on everything but tiny results."""
+
+    COUNT = 60000
+
+    def compare(self, operation, numpy_operation, second):
+        import numpy
+        rng = random.Random(11)
+        left = [random_operand(rng) for _ in range(self.COUNT)]
+        right = [second(rng, bits) for bits in left]
+        with numpy.errstate(all='ignore'):
+            reference = numpy_operation(numpy.array(left, dtype=numpy.uint32).view(numpy.float32),
+                                        numpy.array(right, dtype=numpy.uint32).view(numpy.float32))
+        reference = reference.view(numpy.uint32).tolist()
+
+        compared = 0
+        for a, b, want in zip(left, right, reference):
+            subnormal_input = any((bits & 0x7F800000) == 0 and bits & 0x7FFFFF for bits in (a, b))
+            tiny_result = 0 < (want & 0x7FFFFFFF) <= MIN_NORMAL
+            if subnormal_input or tiny_result:
+                continue
+            got = operation(a, b)
+            if (want & 0x7F800000) == 0x7F800000 and want & 0x7FFFFF:
+                want = QNAN
+            self.assertEqual(got, want, f'{a:08x} {b:08x}: model {got:08x}, numpy {want:08x}')
+            compared += 1
+        self.assertGreater(compared, self.COUNT * 0.8)
+
+    def test_mul(self):
+        import numpy
+        self.compare(mul, numpy.multiply, lambda rng, bits: random_operand(rng))
+
+    def test_add(self):
+        import numpy
+        self.compare(add, numpy.add, lambda rng, bits: near(rng, bits) if rng.random() < 0.7 else random_operand(rng))
+
+
+class Fp32AgainstFractions(unittest.TestCase):
+    """Exact rational arithmetic covers the flush region that numpy cannot judge."""
+
+    def test_tiny_products(self):
+        rng = random.Random(12)
+        for _ in range(20000):
+            exponent_a = rng.randint(-90, -30)
+            exponent_b = rng.randint(-128, -124) - exponent_a
+            a = rng.getrandbits(1) << 31 | power(exponent_a) | rng.getrandbits(23)
+            b = rng.getrandbits(1) << 31 | power(exponent_b) | rng.choice([0, 0x7FFFFF, rng.getrandbits(23)])
+            want = exact_round(exact_value(a) * exact_value(b), (a ^ b) >> 31)
+            self.assertEqual(mul(a, b), want, f'{a:08x} * {b:08x}')
+
+    def test_tiny_sums(self):
+        rng = random.Random(13)
+        for _ in range(20000):
+            a = rng.getrandbits(1) << 31 | rng.randint(1, 3) << 23 | rng.getrandbits(23)
+            b = (a ^ SIGN) & ~0x7FFFFF | rng.randint(1, 2) << 23 | rng.getrandbits(23)
+            b = (b & ~0x7F800000) | rng.randint(1, 3) << 23
+            total = exact_value(a) + exact_value(b)
+            sign_if_zero = (a & b) >> 31 if total == 0 else int(total < 0)
+            self.assertEqual(add(a, b), exact_round(total, sign_if_zero), f'{a:08x} + {b:08x}')
+
+
+class Fp32Directed(unittest.TestCase):
+
+    def test_subnormal_inputs_are_signed_zero(self):
+        self.assertEqual(mul(0x00000001, ONE), 0)
+        self.assertEqual(mul(0x80000001, ONE), SIGN)
+        self.assertEqual(mul(0x007FFFFF, bits_of(-1.0)), SIGN)
+        self.assertEqual(mul(0x00400000, INF), QNAN)
+        self.assertEqual(add(0x00000001, 0x80000001), 0)
+        self.assertEqual(add(0x80000001, 0x80000002), SIGN)
+        self.assertEqual(add(0x007FFFFF, ONE), ONE)
+        self.assertEqual(add(0x807FFFFF, MIN_NORMAL), MIN_NORMAL)
+
+    def test_flush_after_rounding(self):
+        # (1 - 2^-24) * 2^-126 is exact in 24 bits and below 2^-126; IEEE would round it to 2^-126
+        self.assertEqual(mul(power(-63) - 1, power(-63)), 0)
+        self.assertEqual(mul(power(-63) - 1, power(-63, 1)), SIGN)
+        # (1 - 2^-46) * 2^-126 rounds up to 2^-126 and stays
+        self.assertEqual(mul(power(-63) + 1, power(-64) | 0x7FFFFE), MIN_NORMAL)
+        self.assertEqual(mul(power(-64, 1), power(-63)), SIGN)
+        self.assertEqual(mul(MIN_NORMAL, bits_of(0.5)), 0)
+        self.assertEqual(add(0x00C00000, 0x80A00000), 0)
+        self.assertEqual(add(0x80C00000, 0x00A00000), SIGN)
+        self.assertEqual(add(0x00C00000, 0x80400000), 0x00C00000)
+        self.assertEqual(add(MIN_NORMAL, MIN_NORMAL | SIGN), 0)
+
+    def test_overflow(self):
+        self.assertEqual(mul(MAX, bits_of(2.0)), INF)
+        self.assertEqual(mul(MAX | SIGN, bits_of(2.0)), INF | SIGN)
+        self.assertEqual(mul(power(70), power(60)), INF)
+        self.assertEqual(add(MAX, MAX), INF)
+        self.assertEqual(add(MAX, power(103)), INF)
+        self.assertEqual(add(MAX - 1, power(103)), MAX - 1)
+        self.assertEqual(add(MAX, power(102)), MAX)
+
+    def test_nan_is_canonical(self):
+        for nan in (QNAN, 0xFFC00000, 0x7F800001, 0xFFFFFFFF, 0x7FA00000):
+            for other in (ONE, 0, SIGN, INF, INF | SIGN, nan, 0x00000001):
+                self.assertEqual(mul(nan, other), QNAN)
+                self.assertEqual(mul(other, nan), QNAN)
+                self.assertEqual(add(nan, other), QNAN)
+                self.assertEqual(add(other, nan), QNAN)
+        self.assertEqual(mul(INF, 0), QNAN)
+        self.assertEqual(mul(SIGN, INF | SIGN), QNAN)
+        self.assertEqual(add(INF, INF | SIGN), QNAN)
+        self.assertEqual(add(INF | SIGN, INF), QNAN)
+
+    def test_signs_of_zeros_and_infinities(self):
+        self.assertEqual(add(ONE, ONE | SIGN), 0)
+        self.assertEqual(add(ONE | SIGN, ONE), 0)
+        self.assertEqual(add(0, SIGN), 0)
+        self.assertEqual(add(SIGN, 0), 0)
+        self.assertEqual(add(SIGN, SIGN), SIGN)
+        self.assertEqual(add(SIGN, ONE), ONE)
+        self.assertEqual(mul(SIGN, ONE), SIGN)
+        self.assertEqual(mul(SIGN, ONE | SIGN), 0)
+        self.assertEqual(mul(INF | SIGN, bits_of(-2.0)), INF)
+        self.assertEqual(mul(INF, bits_of(-0.5)), INF | SIGN)
+        self.assertEqual(add(INF, MAX | SIGN), INF)
+        self.assertEqual(add(INF | SIGN, INF | SIGN), INF | SIGN)
+
+    def test_ties_to_even(self):
+        self.assertEqual(add(ONE, power(-24)), ONE)
+        self.assertEqual(add(ONE + 1, power(-24)), ONE + 2)
+        self.assertEqual(add(power(24), ONE), power(24))
+        self.assertEqual(add(power(24) + 1, ONE), power(24) + 2)
+
+
+# engine helpers
+
+def integer(number):
+    return gen_cases.integer(number)
+
+
+def flattened(groups):
+    return [result for results in groups for result in results]
+
+
+def rows_and_values(beats):
+    return [[(result.row, to_float(result.value)) for result in beat] for beat in beats]
+
+
+class Scan(unittest.TestCase):
+
+    def test_pairing(self):
+        products = [power(24), ONE, ONE, power(24, 1)]
+        self.assertEqual(scan(products, [0, 0, 0, 0]), [power(24), power(24), power(24), ONE])
+        self.assertEqual(scan(products, [0, 0, 1, 0]), [power(24), power(24), ONE, bits_of(-16777215.0)])
+        self.assertEqual(scan(products, [0, 1, 0, 0]), [power(24), ONE, bits_of(2.0), bits_of(-16777214.0)])
+
+    def test_sixteen_flag_patterns(self):
+        # Row 100 runs through chunk 0 (tail 240) into chunk 1, whose products are 1, 2, 4, 8.
+        # Flagged slots of chunk 1 step the row by one. Hand-worked beats per pattern (f3 f2 f1 f0):
+        table = {
+            0b0000: [[(100, 255)]],
+            0b0001: [[(100, 240)], [(101, 15)]],
+            0b0010: [[(100, 241)], [(101, 14)]],
+            0b0011: [[(100, 240), (101, 1)], [(102, 14)]],
+            0b0100: [[(100, 243)], [(101, 12)]],
+            0b0101: [[(100, 240), (101, 3)], [(102, 12)]],
+            0b0110: [[(100, 241), (101, 2)], [(102, 12)]],
+            0b0111: [[(100, 240), (101, 1), (102, 2)], [(103, 12)]],
+            0b1000: [[(100, 247)], [(101, 8)]],
+            0b1001: [[(100, 240), (101, 7)], [(102, 8)]],
+            0b1010: [[(100, 241), (101, 6)], [(102, 8)]],
+            0b1011: [[(100, 240), (101, 1), (102, 6)], [(103, 8)]],
+            0b1100: [[(100, 243), (101, 4)], [(102, 8)]],
+            0b1101: [[(100, 240), (101, 3), (102, 4)], [(103, 8)]],
+            0b1110: [[(100, 241), (101, 2), (102, 4)], [(103, 8)]],
+            0b1111: [[(100, 240), (101, 1), (102, 2), (103, 4)], [(104, 8)]],
+        }
+        lead = tuple(Nonzero(integer(value), 0, 0) for value in (16, 32, 64, 128))
+        for pattern, want in table.items():
+            chunk = tuple(Nonzero(integer(1 << slot), 0, pattern >> slot & 1) for slot in range(4))
+            beats = split_beats(run([Descriptor(2, 100, 1)], [lead, chunk], [ONE]))
+            self.assertEqual(rows_and_values(beats), [[(row, float(value)) for row, value in beat] for beat in want],
+                             f'pattern {pattern:04b}')
+
+            # slot 0 closing reaches back to chunk 0, every other result to chunk 1
+            closes_at_slot0 = pattern & 1
+            self.assertEqual(beats[0][0].last_chunk, 0 if closes_at_slot0 else 1)
+            self.assertTrue(all(result.last_chunk == 1 for beat in beats for result in beat[1:]))
+            if pattern:
+                self.assertEqual(beats[-1][0].last_chunk, 1)
+
+    def test_flags_at_one_and_three(self):
+        chunk = (Nonzero(integer(1), 0, 0), Nonzero(integer(2), 0, 1),
+                 Nonzero(integer(4), 0, 0), Nonzero(integer(8), 0, 1))
+        beats = split_beats(run([Descriptor(1, 7, 1)], [chunk], [ONE]))
+        self.assertEqual(rows_and_values(beats), [[(7, 1.0), (8, 6.0)], [(9, 8.0)]])
+
+
+class CarriedRow(unittest.TestCase):
+
+    def row_over_chunks(self, contributions, closing):
+        """One row whose chunk j holds contributions[j] in slot 0, closed by a final chunk."""
+        zero = Nonzero(0, 0, 0)
+        chunks = [(Nonzero(bits, 0, 0), zero, zero, zero) for bits in contributions]
+        chunks.append(tuple(closing))
+        groups = run([Descriptor(len(chunks), 0, 1)], chunks, [ONE])
+        return groups[len(contributions)][0]
+
+    def test_cancelling_row_over_four_chunks(self):
+        # contributions 2^24, 1, 1, -2^24 land in a0..a3: (2^24 + 1) + (1 - 2^24) = 1
+        contributions = [power(24), ONE, ONE, power(24, 1)]
+        tail = [Nonzero(integer(5), 0, 1)] + [Nonzero(integer(7), 0, 0)] * 3
+        self.assertEqual(self.row_over_chunks(contributions, tail), Result(0, 0, ONE, 3))
+
+        # a ring turning with the clock would put them in phases 0, 2, 3, 0 after one bubble
+        ring = [0, 0, 0, 0]
+        for phase, bits in zip((0, 2, 3, 0), contributions):
+            ring[phase] = add(ring[phase], bits)
+        self.assertEqual(add(add(ring[0], ring[1]), add(ring[2], ring[3])), bits_of(2.0))
+
+        # closing at slot 2 adds the segment 3 + 3 after the partials
+        tail = [Nonzero(integer(3), 0, 0)] * 2 + [Nonzero(integer(5), 0, 1), Nonzero(integer(7), 0, 0)]
+        self.assertEqual(self.row_over_chunks(contributions, tail), Result(0, 0, bits_of(7.0), 4))
+
+    def test_contributions_wrap_modulo_four(self):
+        # a0 = 2^24 + 1 = 2^24, a1 = 1 + 1, a2 = 1, a3 = -2^24: (2^24 + 2) + (1 - 2^24) = 3
+        contributions = [power(24), ONE, ONE, power(24, 1), ONE, ONE]
+        tail = [Nonzero(integer(5), 0, 1)] + [Nonzero(integer(7), 0, 0)] * 3
+        self.assertEqual(self.row_over_chunks(contributions, tail).value, bits_of(3.0))
+
+    def test_partials_start_at_plus_zero(self):
+        minus_zero = Nonzero(SIGN, 0, 0)
+        chunks = [(minus_zero,) * 4, (minus_zero,) * 4]
+        groups = run([Descriptor(2, 0, 1)], chunks, [ONE])
+        self.assertEqual(groups[-1], [Result(0, 0, 0, 1)])
+
+        # a row closed inside its chunk keeps its scan sum, -0
+        chunk = (minus_zero, minus_zero, Nonzero(ONE, 0, 1), Nonzero(ONE, 0, 0))
+        groups = run([Descriptor(1, 0, 1)], [chunk], [ONE])
+        self.assertEqual(groups[0], [Result(0, 0, SIGN, 0)])
+
+
+class Passes(unittest.TestCase):
+
+    def chunk(self, values, increments, column=0):
+        return tuple(Nonzero(integer(value), column, increment) for value, increment in zip(values, increments))
+
+    def test_back_to_back_passes(self):
+        first = [self.chunk([1, 2, 3, 4], [0, 0, 1, 0]), self.chunk([5, 6, 7, 8], [0, 0, 0, 0])]
+        second = [self.chunk([1, 1, 1, 1], [3, 0, 0, 0])]
+        descriptors = [Descriptor(2, 10, 1), Descriptor(1, 50, 0)]
+        token = split_beats(run(descriptors, first + second, [ONE]))
+        merged = split_beats(run(descriptors, first + second, [ONE], merge=True))
+        want = [[(10, 3.0)], [(11, 33.0)], [(53, 4.0)]]
+        self.assertEqual(rows_and_values(token), want)
+        self.assertEqual(rows_and_values(merged), want)
+        self.assertEqual([result.last_chunk for beat in merged for result in beat], [0, 1, 2])
+
+    def test_merged_chunk_closing_more_rows(self):
+        # the merged first chunk closes the old row at slot 0 and row 50 at slot 2 in one beat
+        first = [self.chunk([1, 2, 3, 4], [0, 0, 0, 0])]
+        second = [self.chunk([1, 2, 4, 8], [0, 0, 1, 0])]
+        descriptors = [Descriptor(1, 10, 1), Descriptor(1, 50, 0)]
+        token = split_beats(run(descriptors, first + second, [ONE]))
+        merged = split_beats(run(descriptors, first + second, [ONE], merge=True))
+        self.assertEqual(rows_and_values(token), [[(10, 10.0)], [(50, 3.0)], [(51, 12.0)]])
+        self.assertEqual(rows_and_values(merged), [[(10, 10.0), (50, 3.0)], [(51, 12.0)]])
+
+    def test_start_row_per_pass(self):
+        chunks = [self.chunk([1, 1, 1, 1], [2, 1, 0, 1]), self.chunk([2, 2, 2, 2], [0, 1, 1, 0])]
+        descriptors = [Descriptor(1, (1 << 24) - 3, 1), Descriptor(1, 0x123456, 0)]
+        groups = run(descriptors, chunks, [ONE])
+        rows = [result.row for result in flattened(groups)]
+        self.assertEqual(rows, [(1 << 24) - 1, 0, 1, 0x123456, 0x123457, 0x123458])
+
+    def test_no_row_open_closes_nothing(self):
+        # a load after reset and two pass ends in a row give no beat
+        chunk = self.chunk([1, 2, 3, 4], [0, 0, 0, 0])
+        descriptors = [Descriptor(0, 0, 1), Descriptor(1, 0, 0), Descriptor(0, 0, 1), Descriptor(0, 0, 1)]
+        groups = run(descriptors, [chunk], [ONE] * 3)
+        self.assertEqual([len(results) for results in groups], [0, 1])
+
+        # an empty descriptor ends the pass with a token even when merging, and does nothing else
+        descriptors = [Descriptor(1, 0, 1), Descriptor(0, 0, 0), Descriptor(1, 9, 0)]
+        for merge in (False, True):
+            groups = run(descriptors, [chunk, chunk], [ONE], merge=merge)
+            self.assertEqual([[(r.row, r.value) for r in results] for results in groups],
+                             [[], [(0, bits_of(10.0))], [], [(9, bits_of(10.0))]])
+
+        # after a load the first chunk opens row 7 without closing anything
+        descriptors = [Descriptor(1, 3, 1), Descriptor(1, 5, 1)]
+        chunks = [chunk, self.chunk([1, 1, 1, 1], [2, 0, 0, 0])]
+        groups = run(descriptors, chunks, [ONE, ONE])
+        self.assertEqual([[(r.row, r.value) for r in results] for results in groups],
+                         [[], [(3, bits_of(10.0))], [], [(7, bits_of(4.0))]])
+
+    def test_partial_load_keeps_high_rows(self):
+        fill = [integer(value) for value in (1, 2, 3, 4)] + [integer(10), integer(20)]
+        chunk = tuple(Nonzero(ONE, column, 1 if column else 0) for column in range(4))
+        groups = run([Descriptor(0, 0, 4), Descriptor(1, 0, 2)], [chunk], fill)
+        self.assertEqual([to_float(result.value) for result in flattened(groups)], [10.0, 20.0, 3.0, 4.0])
+
+    def test_unloaded_row_is_an_error(self):
+        chunk = (Nonzero(ONE, 9, 0),) * 4
+        with self.assertRaises(ValueError):
+            run([Descriptor(1, 0, 4)], [chunk], [ONE] * 4)
+
+
+class Lanes(unittest.TestCase):
+
+    def test_two_lanes_split(self):
+        fill = [ONE | integer(-2) << 32]
+        chunks = [tuple(Nonzero(integer(value), 0, 0) for value in (1, 2, 3, 4)),
+                  tuple(Nonzero(integer(value), 0, 1) for value in (1, 2, 4, 8))]
+        beats = split_beats(run([Descriptor(2, 5, 1)], chunks, fill, lanes=2))
+        summary = [[(r.row, r.lane, to_float(r.value)) for r in beat] for beat in beats]
+        self.assertEqual(summary, [
+            [(5, 0, 10.0), (5, 1, -20.0), (6, 0, 1.0), (6, 1, -2.0)],
+            [(7, 0, 2.0), (7, 1, -4.0), (8, 0, 4.0), (8, 1, -8.0)],
+            [(9, 0, 8.0), (9, 1, -16.0)],
+        ])
+
+    def test_packing(self):
+        word = pack_beat([Result(0xABCDEF, 1, ONE, 0), Result(1, 0, bits_of(-2.0), 0)])
+        self.assertEqual(f'{word:060x}', '0000000000000000000000000000004000004c00000006af37bd3f800000')
+        for slot in range(4):
+            field = word >> (60 * slot) & ((1 << 60) - 1)
+            self.assertEqual(field >> 59, 0)
+            self.assertEqual(field >> 58 & 1, int(slot < 2))
+            if slot >= 2:
+                self.assertEqual(field, 0)
+
+
+def naive(descriptors, chunks, fill, lanes):
+    """Row sums from grouping nonzeros directly, exact while every product and sum is a small integer."""
+    tile = [None] * 256
+    results = []
+    index = 0
+    fill_index = 0
+    for descriptor in descriptors:
+        for row in range(descriptor.load_rows):
+            tile[row] = fill[fill_index + row]
+        fill_index += descriptor.load_rows
+        rows = []
+        row = descriptor.start_row
+        for position in range(descriptor.pass_chunks):
+            for slot, nonzero in enumerate(chunks[index]):
+                row = (row + nonzero.increment) % (1 << 24)
+                if nonzero.increment or (position == 0 and slot == 0):
+                    rows.append([row, [0.0] * lanes, index])
+                for lane in range(lanes):
+                    x = (tile[nonzero.column] >> (32 * lane)) & 0xFFFFFFFF
+                    rows[-1][1][lane] += to_float(nonzero.value) * to_float(x)
+                rows[-1][2] = index
+            index += 1
+        results += [(row, lane, sums[lane], last) for row, sums, last in rows for lane in range(lanes)]
+    return results
+
+
+class AgainstNaive(unittest.TestCase):
+
+    def stream(self, rng, lanes):
+        fill = []
+        descriptors = []
+        chunks = []
+        for number in range(12):
+            load_rows = rng.choice([0, 0, rng.randint(1, 256)]) if number else 256
+            fill += [sum(integer(rng.choice([-3, -2, -1, 1, 2, 4])) << (32 * lane) for lane in range(lanes))
+                     for _ in range(load_rows)]
+            length = rng.randint(1, 30)
+            descriptors.append(Descriptor(length, rng.randrange(1 << 24), load_rows))
+            for _ in range(length):
+                chunks.append(tuple(Nonzero(integer(rng.randint(-15, 15) or 1), rng.randrange(256),
+                                            rng.choice([0, 0, 0, 1, 2, 255]))
+                                    for _ in range(4)))
+        return descriptors, chunks, fill
+
+    def test_rows_and_sums(self):
+        rng = random.Random(14)
+        for lanes in (1, 2):
+            for _ in range(30):
+                descriptors, chunks, fill = self.stream(rng, lanes)
+                for merge in (False, True):
+                    got = [(r.row, r.lane, to_float(r.value), r.last_chunk)
+                           for r in flattened(run(descriptors, chunks, fill, lanes, merge))]
+                    self.assertEqual(got, naive(descriptors, chunks, fill, lanes))
+
+
+class Vectors(unittest.TestCase):
+    """Committed vectors decode, replay through the model and match the generator."""
+
+    def test_cases(self):
+        for name in gen_cases.CASES:
+            with self.subTest(case=name):
+                folder = gen_cases.CASES_DIR / name
+                for kind in gen_cases.DIGITS:
+                    first_line = (folder / f'{kind}.hex').read_text().splitlines()[0]
+                    self.assertEqual(first_line, f'// generated by model/gen_cases.py, case {name}')
+                vectors = gen_cases.read_case(folder)
+                fresh = gen_cases.generate(name)
+                for kind in gen_cases.DIGITS:
+                    self.assertEqual(vectors[kind], fresh[kind], f'{name}/{kind}.hex is out of date')
+
+                counts = vectors['counts']
+                self.assertEqual(counts, [len(vectors['chunks']), len(vectors['fill']), len(vectors['desc']),
+                                          len(vectors['expect']), 0])
+                self.assertEqual(len(vectors['lastnz']), counts[3])
+
+                chunks = [tuple(Nonzero(word >> (48 * slot) & 0xFFFFFFFF, word >> (48 * slot + 32) & 0xFF,
+                                        word >> (48 * slot + 40) & 0xFF) for slot in range(4))
+                          for word in vectors['chunks']]
+                descriptors = [Descriptor(word >> 40, word >> 16 & 0xFFFFFF, word & 0xFFFF)
+                               for word in vectors['desc']]
+                beats, lasts = expected(descriptors, chunks, vectors['fill'], fresh['lanes'])
+                self.assertEqual(beats, vectors['expect'])
+                self.assertEqual(lasts, vectors['lastnz'])
+
+    def test_case_sizes(self):
+        counts = {name: gen_cases.read_case(gen_cases.CASES_DIR / name)['counts'] for name in gen_cases.CASES}
+        self.assertGreaterEqual(counts['workload'][0], 2400)
+        self.assertEqual(counts['short'][:3], [24, 16, 1])
+        for name, (chunks, fill, descriptors, beats, _) in counts.items():
+            self.assertLess(chunks, 3000, name)
+            self.assertLess(beats, 0xFFFF, name)
+
+
+if __name__ == '__main__':
+    unittest.main()

@@ -1,0 +1,16 @@
+# Tool commands of the flow. The Makefile and the scripts outside tools/
+# name none of them.
+
+# Synthesis: a Tcl script with its source files as words
+SYNTH ?= gatesyn
+
+# Place and route: runs an OpenROAD Tcl script and exits
+PNR ?= laypnr -no_init -exit
+
+# Simulation and equivalence
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+# Open tools: static timing of netlists, and pictures of layouts
+STA ?= sta -no_init -no_splash -exit
+VIEWER ?= openroad -no_init -no_splash -exit

@@ -1,0 +1,62 @@
+# Libraries, constraints and stage files shared by the layout stages
+
+set_thread_count 4
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 1}]
+set x_macro [expr {$lanes == 2 ? "fakeram_256x64" : "fakeram7_256x32"}]
+
+# Slow corner
+# SLVT is loaded for repair only. Synthesis maps to LVT and RVT.
+foreach vt {LVT RVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_liberty $platform/lib/NLDM/$x_macro.lib
+
+proc load_stage {stage} {
+    read_db build/pd/$stage/diaspore_spmm.odb
+    read_sdc constraints/func.sdc
+    source $::platform/setRC.tcl
+    bar_cells
+}
+
+proc save_stage {stage} {
+    file mkdir build/pd/$stage
+    write_db build/pd/$stage/diaspore_spmm.odb
+    write_def build/pd/$stage/diaspore_spmm.def
+}
+
+# Flops without a scan twin stay out, as in synthesis, and the smallest
+# drive strengths are barred to ease routing. The swap to SDFHx1 places
+# the only scan flops, which repair may then resize.
+proc bar_cells {} {
+    set_dont_use [get_lib_cells {*/DFFHQx4_* */DFFLQx4_* */DFFASRHQNx1_* */DHLx* */DLLx* */SDFL* */*x1p*_ASAP7* */*xp*_ASAP7*}]
+}
+
+# South pins, west to east, as the pin-order file lists them
+proc south_pin_order {} {
+    set names {}
+    set file [open flow/pin_order.txt]
+    foreach line [split [read $file] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string match #* $line]} continue
+        lappend names $line
+    }
+    close $file
+    return $names
+}
+
+# Pin k of count sits in the middle of its share of the core's width, on
+# an M5 track.
+proc south_pin_x {index count} {
+    set core [[ord::get_db_block] getCoreArea]
+    set left [ord::dbu_to_microns [$core xMin]]
+    set width [ord::dbu_to_microns [$core dx]]
+    set x [expr {$left + ($index + 0.5) * $width / $count}]
+    return [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+}

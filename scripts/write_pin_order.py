@@ -1,0 +1,33 @@
+#!/usr/bin/env python3
+"""Write the south-edge pin order of diaspore_spmm from the bus widths in the package."""
+
+import re
+import sys
+from pathlib import Path
+
+root = Path(__file__).resolve().parent.parent
+package = (root / "rtl" / "diaspore_pkg.sv").read_text()
+
+
+def width(name):
+    match = re.search(rf"parameter\s+int\s+{name}\s*=\s*(\d+)\s*;", package)
+    if not match:
+        sys.exit(f"write_pin_order: {name} not found in rtl/diaspore_pkg.sv")
+    return int(match.group(1))
+
+
+# The streamer's order, west to east: each bus bit-ascending with its
+# handshake beside it.
+buses = [
+    ("nz_data", width("NZ_BITS"), ["nz_valid", "nz_ready"]),
+    ("fill_data", width("FILL_BITS"), ["fill_valid", "fill_ready"]),
+    ("res_data", width("RES_BITS"), ["res_valid", "res_ready"]),
+]
+
+lines = ["# diaspore_spmm south edge on M5, west to east (scripts/write_pin_order.py)"]
+for bus, bits, handshake in buses:
+    lines += [f"{bus}[{bit}]" for bit in range(bits)]
+    lines += handshake
+
+output = Path(sys.argv[1]) if len(sys.argv) > 1 else root / "flow" / "pin_order.txt"
+output.write_text("\n".join(lines) + "\n")

@@ -270,9 +270,10 @@ accepted into the FIFO during the load and wait there.
 The stall is one registered signal, copied near its loads as equal registers.
 Its next value is the OR of three terms:
 
-* **Result term.** res_ready is low, or, at LANES = 2, the result register
-  still has a chunk's second beat to send. That split hold is decided one stage
-  before the result register.
+* **Result term.** res_ready is low, or, at LANES = 2, a chunk with more than
+  four results is about to reach the result register. That split hold is
+  decided one stage before the result register, which then holds the first
+  beat while a second-beat register holds the rest.
 * **Load term.** A fill beat is accepted in this cycle, so the stall is high
   in the cycle in which that row is written. The x copies' single port is busy
   with the write in that cycle.
@@ -288,8 +289,11 @@ reads again at its last unstalled address (the FIFO at the read pointer before
 it advanced, each x copy at a held copy of its column), so its read data is
 valid again in the first cycle after the stall. A FIFO entry is freed only once
 its word has been captured in an unstalled cycle. The open-row accumulator
-holds, and res_valid is low except when a split hold sends a chunk's second
-beat. The input register, the FIFO write port and the fill writes are not held,
+holds, and res_valid is low, except that in a split-hold cycle the chunk's
+first beat leaves when res_ready was high in the cycle before (the top
+registers res_ready for this), and the result register then takes the second
+beat, which leaves in the next unstalled cycle. A split chunk thus costs one
+extra cycle with res_ready high, and every beat leaves exactly once. The input register, the FIFO write port and the fill writes are not held,
 because they have their own flow control.
 
 Because the load term is set only in write cycles, the pipeline drains in

@@ -11,7 +11,7 @@ module accum
   input  logic                              clk,
   input  logic                              rst,
   input  logic                              scan_en,
-  input  logic [2:0]                        stall,
+  input  logic [4:0]                        stall,
   input  logic                              in_valid,
   input  chunk_ctrl_t                       in_ctrl,
   input  logic [LANES-1:0][SLOTS-1:0][31:0] in_sum,
@@ -27,6 +27,15 @@ module accum
   localparam int LINE_BANK = 4;
   localparam int CLOSE_STAGE = 11;
 
+  // stall copies by bank
+  logic stall_track;
+  logic stall_loop;
+  logic stall_line;
+  logic stall_close;
+  logic stall_tail;
+
+  assign {stall_tail, stall_close, stall_line, stall_loop, stall_track} = stall;
+
   // partial tracking
   logic       track_clk;
   logic       has_flag;
@@ -38,7 +47,7 @@ module accum
 
   clock_gate u_track_gate (
     .clk         (clk),
-    .enable      (~stall[0]),
+    .enable      (~stall_track),
     .test_enable (scan_en),
     .gated_clk   (track_clk)
   );
@@ -86,7 +95,7 @@ module accum
 
     clock_gate u_partial_gate (
       .clk         (clk),
-      .enable      (~stall[0] & partial_write[index]),
+      .enable      (~stall_loop & partial_write[index]),
       .test_enable (scan_en),
       .gated_clk   (partial_clk[index])
     );
@@ -100,7 +109,7 @@ module accum
   for (genvar bank = 0; bank < LINE_DEPTH / LINE_BANK; bank++) begin : g_line_gate
     clock_gate u_line_gate (
       .clk         (clk),
-      .enable      (~stall[1]),
+      .enable      (~stall_line),
       .test_enable (scan_en),
       .gated_clk   (line_clk[bank])
     );
@@ -168,21 +177,21 @@ module accum
 
     clock_gate u_loop_gate (
       .clk         (clk),
-      .enable      (~stall[0]),
+      .enable      (~stall_loop),
       .test_enable (scan_en),
       .gated_clk   (loop_clk)
     );
 
     clock_gate u_reduce_gate (
       .clk         (clk),
-      .enable      (~stall[1]),
+      .enable      (~stall_line),
       .test_enable (scan_en),
       .gated_clk   (reduce_clk)
     );
 
     clock_gate u_close_gate (
       .clk         (clk),
-      .enable      (~stall[2]),
+      .enable      (~stall_close),
       .test_enable (scan_en),
       .gated_clk   (close_clk)
     );
@@ -190,7 +199,7 @@ module accum
     for (genvar bank = 0; bank < LINE_DEPTH / LINE_BANK; bank++) begin : g_data_gate
       clock_gate u_data_gate (
         .clk         (clk),
-        .enable      (~stall[2]),
+        .enable      (bank < LINE_DEPTH / LINE_BANK / 2 ? ~stall_close : ~stall_tail),
         .test_enable (scan_en),
         .gated_clk   (data_clk[bank])
       );

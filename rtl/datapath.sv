@@ -6,6 +6,7 @@ module datapath
   input  logic                         rst,
   input  logic                         scan_en,
   input  logic [DP_STALL_COPIES-1:0]   stall,
+  input  logic                         res_ready_q,
   input  logic                         xd_valid,
   input  logic [SLOTS-1:0][31:0]       xd_value,
   input  logic [SLOTS-1:0][X_BITS-1:0] xd_x,
@@ -20,14 +21,16 @@ module datapath
   localparam int MUL_DEPTH = 4;
 
   // stall copies by unit
+  // At two lanes the accumulator has 23 clock gates, more than three copies can drive at about six
+  // each, so it shares copy 3 with the second scan level and copy 7 with the result register.
   logic [1:0] stall_mul;
   logic [1:0] stall_scan;
-  logic [2:0] stall_accum;
+  logic [4:0] stall_accum;
   logic       stall_result;
 
   assign stall_mul = stall[1:0];
   assign stall_scan = stall[3:2];
-  assign stall_accum = stall[6:4];
+  assign stall_accum = stall[7:3];
   assign stall_result = stall[7];
 
   // multipliers, one gate each
@@ -122,6 +125,7 @@ module datapath
     .rst             (rst),
     .scan_en         (scan_en),
     .stall           (stall_result),
+    .res_ready_q     (res_ready_q),
     .in_valid        (accum_valid),
     .in_ctrl         (accum_ctrl),
     .in_closed       (accum_closed),

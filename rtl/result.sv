@@ -1,9 +1,10 @@
 // Result assembly and the result register at the port.
 // Each flag of a chunk closes one row: the first flag closes the carried row (when one is carried in)
 // with the accumulator's closed sum, and every later flag at slot i closes the row of slot i-1 with
-// s_(i-1). The closed rows are packed from slot 0 up in slot order and then lane order. At two lanes a
-// chunk with more than four results is sent as two beats, and split_hold_next asks the stall unit for
-// the extra cycle while the chunk is still one stage before the register.
+// s_(i-1). The closed rows are packed from slot 0 up, and the result register holds exactly the beat
+// on the port, so res_data comes straight from flops. At two lanes a chunk that closes three or four
+// rows loads its first two into the result register and the rest into a second-beat register, and
+// split_hold_next holds the pipeline until the first beat has gone.
 module result
   import diaspore_pkg::*;
 (
@@ -11,6 +12,7 @@ module result
   input  logic                              rst,
   input  logic                              scan_en,
   input  logic                              stall,
+  input  logic                              res_ready_q,
   input  logic                              in_valid,
   input  chunk_ctrl_t                       in_ctrl,
   input  logic [LANES-1:0][31:0]            in_closed,
@@ -34,31 +36,13 @@ module result
   assign slot_row[2] = in_ctrl.row0 + ROW_BITS'(inc_01);
   assign slot_row[3] = in_ctrl.row0 + ROW_BITS'(inc_012);
 
-  // carried row number
-  logic                gate_enable_carried;
-  logic                carried_clk;
-  logic [ROW_BITS-1:0] carried_row;
-
-  assign gate_enable_carried = ~stall & in_valid;
-
-  clock_gate u_carried_gate (
-    .clk         (clk),
-    .enable      (gate_enable_carried),
-    .test_enable (scan_en),
-    .gated_clk   (carried_clk)
-  );
-
-  always_ff @(posedge carried_clk) begin
-    carried_row <= slot_row[3];
-  end
-
   // closed rows by flag position
-  logic [SLOTS-1:0]                first_flag;
-  logic [SLOTS-1:0]                closes;
-  logic [ROW_BITS-1:0]             close_row [SLOTS];
-  logic [LANES-1:0][31:0]          close_sum [SLOTS];
-  logic [1:0]                      position [SLOTS];
-  logic [2:0]                      close_count;
+  logic [ROW_BITS-1:0]    carried_row;
+  logic [SLOTS-1:0]       first_flag;
+  logic [SLOTS-1:0]       closes;
+  logic [ROW_BITS-1:0]    close_row [SLOTS];
+  logic [LANES-1:0][31:0] close_sum [SLOTS];
+  logic [1:0]             position [SLOTS];
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_close
     if (slot == 0) begin : g_first
@@ -76,8 +60,6 @@ module result
     end
     assign closes[slot] = in_valid & in_ctrl.flags[slot] & (~first_flag[slot] | in_ctrl.carry_open);
   end
-
-  assign close_count = 3'(closes[0]) + 3'(closes[1]) + 3'(closes[2]) + 3'(closes[3]);
 
   // pack into result order
   logic [SLOTS-1:0]       packed_valid;
@@ -99,85 +81,111 @@ module result
     end
   end
 
-  // result register
-  logic                   result_clk;
-  logic                   chunk_valid_q;
-  logic                   pass_end_q;
-  logic [SLOTS-1:0]       valid_q;
-  logic [2:0]             count_q;
-  logic [ROW_BITS-1:0]    row_q [SLOTS];
-  logic [LANES-1:0][31:0] sum_q [SLOTS];
+  // beats
+  // A slot is kept as {valid, row, sum}. At two lanes a row takes two slots, so the first beat
+  // carries rows 0 and 1 of the chunk and the second beat rows 2 and 3.
+  localparam int SLOT_BITS = 1 + ROW_BITS + 32;
 
-  clock_gate u_result_gate (
-    .clk         (clk),
-    .enable      (~stall),
-    .test_enable (scan_en),
-    .gated_clk   (result_clk)
-  );
+  logic [SLOTS-1:0][SLOT_BITS-1:0] first_beat;
+  logic [SLOTS-1:0][SLOT_BITS-1:0] second_q;
+  logic                            second_done_q;
 
-  always_ff @(posedge result_clk) begin
-    chunk_valid_q <= ~rst & in_valid;
-    pass_end_q <= in_ctrl.pass_end;
-    valid_q <= rst ? '0 : packed_valid;
-    count_q <= close_count;
-    for (int entry = 0; entry < SLOTS; entry++) begin
-      row_q[entry] <= packed_row[entry];
-      sum_q[entry] <= packed_sum[entry];
-    end
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_first_beat
+    assign first_beat[slot] = {packed_valid[slot / LANES], packed_row[slot / LANES],
+                               packed_sum[slot / LANES][slot % LANES]};
   end
 
-  assign pass_done = chunk_valid_q & pass_end_q & ~stall & ~rst;
+  // carried row and second beat
+  logic chunk_clk;
 
-  // port beats
+  clock_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      (~stall & in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk) begin
+    carried_row <= slot_row[3];
+  end
+
+  // split hold
+  // A split chunk is seen one stage ahead, so the stall unit can register the hold for the cycle in
+  // which the first beat sits in the result register. The hold repeats while res_ready_q is low,
+  // because that beat may only leave after a cycle with res_ready high.
+  logic split;
+  logic hold_q;
+  logic move_up;
+
   if (LANES == 1) begin : g_one_lane
+    assign split = 1'b0;
+    assign hold_q = 1'b0;
     assign split_hold_next = 1'b0;
-    assign res_valid = valid_q[0] & ~stall & ~rst;
-    assign results_count = res_valid ? count_q : 3'd0;
-
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-      assign res_data[60*slot +: 60] = {1'b0, valid_q[slot], row_q[slot], 2'b00, sum_q[slot][0]};
-    end
+    assign second_q = '0;
+    assign second_done_q = 1'b0;
   end else begin : g_two_lanes
-    // The split-hold cycle is a stalled cycle in which the first beat still leaves. The second beat
-    // follows in the next unstalled cycle, and only then does the register take the next chunk.
-    logic split;
-    logic hold_q;
-    logic second_q;
-    logic beat_valid;
+    logic [2:0] close_count;
 
-    assign split = close_count[2] | (close_count[1] & close_count[0]);
-    assign split_hold_next = in_valid & split & ~stall & ~rst;
-    assign beat_valid = second_q ? valid_q[2] : valid_q[0];
-    assign res_valid = beat_valid & (~stall | hold_q) & ~rst;
+    assign close_count = 3'(closes[0]) + 3'(closes[1]) + 3'(closes[2]) + 3'(closes[3]);
+    assign split = close_count > 3'd2;
+    assign split_hold_next = ~rst & ((in_valid & split & ~stall) | (hold_q & ~res_ready_q));
 
     always_ff @(posedge clk) begin
       hold_q <= split_hold_next;
-      if (rst) begin
-        second_q <= 1'b0;
-      end else if (hold_q) begin
-        second_q <= 1'b1;
-      end else if (!stall) begin
-        second_q <= 1'b0;
+    end
+
+    always_ff @(posedge chunk_clk) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        second_q[slot] <= {packed_valid[slot / 2 + 2], packed_row[slot / 2 + 2], packed_sum[slot / 2 + 2][slot % 2]};
       end
+      second_done_q <= in_ctrl.pass_end;
     end
-
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-      localparam int PAIR = slot / 2;
-      localparam int LANE = slot % 2;
-      logic                valid_slot;
-      logic [ROW_BITS-1:0] row_slot;
-      logic [31:0]         sum_slot;
-
-      assign valid_slot = second_q ? valid_q[PAIR + 2] : valid_q[PAIR];
-      assign row_slot = second_q ? row_q[PAIR + 2] : row_q[PAIR];
-      assign sum_slot = second_q ? sum_q[PAIR + 2][LANE] : sum_q[PAIR][LANE];
-      assign res_data[60*slot +: 60] = {1'b0, valid_slot, row_slot, valid_slot ? 2'(LANE) : 2'b00, sum_slot};
-    end
-
-    logic [1:0] pair_valid;
-
-    assign pair_valid = second_q ? valid_q[3:2] : valid_q[1:0];
-    assign results_count = res_valid ? {pair_valid[1], pair_valid[0] & ~pair_valid[1], 1'b0} : 3'd0;
   end
+
+  assign move_up = hold_q & res_ready_q;
+
+  // result register
+  // It also loads in a held cycle in which the first beat of a split chunk leaves, and then takes
+  // the second beat. The stages in front of it stay held in that cycle.
+  logic                            beat_clk;
+  logic [SLOTS-1:0][SLOT_BITS-1:0] beat_q;
+  logic                            beat_valid_q;
+  logic                            done_q;
+  logic [SLOTS-1:0]                slot_valid;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (~stall | move_up),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (hold_q) begin
+      beat_q <= second_q;
+      beat_valid_q <= ~rst;
+      done_q <= ~rst & second_done_q;
+    end else begin
+      beat_q <= first_beat;
+      beat_valid_q <= ~rst & packed_valid[0];
+      done_q <= ~rst & in_valid & in_ctrl.pass_end & ~split;
+    end
+  end
+
+  // port
+  // The lane field of an odd slot at two lanes is its valid bit, and every other lane bit is zero.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_port
+    localparam bit ODD_LANE = (slot % LANES) == 1;
+
+    assign slot_valid[slot] = beat_q[slot][SLOT_BITS-1];
+    assign res_data[60*slot +: 60] = {1'b0, beat_q[slot][SLOT_BITS-1 -: 1 + ROW_BITS],
+                                      1'b0, ODD_LANE ? slot_valid[slot] : 1'b0, beat_q[slot][31:0]};
+  end
+
+  assign res_valid = ~rst & ((beat_valid_q & ~stall) | move_up);
+  assign pass_done = done_q & ~stall & ~rst;
+
+  assign results_count = res_valid ? 3'(slot_valid[0]) + 3'(slot_valid[1]) + 3'(slot_valid[2]) + 3'(slot_valid[3])
+                                   : 3'd0;
 
 endmodule

@@ -1,5 +1,4 @@
-// Unit testbench of datapath: drives the chunks of datapath_vectors.py at the x data register with a
-// random stall and compares every result beat, its count and the pass-done pulses.
+// Unit testbench of datapath against the beats of datapath_vectors.py, with random res_ready and stalls
 module tb_datapath;
   import diaspore_pkg::*;
 
@@ -8,6 +7,8 @@ module tb_datapath;
   logic                         clk = 1'b0;
   logic                         rst;
   logic [DP_STALL_COPIES-1:0]   stall;
+  logic                         res_ready;
+  logic                         res_ready_q;
   logic                         xd_valid;
   logic [SLOTS-1:0][31:0]       xd_value;
   logic [SLOTS-1:0][X_BITS-1:0] xd_x;
@@ -23,6 +24,7 @@ module tb_datapath;
     .rst             (rst),
     .scan_en         (1'b0),
     .stall           (stall),
+    .res_ready_q     (res_ready_q),
     .xd_valid        (xd_valid),
     .xd_value        (xd_value),
     .xd_x            (xd_x),
@@ -100,7 +102,6 @@ module tb_datapath;
   int passed;
   int failed;
   int pass_done_seen;
-  int stall_percent;
   int seed;
 
   function automatic int valid_slots(input logic [RES_BITS-1:0] beat);
@@ -133,52 +134,100 @@ module tb_datapath;
     end
   end
 
-  // driving: the x data register holds while stalled, as in xtile
-  int  position;
-  logic stall_next;
+  // port rule
+  // A beat may only leave in a cycle after one with res_ready high.
+  int   rule_failures;
+  int   held_beats;
+  int   repeated_holds;
+  logic hold_seen;
+
+  always @(posedge clk) begin
+    hold_seen <= !rst && split_hold_next;
+    if (!rst) begin
+      if (res_valid && !res_ready_q) begin
+        rule_failures++;
+        failed++;
+      end
+      if (res_valid && stall[DP_STALL_COPIES-1]) held_beats++;
+      if (split_hold_next && hold_seen) repeated_holds++;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) res_valid |-> $past(res_ready))
+    else $error("res_valid without res_ready in the cycle before");
+
+  assert property (@(posedge clk) disable iff (rst) (LANES == 1) |-> !split_hold_next)
+    else $error("split_hold_next at one lane");
+
+  // stall and res_ready, registered as in the stall unit and at the port
+  int  other_percent;
+  int  ready_low_percent;
+  logic other_stall;
+
+  always @(posedge clk) begin
+    other_stall = $urandom_range(99) < other_percent;
+    res_ready_q <= res_ready;
+    res_ready <= $urandom_range(99) >= ready_low_percent;
+    stall <= rst ? '0 : {DP_STALL_COPIES{~res_ready | split_hold_next | other_stall}};
+  end
+
+  // x data register, held while stalled as in xtile
+  int position;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      position <= 0;
+    end else if (!stall[0] && position < item_count) begin
+      position <= position + 1;
+    end
+  end
+
+  always_comb begin
+    if (!rst && position < item_count) begin
+      xd_valid = item_valid[position];
+      xd_ctrl = item_ctrl[position];
+      xd_value = item_value[position];
+      xd_x = item_x[position];
+    end else begin
+      xd_valid = 1'b0;
+      xd_ctrl = '0;
+      xd_value = '0;
+      xd_x = '0;
+    end
+  end
 
   initial begin
     string chunks_path;
     string expect_path;
+    int    cycles;
     if (!$value$plusargs("chunks=%s", chunks_path)) $fatal(1, "no +chunks=FILE");
     if (!$value$plusargs("expect=%s", expect_path)) $fatal(1, "no +expect=FILE");
-    if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 20;
+    if (!$value$plusargs("stall=%d", other_percent)) other_percent = 20;
+    if (!$value$plusargs("ready_low=%d", ready_low_percent)) ready_low_percent = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     read_files(chunks_path, expect_path);
     received = 0;
     passed = 0;
     failed = 0;
+    rule_failures = 0;
+    held_beats = 0;
+    repeated_holds = 0;
     pass_done_seen = 0;
-    position = 0;
     rst = 1'b1;
+    res_ready = 1'b1;
+    res_ready_q = 1'b1;
     stall = '0;
-    xd_valid = 1'b0;
-    xd_value = '0;
-    xd_x = '0;
-    xd_ctrl = '0;
     repeat (4) @(posedge clk);
     #1;
     rst = 1'b0;
 
-    while (position < item_count) begin
-      xd_valid = item_valid[position];
-      xd_ctrl = item_ctrl[position];
-      xd_value = item_value[position];
-      xd_x = item_x[position];
+    cycles = 0;
+    while ((position < item_count || received < beat_count) && cycles < 50 * item_count + 1000) begin
       @(posedge clk);
-      if (!stall[0]) position++;
-      stall_next = ($urandom_range(99) < stall_percent) | split_hold_next;
-      #1;
-      stall = {DP_STALL_COPIES{stall_next}};
+      cycles++;
     end
-    xd_valid = 1'b0;
-    repeat (200) begin
-      @(posedge clk);
-      stall_next = ($urandom_range(99) < stall_percent) | split_hold_next;
-      #1;
-      stall = {DP_STALL_COPIES{stall_next}};
-    end
+    repeat (100) @(posedge clk);
 
     if (received != beat_count) begin
       failed++;
@@ -188,7 +237,10 @@ module tb_datapath;
       failed++;
       $display("FAIL %0d pass_done pulses, %0d pass-end chunks", pass_done_seen, pass_end_count);
     end
-    $display("datapath: %0d items, %0d beats, %0d pass ends, stall %0d%%", item_count, beat_count, pass_end_count, stall_percent);
+    if (rule_failures != 0) $display("FAIL %0d beats without res_ready in the cycle before", rule_failures);
+    $display("datapath: %0d items, %0d beats, %0d pass ends, %0d cycles, other stall %0d%%, res_ready low %0d%%",
+             item_count, beat_count, pass_end_count, cycles, other_percent, ready_low_percent);
+    $display("split: %0d first beats sent in a held cycle, %0d holds repeated for res_ready", held_beats, repeated_holds);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed != beat_count) $fatal(1, "datapath check failed");
     $finish;

@@ -1,0 +1,99 @@
+{
+  "top": "diaspore_spmm",
+  "files": [
+    "rtl/diaspore_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/event_toggle.sv",
+    "rtl/fifo_ram.sv",
+    "rtl/x_ram.sv",
+    "rtl/fp_add.sv",
+    "rtl/fp_mul.sv",
+    "rtl/seg_scan.sv",
+    "rtl/accum.sv",
+    "rtl/result.sv",
+    "rtl/datapath.sv",
+    "rtl/nz_fifo.sv",
+    "rtl/issue.sv",
+    "rtl/xtile.sv",
+    "rtl/stall.sv",
+    "rtl/core_counters.sv",
+    "rtl/cfg_regs.sv",
+    "rtl/diaspore_spmm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "diaspore_spmm_tb",
+    "files": [
+      "tb/diaspore_spmm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/workload",
+      "tests/cases/longrows",
+      "tests/cases/flags",
+      "tests/cases/passes",
+      "tests/cases/random",
+      "tests/cases/short"
+    ],
+    "seconds": 3,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=stalls +case=workload",
+      "+test=longrows +case=longrows",
+      "+test=flags +case=flags",
+      "+test=passes +case=passes",
+      "+test=random +case=random +seed=1",
+      "+test=random +case=random +seed=2",
+      "+test=reset_core +case=passes",
+      "+test=reset_cfg +case=random",
+      "+test=reset_both +case=passes",
+      "+test=axi +case=short"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/spmm.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_chunks_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -79,7 +79,7 @@
   "model": "model/spmm.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram7_256x32"
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -3,7 +3,7 @@
 set_thread_count 4
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 1}]
+set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 2}]
 set x_macro [expr {$lanes == 2 ? "fakeram_256x64" : "fakeram7_256x32"}]
 
 # Slow corner

@@ -1,5 +1,5 @@
 `ifndef DIASPORE_LANES
-`define DIASPORE_LANES 1
+`define DIASPORE_LANES 2
 `endif
 
 package diaspore_pkg;

@@ -15,9 +15,9 @@ The block is hardened flat in ASAP7 as the level ``diaspore_spmm``. It has about
 the south edge. The chip holds 32 of these engines. Ports, field layouts and
 registers are specified in the interface document (interface.rst).
 
-LANES is 1 or 2 and is planned to be 1. It is set from the first synthesis
-(see `Lanes`_). Unless a paragraph says otherwise, figures below are for
-LANES = 1.
+LANES is 1 or 2. The plan was 1, and the first synthesis set it to 2 (see
+`Lanes`_). Cycle counts below hold at both values. Where a count of results
+or an area differs, the paragraph says which value it is for.
 
 
 Data flow
@@ -552,12 +552,13 @@ timing stays an estimate even after them.
 Lanes
 =====
 
-LANES is a parameter of the RTL package, set by the define ``DIASPORE_LANES``.
-The first synthesis at LANES = 1 counts the placed cells, and a trial synthesis
-at LANES = 2 counts them again. LANES takes the value whose count is nearest
-50,000. The plan is 1.
+LANES is a parameter of the RTL package, set by the define ``DIASPORE_LANES``
+(default 2). The first synthesis and placement ran at both values with the
+same scripts. LANES = 1 gave 31,568 cells after synthesis and 32,435 placed,
+and LANES = 2 gave 56,273 and 57,956 (run record lanes_trial.rst in runs/).
+LANES takes the value whose placed count is nearest 50,000, which is 2.
 
 At LANES = 2 the x copies become fakeram_256x64, the fill port uses bits 0 to
 63, a chunk can close eight results and the result term gains the split hold.
-The port widths do not change. The macro area grows to about 3,650 um2, so the
-core would be sized again from that synthesis.
+The port widths do not change. The macro area grows to 3,652 um2 and the cell
+area to 8,177 um2, which sizes the core at 54% to 209.5 x 104.8 um.

@@ -64,6 +64,7 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=stalls +case=workload",
+      "+test=stalls +case=random",
       "+test=longrows +case=longrows",
       "+test=flags +case=flags",
       "+test=passes +case=passes",
@@ -71,7 +72,7 @@
       "+test=random +case=random +seed=2",
       "+test=reset_core +case=passes",
       "+test=reset_cfg +case=random",
-      "+test=reset_both +case=passes",
+      "+test=reset_both +case=passes +verilator+rand+reset+2",
       "+test=axi +case=short"
     ]
   },

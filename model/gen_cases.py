@@ -6,11 +6,12 @@ import random
 from pathlib import Path
 
 from fp32 import INF, QNAN, SIGN
-from spmm import Descriptor, Nonzero, expected
+from spmm import SLOTS, Descriptor, Nonzero, expected, run
 
 GENERATOR = 'model/gen_cases.py'
 CASES_DIR = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
 MAX_GAP = 255
+LANES = 2
 
 
 # values
@@ -138,25 +139,34 @@ def short_skewed(rng, longest=40):
 
 
 def moderate(rng):
-    return min(30, max(1, int(rng.expovariate(1 / 9)) + 1))
+    return min(30, max(2, int(rng.expovariate(1 / 9)) + 1))
+
+
+def with_singles(share, lengths):
+    """Row lengths with a given share of one-nonzero rows, which make chunks close three or four rows."""
+    def draw(rng):
+        return 1 if rng.random() < share else lengths(rng)
+    return draw
 
 
 # cases
 
-def case_workload(rng):
-    lanes = 1
+def case_workload(rng, lanes):
+    # Rows of two or more nonzeros and no padded gaps, so no chunk closes more than two rows and
+    # every chunk fits one result beat at two lanes.
     fill = random_tile(rng, 256, lanes)
-    make_row = row_maker(rng, 256, moderate, pad_rate=0.004)
+    make_row = row_maker(rng, 256, moderate)
     descriptors = []
     chunks = []
     for number, length in enumerate([160, 420, 75, 610, 300, 512, 96, 330]):
         start_row = 0x1000 * number + rng.randrange(0x800)
         descriptors.append(Descriptor(length, start_row, 256 if number == 0 else 0))
         chunks += build_pass(length, make_row, merge_safe=number > 0)
-    return lanes, descriptors, chunks, fill
+    return descriptors, chunks, fill
 
 
-def random_case(rng, lanes, lengths):
+def case_random(rng, lanes):
+    lengths = with_singles(0.45, short_skewed)
     fill = []
     descriptors = []
     chunks = []
@@ -170,25 +180,16 @@ def random_case(rng, lanes, lengths):
         descriptors.append(Descriptor(length, start_row, load_rows))
         make_row = row_maker(rng, 256, lengths, special_rate=0.01, pad_rate=0.01)
         chunks += build_pass(length, make_row, merge_safe=load_rows == 0)
-    return lanes, descriptors, chunks, fill
+    return descriptors, chunks, fill
 
 
-def case_random(rng):
-    return random_case(rng, 1, short_skewed)
-
-
-def case_random_lanes2(rng):
-    # more rows of one to three nonzeros, so that chunks closing three or four rows take two beats
-    def lengths(rng):
-        return rng.randint(1, 3) if rng.random() < 0.6 else short_skewed(rng)
-    return random_case(rng, 2, lengths)
-
-
-def case_longrows(rng):
-    lanes = 1
+def case_longrows(rng, lanes):
     one = integer(1)
-    tile = [[one]] * 16 + [[power(exponent)] for exponent in range(-8, 8)]
-    tile += [[normal(rng, -3, 3)] for _ in range(224)]
+
+    # Lane L of the first 32 rows is 2^L times lane 0, so every lane cancels the same way.
+    structured = [one] * 16 + [power(exponent) for exponent in range(-8, 8)]
+    tile = [[bits + (lane << 23) for lane in range(lanes)] for bits in structured]
+    tile += [[normal(rng, -3, 3) for _ in range(lanes)] for _ in range(224)]
     fill = [fill_word(rng, lanes, lane_values) for lane_values in tile]
     descriptors = []
     chunks = []
@@ -232,7 +233,7 @@ def case_longrows(rng):
     for length in (300, 250, 200):
         descriptors.append(Descriptor(length, rng.randrange(1 << 20), 0))
         chunks += build_pass(length, long_row, merge_safe=True)
-    return lanes, descriptors, chunks, fill
+    return descriptors, chunks, fill
 
 
 FLAG_TILE = [
@@ -244,11 +245,12 @@ FLAG_TILE = [
 ]
 
 
-def case_flags(rng):
-    lanes = 1
-    tile = FLAG_TILE + [integer(1)] * (32 - len(FLAG_TILE))
-    tile += [normal(rng, -3, 3) for _ in range(256 - len(tile))]
-    fill = [fill_word(rng, lanes, [bits]) for bits in tile]
+def case_flags(rng, lanes):
+    # Odd lanes see the corner rows with the sign flipped, which turns each signed-zero case around.
+    corners = FLAG_TILE + [integer(1)] * (32 - len(FLAG_TILE))
+    tile = [[bits ^ (SIGN if lane % 2 else 0) for lane in range(lanes)] for bits in corners]
+    tile += [[normal(rng, -3, 3) for _ in range(lanes)] for _ in range(256 - len(tile))]
+    fill = [fill_word(rng, lanes, lane_values) for lane_values in tile]
     ones = [0] + list(range(20, 32))
     descriptors = []
     chunks = []
@@ -328,15 +330,15 @@ def case_flags(rng):
         length = rng.randint(1, 4)
         descriptors.append(Descriptor(length, 0x5000 + rng.choice([0, 0x10, 0xFFFFFF - 0x5000]), 0))
         chunks += build_pass(length, make_row, merge_safe=True)
-    return lanes, descriptors, chunks, fill
+    return descriptors, chunks, fill
 
 
-def case_passes(rng):
-    lanes = 1
+def case_passes(rng, lanes):
     fill = random_tile(rng, 256, lanes)
     descriptors = [Descriptor(0, 0, 256)]
     chunks = []
-    make_row = row_maker(rng, 256, lambda rng: rng.randint(1, 6), special_rate=0.005, pad_rate=0.03)
+    lengths = with_singles(0.4, lambda rng: rng.randint(1, 6))
+    make_row = row_maker(rng, 256, lengths, special_rate=0.005, pad_rate=0.03)
     for _ in range(150):
         draw = rng.random()
         load_rows = 0
@@ -354,26 +356,27 @@ def case_passes(rng):
         descriptors.append(Descriptor(length, start_row, load_rows))
         merge_safe = load_rows == 0 and descriptors[-2].pass_chunks > 0
         chunks += build_pass(length, make_row, merge_safe)
-    return lanes, descriptors, chunks, fill
+    return descriptors, chunks, fill
 
 
-def case_short(rng):
-    lanes = 1
+def case_short(rng, lanes):
     fill = random_tile(rng, 16, lanes)
     make_row = row_maker(rng, 16, lambda rng: rng.randint(1, 12))
     chunks = build_pass(24, make_row, merge_safe=False)
-    return lanes, [Descriptor(24, 0x000200, 16)], chunks, fill
+    return [Descriptor(24, 0x000200, 16)], chunks, fill
 
 
 CASES = {
     'workload': (case_workload, 1),
     'random': (case_random, 2),
-    'random_lanes2': (case_random_lanes2, 3),
     'longrows': (case_longrows, 4),
     'flags': (case_flags, 5),
     'passes': (case_passes, 6),
     'short': (case_short, 7),
 }
+
+# cases whose chunks must each fit one result beat
+SINGLE_BEAT = {'workload'}
 
 
 # vector files
@@ -391,16 +394,22 @@ def descriptor_word(descriptor):
     return descriptor.pass_chunks << 40 | descriptor.start_row << 16 | descriptor.load_rows
 
 
-def generate(name):
+def generate(name, lanes=LANES):
     """Inputs and expected outputs of one case, checked to be free of issue timing."""
     build, seed = CASES[name]
-    lanes, descriptors, chunks, fill = build(random.Random(seed))
+    descriptors, chunks, fill = build(random.Random(seed), lanes)
     beats, lasts = expected(descriptors, chunks, fill, lanes)
     if (beats, lasts) != expected(descriptors, chunks, fill, lanes, merge=True):
         raise ValueError(f'case {name} depends on whether a first chunk merges with the pass end')
+
+    # chunks whose results take a second beat
+    splits = sum(len(results) > SLOTS for results in run(descriptors, chunks, fill, lanes))
+    if splits and name in SINGLE_BEAT:
+        raise ValueError(f'case {name} has {splits} chunks with more than {SLOTS} results')
     return {
         'lanes': lanes,
-        'counts': [len(chunks), len(fill), len(descriptors), len(beats), 0],
+        'splits': splits,
+        'counts': [len(chunks), len(fill), len(descriptors), len(beats), lanes],
         'chunks': [chunk_word(chunk) for chunk in chunks],
         'fill': fill,
         'desc': [descriptor_word(descriptor) for descriptor in descriptors],
@@ -412,8 +421,8 @@ def generate(name):
 DIGITS = {'counts': 8, 'chunks': 48, 'fill': 32, 'desc': 16, 'expect': 60, 'lastnz': 16}
 
 
-def write_case(name, folder):
-    vectors = generate(name)
+def write_case(name, folder, lanes):
+    vectors = generate(name, lanes)
     folder.mkdir(parents=True, exist_ok=True)
     for kind, digits in DIGITS.items():
         lines = [f'// generated by {GENERATOR}, case {name}']
@@ -442,15 +451,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('cases', nargs='*', help='cases to write (default all)')
     parser.add_argument('--out', type=Path, default=CASES_DIR, help='folder that holds the case folders')
+    parser.add_argument('--lanes', type=int, choices=(1, 2), default=LANES, help='RHS lanes of the block')
     arguments = parser.parse_args()
     unknown = sorted(set(arguments.cases) - set(CASES))
     if unknown:
         parser.error(f'unknown case {", ".join(unknown)}; known: {", ".join(CASES)}')
     for name in arguments.cases or CASES:
-        vectors = write_case(name, arguments.out / name)
-        chunks, fill, descriptors, beats, _ = vectors['counts']
-        print(f'{name}: LANES {vectors["lanes"]}, {chunks} chunks, {fill} fill rows, '
-              f'{descriptors} descriptors, {beats} beats')
+        vectors = write_case(name, arguments.out / name, arguments.lanes)
+        chunks, fill, descriptors, beats, lanes = vectors['counts']
+        print(f'{name}: LANES {lanes}, {chunks} chunks, {fill} fill rows, {descriptors} descriptors, '
+              f'{beats} beats, {vectors["splits"]} split chunks')
 
 
 if __name__ == '__main__':

@@ -462,6 +462,19 @@ class AgainstNaive(unittest.TestCase):
                     self.assertEqual(got, naive(descriptors, chunks, fill, lanes))
 
 
+def decode(vectors):
+    """Descriptors and chunks of a case as the model takes them."""
+    chunks = [tuple(Nonzero(word >> (48 * slot) & 0xFFFFFFFF, word >> (48 * slot + 32) & 0xFF,
+                            word >> (48 * slot + 40) & 0xFF) for slot in range(4))
+              for word in vectors['chunks']]
+    descriptors = [Descriptor(word >> 40, word >> 16 & 0xFFFFFF, word & 0xFFFF) for word in vectors['desc']]
+    return descriptors, chunks
+
+
+def committed(name):
+    return gen_cases.read_case(gen_cases.CASES_DIR / name)
+
+
 class Vectors(unittest.TestCase):
     """Committed vectors decode, replay through the model and match the generator."""
 
@@ -479,25 +492,54 @@ class Vectors(unittest.TestCase):
 
                 counts = vectors['counts']
                 self.assertEqual(counts, [len(vectors['chunks']), len(vectors['fill']), len(vectors['desc']),
-                                          len(vectors['expect']), 0])
+                                          len(vectors['expect']), gen_cases.LANES])
                 self.assertEqual(len(vectors['lastnz']), counts[3])
 
-                chunks = [tuple(Nonzero(word >> (48 * slot) & 0xFFFFFFFF, word >> (48 * slot + 32) & 0xFF,
-                                        word >> (48 * slot + 40) & 0xFF) for slot in range(4))
-                          for word in vectors['chunks']]
-                descriptors = [Descriptor(word >> 40, word >> 16 & 0xFFFFFF, word & 0xFFFF)
-                               for word in vectors['desc']]
-                beats, lasts = expected(descriptors, chunks, vectors['fill'], fresh['lanes'])
+                descriptors, chunks = decode(vectors)
+                beats, lasts = expected(descriptors, chunks, vectors['fill'], counts[4])
                 self.assertEqual(beats, vectors['expect'])
                 self.assertEqual(lasts, vectors['lastnz'])
 
     def test_case_sizes(self):
-        counts = {name: gen_cases.read_case(gen_cases.CASES_DIR / name)['counts'] for name in gen_cases.CASES}
+        counts = {name: committed(name)['counts'] for name in gen_cases.CASES}
         self.assertGreaterEqual(counts['workload'][0], 2400)
         self.assertEqual(counts['short'][:3], [24, 16, 1])
-        for name, (chunks, fill, descriptors, beats, _) in counts.items():
+        for name, (chunks, fill, descriptors, beats, lanes) in counts.items():
+            self.assertEqual(lanes, 2, name)
             self.assertLess(chunks, 3000, name)
             self.assertLess(beats, 0xFFFF, name)
+
+    def test_fill_junk_above_lanes(self):
+        for name in gen_cases.CASES:
+            fill = committed(name)['fill']
+            self.assertTrue(any(word >> 64 for word in fill), name)
+            self.assertTrue(all(word >> 128 == 0 for word in fill), name)
+
+    def test_split_chunks(self):
+        # chunks that close three or four rows at two lanes
+        for name, least in (('random', 40), ('flags', 40), ('passes', 40), ('workload', 0)):
+            vectors = committed(name)
+            descriptors, chunks = decode(vectors)
+            groups = run(descriptors, chunks, vectors['fill'], 2)
+            splits = sum(len(results) > 4 for results in groups)
+            if name == 'workload':
+                self.assertEqual(splits, 0)
+            else:
+                self.assertGreaterEqual(splits, least, name)
+
+    def test_workload_rows(self):
+        # every row but the last of a pass, which the pass cuts, has two or more nonzeros
+        descriptors, chunks = decode(committed('workload'))
+        index = 0
+        for descriptor in descriptors:
+            lengths = []
+            nonzeros = [nonzero for chunk in chunks[index:index + descriptor.pass_chunks] for nonzero in chunk]
+            for position, nonzero in enumerate(nonzeros):
+                if position == 0 or nonzero.increment:
+                    lengths.append(0)
+                lengths[-1] += 1
+            index += descriptor.pass_chunks
+            self.assertGreaterEqual(min(lengths[:-1] or [2]), 2)
 
 
 if __name__ == '__main__':

@@ -115,6 +115,7 @@ module diaspore_spmm
   nz_fifo u_nz_fifo (
     .clk         (core_clk),
     .rst         (core_rst_q),
+    .rst_pin_n   (core_rst_n),
     .scan_en     (scan_en),
     .stall       (stall_fifo),
     .nz_data     (nz_data),
@@ -132,6 +133,7 @@ module diaspore_spmm
   issue u_issue (
     .clk             (core_clk),
     .rst             (core_rst_q),
+    .rst_pin_n       (core_rst_n),
     .cfg_rst         (cfg_rst_q),
     .scan_en         (scan_en),
     .stall           (stall_issue),
@@ -159,6 +161,7 @@ module diaspore_spmm
   xtile u_xtile (
     .clk         (core_clk),
     .rst         (core_rst_q),
+    .rst_pin_n   (core_rst_n),
     .scan_en     (scan_en),
     .stall       (stall_xtile),
     .issue_valid (issue_valid),

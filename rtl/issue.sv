@@ -8,6 +8,7 @@ module issue
 (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           rst_pin_n,
   input  logic                           cfg_rst,
   input  logic                           scan_en,
   input  logic                           stall,
@@ -258,7 +259,9 @@ module issue
   assign idle = quiet_full & ~pend_valid_q & ~end_pending_q & ~load_busy_q;
 
   // checks
-  assert property (@(posedge clk) disable iff (rst) commit_event |-> ~pend_valid_q);
-  assert property (@(posedge clk) disable iff (rst) ~(pass_open_q & end_pending_q));
+  // The pin also disables the checks, because the registered reset is
+  // still unknown at the first edge after power-up.
+  assert property (@(posedge clk) disable iff (rst || !rst_pin_n) commit_event |-> ~pend_valid_q);
+  assert property (@(posedge clk) disable iff (rst || !rst_pin_n) ~(pass_open_q & end_pending_q));
 
 endmodule

@@ -8,6 +8,7 @@ module nz_fifo
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    rst_pin_n,
   input  logic                    scan_en,
   input  logic                    stall,
 
@@ -168,7 +169,9 @@ module nz_fifo
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (rst) input_valid_q |-> level < (FIFO_ADDR_BITS + 1)'(FIFO_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) take |-> capture_valid_q & ~stall);
+  // The pin also disables the checks, because the registered reset is
+  // still unknown at the first edge after power-up.
+  assert property (@(posedge clk) disable iff (rst || !rst_pin_n) input_valid_q |-> level < (FIFO_ADDR_BITS + 1)'(FIFO_DEPTH));
+  assert property (@(posedge clk) disable iff (rst || !rst_pin_n) take |-> capture_valid_q & ~stall);
 
 endmodule

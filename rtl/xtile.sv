@@ -8,6 +8,7 @@ module xtile
 (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           rst_pin_n,
   input  logic                           scan_en,
   input  logic                           stall,
 
@@ -172,6 +173,8 @@ module xtile
   assign xd_valid = xd_valid_q;
 
   // checks
-  assert property (@(posedge clk) disable iff (rst) fill_write_q |-> stall & ~read_valid_q);
+  // The pin also disables the checks, because the registered reset is
+  // still unknown at the first edge after power-up.
+  assert property (@(posedge clk) disable iff (rst || !rst_pin_n) fill_write_q |-> stall & ~read_valid_q);
 
 endmodule

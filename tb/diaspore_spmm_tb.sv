@@ -234,6 +234,10 @@ module diaspore_spmm_tb;
   int n_desc;
   int n_beats;
   int n_passes;
+  int lanes;
+  int n_splits;
+  bit split_first [0:MAX_BEATS-1];
+  bit split_second [0:MAX_BEATS-1];
   int pass_first [0:MAX_DESC];
   int rows_before [0:MAX_DESC];
   int pass_of_chunk [0:MAX_CHUNKS-1];
@@ -262,11 +266,19 @@ module diaspore_spmm_tb;
     for (int i = 0; i < 5; i++)
       count_mem[i] = 32'hFFFF_FFFF;
     $readmemh({folder, "counts.hex"}, count_mem);
-    if (count_mem[4] !== 32'h0 || count_mem[0] === 32'hFFFF_FFFF) begin
+    if (count_mem[0] === 32'hFFFF_FFFF || (count_mem[4] !== 32'd1 && count_mem[4] !== 32'd2)) begin
       fail($sformatf("cannot read %scounts.hex", folder));
       finish_bench();
       return;
     end
+
+    // a recovery case must have been written for the same LANES
+    if (lanes != 0 && lanes != int'(count_mem[4])) begin
+      fail($sformatf("case %s is for LANES = %0d, the run started at LANES = %0d", name, count_mem[4], lanes));
+      finish_bench();
+      return;
+    end
+    lanes = int'(count_mem[4]);
     n_chunks = int'(count_mem[0]);
     n_fill = int'(count_mem[1]);
     n_desc = int'(count_mem[2]);
@@ -329,6 +341,8 @@ module diaspore_spmm_tb;
       end
     end
 
+    plan_beats(name);
+
     // number of beats whose rows all lie before each chunk
     begin
       int beat;
@@ -340,6 +354,60 @@ module diaspore_spmm_tb;
       end
     end
   endtask
+
+  // Marks the two beats of every chunk with more than four results. Each pass end is taken as a
+  // token, which the vectors allow because a merged first chunk closes nothing beyond slot 0.
+  function automatic void add_beats(input int results, inout int beat);
+    if (results == 0) return;
+    if (beat + 1 >= MAX_BEATS) return;
+    split_first[beat] = results > 4;
+    split_second[beat] = 1'b0;
+    beat++;
+    if (results > 4) begin
+      split_first[beat] = 1'b0;
+      split_second[beat] = 1'b1;
+      n_splits++;
+      beat++;
+    end
+  endfunction
+
+  function automatic void plan_beats(input string name);
+    int beat;
+    int closes;
+    bit row_open;
+    bit flag;
+    bit flag_seen;
+
+    beat = 0;
+    row_open = 1'b0;
+    n_splits = 0;
+    for (int k = 0; k < n_desc; k++) begin
+      if (row_open && !(desc_chunks(k) > 0 && desc_load(k) == 0)) begin
+        add_beats(lanes, beat);
+        row_open = 1'b0;
+      end
+      for (int c = pass_first[k]; c < pass_first[k+1]; c++) begin
+        closes = 0;
+        flag_seen = 1'b0;
+        for (int s = 0; s < 4; s++) begin
+          flag = chunk_mem[c][48*s+40 +: 8] != 8'h0 || (c == pass_first[k] && s == 0);
+          if (!flag) continue;
+          if (!flag_seen && row_open) closes++;
+          else if (s > 0) closes++;
+          flag_seen = 1'b1;
+        end
+        add_beats(closes * lanes, beat);
+        row_open = 1'b1;
+      end
+    end
+    if (row_open) add_beats(lanes, beat);
+
+    if (beat != n_beats)
+      fail($sformatf("case %s: the chunks give %0d beats, expect.hex holds %0d", name, beat, n_beats));
+    for (int b = 0; b < n_beats && b < beat; b++)
+      if (split_first[b] && expect_mem[b][60*3+58] !== 1'b1)
+        fail($sformatf("case %s: beat %0d opens a split chunk but is not full", name, b));
+  endfunction
 
   function automatic int max_lastnz(int beat);
     int result;
@@ -378,6 +446,7 @@ module diaspore_spmm_tb;
   int accept_cycle [0:MAX_CHUNKS-1];
   bit accept_timed [0:MAX_CHUNKS-1];
   bit accept_spaced [0:MAX_CHUNKS-1];
+  int accept_splits [0:MAX_CHUNKS-1];
   bit latency_window;
   bit spaced_window;
   int nz_ready_low_run;
@@ -412,6 +481,12 @@ module diaspore_spmm_tb;
   int latency_rows;
   int close_latency_max;
   int close_latency_rows;
+
+  // split chunks seen at the port
+  int split_sent;
+  int split_first_ready_low;
+  int split_second_late;
+  int split_first_cycle;
 
   // models of the core counters since the last core reset
   int unsigned model_accepted;
@@ -545,11 +620,20 @@ module diaspore_spmm_tb;
 
   task automatic core_sample();
     bit in_reset;
+    bit split_leaving;
     in_reset = core_rst_model === 1'b1;
 
     if (in_reset && cfg_rst_model === 1'b1) begin
       core_armed = 1'b1;
       cfg_armed = 1'b1;
+    end
+
+    // Ports are judged from the first cycle that both resets reach. Before it the block's state is
+    // whatever the simulator started it in (random in some runs), and no transfer counts.
+    if (!core_armed) begin
+      nz_hold = 1'b0;
+      fill_hold = 1'b0;
+      return;
     end
     if (core_armed && !in_reset && $isunknown({nz_ready, fill_ready, res_valid}))
       fail($sformatf("unknown port output: nz_ready %b fill_ready %b res_valid %b", nz_ready, fill_ready, res_valid));
@@ -561,6 +645,7 @@ module diaspore_spmm_tb;
       accept_cycle[nz_index] = core_cycle;
       accept_timed[nz_index] = latency_window;
       accept_spaced[nz_index] = spaced_window && core_cycle - last_accept_cycle > nz_min_spacing;
+      accept_splits[nz_index] = split_sent;
       last_accept_cycle = core_cycle;
       last_progress_cycle = core_cycle;
       nz_index++;
@@ -588,7 +673,10 @@ module diaspore_spmm_tb;
     end
 
     // result beat
-    if (!in_reset && !core_rst_prev && !res_ready_prev) model_result_stalls++;
+    // The first beat of a split chunk leaves in a split-hold cycle, which counts as a result stall
+    // even though res_ready was high before it.
+    split_leaving = res_valid === 1'b1 && !in_reset && beat_index < n_beats && split_first[beat_index];
+    if (!in_reset && !core_rst_prev && (!res_ready_prev || split_leaving)) model_result_stalls++;
     if (res_valid === 1'b1 && !in_reset) check_beat();
     core_rst_prev = in_reset;
 
@@ -670,8 +758,10 @@ module diaspore_spmm_tb;
         else
           pass_end = 1;
       end
+      // Every split hold since the chunk was accepted stalled it for one cycle. That includes the
+      // hold in which this beat's own first half left, when this is a second beat.
       if (closing < nz_index && accept_spaced[closing]) begin
-        latency = core_cycle - accept_cycle[closing] - pass_end;
+        latency = core_cycle - accept_cycle[closing] - pass_end - (split_sent - accept_splits[closing]);
         close_latency_rows++;
         if (latency > close_latency_max) close_latency_max = latency;
         if (latency > CLOSE_LATENCY)
@@ -679,6 +769,13 @@ module diaspore_spmm_tb;
                          expected[60*s+34 +: 24], latency, closing));
       end
     end
+
+    if (split_first[beat_index]) begin
+      split_sent++;
+      split_first_cycle = core_cycle;
+      if (!res_ready) split_first_ready_low++;
+    end
+    if (split_second[beat_index] && core_cycle - split_first_cycle > 1) split_second_late++;
 
     for (int s = 0; s < 4; s++)
       if (res_data[60*s+58]) model_results++;
@@ -1170,6 +1267,25 @@ module diaspore_spmm_tb;
   // ---------------------------------------------------------------------------
   // End-of-case checks
 
+  // The vectors are written for one LANES, which the block must report.
+  task automatic check_id();
+    logic [31:0] id;
+    read_reg(REG_ID, id);
+    if (id[31:8] !== ID_PREFIX[31:8])
+      fail($sformatf("ID reads %h", id));
+    else if (id[7:0] !== 8'(lanes))
+      fail($sformatf("ID reports LANES = %0d, case %s was written for LANES = %0d", id[7:0], case_name, lanes));
+  endtask
+
+  // split chunks that left against a random res_ready
+  task automatic report_splits(input string what, input bit need_ready_drops);
+    note($sformatf("%s: %0d split chunks of %0d planned, first beat with res_ready low %0d, second beat late %0d",
+                   what, split_sent, n_splits, split_first_ready_low, split_second_late));
+    if (split_sent == 0) fail($sformatf("%s: no split chunk reached the port", what));
+    if (need_ready_drops && (split_first_ready_low == 0 || split_second_late == 0))
+      fail($sformatf("%s: random res_ready never met a split chunk's beats", what));
+  endtask
+
   task automatic check_status_idle(input string what);
     logic [31:0] status;
     read_reg(REG_STATUS, status);
@@ -1191,8 +1307,8 @@ module diaspore_spmm_tb;
     if (with_stalls) begin
       read_reg(REG_RESULT_STALL_CYCLES, value);
       if (value !== model_result_stalls)
-        fail($sformatf("%s: RESULT_STALL_CYCLES %0d, res_ready was low in %0d cycles", what, value,
-                       model_result_stalls));
+        fail($sformatf("%s: RESULT_STALL_CYCLES %0d, expected %0d (cycles after res_ready low, and split holds)",
+                       what, value, model_result_stalls));
     end
   endtask
 
@@ -1299,6 +1415,7 @@ module diaspore_spmm_tb;
     nz_gap_percent = 25;
     fill_gap_percent = 20;
     finish_case("stalls", 1'b1, 1'b1);
+    if (n_splits > 0) report_splits("stalls", 1'b1);
   endtask
 
   task automatic test_longrows();
@@ -1319,6 +1436,7 @@ module diaspore_spmm_tb;
     fill_gap_percent = 10;
     start_case(n_chunks);
     finish_case("flags", 1'b1, 1'b1);
+    report_splits("flags", 1'b1);
   endtask
 
   // reads registers at random while traffic runs; values must lie between the models before and after
@@ -1356,7 +1474,7 @@ module diaspore_spmm_tb;
              fail($sformatf("LOAD_CYCLES %0d outside %0d..%0d", value, floor_value, model_fills));
         3: if (value[15:8] > 128 || value[31:16] != 0 || value[7:4] != 0)
              fail($sformatf("STATUS %h out of range", value));
-        default: if (value[31:8] !== ID_PREFIX[31:8]) fail($sformatf("ID reads %h", value));
+        default: if (value !== (ID_PREFIX | 32'(lanes))) fail($sformatf("ID reads %h", value));
       endcase
     end
   endtask
@@ -1406,6 +1524,7 @@ module diaspore_spmm_tb;
     end
     reader_stop = 1'b1;
     finish_case("random", 1'b1, 1'b1);
+    report_splits("random", 1'b1);
     note($sformatf("FIGURE close_latency_max %0d", close_latency_max));
     if (close_latency_rows == 0) fail("no closing latency measured");
   endtask
@@ -1470,6 +1589,7 @@ module diaspore_spmm_tb;
     end
     if (!fifo_full_done) fail("passes: the FIFO-full step did not run");
     finish_case("passes round A", 1'b1, 1'b1);
+    report_splits("passes round A", 1'b0);
 
     // round B after a core reset of minimum length, starting with 120 idle cycles
     recovery_case = case_name;
@@ -1552,9 +1672,6 @@ module diaspore_spmm_tb;
     int read_resp;
 
     // reset values
-    read_reg(REG_ID, data);
-    if (data[31:8] !== ID_PREFIX[31:8] || (data[7:0] !== 8'd1 && data[7:0] !== 8'd2))
-      fail($sformatf("ID reads %h", data));
     expect_reg(REG_CTRL, 0, '1, "reset CTRL");
     expect_reg(REG_STATUS, 0, '1, "reset STATUS");
     expect_reg(REG_IRQ_STATUS, 0, '1, "reset IRQ_STATUS");
@@ -1606,7 +1723,7 @@ module diaspore_spmm_tb;
     write_ok(REG_RESULTS_EMITTED, 32'h1234);
     write_ok(REG_RESULT_STALL_CYCLES, 32'h1234);
     write_ok(REG_LOAD_CYCLES, 32'h1234);
-    expect_reg(REG_ID, ID_PREFIX, 32'hFFFF_FF00, "ID after a write");
+    expect_reg(REG_ID, ID_PREFIX | 32'(lanes), '1, "ID after a write");
     expect_reg(REG_STATUS, 0, '1, "STATUS after a write");
     expect_reg(REG_CHUNKS_ACCEPTED, 0, '1, "CHUNKS_ACCEPTED after a write");
     expect_reg(REG_LOAD_CYCLES, 0, '1, "LOAD_CYCLES after a write");
@@ -2285,6 +2402,11 @@ module diaspore_spmm_tb;
     latency_rows = 0;
     close_latency_max = 0;
     close_latency_rows = 0;
+    split_sent = 0;
+    split_first_ready_low = 0;
+    split_second_late = 0;
+    split_first_cycle = 0;
+    lanes = 0;
     model_accepted = 0;
     model_results = 0;
     model_fills = 0;
@@ -2346,6 +2468,7 @@ module diaspore_spmm_tb;
       nz_limit = n_chunks;
 
     wait_resets_over();
+    check_id();
 
     case (test_name)
       "workload": test_workload();

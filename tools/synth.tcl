@@ -1,7 +1,7 @@
 # Synthesis of diaspore_spmm at the slow ASAP7 corner, run from the project root
 
 set out_dir [expr {[info exists env(SYNTH_DIR)] ? $env(SYNTH_DIR) : "build/synth"}]
-set lanes [expr {[info exists env(LANES)] ? $env(LANES) : 1}]
+set lanes [expr {[info exists env(LANES)] ? $env(LANES) : 2}]
 file mkdir $out_dir
 set_thread_count [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 4}]
 
@@ -56,7 +56,11 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # whose enable synthesis finds constant.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as it
+# is. Old stages are removed first, so that no hint outlives its netlist.
+set stages_dir $out_dir/stages
+file delete -force $stages_dir
+synthesize -effort medium -stages $stages_dir
 
 # Results
 write_netlist $out_dir/diaspore_spmm.v

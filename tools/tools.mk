@@ -14,3 +14,6 @@ EQUIV ?= eqcheck
 # Open tools: static timing of netlists, and pictures of layouts
 STA ?= sta -no_init -no_splash -exit
 VIEWER ?= openroad -no_init -no_splash -exit
+
+# Equivalence of a netlist with the RTL
+EQUIV_CHECK ?= tclsh tools/equiv.tcl

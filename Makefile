@@ -4,7 +4,7 @@ include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
-export LANES ?= 1
+export LANES ?= 2
 PYTHON ?= python3
 
 SYNTH_DIR := build/synth
@@ -12,7 +12,7 @@ PD := build/pd
 NETLIST := $(SYNTH_DIR)/diaspore_spmm.v
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all synth floorplan place check_floorplan check_sdc image cts route finish views signoff clean FORCE
+.PHONY: all synth floorplan place check_floorplan check_sdc image cts route finish layout views signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -85,9 +85,78 @@ check_sdc: $(PD)/place/diaspore_spmm.odb
 image: $(PD)/place/diaspore_spmm.odb
 	QT_QPA_PLATFORM=offscreen STAGE=place $(VIEWER) flow/image.tcl > $(PD)/place/image.log 2>&1 || { tail $(PD)/place/image.log; exit 1; }
 
-# Later stages
-cts route finish views signoff:
+# Clock trees, routing and fill
+$(eval $(call layout_stage,cts,place))
+$(eval $(call layout_stage,global_route,cts))
+$(eval $(call layout_stage,route,global_route))
+$(eval $(call layout_stage,finish,route))
+
+cts: $(PD)/cts/diaspore_spmm.odb
+
+route: $(PD)/route/diaspore_spmm.odb
+
+# The finish stage writes the final DEF, netlist and parasitics into
+# build/pd/final, and the GDS is streamed from that DEF with the kit's
+# cell layouts. The kit has no layout for the SRAM macros, which stay
+# empty cells.
+FINAL := $(PD)/final
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+X_MACRO := $(if $(filter 2,$(LANES)),fakeram_256x64,fakeram7_256x32)
+
+$(addprefix $(FINAL)/diaspore_spmm,.def .v _ss.spef _ff.spef): $(PD)/finish/diaspore_spmm.odb
+	@test -s $@
+
+$(FINAL)/gds_inputs.sha: flow/merge_gds.py $(PD)/finish/inputs.sha FORCE
+	$(update_stamp)
+
+$(FINAL)/diaspore_spmm.gds: $(FINAL)/gds_inputs.sha | $(FINAL)/diaspore_spmm.def
+	$(PYTHON) flow/merge_gds.py --top diaspore_spmm --def $(FINAL)/diaspore_spmm.def \
+	    --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --lef $(PLATFORM)/lef/fakeregfile_128x64.lef --lef $(PLATFORM)/lef/$(X_MACRO).lef \
+	    $(foreach vt,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --allow-empty 'fakeregfile_128x64|$(X_MACRO)' \
+	    --out $@ > $(FINAL)/merge_gds.log 2>&1 || { tail -20 $(FINAL)/merge_gds.log; exit 1; }
+	@tail -1 $(FINAL)/merge_gds.log
+
+finish: $(FINAL)/diaspore_spmm.gds
+
+layout: finish
+
+# Hand-off views
+# Liberty is written in one session for each corner, LEF and SDC at ss.
+# The models are made from a copy of the constraints without
+# set_driving_cell.
+VIEWS := build/views
+
+$(VIEWS)/inputs.sha: flow/views.tcl $(LAYOUT_COMMON) $(PD)/finish/inputs.sha FORCE
+	$(update_stamp)
+
+$(VIEWS)/model.sdc: $(VIEWS)/inputs.sha
+	grep -v '^set_driving_cell' constraints/func.sdc > $@
+
+$(VIEWS)/diaspore_spmm_%.lib: $(VIEWS)/model.sdc | $(FINAL)/diaspore_spmm.gds
+	CORNER=$* $(PNR) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
+
+$(VIEWS)/diaspore_spmm.lef $(VIEWS)/diaspore_spmm.sdc: $(VIEWS)/diaspore_spmm_ss.lib
+	@test -s $@
+
+$(VIEWS)/diaspore_spmm.gds $(VIEWS)/diaspore_spmm.v: $(VIEWS)/diaspore_spmm.%: $(FINAL)/diaspore_spmm.% $(VIEWS)/inputs.sha
+	cp $< $@
+
+$(VIEWS)/diaspore_spmm_%.spef: $(FINAL)/diaspore_spmm_%.spef $(VIEWS)/inputs.sha
+	cp $< $@
+
+views: $(addprefix $(VIEWS)/diaspore_spmm,.gds .lef .v .sdc _ss.lib _ff.lib _ss.spef _ff.spef)
+
+signoff:
 	@echo "$@: this stage is not in the flow yet"; exit 1
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PD)
+
+# Equivalence of the placed netlist with the RTL
+.PHONY: equiv
+equiv: $(PD)/place/diaspore_spmm.odb
+	$(EQUIV_CHECK) -netlist $(PD)/place/diaspore_spmm.v -synth $(SYNTH_DIR) -out build/equiv/place

@@ -57,16 +57,20 @@ proc place_at_north {inst left orientation} {
     return [expr {$left + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
 }
 
+# Back-to-back pairs stand 108 nm apart. Abutted, the obstructions inside
+# the two macros broke the wide-metal spacing of 72 nm in the router's check.
+set back_gap 0.108
+
 set left $fifo_left
 set left [expr {[place_at_north [lindex $fifo_macros 0] $left MY] + $channel}]
 set left [place_at_north [lindex $fifo_macros 1] $left R0]
-set left [place_at_north [lindex $fifo_macros 2] $left MY]
+set left [place_at_north [lindex $fifo_macros 2] [expr {$left + $back_gap}] MY]
 
 set left $x_left
 set left [place_at_north [lindex $x_macros 0] $left R0]
-set left [expr {[place_at_north [lindex $x_macros 1] $left MY] + $channel}]
+set left [expr {[place_at_north [lindex $x_macros 1] [expr {$left + $back_gap}] MY] + $channel}]
 set left [place_at_north [lindex $x_macros 2] $left R0]
-set left [place_at_north [lindex $x_macros 3] $left MY]
+set left [place_at_north [lindex $x_macros 3] [expr {$left + $back_gap}] MY]
 
 foreach inst [concat $fifo_macros $x_macros] {
     set box [$inst getBBox]

@@ -7,6 +7,9 @@ load_stage scan_stitch
 # buffer tree of scan_en, and set again after it.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+
+# port buffers
+buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 

@@ -1,0 +1,34 @@
+# Hand-off views of one corner, named by CORNER (ss or ff)
+source flow/setup.tcl
+set corner $::env(CORNER)
+set views build/views
+
+if {$corner eq "ff"} {
+    foreach vt {LVT RVT SLVT} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+    }
+}
+
+# One scene only. With both corners loaded the fast model would take the
+# slow clock-to-output times.
+set libs [lmap lib [get_libs *_[string toupper $corner]_*] { get_name $lib }]
+define_scene $corner -liberty [concat $libs fakeregfile_128x64 $x_macro]
+
+# The constraints come without set_driving_cell, which would add the
+# port driver's delay into every arc of the model.
+set ::clock_tree_built 1
+read_db build/pd/finish/diaspore_spmm.odb
+read_sdc $views/model.sdc
+set_propagated_clock [all_clocks]
+read_spef build/pd/final/diaspore_spmm_$corner.spef
+
+write_timing_model -scene $corner -library_name diaspore_spmm_$corner $views/diaspore_spmm_$corner.lib
+
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $views/diaspore_spmm.lef
+    write_sdc $views/diaspore_spmm.sdc
+}

@@ -17,3 +17,6 @@ VIEWER ?= openroad -no_init -no_splash -exit
 
 # Equivalence of a netlist with the RTL
 EQUIV_CHECK ?= tclsh tools/equiv.tcl
+
+# Gate-level simulation of the own checks: {filelist} and {top} are filled in
+export SIM_GATES ?= poppy sim -nospecify --seed 1 -f {filelist} --top {top}

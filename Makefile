@@ -85,6 +85,10 @@ check_sdc: $(PD)/place/diaspore_spmm.odb
 image: $(PD)/place/diaspore_spmm.odb
 	QT_QPA_PLATFORM=offscreen STAGE=place $(VIEWER) flow/image.tcl > $(PD)/place/image.log 2>&1 || { tail $(PD)/place/image.log; exit 1; }
 
+# The README's picture of the final layout
+picture: $(PD)/final/diaspore_spmm.def
+	QT_QPA_PLATFORM=offscreen STAGE=final IMAGE_WIDTH=640 IMAGE_OUT=doc/images/diaspore_spmm.png $(VIEWER) flow/image.tcl > build/picture.log 2>&1 || { tail build/picture.log; exit 1; }
+
 # Clock trees, routing and fill
 $(eval $(call layout_stage,cts,place))
 $(eval $(call layout_stage,global_route,cts))
@@ -148,10 +152,71 @@ $(VIEWS)/diaspore_spmm.gds $(VIEWS)/diaspore_spmm.v: $(VIEWS)/diaspore_spmm.%: $
 $(VIEWS)/diaspore_spmm_%.spef: $(FINAL)/diaspore_spmm_%.spef $(VIEWS)/inputs.sha
 	cp $< $@
 
-views: $(addprefix $(VIEWS)/diaspore_spmm,.gds .lef .v .sdc _ss.lib _ff.lib _ss.spef _ff.spef)
+views: $(addprefix $(VIEWS)/diaspore_spmm,.gds .lef .v .sdc _ss.lib _ff.lib _ss.spef _ff.spef) $(VIEWS)/pin_order.txt
 
-signoff:
-	@echo "$@: this stage is not in the flow yet"; exit 1
+$(VIEWS)/pin_order.txt: flow/pin_order.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Sign-off
+# The whole run judges the final layout, then the project's own checks
+# cover what it does not measure. Every check runs even after a failure.
+FINAL_NETLIST := $(FINAL)/diaspore_spmm.v
+
+signoff: layout views
+	@status=0; \
+	signoff run signoff/diaspore_spmm.toml || status=1; \
+	$(MAKE) --no-print-directory final_checks || status=1; \
+	exit $$status
+
+final_checks: layout
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(PD)/floorplan/diaspore_spmm.def --placed $(FINAL)/diaspore_spmm.def || status=1; \
+	$(PYTHON) scripts/vt_mix.py $(FINAL)/diaspore_spmm.def || status=1; \
+	$(PYTHON) scripts/scan_flush.py --netlist $(FINAL_NETLIST) --chains $(PD)/scan_stitch/chains.txt || status=1; \
+	$(PYTHON) scripts/reset_xcheck.py --netlist $(FINAL_NETLIST) || status=1; \
+	for corner in SS FF; do \
+	    CORNER=$$corner DEF=$(FINAL)/diaspore_spmm.def SPEF=$(FINAL)/diaspore_spmm_$$(echo $$corner | tr A-Z a-z).spef \
+	        $(VIEWER) scripts/clock_skew.tcl > build/checks/clock_skew_$$corner.log 2>&1 || status=1; \
+	    grep -E '^clock_skew' build/checks/clock_skew_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# Continuous integration
+# Function checks on the RTL, the flow through placement with its own
+# checks, equivalence of the placed netlist, and the early sign-off on the
+# placed DEF. Each own check is also run on a bad input and must fail there.
+ci: model_tests check_scripts ci_function place check_sdc check_floorplan equiv ci_early
+	@echo "ci: all steps passed"
+
+model_tests:
+	$(PYTHON) model/test_model.py
+
+ci_function:
+	signoff run signoff/diaspore_spmm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+
+ci_early: $(PD)/place/diaspore_spmm.odb
+	signoff run signoff/diaspore_spmm.toml --early $(PD)/place/diaspore_spmm.def --out build/signoff/ci-early
+
+# Own checks on their good and bad inputs
+# $(call must_fail,NAME,MESSAGE,COMMAND): the command must fail, and for the
+# reason named, so that a crash or a missing tool does not count.
+define must_fail
+@if $(3) > build/checks/$(1).log 2>&1; then echo "$(1): passed a bad input"; exit 1; fi; \
+grep -q '$(2)' build/checks/$(1).log || { echo "$(1): failed without '$(2)'"; tail -5 build/checks/$(1).log; exit 1; }; \
+echo "$(1): failed as it should"
+endef
+
+CHECKS := tests/cases/checks
+
+check_scripts:
+	@mkdir -p build/checks
+	$(PYTHON) scripts/scan_flush.py --netlist $(CHECKS)/scan_pair.v --chains $(CHECKS)/scan_pair.chains --top scan_pair --count 2 --work build/checks/scan_good
+	$(PYTHON) scripts/reset_xcheck.py --netlist $(CHECKS)/reset_clean.v --top reset_clean --work build/checks/reset_clean
+	$(call must_fail,scan_broken,chain 1,$(PYTHON) scripts/scan_flush.py --netlist $(CHECKS)/scan_pair_broken.v --chains $(CHECKS)/scan_pair.chains --top scan_pair --count 2 --work build/checks/scan_broken)
+	$(call must_fail,reset_unreset,fill_ready is x,$(PYTHON) scripts/reset_xcheck.py --netlist $(CHECKS)/reset_unreset_ready.v --top reset_unreset_ready --work build/checks/reset_unreset)
+	$(call must_fail,slvt_heavy,SLVT share over the limit,$(PYTHON) scripts/vt_mix.py $(CHECKS)/slvt_heavy.def)
+	@echo "check_scripts: every check passed its good input and failed its bad one"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PD)

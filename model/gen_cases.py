@@ -330,7 +330,63 @@ def case_flags(rng, lanes):
         length = rng.randint(1, 4)
         descriptors.append(Descriptor(length, 0x5000 + rng.choice([0, 0x10, 0xFFFFFF - 0x5000]), 0))
         chunks += build_pass(length, make_row, merge_safe=True)
+
+    descriptors, chunks, fill = operand_pass(rng, lanes, descriptors, chunks, fill)
     return descriptors, chunks, fill
+
+
+def with_exponent(biased, fraction, sign=0):
+    return sign << 31 | biased << 23 | fraction
+
+
+# significand pairs whose exact product lies halfway between two floats, with an even and an odd
+# kept bit, below and above 2 (found by search)
+TIE_PAIRS = [
+    (0x800800, 0x800800), (0xFFB800, 0x803000),
+    (0x800800, 0x801800), (0xFF2800, 0x807000),
+]
+
+
+def operand_pass(rng, lanes, descriptors, chunks, fill):
+    """One-nonzero rows whose products sit at multiplier corners, each in every slot and lane."""
+    # Exponents one bit away from 0xFF and from 0 catch a class test that ignores a bit, and halfway
+    # products catch a carry-save tree that is off by one in a low bit.
+    rows = []
+    pairs = []
+
+    def add_pair(value_bits, x_lanes):
+        rows.append(x_lanes)
+        pairs.append((value_bits, len(rows) - 1))
+
+    edge_exponents = [0xFF ^ (1 << bit) for bit in range(8)] + [1 << bit for bit in range(8)]
+    for biased in edge_exponents:
+        balance = max(1, 254 - biased)
+        fractions = [rng.randint(1, 0x7FFFFF) for _ in range(4)]
+        x_lanes = [with_exponent(biased, fractions[lane], lane % 2) for lane in range(lanes)]
+        add_pair(with_exponent(balance, fractions[2], rng.getrandbits(1)), x_lanes)
+        x_lanes = [with_exponent(balance, fractions[lane], 1 - lane % 2) for lane in range(lanes)]
+        add_pair(with_exponent(biased, fractions[3], rng.getrandbits(1)), x_lanes)
+    for biased in (0xFE, 0x01):
+        balance = max(1, 254 - biased)
+        add_pair(with_exponent(balance, 0x400000), [with_exponent(biased, 0, lane % 2) for lane in range(lanes)])
+        add_pair(with_exponent(biased, 0), [with_exponent(balance, 0x200000, lane % 2) for lane in range(lanes)])
+    for first, second in TIE_PAIRS:
+        for value_mant, x_mant in ((first, second), (second, first)):
+            value_bits = with_exponent(127 + rng.randint(-20, 20), value_mant & 0x7FFFFF, rng.getrandbits(1))
+            add_pair(value_bits, [with_exponent(127 + rng.randint(-20, 20), x_mant & 0x7FFFFF, lane % 2)
+                                  for lane in range(lanes)])
+
+    # an odd count puts every pair in each of the four slots over four rounds
+    if len(pairs) % 2 == 0:
+        pairs.append(pairs[0])
+    nonzeros = []
+    for _ in range(4):
+        for bits, column in pairs:
+            nonzeros.append(Nonzero(bits, column, 1 if nonzeros else 0))
+    section = chunked(nonzeros)
+    descriptors = descriptors + [Descriptor(len(section), 0x6000, len(rows))]
+    fill = fill + [fill_word(rng, lanes, x_lanes) for x_lanes in rows]
+    return descriptors, chunks + section, fill
 
 
 def case_passes(rng, lanes):

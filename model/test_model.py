@@ -527,6 +527,38 @@ class Vectors(unittest.TestCase):
             else:
                 self.assertGreaterEqual(splits, least, name)
 
+    def test_operand_corners(self):
+        # the last pass of flags gives every slot and lane each multiplier corner
+        vectors = committed('flags')
+        descriptors, chunks = decode(vectors)
+        last = descriptors[-1]
+        tile = vectors['fill'][-last.load_rows:]
+
+        def kinds(value, x):
+            significand = ((value & 0x7FFFFF) | 0x800000) * ((x & 0x7FFFFF) | 0x800000)
+            dropped = 24 if significand >> 47 else 23
+            rest = significand & ((1 << dropped) - 1)
+            found = set()
+            if rest == 1 << (dropped - 1):
+                found.add(('tie', significand >> dropped & 1))
+            for name, bits in (('value', value), ('x', x)):
+                exponent = bits >> 23 & 0xFF
+                if exponent in [0xFF ^ (1 << bit) for bit in range(8)] + [1 << bit for bit in range(8)]:
+                    found.add((name, exponent))
+            return found
+
+        seen = {(slot, lane): set() for slot in range(4) for lane in range(2)}
+        for chunk in chunks[-last.pass_chunks:]:
+            for slot, nonzero in enumerate(chunk):
+                for lane in range(2):
+                    x = tile[nonzero.column] >> (32 * lane) & 0xFFFFFFFF
+                    seen[slot, lane] |= kinds(nonzero.value, x)
+        wanted = {('tie', 0), ('tie', 1)}
+        wanted |= {(name, 0xFF ^ (1 << bit)) for name in ('value', 'x') for bit in range(8)}
+        wanted |= {(name, 1 << bit) for name in ('value', 'x') for bit in range(8)}
+        for place, found in seen.items():
+            self.assertEqual(wanted - found, set(), place)
+
     def test_workload_rows(self):
         # every row but the last of a pass, which the pass cuts, has two or more nonzeros
         descriptors, chunks = decode(committed('workload'))

@@ -461,6 +461,7 @@ module diaspore_spmm_tb;
   bit fill_owed_exact;
   int fill_rows_in_flight;
   bit fill_ready_seen;
+  int fill_ready_cycle;
   int first_fill_cycle;
   int last_fill_cycle;
 
@@ -534,6 +535,7 @@ module diaspore_spmm_tb;
 
   int cfg_reset_gen;
   bit ctrl_enabled;
+  int irq_high_cycle;
 
   // sample points for the assertions, just before the edges they judge
   logic core_sample_clk;
@@ -658,6 +660,7 @@ module diaspore_spmm_tb;
     // fill transfer
     if (fill_ready === 1'b1 && !in_reset) begin
       fill_ready_seen = 1'b1;
+      if (fill_ready_cycle < 0) fill_ready_cycle = core_cycle;
       if (fill_owed_exact && fill_index >= fill_rows_committed + fill_rows_in_flight)
         fail($sformatf("fill_ready high with no load row owed (%0d rows taken)", fill_index));
     end
@@ -843,6 +846,7 @@ module diaspore_spmm_tb;
     if (cfg_armed && !in_reset
         && $isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, irq}))
       fail("unknown AXI output or irq out of reset");
+    if (cfg_armed && !in_reset && irq === 1'b1 && irq_high_cycle < 0) irq_high_cycle = core_cycle;
 
     // write channel
     if (wr_phase == PHASE_ADDR) begin
@@ -1837,6 +1841,56 @@ module diaspore_spmm_tb;
     write_ok(REG_IRQ_STATUS, 32'h3);
     wait_cfg_ticks(2);
     if (irq !== 1'b0) fail("irq high after all events were cleared");
+
+    pass_done_clear_sweep();
+  endtask
+
+  // A W1C of pass done swept across the event. irq first reads high in the second cfg cycle after the edge
+  // that set IRQ_STATUS, and the clear takes effect at the edge that ends the awready cycle. The bit may
+  // only stay set when irq rose four core cycles or more after awready, because the event comes once.
+  task automatic pass_done_clear_sweep();
+    logic [31:0] value;
+    int resp;
+    int accepted;
+    int latency;
+    int tight;
+    bit expected;
+
+    restart_into("short", "pass-done timing");
+    write_ok(REG_CTRL, 32'h2);
+    release_last_chunk(accepted);
+    irq_high_cycle = -1;
+    wait_beats("pass-done timing");
+    wait_cycles(20);
+    if (irq_high_cycle < 0) fail("pass-done timing: irq never rose");
+    latency = irq_high_cycle - accepted;
+    finish_case("pass-done timing", 1'b1, 1'b0);
+
+    tight = 0;
+    for (int offset = -12; offset <= 4; offset++) begin
+      string what;
+      what = $sformatf("W1C at offset %0d of pass done", offset);
+      restart_into("short", what);
+      release_last_chunk(accepted);
+      irq_high_cycle = -1;
+      axi_write_ext(REG_IRQ_STATUS, 32'h2, 4'hF, accepted + latency + offset, 0, 1'b0, resp);
+      if (resp != RESP_OKAY) fail($sformatf("%s: answered %0d", what, resp));
+      wait_beats(what);
+      wait_cycles(20);
+      read_reg(REG_IRQ_STATUS, value);
+      if (irq_high_cycle < 0) begin
+        fail($sformatf("%s: irq never rose", what));
+      end else begin
+        expected = irq_high_cycle >= wr_accept_cycle + 4;
+        if (irq_high_cycle == wr_accept_cycle + 2) tight++;
+        if (value !== {30'h0, expected, 1'b0})
+          fail($sformatf("%s: IRQ_STATUS %h, expected %h (irq high in cycle %0d, awready in cycle %0d)", what,
+                         value, {expected, 1'b0}, irq_high_cycle, wr_accept_cycle));
+      end
+      finish_case(what, 1'b1, 1'b0);
+      write_ok(REG_IRQ_STATUS, 32'h3);
+    end
+    if (tight == 0) fail("no W1C took effect in the cfg cycle after the pass-done event");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1922,6 +1976,8 @@ module diaspore_spmm_tb;
     int start;
     int accepted;
     int latency;
+    int head_waits [2] = '{12, 150};
+    int head_latency [2] = '{-1, -2};
 
     fill_owed_exact = 1'b0;
 
@@ -1933,10 +1989,14 @@ module diaspore_spmm_tb;
     nz_gap_percent = 10;
     start_case(n_chunks);
     wait_nz_index(n_chunks / 3);
-    res_mode = RES_HIGH;
     restart_nz_limit = MAX_CHUNKS;
     reset_core_at(core_cycle + 4, 4);
+
+    // res_ready stays low over the end of the reset, which must not count as a result stall
+    res_mode = RES_LOW;
     wait_resets_over();
+    wait_cycles(20);
+    res_mode = RES_HIGH;
     nz_gap_percent = 0;
     after_core_reset("core reset in traffic", 1'b1);
     write_ok(REG_IRQ_STATUS, 32'h3);
@@ -1965,6 +2025,38 @@ module diaspore_spmm_tb;
     expect_reg(REG_CTRL, 32'h3, '1, "CTRL kept over a core reset");
     write_ok(REG_IRQ_STATUS, 32'h3);
     run_short("short case after a reset during a load", 1'b0);
+
+    // The first chunk waits at the FIFO head for its descriptor, so the idle term stays clear. The time
+    // from the COMMIT to fill_ready must therefore be the same after a short and a long wait.
+    foreach (head_waits[i]) begin
+      string what;
+      what = $sformatf("COMMIT after the first chunk waited %0d cycles", head_waits[i]);
+      stage_descriptor(0, resp);
+      recovery_case = "short";
+      restart_nz_limit = 1;
+      fill_limit = 0;
+      reset_core_at(core_cycle + 2, 4);
+      wait_resets_over();
+      fill_ready_cycle = -1;
+      axi_write_ext(REG_COMMIT, 32'h0, 4'hF, core_rst_at + core_rst_len + head_waits[i], 0, 1'b0, resp);
+      if (resp != RESP_OKAY) fail($sformatf("%s: COMMIT answered %0d", what, resp));
+      if (nz_index != 1 || accept_cycle[0] > core_rst_at + core_rst_len + 4)
+        fail($sformatf("%s: the first chunk was not waiting when the COMMIT arrived", what));
+      wait_cycles(40);
+      if (fill_ready_cycle < 0) begin
+        fail($sformatf("%s: no fill_ready", what));
+      end else begin
+        head_latency[i] = fill_ready_cycle - wr_accept_cycle;
+        note($sformatf("%s: fill_ready %0d cycles after the COMMIT", what, head_latency[i]));
+      end
+      write_ok(REG_IRQ_STATUS, 32'h3);
+      fill_limit = MAX_FILL;
+      fill_rows_committed = desc_load(0);
+      run_short(what, 1'b1);
+    end
+    if (head_latency[0] != head_latency[1])
+      fail($sformatf("fill_ready %0d cycles after a COMMIT for a chunk that waited %0d cycles, %0d after %0d",
+                     head_latency[1], head_waits[1], head_latency[0], head_waits[0]));
 
     // a COMMIT crossing to the core, with the reset in each core cycle around it
     for (int offset = -4; offset <= 6; offset++) begin
@@ -2386,6 +2478,7 @@ module diaspore_spmm_tb;
     fill_hold = 1'b0;
     fill_owed_exact = 1'b1;
     fill_ready_seen = 1'b0;
+    fill_ready_cycle = -1;
     first_fill_cycle = -1;
     last_fill_cycle = -1;
     res_mode = RES_HIGH;
@@ -2430,6 +2523,7 @@ module diaspore_spmm_tb;
     rready_percent = 100;
     cfg_reset_gen = 0;
     ctrl_enabled = 1'b0;
+    irq_high_cycle = -1;
     commits_done = 0;
     commit_pause = 1'b0;
     commit_parked = 1'b0;

@@ -439,13 +439,16 @@ Floorplan
 Core size
 ---------
 
-The cell estimate is 7,700 to 8,500 um2 of standard cells (about 50,000 cells,
-of which 8,000 to 10,000 are flip-flops as SDFHx1). The macros take 2,247 um2
-(three FIFO macros of 281 um2 and four x copies of 351 um2). At a starting
-utilization of 54%, counting the macros, the core needs 18,400 to 19,900 um2.
-As a 2:1 rectangle with the long edge south that is about 192 x 96 um to
-199 x 100 um. The first synthesis counts the cells and fixes the size, and the
-outline is frozen with the RTL.
+The plan estimated 7,700 to 8,500 um2 of standard cells (about 50,000 cells,
+of which 8,000 to 10,000 are flip-flops as SDFHx1). The first synthesis at
+LANES = 2 gave 8,177 um2 and 13,581 flops. The macros take 3,652 um2 (three
+FIFO macros of 281 um2 and four x copies of 702 um2). At a starting
+utilization of 54%, counting the macros, the core needs 8,177 + 3,652 =
+11,829 um2 / 0.54 = 21,905 um2, and as a 2:1 rectangle with the long edge
+south that is 209.5 x 104.8 um (209.5 x 104.8 = 21,956 um2 after snapping to
+rows and sites). The routed layout reports a core of 210.06 x 105.03 um inside
+a die of 215.46 x 110.43 um, which leaves 2.7 um on each side for the pins.
+Taps, the clock trees, scan and repair then bring the utilization to 61%.
 
 Macros and channels
 -------------------
@@ -455,9 +458,12 @@ stays free for the wide buses and their registers. The three FIFO macros sit
 above the nonzero pins and the four x copies above the fill pins. Each macro
 has its pins on one long side, and that side faces a channel at least 10 um
 wide for the address logic and the hold buffers that the 50 ps hold time needs.
-Even with a separate channel at each of the seven pin sides, the row is
-25.1 + 33.4 + 70 = 128.5 um wide against a core of at least 192 um. The x
-copies are 42 um tall, which leaves about 54 um below them for the datapath.
+Each macro has its pins on one long side, so the macros stand in
+back-to-back pairs whose pin sides face 12 um channels. The row is
+3 x 8.36 + 4 x 16.72 + 3 x 12 = 128 um wide against a core of 210 um. The x
+copies are 42 um tall, which leaves about 63 um below them for the datapath.
+Pairs stand 108 nm apart, not abutted, because the obstructions inside two
+abutted macros break the wide-metal spacing rule.
 
 Data flows west to east along the south half, from the nonzero pins to the
 result pins. The AXI registers and the control sit at the west edge. The column
@@ -475,10 +481,10 @@ to east with each bus bit-ascending:
    nz_data[0..191] nz_valid nz_ready fill_data[0..127] fill_valid fill_ready
    res_data[0..239] res_valid res_ready
 
-That is 192 + 1 + 1 + 128 + 1 + 1 + 240 + 1 + 1 = 566 pins. A 192 um edge has
-4,000 M5 tracks at the 48 nm pitch. The pins would fill 27.2 um at one per
-track, so they can be spread to lie below the units they feed, about seven
-tracks apart if spread over the whole edge. The project writes this order once
+That is 192 + 1 + 1 + 128 + 1 + 1 + 240 + 1 + 1 = 566 pins. A 210 um edge has
+4,375 M5 tracks at the 48 nm pitch. The pins would fill 27.2 um at one per
+track, so they are spread evenly over the whole edge, about 0.37 um (seven to
+eight tracks) apart, and lie below the units they feed. The project writes this order once
 as the pin-order file, and the pin placement reads it.
 
 Clocks, resets, AXI4-Lite, irq and scan use the west edge on M4, 144 pins on
@@ -562,3 +568,13 @@ At LANES = 2 the x copies become fakeram_256x64, the fill port uses bits 0 to
 63, a chunk can close eight results and the result term gains the split hold.
 The port widths do not change. The macro area grows to 3,652 um2 and the cell
 area to 8,177 um2, which sizes the core at 54% to 209.5 x 104.8 um.
+
+
+RTL freeze
+==========
+
+The RTL is frozen with LANES = 2. Synthesis gives 56,914 cells and the routed
+layout holds 62,708. The outline is fixed at a die of 215.46 x 110.43 um
+(23,793 um2) and a core of 210.06 x 105.03 um, sized for 54% utilization from
+the synthesized cell area and the macros. After the freeze an RTL change needs
+a reason from a report, a review or a failing test.

@@ -38,3 +38,13 @@ in the files named in the last column.
      - not routed
      - 8,177 (synthesis)
      - lanes_trial.rst
+   * - LANES = 2, first full layout and sign-off
+     - 5cbd22c
+     - routed, filled, GDS
+     - +41.9 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 4 tracks at global route
+     - 0
+     - 9,776 (placed cells)
+     - first_full_run.rst

@@ -83,8 +83,9 @@ covers each case. Their results are kept in the run table, not here.
      - Results are packed in row and lane order. Only a chunk with more than
        four results splits, with a hold decided one stage before the result
        register.
-     - Trial synthesis at LANES = 2. A throughput run at LANES = 2 only if that
-       value is chosen.
+     - Trial synthesis and placement at both values (runs/lanes_trial.rst),
+       which chose LANES = 2. workload: chunks_per_kcycle at LANES = 2.
+       stalls, random, flags, passes: split chunks with random res_ready.
    * - R8
      - Sums that wait for the closing add and the slot fields carried with
        them bring about 8,000 flip-flops, not 6,000. The planned core would
@@ -93,8 +94,8 @@ covers each case. Their results are kept in the run table, not here.
      - Estimate raised to 8,000 to 10,000 flip-flops and a core of about
        192 x 96 to 199 x 100 um. Increments travel down the pipeline instead
        of 24-bit rows.
-     - First synthesis: cell and flip-flop counts, then the floorplan sized
-       from them.
+     - First synthesis: 13,581 flip-flops at LANES = 2, and the floorplan
+       sized the core from the synthesized area (runs/lanes_trial.rst).
    * - R9
      - Last nonzero in slot 3 and the next beat six cycles later. The result
        leaves 41 cycles after the beat with the last nonzero, and the format

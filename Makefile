@@ -186,7 +186,7 @@ final_checks: layout
 # Function checks on the RTL, the flow through placement with its own
 # checks, equivalence of the placed netlist, and the early sign-off on the
 # placed DEF. Each own check is also run on a bad input and must fail there.
-ci: model_tests check_scripts ci_function place check_sdc check_floorplan equiv ci_early
+ci: model_tests check_scripts ci_function place check_sdc check_floorplan check_floorplan_bad equiv ci_early
 	@echo "ci: all steps passed"
 
 model_tests:
@@ -194,6 +194,12 @@ model_tests:
 
 ci_function:
 	signoff run signoff/diaspore_spmm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+
+# The floorplan check must fail when two south pins trade places.
+check_floorplan_bad: $(PD)/place/diaspore_spmm.odb
+	@mkdir -p build/checks
+	awk '!/^#/ && ++n == 1 { first = $$0; next } !/^#/ && n == 2 { print; print first; next } { print }' flow/pin_order.txt > build/checks/pin_order_swapped.txt
+	$(call must_fail,floorplan_swapped,the pin-order file says,$(PYTHON) scripts/check_floorplan.py --floorplan $(PD)/floorplan/diaspore_spmm.def --placed $(PD)/place/diaspore_spmm.def --pin-order build/checks/pin_order_swapped.txt)
 
 ci_early: $(PD)/place/diaspore_spmm.odb
 	signoff run signoff/diaspore_spmm.toml --early $(PD)/place/diaspore_spmm.def --out build/signoff/ci-early

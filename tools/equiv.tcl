@@ -91,10 +91,15 @@ foreach port [split [string range $text {*}$port_range] ,] {
 set text [string replace $text {*}$port_range [join $ports ",\n    "]]
 set kept {}
 set dropped 0
+# scan_out stays as an inner wire, so that the buffers that drive it keep
+# a declared load.
 foreach line [split $text \n] {
-    if {[regexp {^\s*output\s+\[\d+:\d+\]\s+scan_out;} $line]
-            || [regexp {^\s*assign\s+scan_out\[} $line]
-            || [regexp {^\s*[A-Za-z]\w*\s+\S+\s*\(\s*\);\s*$} $line]} {
+    if {[regexp {^(\s*)output(\s+\[\d+:\d+\]\s+scan_out;.*)$} $line -> indent rest]} {
+        lappend kept "${indent}wire$rest"
+        incr dropped
+        continue
+    }
+    if {[regexp {^\s*[A-Za-z]\w*\s+\S+\s*\(\s*\);\s*$} $line]} {
         incr dropped
         continue
     }

@@ -180,7 +180,35 @@ final_checks: layout
 	        $(VIEWER) scripts/clock_skew.tcl > build/checks/clock_skew_$$corner.log 2>&1 || status=1; \
 	    grep -E '^clock_skew' build/checks/clock_skew_$$corner.log || status=1; \
 	done; \
+	$(MAKE) --no-print-directory ir_drop || status=1; \
 	exit $$status
+
+# Static IR drop at the workload's activity
+# The workload runs twice on the final netlist. The first run finds the
+# window of the back-to-back stream, and the second dumps the block over
+# that window. The kit models RVT cells only, and the other Vt flavours
+# have the same function, so the netlist copy names the RVT cells.
+IR := build/ir
+IR_SIM = $(subst {filelist},$(IR)/files.f,$(subst {top},ir_drop_tb,$(SIM_GATES))) +test=workload +case=workload
+CELL_MODELS := $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM)/verilog/stdcell/empty.v
+
+$(IR)/workload.vcd: $(FINAL_NETLIST) tb/diaspore_spmm_tb.sv scripts/ir_drop_tb.sv $(wildcard sim/*.v tests/cases/workload/*)
+	@mkdir -p $(IR)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(FINAL_NETLIST) > $(IR)/netlist.v
+	printf '%s\n' $(abspath $(CELL_MODELS) $(wildcard sim/*.v) $(IR)/netlist.v tb/diaspore_spmm_tb.sv scripts/ir_drop_tb.sv) > $(IR)/files.f
+	$(IR_SIM) > $(IR)/window.log 2>&1 || { tail -5 $(IR)/window.log; exit 1; }
+	@grep -q '^BENCH PASS' $(IR)/window.log || { echo "ir_drop: the workload run failed"; tail -5 $(IR)/window.log; exit 1; }
+	from=$$(sed -n 's/^FIGURE stream_start_ns //p' $(IR)/window.log); \
+	to=$$(sed -n 's/^FIGURE stream_end_ns //p' $(IR)/window.log); \
+	test -n "$$from" -a -n "$$to" || { echo "ir_drop: no stream window in $(IR)/window.log"; exit 1; }; \
+	$(IR_SIM) +vcd=$@ +from_ns=$$from +to_ns=$$to > $(IR)/dump.log 2>&1 || { tail -5 $(IR)/dump.log; exit 1; }; \
+	grep '^ir_drop_tb: VCD from' $(IR)/dump.log || { echo "ir_drop: no VCD written"; exit 1; }
+
+.PHONY: ir_drop
+ir_drop: $(IR)/workload.vcd $(FINAL)/diaspore_spmm.def $(FINAL)/diaspore_spmm_ss.spef
+	@$(VIEWER) scripts/ir_drop.tcl > $(IR)/ir_drop.log 2>&1; status=$$?; \
+	grep '^ir_drop' $(IR)/ir_drop.log; \
+	test $$status -eq 0 && grep -q '^ir_drop: PASS' $(IR)/ir_drop.log
 
 # Continuous integration
 # Function checks on the RTL, the flow through placement with its own

@@ -48,3 +48,13 @@ in the files named in the last column.
      - 0
      - 9,776 (placed cells)
      - first_full_run.rst
+   * - IR drop at the workload's activity, own check
+     - 5cbd22c
+     - final layout
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not routed again
+     - 9,776 (placed cells)
+     - ir_drop.rst

@@ -4,13 +4,10 @@ import argparse
 import glob
 import os
 import re
-import shlex
-import subprocess
 import sys
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-KIT_MODELS = "platforms/asap7/verilog/stdcell"
-VT_SUFFIX = re.compile(r"_ASAP7_75t_(?:L|SL|SRAM)\b")
+from gate_sim import ROOT, VT_SUFFIX, defined_modules, kit_models, run, simulator_command, write_inputs
+
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 
 
@@ -100,16 +97,8 @@ def main():
     args = parser.parse_args()
 
     os.chdir(ROOT)
-    command = os.environ.get("SIM_GATES", "").strip()
-    if not command:
-        fail("SIM_GATES is not set (the gate-level simulator command, from tools/tools.mk)")
-    if "{filelist}" not in command or "{top}" not in command:
-        fail("SIM_GATES must hold the fields {filelist} and {top}")
-    flow_home = os.environ.get("FLOW_HOME", "")
-    kit = sorted(glob.glob(os.path.join(flow_home, KIT_MODELS, "asap7sc7p5t_*.v")))
-    if not flow_home or not kit:
-        fail(f"no cell models under $FLOW_HOME/{KIT_MODELS}")
-    kit.append(os.path.join(flow_home, KIT_MODELS, "empty.v"))
+    command = simulator_command(fail)
+    kit = kit_models(fail)
     for path in (args.netlist, args.chains):
         if not os.path.isfile(path):
             fail(f"missing {path}")
@@ -122,10 +111,7 @@ def main():
 
     # Models for every cell and macro
     models = args.models if args.models is not None else sorted(glob.glob("sim/*.v"))
-    defined = set(modules)
-    for path in kit + models:
-        with open(path) as handle:
-            defined.update(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
+    defined = set(modules) | defined_modules(kit + models)
     # Every Vt flavour is simulated with the kit's RVT model, which has the same function.
     text = VT_SUFFIX.sub("_ASAP7_75t_R", text)
     missing = sorted({VT_SUFFIX.sub("_ASAP7_75t_R", cell) for cell, _ in instances.values()} - defined)
@@ -133,47 +119,26 @@ def main():
         fail(f"no model for {', '.join(missing[:8])}")
 
     # Simulation inputs
-    os.makedirs(args.work, exist_ok=True)
     work = os.path.abspath(args.work)
-    netlist_copy = os.path.join(work, "netlist.v")
-    with open(netlist_copy, "w") as handle:
-        handle.write(text)
+    os.makedirs(work, exist_ok=True)
     table_path = os.path.join(work, "chains.hex")
     with open(table_path, "w") as handle:
         for length, inverted in table:
             handle.write(f"{(inverted << 31) | length:08x}\n")
-    setup = os.path.join(work, "setup.svh")
-    with open(setup, "w") as handle:
-        handle.write(f"`define SCAN_TOP {args.top}\n")
-        handle.write(f"`define SCAN_CHAINS {args.count}\n")
-        handle.write(f'`define SCAN_TABLE "{table_path}"\n')
-    filelist = os.path.join(work, "files.f")
-    with open(filelist, "w") as handle:
-        sources = [setup] + kit + [os.path.abspath(path) for path in models]
-        sources += [netlist_copy, os.path.join(ROOT, "scripts/scan_flush_tb.sv")]
-        handle.write("\n".join(sources) + "\n")
+    setup_lines = [f"`define SCAN_TOP {args.top}", f"`define SCAN_CHAINS {args.count}",
+                   f'`define SCAN_TABLE "{table_path}"']
+    filelist = write_inputs(work, text, setup_lines, kit, models, "scripts/scan_flush_tb.sv")
 
     # Run
-    words = [word.replace("{filelist}", filelist).replace("{top}", "scan_flush_tb")
-             for word in shlex.split(command)]
-    log_path = os.path.join(work, "sim.log")
     lengths = [length for length, _ in table]
     print(f"scan_flush: {args.netlist}, {args.count} chains of {min(lengths)} to {max(lengths)} flops")
-    try:
-        run = subprocess.run(words, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                             timeout=args.timeout, cwd=work)
-    except subprocess.TimeoutExpired:
-        fail(f"simulation ran past {args.timeout} s")
-    except OSError as error:
-        fail(f"simulator did not start: {error}")
-    with open(log_path, "w") as handle:
-        handle.write(run.stdout)
-    for line in run.stdout.splitlines():
+    process, log_path = run(command, filelist, "scan_flush_tb", work, args.timeout, fail)
+    for line in process.stdout.splitlines():
         if line.startswith("chain "):
             print(line)
 
-    if run.returncode != 0 or "SCAN FLUSH PASS" not in run.stdout or "SCAN FLUSH FAIL" in run.stdout:
-        fail(f"simulator exit {run.returncode}, see {log_path}")
+    if process.returncode != 0 or "SCAN FLUSH PASS" not in process.stdout or "SCAN FLUSH FAIL" in process.stdout:
+        fail(f"simulator exit {process.returncode}, see {log_path}")
     print("scan_flush: PASS")
 
 

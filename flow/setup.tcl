@@ -6,15 +6,20 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 2}]
 set x_macro [expr {$lanes == 2 ? "fakeram_256x64" : "fakeram7_256x32"}]
 
-# Slow corner
+# Standard cells of one corner (SS or FF)
 # SLVT is loaded for repair only. Synthesis maps to LVT and RVT.
-foreach vt {LVT RVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+proc read_cell_libraries {corner} {
+    foreach vt {LVT RVT SLVT} {
+        read_liberty $::platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty $::platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty $::platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty $::platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
 }
+
+# Slow corner
+read_cell_libraries SS
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_liberty $platform/lib/NLDM/$x_macro.lib
 

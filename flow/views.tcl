@@ -4,13 +4,7 @@ set corner $::env(CORNER)
 set views build/views
 
 if {$corner eq "ff"} {
-    foreach vt {LVT RVT SLVT} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
-    }
+    read_cell_libraries FF
 }
 
 # One scene only. With both corners loaded the fast model would take the

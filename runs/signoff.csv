@@ -1,0 +1,20 @@
+name,figure,value
+diaspore_spmm,bench_chunks_per_kcycle,1000
+diaspore_spmm,bench_close_latency_max,35
+diaspore_spmm,bench_cycles,2998
+diaspore_spmm,bench_load_stall_max,256
+diaspore_spmm,bench_pass_end_latency_max,37
+diaspore_spmm,bench_row_latency_max,36
+diaspore_spmm,bench_stream_end_ns,2806
+diaspore_spmm,bench_stream_start_ns,304
+diaspore_spmm,cell_area_um2,9776.24
+diaspore_spmm,core_area_um2,22062.6
+diaspore_spmm,die_area_um2,23793.2
+diaspore_spmm,excepted_endpoints,0
+diaspore_spmm,exceptions,2
+diaspore_spmm,hold_slack_ns,0.007023
+diaspore_spmm,period_ns,1
+diaspore_spmm,setup_slack_ns,0.041851
+diaspore_spmm,synth_cells,56914
+diaspore_spmm,timed_endpoints,56380
+diaspore_spmm,wire_length_um,278321

@@ -76,4 +76,34 @@ Causes and fixes:
   check stands in.
 * record: waits for a run without an error.
 
-Not run in this record: a whole sign-off with the fixed configuration.
+Second run
+----------
+
+With the configuration fixed, a second whole run on the same layout
+(``signoff run signoff/diaspore_spmm.toml -j 8 --record``, 15 minutes) passed
+26 checks with the same slack, and wrote ``runs/signoff.csv``. Power and ir
+stayed open on the locked macro table. The only failure was the pending row
+for record, which no longer covered a failing item and was removed::
+
+    FAIL  record       0 of 1 items passed
+            fail pending/*: nothing fails under the pending row diaspore_spmm:record: remove the row
+    SIGNOFF FAIL diaspore_spmm (not signed off): 26 passed; failed: record; open: power, ir
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First run
+     - Second run
+   * - structure
+     - FAIL (10 constant outputs, 77 unread inputs)
+     - PASS
+   * - sdc
+     - FAIL (scan ports in func mode)
+     - PASS
+   * - power, ir
+     - ERROR
+     - open (pending)
+   * - record
+     - ERROR (no runs/signoff.csv)
+     - written

@@ -58,3 +58,13 @@ in the files named in the last column.
      - not routed again
      - 9,776 (placed cells)
      - ir_drop.rst
+   * - LANES = 2, second sign-off on the same layout
+     - 950c6c7
+     - routed, filled, GDS
+     - +41.9 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 4 tracks at global route
+     - 0
+     - 9,776 (placed cells)
+     - first_full_run.rst

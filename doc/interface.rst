@@ -300,7 +300,7 @@ Fill beat
 ---------
 
 Lane L of the x row is at fill_data[32L+31:32L]. Bits above 32 x LANES are not
-read, so at LANES = 1 only [31:0] is used. The rows of one load arrive in order
+read, so at LANES = 2 only [63:0] is used. The rows of one load arrive in order
 0, 1, 2 and so on.
 
 Result beat

@@ -339,11 +339,11 @@ Memories
      - 128 chunks of 192 bits. Read and write clocks are both core_clk,
        ungated.
    * - x copies
-     - fakeram7_256x32 (single port)
-     - 8.36 x 42.0
+     - fakeram_256x64 (single port)
+     - 16.72 x 42.0
      - 4
-     - One copy per slot, clocked by core_clk. At LANES = 2 they become
-       fakeram_256x64 (16.72 x 42.0 um).
+     - One copy per slot, clocked by core_clk. At LANES = 1 they would be
+       fakeram7_256x32 (8.36 x 42.0 um).
 
 Each macro sits behind a wrapper, ``fifo_ram`` for the FIFO and ``x_ram`` for
 the x copies. The kit's own models do not match the macros' ports, so the
@@ -538,13 +538,15 @@ Budgets and margins
      - Measured on the final layout by the project's skew script.
    * - Vt mix
      - SLVT at most 32% of cells
-     - At 50,000 cells that is 16,000 SLVT cells. LVT is unrestricted.
+     - At 62,708 placed cells that is 20,066 SLVT cells. LVT is unrestricted.
        Measured by the project's Vt mix script.
    * - IR drop
      - 3% per rail
      - 21 mV on VDD and on VSS at the typical corner's 0.7 V, at the workload
-       run's activity. The seven macros count 2 mW each (14 mW, 20 mA). The
-       cell power comes from the workload run and is not known yet.
+       run's activity. Each 128x64 macro counts 2 mW. The specification
+       gives 2 mW for a 256x32 macro, so each 256x64 x copy counts 4 mW as
+       two of them (22 mW for the seven macros). Cell power comes from the
+       workload run (runs/ir_drop.rst).
    * - Area
      - 54% starting utilization
      - See `Core size`_. Fixed by the first synthesis.

@@ -14,6 +14,7 @@ diaspore_spmm,excepted_endpoints,0
 diaspore_spmm,exceptions,2
 diaspore_spmm,hold_slack_ns,0.007023
 diaspore_spmm,period_ns,1
+diaspore_spmm,power_mw,95.2672
 diaspore_spmm,setup_slack_ns,0.041851
 diaspore_spmm,synth_cells,56914
 diaspore_spmm,timed_endpoints,56380

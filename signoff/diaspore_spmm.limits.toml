@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 placed cells; this ceiling is twice that.
+# The specification estimates about 50,000 placed cells; this ceiling is twice that.
 cells = 100000
 
 [limits]
@@ -12,8 +12,10 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Macro power at the sustained workload
+# At LANES = 2 each x copy is one 256x64 macro, counted as two 256x32 macros.
 [power]
-macro_mw.fakeram7_256x32 = 2.0
+macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeregfile_128x64 = 2.0
 
 # Clocks by mode
@@ -85,3 +87,8 @@ max = 40
 [[goal]]
 figure = "bench_load_stall_max"
 max = 256
+
+# Outline fixed at RTL freeze: die 215.46 x 110.43 um
+[[goal]]
+figure = "die_area_um2"
+max = 23794

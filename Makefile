@@ -12,7 +12,7 @@ PD := build/pd
 NETLIST := $(SYNTH_DIR)/diaspore_spmm.v
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all synth floorplan place check_floorplan check_sdc image cts route finish layout views signoff clean FORCE
+.PHONY: all synth floorplan place check_floorplan check_sdc image cts route finish layout views read_views read_views_bad signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -129,7 +129,8 @@ finish: $(FINAL)/diaspore_spmm.gds
 layout: finish
 
 # Hand-off views
-# Liberty is written in one session for each corner, LEF and SDC at ss.
+# Liberty is written in one session for each corner and the LEF at ss.
+# Each mode's SDC is written in a session of its own.
 # The models are made from a copy of the constraints without
 # set_driving_cell.
 VIEWS := build/views
@@ -143,7 +144,12 @@ $(VIEWS)/model.sdc: $(VIEWS)/inputs.sha
 $(VIEWS)/diaspore_spmm_%.lib: $(VIEWS)/model.sdc | $(FINAL)/diaspore_spmm.gds
 	CORNER=$* $(PNR) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
 
-$(VIEWS)/diaspore_spmm.lef $(VIEWS)/diaspore_spmm.sdc: $(VIEWS)/diaspore_spmm_ss.lib
+$(VIEWS)/diaspore_spmm.lef: $(VIEWS)/diaspore_spmm_ss.lib
+	@test -s $@
+
+$(VIEWS)/diaspore_spmm_%.sdc: constraints/%.sdc flow/views_sdc.tcl $(VIEWS)/inputs.sha | $(FINAL)/diaspore_spmm.gds
+	MODE=$* $(PNR) flow/views_sdc.tcl > $(VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
+	@if grep -E 'STA-[0-9]+\] .* not found' $(VIEWS)/sdc_$*.log; then echo "views: a constraint names nothing"; exit 1; fi
 	@test -s $@
 
 $(VIEWS)/diaspore_spmm.gds $(VIEWS)/diaspore_spmm.v: $(VIEWS)/diaspore_spmm.%: $(FINAL)/diaspore_spmm.% $(VIEWS)/inputs.sha
@@ -152,11 +158,37 @@ $(VIEWS)/diaspore_spmm.gds $(VIEWS)/diaspore_spmm.v: $(VIEWS)/diaspore_spmm.%: $
 $(VIEWS)/diaspore_spmm_%.spef: $(FINAL)/diaspore_spmm_%.spef $(VIEWS)/inputs.sha
 	cp $< $@
 
-views: $(addprefix $(VIEWS)/diaspore_spmm,.gds .lef .v .sdc _ss.lib _ff.lib _ss.spef _ff.spef) $(VIEWS)/pin_order.txt
+views: $(addprefix $(VIEWS)/diaspore_spmm,.gds .lef .v _func.sdc _shift.sdc _ss.lib _ff.lib _ss.spef _ff.spef) $(VIEWS)/pin_order.txt
 
 $(VIEWS)/pin_order.txt: flow/pin_order.txt
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The views read back in fresh sessions: the abstract beside the routed
+# DEF, then the netlist with both models and each mode's SDC, then the
+# models' port timing by interface.
+READ_VIEWS := build/views/read
+
+read_views: views
+	@mkdir -p $(READ_VIEWS)
+	@status=0; \
+	for step in abstract func shift; do \
+	    STEP=$$step $(PNR) scripts/read_views.tcl > $(READ_VIEWS)/$$step.log 2>&1 || status=1; \
+	    grep -E '^read_views' $(READ_VIEWS)/$$step.log || status=1; \
+	    if grep -E 'STA-[0-9]+\] .* not found|ERROR' $(READ_VIEWS)/$$step.log; then status=1; fi; \
+	done; \
+	$(PYTHON) scripts/liberty_table.py --lib ss=$(VIEWS)/diaspore_spmm_ss.lib --lib ff=$(VIEWS)/diaspore_spmm_ff.lib \
+	    --sdc constraints/func.sdc --config signoff/diaspore_spmm.toml > $(READ_VIEWS)/liberty_table.txt 2>&1 || status=1; \
+	cat $(READ_VIEWS)/liberty_table.txt; \
+	exit $$status
+
+# The same reads on damaged copies of the views, each of which must fail
+read_views_bad: views
+	@mkdir -p build/checks/views_bad
+	$(PYTHON) scripts/damage_views.py --views $(VIEWS) --out build/checks/views_bad
+	$(call must_fail,views_swapped_pins,do not follow the pin-order file,STEP=abstract VIEWS=build/checks/views_bad REPORT_DIR=build/checks/views_bad/read $(PNR) scripts/read_views.tcl)
+	$(call must_fail,views_stray_port,name a missing object,STEP=func SDC=build/checks/views_bad/diaspore_spmm_func.sdc $(PNR) scripts/read_views.tcl)
+	$(call must_fail,views_lost_arc,has no timing arc,$(PYTHON) scripts/liberty_table.py --lib ss=build/checks/views_bad/diaspore_spmm_ss.lib --sdc constraints/func.sdc --config signoff/diaspore_spmm.toml)
 
 # Sign-off
 # The whole run judges the final layout, then the project's own checks
@@ -166,6 +198,7 @@ FINAL_NETLIST := $(FINAL)/diaspore_spmm.v
 signoff: layout views
 	@status=0; \
 	signoff run signoff/diaspore_spmm.toml || status=1; \
+	$(MAKE) --no-print-directory read_views || status=1; \
 	$(MAKE) --no-print-directory final_checks || status=1; \
 	exit $$status
 

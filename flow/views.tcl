@@ -24,5 +24,4 @@ write_timing_model -scene $corner -library_name diaspore_spmm_$corner $views/dia
 
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/diaspore_spmm.lef
-    write_sdc $views/diaspore_spmm.sdc
 }

@@ -296,6 +296,27 @@ beat, which leaves in the next unstalled cycle. A split chunk thus costs one
 extra cycle with res_ready high, and every beat leaves exactly once. The input register, the FIFO write port and the fill writes are not held,
 because they have their own flow control.
 
+The idle term is exact to the cycle, because it can hold a descriptor. The
+issue stage counts unstalled cycles since its last issue (a chunk or a pass-end
+token). The count restarts after each issue and stops at 41, so with the cycle
+after the issue as the first, the term can first be set in the 42nd unstalled
+cycle, and it stays set until one of its conditions goes away. The stall is
+high in the cycle after each cycle with the term set. A descriptor is taken in
+the first cycle in which it is pending, no pass is open or ending, no load is
+running and the stall is low. A descriptor that becomes pending in the 43rd
+quiet cycle or later is therefore taken one cycle later than one that becomes
+pending earlier. With LOAD_ROWS above 0, fill_ready then rises one cycle later
+too, and this is the only place where the term shows at the ports. A load holds
+the term off up to and including the cycle in which its last row is written.
+After a quiet period of 41 cycles or more, a descriptor that becomes pending
+in the first cycle after that is taken at once, and one that becomes pending a
+cycle later is taken one cycle late.
+
+A COMMIT write flips the commit toggle at the cfg_clk edge that accepts it.
+The descriptor is pending from the next core_clk edge. When nothing holds it,
+it is taken in that cycle and fill_ready rises at the third core_clk edge after
+the accepting cfg_clk edge, or at the fourth behind an idle stall.
+
 Because the load term is set only in write cycles, the pipeline drains in
 every cycle without a fill write. A streamer that holds back fill data until
 the previous pass's last results arrive therefore gets them, and a gap in the

@@ -2,12 +2,72 @@
 Integration notes
 =================
 
-Each of the 32 engines is a flat hard block, ``diaspore_spmm``, that abuts its
-own panel streamer with the block's south edge. The streamer drives the
-nonzero and fill buses and takes the results. Software reaches the block over
-AXI4-Lite on the west edge. The ports and registers are specified in the
-interface document (interface.rst), and what follows is what the chip needs to
-get right around them.
+Each of the 32 engines is a flat hard block, ``diaspore_spmm``, of 215.46 x
+110.43 um that abuts its own panel streamer with the block's south edge. The
+streamer drives the nonzero and fill buses and takes the results. Software
+reaches the block over AXI4-Lite on the west edge. The ports and registers are
+specified in the interface document (interface.rst), and what follows is what
+the chip needs to get right around them. Figures come from the sign-off run
+and the view reads of the commit that the README names.
+
+
+Clocks
+======
+
+core_clk runs at 1.0 GHz and cfg_clk at 500 MHz. Both must come from one
+source, with each cfg_clk rising edge on a core_clk rising edge (cfg_clk edges
+at 0, 2 and 4 ns, core_clk edges at 0, 1 and 2 ns). The block has no
+synchronizers. Every path between the two domains is timed as a 1.0 ns path,
+from a core_clk edge to the next cfg_clk edge or back, and the commit, load done
+and pass done events cross as toggles on those paths. The chip must therefore
+deliver the two clocks phase aligned at the block's pins.
+
+The block's constraints define both clocks in phase at their pins, with 30 ps
+of setup and 8 ps of hold uncertainty. On the final layout the crossing paths
+have this much slack beyond that uncertainty (one corner loaded per session,
+extracted parasitics of the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Setup slack, SS
+     - Hold slack, FF
+   * - core_clk to cfg_clk
+     - 271 ps
+     - 21 ps
+   * - cfg_clk to core_clk
+     - 261 ps
+     - 32 ps
+
+A cfg_clk pin that is late against core_clk eats into the first hold slack, and
+an early one into the second. We ask for the two pins to be within 20 ps of
+each other at every corner, which leaves the block's setup margins untouched.
+Inside the block the two trees are balanced at the crossing registers: the mean
+clock arrival at the registers is 253 ps for core_clk and 268 ps for cfg_clk at
+SS, and 153 ps and 156 ps at FF.
+
+
+Resets
+======
+
+core_rst_n and cfg_rst_n are active low and must be released synchronously to
+their own clock. Each must be held low for at least four cycles of its own
+clock (4 ns for core_rst_n and 8 ns for cfg_rst_n). They can be asserted alone
+or together and released in any order. Each is registered at its pin, so the
+logic behind it sees the reset one cycle later.
+
+While the core is in reset, the AXI side stays up. STATUS shows the core in
+reset, the pending flag reads 0 and COMMIT answers SLVERR. A core reset drops
+the stream, the pending descriptor and any load in progress, and clears the
+counters. The streamer must restart with the first chunk of a pass afterwards,
+and software must commit a new descriptor and load the tile again if a load was
+cut short. A load done or pass done event in flight at the reset is lost.
+
+While the cfg side is in reset, the core keeps streaming its current pass and
+keeps any pending descriptor. A cfg reset clears the registers, the AXI state,
+IRQ_STATUS and irq. A commit that is in flight at the reset may be lost. No
+port accepts a transfer while the logic behind it is in reset.
 
 
 Result port
@@ -22,28 +82,21 @@ in every cycle that follows a cycle in which it drove res_ready high. A
 streamer that treats the port as ordinary valid/ready will lose beats when it
 lowers res_ready.
 
-A chunk that closes no row makes no beat, so gaps in res_valid are normal even
-when the stream is full. Row gaps above 255 are sent as extra nonzeros of value
-zero, and each of them comes back as a result with a zero sum that the streamer
-can drop.
-
-
-Pins
-====
-
-All streamer pins are on the south edge on M5, in this order from west to east,
-each bus bit-ascending:
+In this example res_ready falls in cycle 3 and rises in cycle 6. The beat B2
+still leaves in cycle 3, because res_ready was high in cycle 2. res_valid stays
+low in cycles 4 to 6 and B3 leaves in cycle 7.
 
 .. code-block:: text
 
-   nz_data[0..191] nz_valid nz_ready fill_data[0..127] fill_valid fill_ready
-   res_data[0..239] res_valid res_ready
+   cycle       0    1    2    3    4    5    6    7    8
+   res_ready   1    1    1    0    0    0    1    1    1
+   res_valid   1    1    1    1    0    0    0    1    1
+   res_data    B0   B1   --   B2   --   --   --   B3   B4
 
-The pin-order file holds this order and is the reference for the streamer's
-pins, so that the abutting wires run straight. Clocks, resets, AXI4-Lite, irq
-and scan are on the west edge on M4. The north and east edges have no pins.
-The block routes its signals on M1 to M7 and uses M8 and M9 for power, so no
-chip signal should be routed over it.
+A chunk that closes no row makes no beat, so gaps in res_valid are normal even
+when the stream is full (cycle 2 above). Row gaps above 255 are sent as extra
+nonzeros of value zero, and each of them comes back as a result with a zero
+sum that the streamer can drop.
 
 
 Latency
@@ -79,14 +132,14 @@ the previous pass streams:
    retry on SLVERR.
 
 One descriptor can wait while a pass runs, so the usual pattern is to commit
-pass n+1 as soon as pass n has taken its own. If pass n+1 has no load, its descriptor
-is committed before pass n's last chunk issues and its first chunk follows
-directly, the two passes run back to back without losing a cycle. A descriptor with LOAD_ROWS above 0 makes
-the block wait for the fill rows after the previous pass. The streamer must
-then send exactly LOAD_ROWS rows, starting at row 0, and it may hold them back
-until it has the previous pass's results, because the block drains its pipeline
-while no fill row is being written. A descriptor with PASS_CHUNKS = 0 only
-loads the tile.
+pass n+1 as soon as pass n has taken its own. If pass n+1 has no load and its
+descriptor is committed before pass n's last chunk issues, its first chunk
+follows directly and the two passes run back to back without losing a cycle.
+A descriptor with LOAD_ROWS above 0 makes the block wait for the fill rows
+after the previous pass. The streamer must then send exactly LOAD_ROWS rows,
+starting at row 0, and it may hold them back until it has the previous pass's
+results, because the block drains its pipeline while no fill row is being
+written. A descriptor with PASS_CHUNKS = 0 only loads the tile.
 
 For example, a 256-row load followed by passes of 100 and 200 chunks is three
 steps: commit {100, R0, 256}, wait for descriptor pending to read 0 (the load
@@ -97,80 +150,194 @@ IRQ_STATUS reports load done and pass done, each enabled in CTRL, and irq is
 their registered OR.
 
 
-Resets
-======
+Pins and routing
+================
 
-core_rst_n and cfg_rst_n are active low and must be released synchronously to
-their own clock. Each must be held low for at least four cycles of its own
-clock (4 ns and 8 ns). They can be asserted alone or together, in any order.
+All streamer pins are on the south edge on M5, in this order from west to east,
+each bus bit-ascending:
 
-A core reset drops the stream, the pending descriptor and any load in progress,
-and clears the counters. The streamer must restart with the first chunk of a
-pass after it, and software must commit a new descriptor and load the tile
-again if a load was cut short. The AXI side stays up during a core reset and
-shows it in STATUS. A cfg reset clears the registers and the interrupt but
-leaves the stream running. No port accepts a transfer while the logic behind it
-is in reset.
+.. code-block:: text
 
+   nz_data[0..191] nz_valid nz_ready fill_data[0..127] fill_valid fill_ready
+   res_data[0..239] res_valid res_ready
 
-Clocks and test
-===============
+The pin-order file (``flow/pin_order.txt``, copied into the views) holds this
+order and is the reference for the streamer's pins, so that the abutting wires
+run straight. Clocks, resets, AXI4-Lite, irq and scan are on the west edge on
+M4. The north and east edges have no pins.
 
-core_clk runs at 1.0 GHz and cfg_clk at 500 MHz. Both must come from one
-source, with each cfg_clk rising edge on a core_clk rising edge (cfg_clk edges
-at 0, 2 and 4 ns, core_clk edges at 0, 1 and 2 ns). The block has no
-synchronizers and times every crossing between them as a 1.0 ns path, so the
-chip must deliver the two clocks phase aligned at the block's pins. The block's
-constraints define both clocks in phase at their pins with 30 ps of setup
-uncertainty, and any skew between the two pins comes out of that margin.
-
-scan_en must be low in functional use. In shift mode both clocks run at 200 MHz
-and scan_en is high. The 16 chains each belong to one clock and invert.
+The block routes its signals on M1 to M7 and carries its grid on M5 to M9. The
+LEF abstract obstructs M1 to M9 over the whole block, so the chip must route no
+signal across it. Signals reach the block only at its edge pins.
 
 
 Power
 =====
 
-The block's VDD and VSS pins are its M8 and M9 straps. The static IR drop inside
-the block is held to 3% of the supply on each rail at the workload's activity,
-with each of the seven macros counted at 2 mW. That 3% is the block's own
-share, and the chip's drop down to the block's M8 and M9 pins adds to it.
+VDD and VSS enter on the block's M8 and M9 straps, which are its supply pins
+(10 shapes on M8 and 20 on M9 for each net). The straps are 1.6 um wide at a
+10.8 um pitch, with VDD and VSS 1.0 um apart, horizontal on M8 and vertical on
+M9. The chip's grid should land on the M9 straps over the full height of the
+block.
+
+At the workload's activity the block draws 95.3 mW at the typical corner, of
+which 50.0 mW is in the seven macros (their Liberty power plus the stated 2 mW
+for each 128x64 macro and 4 mW for each 256x64 x copy). Fed ideally at its M9
+pins, its own static drop is 1.30% of the supply on VDD (9.1 mV) and 1.15% on
+VSS (8.1 mV), against its share of 3%. The chip's own drop down to the block's
+M9 pins adds to these figures and is not part of them.
 
 
-Deliverables
-============
+Scan
+====
+
+The block has 16 scan chains, stitched by location after placement. Chains 0
+to 12, 14 and 15 are on core_clk with 905 flops each. Chain 13 is on cfg_clk
+with 107 flops. Chain k runs from scan_in[k] to scan_out[k], and every chain
+inverts, because the scan flop has only an inverted output. In shift mode
+scan_en is high, both clocks run at 200 MHz in phase, and every clock gate is
+held open by its test enable. The scan ports are budgeted 2.0 ns in and out of
+the 5 ns test period. In functional use scan_en must be held low.
+
+
+Port timing
+===========
+
+``make read_views`` reads the two Liberty models back and tabulates each
+interface's worst setup, hold and clock-to-output at the pins, at 10 ps clock
+and data edges and the SDC's output loads (5 fF streamer, 10 fF AXI). The
+models count from the clock pin, so their numbers include the clock tree. The
+interface budgets of the specification count from the mean clock arrival at the
+block's registers, where the sign-off port check measures them. The last two
+columns take the mean arrival above off again, to compare with the budget.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+
+   * - Interface
+     - Corner
+     - Setup at pin (ps)
+     - Hold at pin (ps)
+     - Clock to out at pin (ps)
+     - Inside the block, in / out (ps)
+     - Budget inside the block (ps)
+   * - Streamer nonzeros
+     - SS
+     - 19
+     - 180
+     - 481 to 554
+     - 272 / 301
+     - 570 / 520
+   * - Streamer fill
+     - SS
+     - 59
+     - 179
+     - 448 to 497
+     - 312 / 244
+     - 570 / 520
+   * - Result
+     - SS
+     - 57
+     - 188
+     - 378 to 550
+     - 310 / 297
+     - 570 / 520
+   * - AXI4-Lite
+     - SS
+     - 244
+     - 214
+     - 406 to 669
+     - 512 / 401
+     - 970 / 970
+   * - Interrupt
+     - SS
+     -
+     -
+     - 427 to 449
+     - \- / 181
+     - \- / 970
+   * - Streamer nonzeros
+     - FF
+     - -12
+     - 123
+     - 267 to 313
+     - 141 / 160
+     - 570 / 520
+   * - Streamer fill
+     - FF
+     - 17
+     - 118
+     - 255 to 273
+     - 170 / 120
+     - 570 / 520
+   * - Result
+     - FF
+     - 26
+     - 117
+     - 213 to 313
+     - 179 / 160
+     - 570 / 520
+   * - AXI4-Lite
+     - FF
+     - 98
+     - 130
+     - 224 to 349
+     - 254 / 193
+     - 970 / 970
+
+Every hold figure stays below the mean clock arrival, so the block asks for no
+hold time beyond the clock edge at its registers (external minimum delays of
+0). res_ready's setup includes its path to every stall copy. The sign-off port
+check measured all of this exactly and passed. The reset inputs need at most
+-65 ps of setup at SS and 197 ps of hold, which is again below the tree's
+arrival.
+
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
 
    * - View
+     - File in ``build/views``
      - Content
    * - GDS
-     - Layout of the block, macros merged.
+     - ``diaspore_spmm.gds``
+     - Layout, the cells merged. The SRAM macros are black boxes of the kit.
    * - LEF
-     - Abstract with pins, obstructions and the M8/M9 supply pins.
-   * - Liberty, SS and FF
-     - Timing models of the block at the slow and fast corners.
+     - ``diaspore_spmm.lef``
+     - Abstract with the signal pins, the M8 and M9 supply pins and
+       obstructions on every layer.
+   * - Liberty
+     - ``diaspore_spmm_ss.lib``, ``diaspore_spmm_ff.lib``
+     - Timing models, each written in a session with only its corner loaded.
    * - Netlist
-     - Final Verilog netlist.
+     - ``diaspore_spmm.v``
+     - Final Verilog netlist, with scan.
    * - SPEF
-     - Parasitics of the routed block.
+     - ``diaspore_spmm_ss.spef``, ``diaspore_spmm_ff.spef``
+     - Parasitics of the routed block at each corner.
    * - SDC
-     - Constraints for func and shift modes.
-   * - Pin-order file
+     - ``diaspore_spmm_func.sdc``, ``diaspore_spmm_shift.sdc``
+     - Each mode's constraints as the timer holds them on the final layout,
+       with the port budgets resolved against a clock pin inside the block.
+   * - Pin order
+     - ``pin_order.txt``
      - The south-edge order above.
 
-``make views`` builds all of them from the final routed database. The
-individual targets are listed in the Makefile.
+``make views`` builds all of them from the final routed database, and ``make
+read_views`` reads them back as described in ``runs/views_read.rst``. The
+Liberty models are written from the functional constraints without their
+driving cells, so that no port driver's delay is counted into the arcs.
 
 
 Estimates
 =========
 
 The SRAM macros have typical-corner timing models only, so every timing figure
-that involves a macro pin is an estimate, in the block's Liberty views too.
-Until the first synthesis, the cell count, the core size and the choice of
-LANES are estimates. Power and IR drop come from the workload run of the
-testbench and are not known before it. The run table in ``runs/`` records which
-figures have been measured and on which database.
+that involves a macro pin is an estimate, in the block's Liberty views too. The
+macros' power is their Liberty power plus the stated figures, so the power and
+IR drop above are estimates as well. Power and IR drop come from the workload
+run of the testbench at the typical corner.

@@ -57,7 +57,9 @@
       "tests/cases/flags",
       "tests/cases/passes",
       "tests/cases/random",
-      "tests/cases/short"
+      "tests/cases/short",
+      "tests/cases/merges",
+      "tests/cases/idle"
     ],
     "seconds": 3,
     "timescale": "1ns/1ps",

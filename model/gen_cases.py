@@ -415,6 +415,77 @@ def case_passes(rng, lanes):
     return descriptors, chunks, fill
 
 
+def flagged_first(rng, pattern):
+    """First chunk of a pass with flags at the slots of pattern (bits 1 to 3), which close rows inside it."""
+    nonzeros = []
+    for slot in range(4):
+        if slot == 0:
+            increment = rng.choice([0, 0, 1, 3])
+        elif pattern >> slot & 1:
+            increment = rng.choice([1, 2, 3, 5, 17, 255])
+        else:
+            increment = 0
+        nonzeros.append(Nonzero(value(rng, 0.01), rng.randrange(256), increment))
+    return tuple(nonzeros)
+
+
+def case_merges(rng, lanes):
+    # Every first chunk after the first pass closes rows at slots 1 to 3. The seven patterns turn with
+    # the pass number, so each meets every way the bench ends the pass before it.
+    fill = random_tile(rng, 256, lanes)
+    lengths = with_singles(0.35, lambda rng: rng.randint(1, 6))
+    make_row = row_maker(rng, 256, lengths, special_rate=0.005, pad_rate=0.02)
+    descriptors = [Descriptor(6, rng.randrange(1 << 24), 256)]
+    chunks = build_pass(6, make_row, merge_safe=False)
+    for number in range(56):
+        pattern = 2 * (number % 7 + 1)
+        length = rng.choice([1, 1, 2, 3, 4, 6, 9, 14])
+        start_row = rng.choice([rng.randrange(1 << 24), (1 << 24) - rng.randint(1, 4)])
+        load_rows = 0
+        if number % 11 == 10:
+            load_rows = rng.randint(1, 24)
+            fill += random_tile(rng, load_rows, lanes)
+        descriptors.append(Descriptor(length, start_row, load_rows))
+        chunks.append(flagged_first(rng, pattern))
+        if length > 1:
+            chunks += build_pass(length - 1, make_row, merge_safe=False)
+    return descriptors, chunks, fill
+
+
+# passes of the idle case, in the order in which the testbench sweeps them
+IDLE_GAP_PASSES = 23
+IDLE_LOAD_PAIRS = 11
+
+
+def idle_pass(rng):
+    """Three chunks: flags at slot 2, at slot 1 and at slot 2, so each chunk closes exactly one row."""
+    chunks = []
+    for flagged in (2, 1, 2):
+        increments = [0, 0, 0, 0]
+        increments[flagged] = rng.choice([1, 2, 5])
+        if not chunks:
+            increments[0] = rng.choice([0, 1])
+        chunks.append(tuple(Nonzero(normal(rng), rng.randrange(256), increment) for increment in increments))
+    return chunks
+
+
+def case_idle(rng, lanes):
+    # Passes of three chunks with a small load each, then pairs of a load-only descriptor and such a pass.
+    fill = random_tile(rng, 256, lanes)
+    descriptors = [Descriptor(3, rng.randrange(1 << 24), 256)]
+    chunks = idle_pass(rng)
+    for number in range(IDLE_GAP_PASSES + 2 * IDLE_LOAD_PAIRS):
+        if number >= IDLE_GAP_PASSES and (number - IDLE_GAP_PASSES) % 2 == 0:
+            load_rows = rng.randint(2, 6)
+            descriptors.append(Descriptor(0, 0, load_rows))
+        else:
+            load_rows = rng.randint(1, 4)
+            descriptors.append(Descriptor(3, rng.randrange(1 << 24), load_rows))
+            chunks += idle_pass(rng)
+        fill += random_tile(rng, load_rows, lanes)
+    return descriptors, chunks, fill
+
+
 def case_short(rng, lanes):
     fill = random_tile(rng, 16, lanes)
     make_row = row_maker(rng, 16, lambda rng: rng.randint(1, 12))
@@ -429,10 +500,15 @@ CASES = {
     'flags': (case_flags, 5),
     'passes': (case_passes, 6),
     'short': (case_short, 7),
+    'merges': (case_merges, 8),
+    'idle': (case_idle, 9),
 }
 
 # cases whose chunks must each fit one result beat
-SINGLE_BEAT = {'workload'}
+SINGLE_BEAT = {'workload', 'idle'}
+
+# cases whose beats at a pass end depend on whether the block merges it, so only the order of results is fixed
+VARIED_ENDS = {'merges'}
 
 
 # vector files
@@ -450,12 +526,26 @@ def descriptor_word(descriptor):
     return descriptor.pass_chunks << 40 | descriptor.start_row << 16 | descriptor.load_rows
 
 
+def ordered_results(descriptors, chunks, fill, lanes, merge=False):
+    return [result for results in run(descriptors, chunks, fill, lanes, merge) for result in results]
+
+
 def generate(name, lanes=LANES):
     """Inputs and expected outputs of one case, checked to be free of issue timing."""
     build, seed = CASES[name]
     descriptors, chunks, fill = build(random.Random(seed), lanes)
     beats, lasts = expected(descriptors, chunks, fill, lanes)
-    if (beats, lasts) != expected(descriptors, chunks, fill, lanes, merge=True):
+
+    # The beats are written as if every pass ended with a token. Where merging regroups them, the
+    # results must still come in the same order.
+    merged = expected(descriptors, chunks, fill, lanes, merge=True)
+    if name in VARIED_ENDS:
+        in_order = ordered_results(descriptors, chunks, fill, lanes)
+        if in_order != ordered_results(descriptors, chunks, fill, lanes, merge=True):
+            raise ValueError(f'case {name} changes the order of results when a first chunk merges')
+        if merged == (beats, lasts):
+            raise ValueError(f'case {name} has no first chunk that groups its beats differently when merged')
+    elif merged != (beats, lasts):
         raise ValueError(f'case {name} depends on whether a first chunk merges with the pass end')
 
     # chunks whose results take a second beat

@@ -475,6 +475,41 @@ def committed(name):
     return gen_cases.read_case(gen_cases.CASES_DIR / name)
 
 
+class Generator(unittest.TestCase):
+
+    def test_merge_dependent_case(self):
+        # a first chunk closing row 11 at slot 2 groups its beats differently when merged
+        def build(rng, lanes):
+            chunk = tuple(Nonzero(gen_cases.integer(1), 0, increment) for increment in (0, 0, 1, 0))
+            return [Descriptor(1, 10, 1), Descriptor(1, 20, 0)], [chunk, chunk], [ONE]
+
+        gen_cases.CASES['probe'] = (build, 1)
+        try:
+            with self.assertRaises(ValueError):
+                gen_cases.generate('probe', lanes=1)
+            gen_cases.VARIED_ENDS.add('probe')
+            vectors = gen_cases.generate('probe', lanes=1)
+            self.assertEqual(len(vectors['expect']), 4)
+        finally:
+            del gen_cases.CASES['probe']
+            gen_cases.VARIED_ENDS.discard('probe')
+
+    def test_varied_ends_need_a_regrouping(self):
+        # a case whose first chunks close nothing beyond slot 0 does not belong among them
+        def build(rng, lanes):
+            first = tuple(Nonzero(gen_cases.integer(value), 0, 0) for value in (1, 2, 3, 4))
+            return [Descriptor(1, 10, 1), Descriptor(1, 20, 0)], [first, first], [ONE]
+
+        gen_cases.CASES['probe'] = (build, 1)
+        gen_cases.VARIED_ENDS.add('probe')
+        try:
+            with self.assertRaises(ValueError):
+                gen_cases.generate('probe', lanes=1)
+        finally:
+            del gen_cases.CASES['probe']
+            gen_cases.VARIED_ENDS.discard('probe')
+
+
 class Vectors(unittest.TestCase):
     """Committed vectors decode, replay through the model and match the generator."""
 
@@ -558,6 +593,44 @@ class Vectors(unittest.TestCase):
         wanted |= {(name, 1 << bit) for name in ('value', 'x') for bit in range(8)}
         for place, found in seen.items():
             self.assertEqual(wanted - found, set(), place)
+
+    def test_merges_first_chunks(self):
+        # every first chunk after the load closes rows beyond slot 0, in all seven patterns
+        vectors = committed('merges')
+        descriptors, chunks = decode(vectors)
+        patterns = set()
+        wide = set()
+        index = descriptors[0].pass_chunks
+        for descriptor in descriptors[1:]:
+            first = chunks[index]
+            pattern = sum(1 << slot for slot in range(1, 4) if first[slot].increment)
+            self.assertNotEqual(pattern, 0)
+            patterns.add(pattern)
+            if any(nonzero.increment > 1 for nonzero in first[1:]):
+                wide.add(pattern)
+            index += descriptor.pass_chunks
+        self.assertEqual(patterns, {2 * number for number in range(1, 8)})
+        self.assertEqual(wide, patterns)
+
+        # merging regroups the beats and keeps the order of results
+        fill = vectors['fill']
+        token = gen_cases.ordered_results(descriptors, chunks, fill, 2)
+        merged = gen_cases.ordered_results(descriptors, chunks, fill, 2, merge=True)
+        self.assertEqual(token, merged)
+        self.assertNotEqual(expected(descriptors, chunks, fill, 2, merge=True)[0], vectors['expect'])
+
+    def test_idle_passes(self):
+        # passes of three chunks that close one row each, and a pass end that closes the fourth
+        descriptors, chunks = decode(committed('idle'))
+        self.assertEqual(len(descriptors), 1 + gen_cases.IDLE_GAP_PASSES + 2 * gen_cases.IDLE_LOAD_PAIRS)
+        for number, descriptor in enumerate(descriptors):
+            load_only = number > gen_cases.IDLE_GAP_PASSES and (number - gen_cases.IDLE_GAP_PASSES) % 2 == 1
+            self.assertEqual(descriptor.pass_chunks, 0 if load_only else 3, number)
+            self.assertGreaterEqual(descriptor.load_rows, 2 if load_only else 1, number)
+        vectors = committed('idle')
+        groups = run(descriptors, chunks, vectors['fill'], 2)
+        self.assertTrue(all(len(results) in (0, 2) for results in groups))
+        self.assertEqual(len(vectors['expect']), 4 * sum(descriptor.pass_chunks > 0 for descriptor in descriptors))
 
     def test_workload_rows(self):
         # every row but the last of a pass, which the pass cuts, has two or more nonzeros

@@ -10,12 +10,22 @@ module diaspore_spmm_tb;
   localparam int MAX_BEATS = 4096;
   localparam int MAX_FILL = 8192;
   localparam int MAX_DESC = 1024;
+  localparam int MAX_GROUPS = MAX_CHUNKS + MAX_DESC + 1;
 
   localparam int LATENCY_LIMIT = 40;
   localparam int CLOSE_LATENCY = 35;
   localparam int MAX_ERRORS = 20;
   localparam int WATCHDOG_CYCLES = 400000;
   localparam int STALL_TIMEOUT = 6000;
+
+  // idle term timing: accept to issue (input register and FIFO), quiet cycles until the term can be
+  // set, awready of a COMMIT to the first cycle pending, and take to the first cycle with fill_ready
+  localparam int ISSUE_CYCLES = 4;
+  localparam int IDLE_QUIET = 42;
+  localparam int COMMIT_PENDING = 2;
+  localparam int TAKE_FILL_READY = 2;
+  localparam int IDLE_GAPS = 23;
+  localparam int IDLE_PAIRS = 11;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -221,6 +231,7 @@ module diaspore_spmm_tb;
 
   string case_name;
   string recovery_case;
+  string loaded_case;
 
   logic [31:0]  count_mem [0:4];
   logic [191:0] chunk_mem [0:MAX_CHUNKS-1];
@@ -237,12 +248,19 @@ module diaspore_spmm_tb;
   int lanes;
   int n_splits;
   bit split_first [0:MAX_BEATS-1];
-  bit split_second [0:MAX_BEATS-1];
   int pass_first [0:MAX_DESC];
   int rows_before [0:MAX_DESC];
   int pass_of_chunk [0:MAX_CHUNKS-1];
   logic [23:0] row3_of_chunk [0:MAX_CHUNKS-1];
   int beats_before_chunk [0:MAX_CHUNKS];
+
+  // result groups in issue order, each pass end taken as a token
+  int n_groups;
+  int group_size [0:MAX_GROUPS-1];
+  bit group_may_merge [0:MAX_GROUPS-1];
+  int group_chunk [0:MAX_GROUPS-1];
+  int beat_results [0:MAX_BEATS-1];
+  int beat_done_cycle [0:MAX_BEATS-1];
 
   function automatic int desc_chunks(int k);
     return int'(desc_mem[k][63:40]);
@@ -262,6 +280,7 @@ module diaspore_spmm_tb;
     int total_rows;
     logic [23:0] row;
 
+    loaded_case = name;
     folder = {"tests/cases/", name, "/"};
     for (int i = 0; i < 5; i++)
       count_mem[i] = 32'hFFFF_FFFF;
@@ -342,6 +361,7 @@ module diaspore_spmm_tb;
     end
 
     plan_beats(name);
+    clear_matches();
 
     // number of beats whose rows all lie before each chunk
     begin
@@ -355,25 +375,35 @@ module diaspore_spmm_tb;
     end
   endtask
 
-  // Marks the two beats of every chunk with more than four results. Each pass end is taken as a
-  // token, which the vectors allow because a merged first chunk closes nothing beyond slot 0.
+  // Marks the two beats of every chunk with more than four results
   function automatic void add_beats(input int results, inout int beat);
     if (results == 0) return;
     if (beat + 1 >= MAX_BEATS) return;
     split_first[beat] = results > 4;
-    split_second[beat] = 1'b0;
     beat++;
     if (results > 4) begin
       split_first[beat] = 1'b0;
-      split_second[beat] = 1'b1;
       n_splits++;
       beat++;
     end
   endfunction
 
+  function automatic void add_group(input int results, input bit may_merge, input int chunk, inout int beat);
+    if (n_groups < MAX_GROUPS) begin
+      group_size[n_groups] = results;
+      group_may_merge[n_groups] = may_merge;
+      group_chunk[n_groups] = chunk;
+      n_groups++;
+    end
+    add_beats(results, beat);
+  endfunction
+
+  // Plans every pass end as a token, as the vectors are written. A token that the next pass's first
+  // chunk may replace is marked, and check_beat finds out from the beat at the port which way it went.
   function automatic void plan_beats(input string name);
     int beat;
     int closes;
+    int total;
     bit row_open;
     bit flag;
     bit flag_seen;
@@ -381,9 +411,10 @@ module diaspore_spmm_tb;
     beat = 0;
     row_open = 1'b0;
     n_splits = 0;
+    n_groups = 0;
     for (int k = 0; k < n_desc; k++) begin
-      if (row_open && !(desc_chunks(k) > 0 && desc_load(k) == 0)) begin
-        add_beats(lanes, beat);
+      if (row_open) begin
+        add_group(lanes, desc_chunks(k) > 0 && desc_load(k) == 0, -1, beat);
         row_open = 1'b0;
       end
       for (int c = pass_first[k]; c < pass_first[k+1]; c++) begin
@@ -396,17 +427,44 @@ module diaspore_spmm_tb;
           else if (s > 0) closes++;
           flag_seen = 1'b1;
         end
-        add_beats(closes * lanes, beat);
+        add_group(closes * lanes, 1'b0, c, beat);
         row_open = 1'b1;
       end
     end
-    if (row_open) add_beats(lanes, beat);
+    if (row_open) add_group(lanes, 1'b0, -1, beat);
 
     if (beat != n_beats)
       fail($sformatf("case %s: the chunks give %0d beats, expect.hex holds %0d", name, beat, n_beats));
     for (int b = 0; b < n_beats && b < beat; b++)
       if (split_first[b] && expect_mem[b][60*3+58] !== 1'b1)
         fail($sformatf("case %s: beat %0d opens a split chunk but is not full", name, b));
+
+    // expected beats are packed from slot 0
+    total = 0;
+    for (int b = 0; b < n_beats; b++) begin
+      beat_results[b] = 0;
+      for (int s = 0; s < 4; s++)
+        if (expect_mem[b][60*s+58] === 1'b1) beat_results[b] = s + 1;
+      for (int s = 0; s < 4; s++)
+        if ((expect_mem[b][60*s+58] === 1'b1) != (s < beat_results[b])
+            || (s >= beat_results[b] && expect_mem[b][60*s +: 60] !== '0))
+          fail($sformatf("case %s: expected beat %0d is not packed from slot 0", name, b));
+      if (beat_results[b] == 0) fail($sformatf("case %s: expected beat %0d is empty", name, b));
+      total += beat_results[b];
+    end
+    for (int g = 0; g < n_groups; g++)
+      total -= group_size[g];
+    if (total != 0)
+      fail($sformatf("case %s: expect.hex holds %0d results more than the chunks close", name, total));
+  endfunction
+
+  // flags of slots 1 to 3 of a chunk, as a pattern from 0 to 7
+  function automatic int later_flags(input int chunk);
+    int pattern;
+    pattern = 0;
+    for (int s = 1; s < 4; s++)
+      if (chunk_mem[chunk][48*s+40 +: 8] != 8'h0) pattern |= 1 << (s - 1);
+    return pattern;
   endfunction
 
   function automatic int max_lastnz(int beat);
@@ -441,6 +499,7 @@ module diaspore_spmm_tb;
   int nz_limit;
   int nz_gap_percent;
   int nz_min_spacing;
+  int nz_resume_cycle;
   bit nz_hold;
   int last_accept_cycle;
   int accept_cycle [0:MAX_CHUNKS-1];
@@ -462,6 +521,8 @@ module diaspore_spmm_tb;
   int fill_rows_in_flight;
   bit fill_ready_seen;
   int fill_ready_cycle;
+  int fill_rise_cycle;
+  bit fill_ready_before;
   int first_fill_cycle;
   int last_fill_cycle;
 
@@ -476,12 +537,25 @@ module diaspore_spmm_tb;
 
   // beats and measurements
   int beat_index;
+  int result_slot;
+  int port_beats;
   int last_beat_cycle;
   int last_progress_cycle;
   int latency_max;
   int latency_rows;
   int close_latency_max;
   int close_latency_rows;
+
+  // result groups as they reach the port
+  int match_group;
+  int match_taken;
+  int match_size;
+  int match_span;
+  bit beat_opens_split;
+  int ends_merged;
+  int ends_token;
+  int merged_patterns;
+  int token_patterns;
 
   // split chunks seen at the port
   int split_sent;
@@ -541,12 +615,16 @@ module diaspore_spmm_tb;
   logic core_sample_clk;
   logic cfg_sample_clk;
 
+  // parity of the core cycles that end with a cfg_clk edge
+  int cfg_parity;
+
   // ---------------------------------------------------------------------------
   // Per-cycle bench process
 
   always @(negedge core_clk) begin : tick
     bit cfg_phase;
     cfg_phase = !cfg_clk;
+    if (cfg_phase) cfg_parity = (core_cycle + 1) % 2;
     core_sample_clk = 1'b0;
     cfg_sample_clk = 1'b0;
     core_drive();
@@ -598,7 +676,7 @@ module diaspore_spmm_tb;
     // nonzero beat
     if (!nz_hold) begin
       if (nz_index < nz_limit && nz_index < n_chunks && !chance(nz_gap_percent)
-          && core_cycle - last_accept_cycle > nz_min_spacing) begin
+          && core_cycle - last_accept_cycle > nz_min_spacing && core_cycle >= nz_resume_cycle) begin
         nz_valid = 1'b1;
         nz_data = chunk_mem[nz_index];
       end else begin
@@ -658,6 +736,8 @@ module diaspore_spmm_tb;
     end
 
     // fill transfer
+    if (fill_ready === 1'b1 && !fill_ready_before && !in_reset) fill_rise_cycle = core_cycle;
+    fill_ready_before = fill_ready === 1'b1;
     if (fill_ready === 1'b1 && !in_reset) begin
       fill_ready_seen = 1'b1;
       if (fill_ready_cycle < 0) fill_ready_cycle = core_cycle;
@@ -678,9 +758,9 @@ module diaspore_spmm_tb;
     // result beat
     // The first beat of a split chunk leaves in a split-hold cycle, which counts as a result stall
     // even though res_ready was high before it.
-    split_leaving = res_valid === 1'b1 && !in_reset && beat_index < n_beats && split_first[beat_index];
-    if (!in_reset && !core_rst_prev && (!res_ready_prev || split_leaving)) model_result_stalls++;
     if (res_valid === 1'b1 && !in_reset) check_beat();
+    split_leaving = res_valid === 1'b1 && !in_reset && beat_opens_split;
+    if (!in_reset && !core_rst_prev && (!res_ready_prev || split_leaving)) model_result_stalls++;
     core_rst_prev = in_reset;
 
     // a scheduled core reset restarts the stream once its first cycle is judged
@@ -704,6 +784,7 @@ module diaspore_spmm_tb;
     fill_rows_committed = 0;
     fill_ready_seen = 1'b0;
     first_fill_cycle = -1;
+    nz_resume_cycle = 0;
     beat_index = 0;
     model_accepted = 0;
     model_results = 0;
@@ -716,73 +797,141 @@ module diaspore_spmm_tb;
                      slot[31:0], slot[59]);
   endfunction
 
+  function automatic void clear_matches();
+    beat_index = 0;
+    result_slot = 0;
+    port_beats = 0;
+    match_group = 0;
+    match_taken = 0;
+    match_size = 0;
+    match_span = 1;
+    beat_opens_split = 1'b0;
+    ends_merged = 0;
+    ends_token = 0;
+    merged_patterns = 0;
+    token_patterns = 0;
+  endfunction
+
+  // Results are judged one by one against expect.hex in order, because a merged pass end moves the old
+  // pass's last row into the beat of the next pass's first chunk. The length of every beat must still
+  // follow from the groups, a chunk's results (or a merged pass end's) filling beats of four from slot 0.
   function automatic void check_beat();
-    logic [239:0] expected;
+    logic [59:0] expected;
+    int count;
+    int want;
+    int pattern;
     int chunk;
     int latency;
     int closing;
     int pass_end;
 
-    if (beat_index >= n_beats) begin
-      fail($sformatf("extra result beat %0d beyond the %0d expected: %h", beat_index, n_beats, res_data));
-      beat_index++;
+    beat_opens_split = 1'b0;
+    port_beats++;
+    count = 0;
+    for (int s = 0; s < 4; s++)
+      if (res_data[60*s+58] === 1'b1) begin
+        count = s + 1;
+        model_results++;
+      end
+    for (int s = 0; s < 4; s++)
+      if ((res_data[60*s+58] === 1'b1) != (s < count) || (s >= count && res_data[60*s +: 60] !== '0))
+        fail($sformatf("case %s port beat %0d: slot %0d %s breaks the packing from slot 0 (%h)", loaded_case,
+                       port_beats - 1, s, slot_text(res_data[60*s +: 60]), res_data));
+
+    while (match_taken == 0 && match_group < n_groups && group_size[match_group] == 0)
+      match_group++;
+    if (match_group >= n_groups || beat_index >= n_beats) begin
+      fail($sformatf("extra result beat at the port after all %0d expected beats: %h", n_beats, res_data));
       return;
     end
 
-    expected = expect_mem[beat_index];
-    if (res_data !== expected) begin
-      fail($sformatf("case %s beat %0d differs", case_name, beat_index));
-      for (int s = 0; s < 4; s++)
-        if (res_data[60*s +: 60] !== expected[60*s +: 60] && error_count <= MAX_ERRORS)
-          note($sformatf("    slot %0d expected %s seen %s", s, slot_text(expected[60*s +: 60]),
-                         slot_text(res_data[60*s +: 60])));
-    end
-
-    // latency of every row in the beat
-    for (int s = 0; s < 4; s++) begin
-      chunk = int'(lastnz_mem[beat_index][16*s +: 16]);
-      if (chunk == 'hFFFF || chunk >= nz_index) continue;
-      latency = core_cycle - accept_cycle[chunk];
-      if (accept_timed[chunk]) begin
-        latency_rows++;
-        if (latency > latency_max) latency_max = latency;
-        if (latency > LATENCY_LIMIT)
-          fail($sformatf("row %0d left %0d cycles after the beat with its last nonzero (chunk %0d)",
-                         expected[60*s+34 +: 24], latency, chunk));
-      end
-
-      // a row still open after its last chunk closes with the next chunk of its pass, or
-      // with the pass end that issues one cycle behind the chunk
-      closing = chunk;
-      pass_end = 0;
-      if (expected[60*s+34 +: 24] == row3_of_chunk[chunk]) begin
-        if (chunk + 1 < n_chunks && pass_of_chunk[chunk+1] == pass_of_chunk[chunk])
-          closing = chunk + 1;
-        else
-          pass_end = 1;
-      end
-      // Every split hold since the chunk was accepted stalled it for one cycle. That includes the
-      // hold in which this beat's own first half left, when this is a second beat.
-      if (closing < nz_index && accept_spaced[closing]) begin
-        latency = core_cycle - accept_cycle[closing] - pass_end - (split_sent - accept_splits[closing]);
-        close_latency_rows++;
-        if (latency > close_latency_max) close_latency_max = latency;
-        if (latency > CLOSE_LATENCY)
-          fail($sformatf("row %0d left %0d cycles after the beat with its closing flag (chunk %0d)",
-                         expected[60*s+34 +: 24], latency, closing));
+    // a pass end that the next first chunk may have taken over
+    if (match_taken == 0) begin
+      match_size = group_size[match_group];
+      match_span = 1;
+      if (group_may_merge[match_group] && match_group + 1 < n_groups && group_size[match_group+1] > 0) begin
+        pattern = later_flags(group_chunk[match_group+1]);
+        if (count != match_size) begin
+          match_size += group_size[match_group+1];
+          match_span = 2;
+          ends_merged++;
+          merged_patterns |= 1 << pattern;
+        end else begin
+          ends_token++;
+          token_patterns |= 1 << pattern;
+        end
       end
     end
-
-    if (split_first[beat_index]) begin
+    want = match_size - match_taken > 4 ? 4 : match_size - match_taken;
+    if (count != want)
+      fail($sformatf("case %s port beat %0d holds %0d results, expected %0d (expected beat %0d slot %0d onward)",
+                     loaded_case, port_beats - 1, count, want, beat_index, result_slot));
+    beat_opens_split = match_taken == 0 && match_size > 4;
+    if (beat_opens_split) begin
       split_sent++;
       split_first_cycle = core_cycle;
       if (!res_ready) split_first_ready_low++;
     end
-    if (split_second[beat_index] && core_cycle - split_first_cycle > 1) split_second_late++;
+    if (match_taken == 4 && core_cycle - split_first_cycle > 1) split_second_late++;
+    match_taken += count;
+    if (match_taken >= match_size) begin
+      match_group += match_span;
+      match_taken = 0;
+    end
 
-    for (int s = 0; s < 4; s++)
-      if (res_data[60*s+58]) model_results++;
-    beat_index++;
+    for (int s = 0; s < count; s++) begin
+      if (beat_index >= n_beats) begin
+        fail($sformatf("case %s port beat %0d slot %0d: result %s beyond the expected ones", loaded_case,
+                       port_beats - 1, s, slot_text(res_data[60*s +: 60])));
+        break;
+      end
+      expected = expect_mem[beat_index][60*result_slot +: 60];
+      if (res_data[60*s +: 60] !== expected)
+        fail($sformatf("case %s port beat %0d slot %0d (expected beat %0d slot %0d): expected %s seen %s",
+                       loaded_case, port_beats - 1, s, beat_index, result_slot, slot_text(expected),
+                       slot_text(res_data[60*s +: 60])));
+
+      // latency of the row
+      chunk = int'(lastnz_mem[beat_index][16*result_slot +: 16]);
+      if (chunk != 'hFFFF && chunk < nz_index) begin
+        latency = core_cycle - accept_cycle[chunk];
+        if (accept_timed[chunk]) begin
+          latency_rows++;
+          if (latency > latency_max) latency_max = latency;
+          if (latency > LATENCY_LIMIT)
+            fail($sformatf("row %0d left %0d cycles after the beat with its last nonzero (chunk %0d)",
+                           expected[34 +: 24], latency, chunk));
+        end
+
+        // a row still open after its last chunk closes with the next chunk of its pass, or
+        // with the pass end that issues one cycle behind the chunk
+        closing = chunk;
+        pass_end = 0;
+        if (expected[34 +: 24] == row3_of_chunk[chunk]) begin
+          if (chunk + 1 < n_chunks && pass_of_chunk[chunk+1] == pass_of_chunk[chunk])
+            closing = chunk + 1;
+          else
+            pass_end = 1;
+        end
+        // Every split hold since the chunk was accepted stalled it for one cycle. That includes the
+        // hold in which this beat's own first half left, when this is a second beat.
+        if (closing < nz_index && accept_spaced[closing]) begin
+          latency = core_cycle - accept_cycle[closing] - pass_end - (split_sent - accept_splits[closing]);
+          close_latency_rows++;
+          if (latency > close_latency_max) close_latency_max = latency;
+          if (latency > CLOSE_LATENCY)
+            fail($sformatf("row %0d left %0d cycles after the beat with its closing flag (chunk %0d)",
+                           expected[34 +: 24], latency, closing));
+        end
+      end
+
+      result_slot++;
+      if (result_slot >= beat_results[beat_index]) begin
+        beat_done_cycle[beat_index] = core_cycle;
+        beat_index++;
+        result_slot = 0;
+      end
+    end
     last_beat_cycle = core_cycle;
     last_progress_cycle = core_cycle;
   endfunction
@@ -1652,6 +1801,77 @@ module diaspore_spmm_tb;
     finish_case("passes round B", 1'b1, 1'b1);
     note($sformatf("FIGURE pass_end_latency_max %0d", latency_max));
     if (latency_rows == 0) fail("no pass-end latency measured");
+
+    passes_round_c();
+  endtask
+
+  // until every expected beat with rows before the chunk has left
+  task automatic wait_results_before(input int chunk, input string what);
+    while (beat_index < beats_before_chunk[chunk]) begin
+      @(negedge core_clk);
+      if (core_cycle - last_progress_cycle > STALL_TIMEOUT) begin
+        fail($sformatf("%s: results before chunk %0d never arrived", what, chunk));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Round C runs the merges case, whose first chunks close rows at slots 1 to 3, under res_ready drops.
+  // The pass ends are steered in turn: merged (descriptor pending before the old pass's last chunk goes
+  // in, the first chunk right behind it), token with the first chunk held back, token with the
+  // descriptor held back, and free running.
+  task automatic passes_round_c();
+    int first;
+    int last;
+    bit hold_last;
+
+    restart_into("merges", "passes round C");
+    write_ok(REG_CTRL, 32'h3);
+    split_sent = 0;
+    split_first_ready_low = 0;
+    split_second_late = 0;
+    res_mode = RES_SWEEP;
+    commits_done = 0;
+    for (int k = 0; k < n_desc; k++) begin
+      first = pass_first[k];
+      last = pass_first[k+1];
+      hold_last = (k + 1) % 4 == 0 && last > first;
+      if (k == n_desc / 2) begin
+        res_mode = RES_RANDOM;
+        res_percent = 70;
+      end
+      case (k % 4)
+        0: begin
+          commit_now(k);
+          wait_cfg_ticks(2);
+          nz_limit = hold_last ? last - 1 : last;
+        end
+        1: begin
+          commit_now(k);
+          wait_results_before(first, "passes round C");
+          nz_limit = hold_last ? last - 1 : last;
+        end
+        2: begin
+          nz_limit = hold_last ? last - 1 : last;
+          wait_results_before(first, "passes round C");
+          commit_now(k);
+        end
+        default: begin
+          nz_limit = hold_last ? last - 1 : last;
+          commit_now(k);
+        end
+      endcase
+    end
+    nz_limit = n_chunks;
+    finish_case("passes round C", 1'b1, 1'b1);
+    report_splits("passes round C", 1'b0);
+    note($sformatf("passes round C: %0d pass ends merged and %0d by token, first chunks closing rows beyond slot 0",
+                   ends_merged, ends_token));
+
+    // every pattern of flags at slots 1 to 3 both ways
+    if (merged_patterns != 8'hFE || token_patterns != 8'hFE)
+      fail($sformatf("passes round C: first-chunk flag patterns merged %b and behind a token %b, expected all seven",
+                     merged_patterns[7:1], token_patterns[7:1]));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1843,6 +2063,203 @@ module diaspore_spmm_tb;
     if (irq !== 1'b0) fail("irq high after all events were cleared");
 
     pass_done_clear_sweep();
+    idle_timing();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Idle term, seen at fill_ready
+
+  function automatic int idle_gap(input int index);
+    case (index - 17)
+      0: return 99;
+      1: return 100;
+      2: return 150;
+      3: return 151;
+      4: return 160;
+      5: return 224;
+      default: return 38 + index;
+    endcase
+  endfunction
+
+  // first cycle at or after the given one that ends with a cfg_clk edge
+  function automatic int cfg_cycle_from(input int cycle);
+    return cycle % 2 == cfg_parity ? cycle : cycle + 1;
+  endfunction
+
+  // Cycle in which a descriptor pending from pending_from is taken. The idle term may be set from
+  // idle_from on while nothing is pending and no load runs, and it stalls the cycle after. A load
+  // blocks the take and holds the term off up to load_until, the cycle that writes its last row.
+  function automatic int idle_take(input int pending_from, input int idle_from, input int load_until);
+    int cycle;
+    cycle = pending_from;
+    while (cycle <= load_until || (cycle - 1 >= idle_from && cycle - 1 < pending_from && cycle - 1 > load_until))
+      cycle++;
+    return cycle;
+  endfunction
+
+  task automatic commit_at(input int k, input int start);
+    int resp;
+    while (desc_lock) @(negedge core_clk);
+    desc_lock = 1'b1;
+    fill_rows_in_flight = desc_load(k);
+    axi_write_ext(REG_COMMIT, rand32(), 4'hF, start, 0, 1'b0, resp);
+    if (resp == RESP_OKAY) note_commit(k);
+    else fail($sformatf("COMMIT of descriptor %0d answered %0d", k, resp));
+    fill_rows_in_flight = 0;
+    desc_lock = 1'b0;
+  endtask
+
+  // Lets the held last chunk of the pass before descriptor k in and commits k so that the COMMIT's
+  // awready cycle comes exactly gap cycles after that chunk's acceptance.
+  task automatic commit_after_gap(input int k, input int gap, output int accepted);
+    int resp;
+    stage_descriptor(k, resp);
+    if (resp != RESP_OKAY) fail($sformatf("staging of descriptor %0d answered %0d", k, resp));
+    accepted = cfg_cycle_from(core_cycle + 6 + gap) - gap;
+    nz_resume_cycle = accepted;
+    nz_limit = pass_first[k];
+    fill_rise_cycle = -1;
+    commit_at(k, accepted + gap - 2);
+    if (accept_cycle[pass_first[k]-1] != accepted || wr_accept_cycle != accepted + gap)
+      fail($sformatf("bench: chunk %0d accepted in cycle %0d and COMMIT in %0d, planned %0d and %0d",
+                     pass_first[k] - 1, accept_cycle[pass_first[k]-1], wr_accept_cycle, accepted, accepted + gap));
+  endtask
+
+  task automatic judge_rise(input string what, input int expected);
+    int start;
+    start = core_cycle;
+    while (fill_rise_cycle < 0) begin
+      @(negedge core_clk);
+      if (core_cycle - start > 400) begin
+        fail($sformatf("%s: fill_ready never rose", what));
+        return;
+      end
+    end
+    note($sformatf("%s: fill_ready rose %0d cycles after the COMMIT's awready cycle", what,
+                   fill_rise_cycle - wr_accept_cycle));
+    if (fill_rise_cycle != expected)
+      fail($sformatf("%s: fill_ready first high in cycle %0d, %0d after the COMMIT's awready cycle; expected %0d",
+                     what, fill_rise_cycle, fill_rise_cycle - wr_accept_cycle, expected - wr_accept_cycle));
+  endtask
+
+  // beats timed by idle_first_chunks
+  int idle_beats_timed;
+  int idle_beats_after_idle;
+
+  // Chunks 0 and 1 of pass k, chunk 1 spacing cycles after chunk 0. Each closes one row, and its beat
+  // must leave exactly CLOSE_LATENCY cycles after the chunk was accepted, also when the idle term was
+  // set before it (spacing 60).
+  task automatic idle_first_chunks(input int k, input int spacing);
+    int first;
+    int beat;
+    int latency;
+    first = pass_first[k];
+    wait_fill_index(rows_before[k+1]);
+    wait_cycles(4);
+    nz_resume_cycle = core_cycle + 3;
+    nz_limit = first + 1;
+    wait_nz_index(first + 1);
+    nz_resume_cycle = accept_cycle[first] + spacing;
+    nz_limit = first + 2;
+    wait_nz_index(first + 2);
+    if (accept_cycle[first+1] != accept_cycle[first] + spacing)
+      fail($sformatf("bench: chunk %0d accepted %0d cycles after chunk %0d", first + 1,
+                     accept_cycle[first+1] - accept_cycle[first], first));
+    wait_results_before(first + 2, "idle timing");
+    for (int c = first; c < first + 2; c++) begin
+      beat = beats_before_chunk[c];
+      latency = beat_done_cycle[beat] - accept_cycle[c];
+      idle_beats_timed++;
+      if (c > first && spacing > ISSUE_CYCLES + IDLE_QUIET) idle_beats_after_idle++;
+      if (latency != CLOSE_LATENCY)
+        fail($sformatf("idle timing: the beat of chunk %0d (%s) left %0d cycles after the chunk, expected %0d", c,
+                       c == first ? "first of its pass" : $sformatf("%0d cycles after the one before", spacing),
+                       latency, CLOSE_LATENCY));
+    end
+  endtask
+
+  // The idle case: a quiet gap swept through the threshold before each COMMIT, then a second load
+  // committed around the end of a held load.
+  task automatic idle_timing();
+    int accepted;
+    int gap;
+    int offset;
+    int first_load;
+    int second_load;
+    int last_row;
+    int idle_from;
+    int expected;
+    int first_late;
+    int resp;
+    string what;
+
+    restart_into("idle", "idle timing");
+    idle_beats_timed = 0;
+    idle_beats_after_idle = 0;
+    first_late = -1;
+    res_mode = RES_HIGH;
+    nz_gap_percent = 0;
+    fill_gap_percent = 0;
+    fill_limit = MAX_FILL;
+    if (n_desc != 1 + IDLE_GAPS + 2 * IDLE_PAIRS || desc_chunks(0) != 3)
+      fail($sformatf("idle case has %0d descriptors, expected %0d", n_desc, 1 + IDLE_GAPS + 2 * IDLE_PAIRS));
+    commits_done = 0;
+    commit_now(0);
+    idle_first_chunks(0, 8);
+
+    // gap from the last chunk of a pass to the COMMIT of the next, whose load shows the take
+    for (int k = 1; k <= IDLE_GAPS; k++) begin
+      gap = idle_gap(k - 1);
+      if (desc_chunks(k) != 3 || desc_load(k) == 0)
+        fail($sformatf("idle case: descriptor %0d is not a pass with a load", k));
+      commit_after_gap(k, gap, accepted);
+      expected = idle_take(wr_accept_cycle + COMMIT_PENDING, accepted + ISSUE_CYCLES + 1 + IDLE_QUIET, -1);
+      judge_rise($sformatf("COMMIT %0d cycles after the last chunk", gap), expected + TAKE_FILL_READY);
+      if (first_late < 0 && fill_rise_cycle - wr_accept_cycle > COMMIT_PENDING + TAKE_FILL_READY) first_late = gap;
+      idle_first_chunks(k, k % 2 ? 60 : 8);
+    end
+    note($sformatf("idle timing: fill_ready one cycle late from a gap of %0d cycles on", first_late));
+
+    // a load-only descriptor whose last row is held until the quiet count is full, and a second load
+    // committed around the cycle that writes that row
+    for (int j = 0; j < IDLE_PAIRS; j++) begin
+      offset = j - IDLE_PAIRS / 2;
+      first_load = 1 + IDLE_GAPS + 2 * j;
+      second_load = first_load + 1;
+      if (desc_chunks(first_load) != 0 || desc_load(first_load) < 2 || desc_chunks(second_load) != 3
+          || desc_load(second_load) == 0)
+        fail($sformatf("idle case: descriptors %0d and %0d are not a load and a pass with a load", first_load,
+                       second_load));
+      fill_limit = rows_before[second_load] - 1;
+      gap = j % 2 ? 20 : 120;
+      commit_after_gap(first_load, gap, accepted);
+      expected = idle_take(wr_accept_cycle + COMMIT_PENDING, accepted + ISSUE_CYCLES + 1 + IDLE_QUIET, -1);
+      judge_rise($sformatf("load-only COMMIT %0d cycles after the last chunk", gap), expected + TAKE_FILL_READY);
+      wait_fill_index(fill_limit);
+
+      // The rows taken so far stalled one cycle each, which the quiet count skips.
+      idle_from = accepted + ISSUE_CYCLES + 1 + IDLE_QUIET + desc_load(first_load) - 1;
+      last_row = cfg_cycle_from(fill_rise_cycle + 80 + offset) - offset;
+      stage_descriptor(second_load, resp);
+      fill_resume_cycle = last_row;
+      fill_limit = MAX_FILL;
+      fill_rise_cycle = -1;
+      commit_at(second_load, last_row + offset - 2);
+      wait_fill_index(rows_before[second_load]);
+      if (last_fill_cycle != last_row || wr_accept_cycle != last_row + offset)
+        fail($sformatf("bench: last row accepted in cycle %0d and COMMIT in %0d, planned %0d and %0d", last_fill_cycle,
+                       wr_accept_cycle, last_row, last_row + offset));
+      expected = idle_take(wr_accept_cycle + COMMIT_PENDING, idle_from, last_row + 1);
+      what = $sformatf("COMMIT at offset %0d of the held load's last row", offset);
+      judge_rise(what, expected + TAKE_FILL_READY);
+      fill_resume_cycle = 0;
+      idle_first_chunks(second_load, 8);
+    end
+
+    nz_limit = n_chunks;
+    finish_case("idle timing", 1'b1, 1'b0);
+    note($sformatf("idle timing: %0d beats timed at %0d cycles after their chunk, %0d of them behind an idle stall",
+                   idle_beats_timed, CLOSE_LATENCY, idle_beats_after_idle));
   endtask
 
   // A W1C of pass done swept across the event. irq first reads high in the second cfg cycle after the edge
@@ -2447,6 +2864,7 @@ module diaspore_spmm_tb;
     scan_in = '0;
     core_sample_clk = 1'b0;
     cfg_sample_clk = 1'b0;
+    cfg_parity = 0;
 
     // bench state
     error_count = 0;
@@ -2465,6 +2883,7 @@ module diaspore_spmm_tb;
     nz_limit = 0;
     nz_gap_percent = 0;
     nz_min_spacing = 0;
+    nz_resume_cycle = 0;
     nz_hold = 1'b0;
     last_accept_cycle = -100;
     latency_window = 1'b0;
@@ -2479,6 +2898,8 @@ module diaspore_spmm_tb;
     fill_owed_exact = 1'b1;
     fill_ready_seen = 1'b0;
     fill_ready_cycle = -1;
+    fill_rise_cycle = -1;
+    fill_ready_before = 1'b0;
     first_fill_cycle = -1;
     last_fill_cycle = -1;
     res_mode = RES_HIGH;

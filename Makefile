@@ -195,9 +195,12 @@ read_views_bad: views
 # cover what it does not measure. Every check runs even after a failure.
 FINAL_NETLIST := $(FINAL)/diaspore_spmm.v
 
+# SIGNOFF_ARGS=--release applies the release bars.
+SIGNOFF_ARGS ?=
+
 signoff: layout views
 	@status=0; \
-	signoff run signoff/diaspore_spmm.toml || status=1; \
+	signoff run signoff/diaspore_spmm.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory read_views || status=1; \
 	$(MAKE) --no-print-directory final_checks || status=1; \
 	exit $$status

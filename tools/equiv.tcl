@@ -24,6 +24,20 @@ if {[info exists env(LANES)]} {
 }
 set threads [expr {[info exists env(EQUIV_THREADS)] ? $env(EQUIV_THREADS) : 4}]
 set budget [expr {[info exists env(EQUIV_BUDGET_S)] ? $env(EQUIV_BUDGET_S) : 1200}]
+# The control rule (glitches on clocks and resets, crossings) is off unless
+# EQUIV_CONTROL_RULE=on asks for it.
+set control_rule [expr {[info exists env(EQUIV_CONTROL_RULE)] ? $env(EQUIV_CONTROL_RULE) : "off"}]
+if {$control_rule ni {on off}} {
+    puts stderr "equiv: EQUIV_CONTROL_RULE must be on or off, not $control_rule"
+    exit 1
+}
+# EQUIV_RESET=on names both resets to the checker, held for four ticks.
+# The data registers have no reset, so they may then take any value that
+# the reset leaves them.
+set reset_lines ""
+if {[info exists env(EQUIV_RESET)] && $env(EQUIV_RESET) eq "on"} {
+    set reset_lines "reset: {core_rst_n: 0, cfg_rst_n: 0}\nreset_cycles: 4\nunset_registers: chosen_after_reset\n"
+}
 
 proc fail {message} {
     puts stderr "equiv: FAIL, $message"
@@ -117,7 +131,7 @@ close $file
 set quoted {}
 foreach library $libraries { lappend quoted '$library' }
 set job [string map [list @TOP@ $top @LIBERTY@ [join $quoted ", "] @STAGES@ $stages \
-    @THREADS@ $threads @BUDGET@ $budget] $job]
+    @THREADS@ $threads @BUDGET@ $budget @CONTROL_RULE@ $control_rule @RESET@\n $reset_lines] $job]
 set file [open $run/job.yaml w]
 puts -nonewline $file $job
 close $file
@@ -141,7 +155,7 @@ if {[file exists report.json]} {
     regexp {"peak_rss_mb":\s*(\d+)} [read $file] -> peak_mb
     close $file
 }
-set summary [format "%.0f s, peak %.2f GB, %d threads" $seconds [expr {$peak_mb / 1024.0}] $threads]
+set summary [format "%.0f s, peak %.2f GB, %d threads, control rule %s" $seconds [expr {$peak_mb / 1024.0}] $threads $control_rule]
 
 switch -- $code {
     0 {

@@ -9,6 +9,10 @@ R10 come from that review. The pass and load handling was changed as a result,
 and the changed plan was reviewed again in the same way, which gave S1 to S3.
 Every fix below is in the specification.
 
+Findings T1 to T3 came later, from reading the design as it stood after RTL
+freeze. They are gaps in verification rather than faults that a test had
+shown. The new tests passed on the frozen RTL, so no RTL change followed.
+
 The last column names the testbench run (``+test=NAME``) or flow run that
 covers each case. Their results are kept in the run table, not here.
 
@@ -145,3 +149,49 @@ covers each case. Their results are kept in the run table, not here.
        an otherwise empty issue slot.
      - workload: chunks per 1,000 cycles and row_latency_max over back-to-back
        passes.
+   * - T1
+     - The first chunk of a pass that issues directly behind the previous
+       pass closes the old pass's last row with its forced slot-0 flag and
+       also closes rows of its own at slots 1 to 3. Every vector set gave
+       first chunks flags at slot 0 only, so this merged pass end, the newest
+       control path of the issue stage, ran only in the model. A fault there
+       would regroup, drop or repeat results without any other run noticing.
+     - medium
+     - No RTL change, since the new runs pass. The merges case gives first
+       chunks all seven flag patterns at slots 1 to 3, with increments up to
+       255, and the bench now judges results slot by slot in order, with each
+       beat's length taken from the chunk's results. Whether a pass end merged
+       is read from the beat, because that depends on timing.
+     - passes: round C with the merges case, each pass end steered to a
+       merge, a token with the first chunk held back or a token with the
+       descriptor held back, under res_ready drops (13 merged and 38 token
+       pass ends, every flag pattern seen both ways). Every run: the ordered
+       slot check.
+   * - T2
+     - The idle term could stay off, also hold during a load, or pulse once
+       every 64 cycles instead of holding, and no run failed (three control
+       mutants survived). The only place where the term shows at the ports is
+       the cycle in which a descriptor is taken after an idle period, and the
+       specification left that cycle free.
+     - low
+     - No RTL change. The specification now states the quiet count, the 43rd
+       quiet cycle from which a descriptor is taken one cycle late, the load's
+       hold on the term and the COMMIT-to-fill_ready timing.
+     - axi: COMMITs with a load after quiet gaps of 38 to 54 cycles and of
+       99 to 224 cycles, and COMMITs from 5 cycles before to 5 after the end
+       of a load, each judged on the cycle in which fill_ready rises. First
+       chunks after an idle period leave after 35 cycles. The sign-off
+       command's mutants check then caught 20 of 20 control mutants (run
+       with --only on commit 3a12217).
+   * - T3
+     - The equivalence check runs with its control rule off, so glitches on
+       clocks and resets and the paths between core_clk and cfg_clk are not
+       part of its proof.
+     - low
+     - No change. With the rule on, three jobs on the placed netlist (the
+       rule alone, with the resets named, and with the unreset registers free
+       after the reset) each ended undecided after 808 to 955 s of a 1,200 s
+       budget. The check in CI keeps the rule off.
+     - The undecided runs are listed in ``tools/README.rst``. The crossings
+       rest on static timing (both clocks in one SDC) and on the testbench's
+       gate-level runs, and the scan path on the scan flush.

@@ -68,3 +68,53 @@ in the files named in the last column.
      - 0
      - 9,776 (placed cells)
      - first_full_run.rst
+   * - Sign-off on the restated limits, SIGNOFF PASS
+     - ce93686
+     - routed, filled, GDS
+     - +41.9 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 4 tracks at global route
+     - 0
+     - 9,776 (placed cells)
+     - signoff_restated.rst
+   * - Hand-off views read back
+     - f87f4f0
+     - views of the final layout
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not routed again
+     - 9,776 (placed cells)
+     - views_read.rst
+   * - Tests after RTL freeze, sign-off bench, coverage and mutants only
+     - 3a12217
+     - RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - design_review.rst (T1, T2)
+   * - Equivalence with the control rule on, three jobs, undecided
+     - 891c5ae
+     - placed netlist
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - tools/README.rst
+   * - Clean checkout, make signoff with the release bars
+     - 61952ca
+     - routed, filled, GDS, views
+     - +41.9 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 4 tracks at global route
+     - 0
+     - 9,776 (placed cells)
+     - release.rst

@@ -1,0 +1,57 @@
+Release sign-off from a clean checkout
+======================================
+
+We cloned commit 61952ca into a fresh folder and ran ``make signoff
+SIGNOFF_ARGS=--release`` there. It rebuilt everything from the RTL to GDS and
+the hand-off views, ran the whole sign-off with the release bars, read the
+views back and ran the own checks of the final layout. It took about 25
+minutes and ended with exit 0. Since 61952ca only documents and the
+equivalence script in ``tools/`` have changed, which ``make signoff`` does
+not read.
+
+Sign-off command::
+
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  record       22 of 22 items passed
+    figures: bench_chunks_per_kcycle=1000 bench_row_latency_max=36 bench_load_stall_max=256 ...
+             synth_cells=56914 die_area_um2=23793 core_area_um2=22063 cell_area_um2=9776.2
+             wire_length_um=2.7832e+05 power_mw=95.267 period_ns=1 setup_slack_ns=0.041851
+             hold_slack_ns=0.007023 timed_endpoints=56380 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS diaspore_spmm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Own checks::
+
+    read_views abstract: PASS
+    read_views func: PASS
+    read_views shift: PASS
+    liberty_table: PASS
+    check_floorplan: floorplan, pins, macros and scan chains as planned
+    vt_mix: slvt_pct 3.17 limit 32.00
+    scan_flush: PASS
+    reset_xcheck: PASS
+    clock_skew SS: PASS: skew 25.8 ps within 80 ps
+    clock_skew FF: PASS: skew 19.8 ps within 80 ps
+    ir_drop: PASS: worst drop 1.30% within 3%
+
+The routed DEF is byte-identical to the one built from commit 5cbd22c, and
+KLayout's layout comparison found the two GDS files equal (they differ only
+in bytes outside the geometry).
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 5307a56, with an empty HOME, installed
+its packages and passed ``make ci`` in 8 minutes 6 seconds.
+
+Not checked
+-----------
+
+* The DRC deck ran on 53 of the die's 264 windows, as the command draws them
+  at a release too.
+* Power, IR drop and every path through a macro rest on typical-only SRAM
+  views.

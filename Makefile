@@ -12,7 +12,7 @@ PD := build/pd
 NETLIST := $(SYNTH_DIR)/diaspore_spmm.v
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all synth floorplan place check_floorplan check_sdc image cts route finish layout views read_views read_views_bad signoff clean FORCE
+.PHONY: all synth floorplan place check_floorplan check_sdc image cts route finish layout views read_views read_views_bad crossing_slack signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -180,6 +180,17 @@ read_views: views
 	$(PYTHON) scripts/liberty_table.py --lib ss=$(VIEWS)/diaspore_spmm_ss.lib --lib ff=$(VIEWS)/diaspore_spmm_ff.lib \
 	    --sdc constraints/func.sdc --config signoff/diaspore_spmm.toml > $(READ_VIEWS)/liberty_table.txt 2>&1 || status=1; \
 	cat $(READ_VIEWS)/liberty_table.txt; \
+	exit $$status
+
+# Crossing slack against the pin skew budget of the integration notes,
+# one corner per session
+crossing_slack: layout
+	@mkdir -p build/checks
+	@status=0; \
+	for corner in SS FF; do \
+	    CORNER=$$corner $(PNR) scripts/crossing_slack.tcl > build/checks/crossing_slack_$$corner.log 2>&1 || status=1; \
+	    grep -E '^crossing_slack' build/checks/crossing_slack_$$corner.log || status=1; \
+	done; \
 	exit $$status
 
 # The same reads on damaged copies of the views, each of which must fail

@@ -24,8 +24,8 @@ deliver the two clocks phase aligned at the block's pins.
 
 The block's constraints define both clocks in phase at their pins, with 30 ps
 of setup and 8 ps of hold uncertainty. On the final layout the crossing paths
-have this much slack beyond that uncertainty (one corner loaded per session,
-extracted parasitics of the flow):
+have this much slack beyond that uncertainty (``make crossing_slack``, one
+corner loaded per session, extracted parasitics of the flow):
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +43,9 @@ extracted parasitics of the flow):
 A cfg_clk pin that is late against core_clk eats into the first hold slack, and
 an early one into the second. We ask for the two pins to be within 20 ps of
 each other at every corner, which leaves the block's setup margins untouched.
+``make crossing_slack`` fails when a crossing path has less slack than that
+budget at either corner. The margin is thin at FF (21.2 ps against 20 ps), so
+the chip should not spend more of it.
 Inside the block the two trees are balanced at the crossing registers: the mean
 clock arrival at the registers is 253 ps for core_clk and 268 ps for cfg_clk at
 SS, and 153 ps and 156 ps at FF.

@@ -88,3 +88,22 @@ Not checked
   top, because there is no top in this project.
 * All timing through the SRAM macros rests on their typical-only views, so the
   models' arcs through them are estimates.
+
+Crossing slack
+--------------
+
+The integration notes give the chip a skew budget of 20 ps between the
+core_clk and cfg_clk pins. ``make crossing_slack`` (``scripts/crossing_slack.tcl``,
+one corner per session, the flow's extracted parasitics) reads the worst
+paths between the two clocks on the final layout::
+
+    crossing_slack SS: core_clk to cfg_clk hold slack 45.2 ps, u_pass_done_event.toggle$_DFF_P_/QN to u_cfg_regs.pass_seen_q$_DFF_P_/D
+    crossing_slack SS: cfg_clk to core_clk hold slack 100.3 ps, u_cfg_regs.commit_toggle_q$_DFFE_PP_/QN to u_issue.commit_seen_q$_DFF_P_/D
+    crossing_slack SS: PASS: worst crossing slack 45.2 ps covers the pin skew budget of 20 ps
+    crossing_slack FF: core_clk to cfg_clk hold slack 21.2 ps, u_pass_done_event.toggle$_DFF_P_/QN to u_cfg_regs.pass_seen_q$_DFF_P_/D
+    crossing_slack FF: cfg_clk to core_clk hold slack 32.4 ps, u_cfg_regs.g_stage_byte[2].start_row_byte_q[4]$_DFF_P_/QN to u_issue.pend_start_row_q[20]$_DFF_P_/D
+    crossing_slack FF: PASS: worst crossing slack 21.2 ps covers the pin skew budget of 20 ps
+
+Setup slack is 261 ps or more each way at SS. With ``PIN_SKEW_PS=25`` the
+script failed at FF as it should (``worst crossing slack 21.2 ps is below
+the pin skew budget of 25 ps``). ``make signoff`` does not run this target.

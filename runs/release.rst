@@ -42,6 +42,16 @@ The routed DEF is byte-identical to the one built from commit 5cbd22c, and
 KLayout's layout comparison found the two GDS files equal (they differ only
 in bytes outside the geometry).
 
+Release commit
+--------------
+
+The release commit 13ae167 adds only documents to 61952ca and the
+equivalence script. The same ``make signoff SIGNOFF_ARGS=--release`` in a
+clean clone of it gave the same result: SIGNOFF PASS with 29 checks passed,
+the same figures line as above, every own check passing (skew 25.8 ps at SS
+and 19.8 ps at FF, SLVT 3.17%, 1.30% drop in the own IR check), and a routed
+DEF byte-identical to the earlier one.
+
 CI
 --
 

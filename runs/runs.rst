@@ -118,3 +118,13 @@ in the files named in the last column.
      - 0
      - 9,776 (placed cells)
      - release.rst
+   * - Clean checkout of release 1.0, make signoff with the release bars
+     - 13ae167
+     - routed, filled, GDS, views
+     - +41.9 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 4 tracks at global route
+     - 0
+     - 9,776 (placed cells)
+     - release.rst

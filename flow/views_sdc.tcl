@@ -3,7 +3,8 @@ source flow/setup.tcl
 set mode $::env(MODE)
 
 # The port budgets follow the routed tree, so the timer resolves them on the
-# final layout and the written file needs neither the helper nor the tree.
+# final layout, and the written file needs neither the arrival procedures
+# that the constraints source nor the tree.
 set ::clock_tree_built 1
 read_db build/pd/finish/diaspore_spmm.odb
 read_sdc constraints/$mode.sdc

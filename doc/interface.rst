@@ -425,7 +425,8 @@ Registers
      - CTRL
      - RW
      - 0 (cfg)
-     - [0] irq enable for load done, [1] irq enable for pass done.
+     - [0] irq enable for load done, [1] irq enable for pass done,
+       [2] irq enable for non-finite result (1.1).
    * - 0x008
      - STATUS
      - RO
@@ -436,7 +437,8 @@ Registers
      - IRQ_STATUS
      - W1C
      - 0 (cfg)
-     - [0] load done, [1] pass done. Writing 1 clears a bit.
+     - [0] load done, [1] pass done, [2] non-finite result (1.1). Writing 1
+       clears a bit.
    * - 0x010
      - PASS_CHUNKS
      - RW
@@ -478,9 +480,17 @@ Registers
      - RO
      - 0 (core)
      - [31:0] cycles in which the stall's load term is set, wraps.
+   * - 0x030
+     - NONFINITE_ROW
+     - RO
+     - 0 (cfg)
+     - [23:0] row of the first non-finite result since IRQ_STATUS[2] was
+       last clear, [31] valid (1.1). Reads 0 while IRQ_STATUS[2] is 0.
 
 Registers marked (cfg) are cleared by cfg_rst_n and those marked (core) by
-core_rst_n. Addresses 0x030 to 0xFFC are outside the map.
+core_rst_n. Addresses 0x034 to 0xFFC are outside the map. Release 1.0 has no
+NONFINITE_ROW, and its map ends at 0x02C: there 0x030 reads 0 with DECERR,
+CTRL[2] reads 0 and ignores writes, and IRQ_STATUS[2] is never set.
 
 STATUS bits
 -----------
@@ -518,6 +528,65 @@ leaves the result register. A load-only descriptor sets no pass done. irq is a
 register that is high from the cycle after any bit of IRQ_STATUS is 1 with its
 enable in CTRL set, and low from the cycle after there is none.
 
+Non-finite results
+------------------
+
+Release 1.1 tells software that a pass produced an infinity or a NaN, and at
+which row, without a read of the results. A slot is non-finite when its valid
+bit is set and its sum has an all-ones exponent (sum[30:23] = 0xFF), which
+covers both infinities and the canonical NaN. A beat is non-finite when at
+least one of its slots is. Because the result port has a ready latency of one,
+a beat leaves in every core cycle with res_valid high, and every such beat
+counts, whatever res_ready is in that cycle. Each beat of a split chunk at
+LANES = 2 counts on its own.
+
+The event crosses to cfg_clk through two core registers, a pending bit and a
+24-bit row, and one acknowledge toggle back. The exact rules, in core cycles
+(n is the cycle in which a beat is on the port, and the edge that ends it is
+edge n+1):
+
+* **Row of a beat.** The row field of the lowest non-finite slot of the beat.
+  At LANES = 2 the two lanes of a row share it, so a NaN in lane 1 only gives
+  the same row as one in lane 0.
+* **Pending.** At edge n+1, pending is cleared if core_rst_q or cfg_rst_q
+  (which the core reads over the timed crossing) is high in cycle n. Otherwise it is set if beat n is
+  non-finite, cleared if the acknowledge toggle changed in cycle n, and held
+  if neither. A new event wins over the acknowledge.
+* **Row register.** At edge n+1 it takes the row of beat n if beat n is
+  non-finite and pending is 0 in cycle n or the acknowledge toggle changed in
+  cycle n (and no reset is seen, as for pending). It is cleared by a core
+  reset. So it always holds the newest event that the cfg side has not yet
+  taken.
+* **Acknowledge.** The core keeps a copy of the cfg side's acknowledge
+  toggle, taken at every core edge. The toggle has changed in cycle n when
+  the copy differs from the toggle in that cycle, which is the core cycle
+  right after the cfg_clk edge that flipped it.
+* **cfg side.** At a cfg_clk edge at which pending is 1, cfg_rst_q is 0 and
+  core in reset is 0, the edge takes the event: IRQ_STATUS[2] is set, the
+  acknowledge toggle flips and, if IRQ_STATUS[2] was 0 or is being cleared
+  by a W1C at that same edge, NONFINITE_ROW takes the core's row register.
+  Both pending and the row register are read as they stand at that edge,
+  over the timed 1.0 ns crossing, like the counters.
+
+A beat in cycle n is therefore taken at the first cfg_clk edge after edge
+n+1, which is edge n+2 or n+3. IRQ_STATUS[2] reads 1 from the cfg cycle after
+that edge, and irq follows one cfg cycle later when CTRL[2] is set. For
+example, with cfg edges on the even core edges, a NaN beat at row 42 in core
+cycle 9 sets pending at edge 10 and is taken at edge 12. The core sees the
+toggle change in cycle 12 and clears pending at edge 13.
+
+An event that is set in pending while an earlier one is still pending and no
+acknowledge is seen in its cycle leaves the row register as it was. When the
+cfg side has already taken an event, that is harmless, because IRQ_STATUS[2]
+is already set and NONFINITE_ROW keeps the first row. During a burst of
+non-finite beats (one in every core cycle, rows 100, 101, 102 and so on) the
+row register is renewed in each cycle right after an acknowledge, so each cfg
+edge takes a row that is at most two core cycles old, and a W1C in the middle
+of the burst is followed by the row taken at its own edge, not by row 100.
+
+NONFINITE_ROW reads {IRQ_STATUS[2], 7'b0, row}. It is 0 whenever
+IRQ_STATUS[2] is 0, so both clear together.
+
 
 When requests meet
 ==================
@@ -545,6 +614,19 @@ When requests meet
      - The read returns the value from before the write.
    * - W1C of an IRQ_STATUS bit in the cycle its event sets it
      - The bit stays set.
+   * - W1C of IRQ_STATUS[2] at the cfg_clk edge that takes a non-finite event
+     - The bit stays set, and NONFINITE_ROW takes the row of the event taken
+       at that edge.
+   * - Non-finite beats in consecutive core cycles
+     - The bit is set once. NONFINITE_ROW keeps the row of the first event
+       that was taken while the bit was clear. Later beats set nothing new.
+   * - Non-finite beat in the last cycle before res_ready falls, or in the
+       first beat of a split chunk
+     - It counts like any other beat, since it leaves the result register.
+   * - Read of IRQ_STATUS or NONFINITE_ROW at the edge at which it changes
+     - The value from before that edge.
+   * - Write to NONFINITE_ROW
+     - Ignored, OKAY.
    * - Fill beats with no load running
      - fill_ready is low, so none is accepted.
    * - Fill beats beyond LOAD_ROWS
@@ -555,7 +637,7 @@ When requests meet
      - Fill rows are still accepted and written, and the load finishes.
        Results wait. A cycle with both terms set counts in both
        RESULT_STALL_CYCLES and LOAD_CYCLES.
-   * - Write to ID, STATUS or a counter
+   * - Write to ID, STATUS, a counter or NONFINITE_ROW
      - Ignored, OKAY.
 
 
@@ -586,16 +668,20 @@ The two resets can overlap in any way and be released in either order.
        short leaves the tile incomplete.
      - STATUS shows core in reset, and descriptor pending reads 0. COMMIT is
        answered SLVERR. A load done or pass done in flight is lost, and none
-       is created. CTRL, the staging registers and IRQ_STATUS keep their
-       values.
+       is created. CTRL, the staging registers, IRQ_STATUS and NONFINITE_ROW
+       keep their values. A non-finite event that is pending in the core and
+       not yet taken is lost.
    * - cfg alone
-     - CTRL, IRQ_STATUS and the staging registers clear, irq goes low, and
-       every AXI ready and valid output is low. A transaction in progress is
-       dropped without a response.
+     - CTRL, IRQ_STATUS, NONFINITE_ROW and the staging registers clear, irq
+       goes low, and every AXI ready and valid output is low. A transaction in
+       progress is dropped without a response.
      - The core keeps streaming its pass and keeps its pending descriptor. A
        COMMIT that takes effect at the edge that first samples cfg_rst_n low
        may or may not be taken, and its response is lost. It is never taken
-       twice. A load done or pass done in flight is lost.
+       twice. A load done or pass done in flight is lost. The core clears its
+       non-finite pending bit in every cycle in which it sees cfg_rst_q high,
+       so a non-finite beat from before or during the reset is never reported
+       after it. The core's row register keeps its value.
    * - both
      - As each alone.
      - Nothing is left to cross. After both end the block is as after power-up.

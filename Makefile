@@ -257,6 +257,94 @@ ir_drop: $(IR)/workload.vcd $(FINAL)/diaspore_spmm.def $(FINAL)/diaspore_spmm_ss
 	grep '^ir_drop' $(IR)/ir_drop.log; \
 	test $$status -eq 0 && grep -q '^ir_drop: PASS' $(IR)/ir_drop.log
 
+# ECO 1 sources
+# The released RTL and testbench stay as they are. The ECO's changes are
+# patches that are applied to a copy of both under build/eco1/src.
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+
+$(ECO1_SRC)/inputs.sha: $(RTL) tb/diaspore_spmm_tb.sv $(ECO1_PATCHES) FORCE
+	$(update_stamp)
+
+$(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha
+	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	@echo $(ECO1_PATCHES) > $@
+
+.PHONY: eco1_src eco1_synth
+eco1_src: $(ECO1_SRC)/applied
+
+# The patched RTL is synthesized with the same script as the release.
+# The file list is read in the recipe, once the patches have been applied.
+ECO1_RTL = $(ECO1_SRC)/rtl/diaspore_pkg.sv $$(ls $(ECO1_SRC)/rtl/*.sv | grep -v /diaspore_pkg.sv)
+ECO1_NETLIST := $(ECO1)/synth/diaspore_spmm.v
+
+$(ECO1)/synth/inputs.sha: $(RTL) eco/eco1/rtl.patch tools/synth.tcl constraints/func.sdc FORCE
+	$(update_stamp)
+
+$(ECO1_NETLIST): $(ECO1)/synth/inputs.sha | $(ECO1_SRC)/applied
+	SYNTH_DIR=$(ECO1)/synth $(SYNTH) tools/synth.tcl $(ECO1_RTL) > $(ECO1)/synth/synth.log 2>&1 || { tail -20 $(ECO1)/synth/synth.log; exit 1; }
+	@cat $(ECO1)/synth/report.txt
+
+eco1_synth: $(ECO1_NETLIST)
+
+# ECO 1 on the routed release database
+# The cones of the new and changed registers are found by comparing the
+# release's final netlist with the patched synthesis. The ECO stage edits
+# the release's filled database, places and routes the new cells, and the
+# finish stage fills, extracts and writes the final files.
+ECO1_CELL_LIBS := $(foreach group,AO_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz \
+    OA_RVT_SS_nldm_211120.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib,\
+    $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group))
+
+$(ECO1)/cones/inputs.sha: flow/eco_cones.py eco/eco1/changed_registers.txt $(ECO1)/synth/inputs.sha $(PD)/finish/inputs.sha FORCE
+	$(update_stamp)
+
+$(ECO1)/cones/edits.tsv: $(ECO1)/cones/inputs.sha | $(ECO1_NETLIST) $(FINAL)/diaspore_spmm.v
+	$(PYTHON) flow/eco_cones.py --old $(FINAL)/diaspore_spmm.v --new $(ECO1_NETLIST) \
+	    $(addprefix --lib ,$(ECO1_CELL_LIBS)) --expect eco/eco1/changed_registers.txt --out $@.new > $(ECO1)/cones/cones.log 2>&1 \
+	    || { tail -5 $(ECO1)/cones/cones.log; exit 1; }
+	@mv $@.new $@
+	@grep -v ': changed ' $(ECO1)/cones/cones.log
+
+$(ECO1)/route/inputs.sha: flow/eco1.tcl $(LAYOUT_COMMON) $(ECO1)/cones/inputs.sha FORCE
+	$(update_stamp)
+
+$(ECO1)/route/diaspore_spmm.odb: $(ECO1)/route/inputs.sha | $(ECO1)/cones/edits.tsv $(PD)/finish/diaspore_spmm.odb
+	$(PNR) flow/eco1.tcl > $(ECO1)/route/eco1.log 2>&1 || { tail -20 $(ECO1)/route/eco1.log; exit 1; }
+	@grep -E '^eco1: [0-9u]' $(ECO1)/route/eco1.log
+
+$(ECO1)/finish/inputs.sha: flow/eco1_finish.tcl $(LAYOUT_COMMON) $(ECO1)/route/inputs.sha FORCE
+	$(update_stamp)
+
+$(ECO1)/finish/diaspore_spmm.odb: $(ECO1)/finish/inputs.sha | $(ECO1)/route/diaspore_spmm.odb
+	$(PNR) flow/eco1_finish.tcl > $(ECO1)/finish/finish.log 2>&1 || { tail -20 $(ECO1)/finish/finish.log; exit 1; }
+	@grep -E '^eco1_finish' $(ECO1)/finish/finish.log
+
+ECO1_FINAL := $(ECO1)/final
+
+$(addprefix $(ECO1_FINAL)/diaspore_spmm,.def .v _ss.spef _ff.spef): $(ECO1)/finish/diaspore_spmm.odb
+	@test -s $@
+
+$(ECO1_FINAL)/gds_inputs.sha: flow/merge_gds.py $(ECO1)/finish/inputs.sha FORCE
+	$(update_stamp)
+
+$(ECO1_FINAL)/diaspore_spmm.gds: $(ECO1_FINAL)/gds_inputs.sha | $(ECO1_FINAL)/diaspore_spmm.def
+	$(PYTHON) flow/merge_gds.py --top diaspore_spmm --def $(ECO1_FINAL)/diaspore_spmm.def \
+	    --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --lef $(PLATFORM)/lef/fakeregfile_128x64.lef --lef $(PLATFORM)/lef/$(X_MACRO).lef \
+	    $(foreach vt,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --allow-empty 'fakeregfile_128x64|$(X_MACRO)' \
+	    --out $@ > $(ECO1_FINAL)/merge_gds.log 2>&1 || { tail -20 $(ECO1_FINAL)/merge_gds.log; exit 1; }
+	@tail -1 $(ECO1_FINAL)/merge_gds.log
+
+.PHONY: eco1
+eco1: $(ECO1_FINAL)/diaspore_spmm.gds
+
 # Continuous integration
 # Function checks on the RTL, the flow through placement with its own
 # checks, equivalence of the placed netlist, and the early sign-off on the

@@ -164,7 +164,7 @@ foreach entry $flops {
 }
 foreach entry $gates {
     lassign $entry name master
-    dict set added $name [odb::dbInst_create $block [$db findMaster ICGx4_ASAP7_75t_R] [db_name $name]]
+    dict set added $name [odb::dbInst_create $block [$db findMaster ICGx8DC_ASAP7_75t_L] [db_name $name]]
 }
 foreach entry $pins {
     lassign $entry name pin net_name
@@ -255,6 +255,7 @@ while {[dict size $candidates]} {
 set file [open build/eco1/cones/removed.txt w]
 foreach name [lsort $removed] { puts $file $name }
 close $file
+
 puts "eco1: [dict size $added] cells added, [llength $removed] dead gates removed"
 
 # Seeds
@@ -408,9 +409,11 @@ foreach net [$block getNets] {
     dict lappend leaf_nets $root [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}] $net]
 }
 
-# A new clock gate is fed from the net of its port's register tree at
-# which its bank is clocked closest to the median of the release's flops
-# of that port. The nearest tree nets are tried in turn, each timed with
+# A new clock gate is fed from a last-level net of its port's register
+# tree, one that drives only flops and gates, at which its bank is
+# clocked closest to the median of the release's flops of that port.
+# Nets that also drive buffers or macros are left alone, so that no other
+# branch of the tree moves. The 60 nearest tree nets are tried in turn, each timed with
 # the estimated wires.
 proc arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
@@ -421,13 +424,13 @@ foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set registers 0
-    set macros 0
+    set others 0
     foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
         set master [[$iterm getInst] getMaster]
-        if {[$master isBlock]} { incr macros }
-        if {[regexp {^(SDFH|ICG)} [$master getName]]} { incr registers }
+        if {[regexp {^(SDFH|ICG)} [$master getName]]} { incr registers } else { incr others }
     }
-    if {$macros || !$registers} continue
+    if {$others || !$registers} continue
     set root [clock_root $net]
     if {[string match port:* $root]} { dict lappend tree_nets $root [concat [centre [$driver getInst]] [list $net]] }
 }
@@ -458,24 +461,68 @@ foreach entry $gates {
         lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
     }
     set best inf
-    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 24] {
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 59] {
         set net [lindex $candidate 1]
         [$inst findITerm CLK] connect $net
         estimate_parasitics -placement
-        set miss [expr {abs([arrival $bank_pin] - $target)}]
-        if {$miss < $best} {
-            set best $miss
+        set offset [expr {[arrival $bank_pin] - $target}]
+        if {abs($offset) < abs($best)} {
+            set best $offset
             set tap $net
         }
         [$inst findITerm CLK] disconnect
     }
     dict set gate_taps $name $tap
-    puts [format "eco1: %s fed from %s, bank %.1f ps off the median of %.1f ps" $name [$tap getName] $best $target]
+    puts [format "eco1: %s fed from %s, bank %+.1f ps from the median of %.1f ps" $name [$tap getName] $best $target]
+}
+
+# A leaf net takes at most three new sinks, so that its slew stays in
+# the limit, and the next nearest leaf takes the rest. A tree that gets
+# more than six new sinks gives them a leaf buffer of their own, a copy of
+# its nearest leaf buffer on the same net, placed among them.
+set sinks_added [dict create]
+set by_source [dict create]
+foreach entry $flops {
+    lassign $entry name master source
+    if {![dict exists $new_gate_outputs $source]} { dict lappend by_source $source $name }
+}
+set clock_buffers {}
+dict for {source names} $by_source {
+    if {[llength $names] <= 6} continue
+    set sum_x 0
+    set sum_y 0
+    foreach name $names {
+        lassign [centre [dict get $added $name]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set middle [list [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]]
+    set leaf [nearest $middle [dict get $leaf_nets $source]]
+    set model [[$leaf getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block [$model getMaster] "eco1_clkbuf_[llength $clock_buffers]"]
+    lappend clock_buffers [$buffer getName]
+    dict set owner_of [$buffer getName] [$buffer getName]
+    set width [[$buffer getMaster] getWidth]
+    $buffer setLocation [expr {[lindex $middle 0] - $width / 2}] [lindex $middle 1]
+    $buffer setPlacementStatus PLACED
+    set input [[$model findITerm A] getNet]
+    [$buffer findITerm A] connect $input
+    touch $input
+    set output [odb::dbNet_create $block "[$buffer getName]_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    foreach name $names {
+        [[dict get $added $name] findITerm CLK] connect $output
+        dict set new_gate_outputs "leaf:$name" $output
+    }
+    touch $output
+    puts "eco1: [llength $names] new sinks of $source on leaf buffer [$buffer getName]"
 }
 
 foreach entry [concat $gates $flops] {
     lassign $entry name master source
     set inst [dict get $added $name]
+    if {[dict exists $new_gate_outputs "leaf:$name"]} continue
     if {[dict exists $new_gate_outputs $source]} {
         touch [dict get $new_gate_outputs $source]
         continue
@@ -483,7 +530,14 @@ foreach entry [concat $gates $flops] {
         set net [dict get $gate_taps $name]
     } else {
         if {![dict exists $leaf_nets $source]} { error "eco1: no clock tree for $source of $name" }
-        set net [nearest [centre $inst] [dict get $leaf_nets $source]]
+        set open {}
+        foreach leaf [dict get $leaf_nets $source] {
+            set leaf_name [[lindex $leaf 2] getName]
+            if {![dict exists $sinks_added $leaf_name] || [dict get $sinks_added $leaf_name] < 3} { lappend open $leaf }
+        }
+        if {![llength $open]} { error "eco1: every leaf net of $source has its share of new sinks" }
+        set net [nearest [centre $inst] $open]
+        dict incr sinks_added [$net getName]
     }
     [$inst findITerm CLK] connect $net
     touch $net
@@ -597,22 +651,33 @@ close $file
 global_connect
 
 # Timing of the new logic
-# Repair works on the new cells alone: every start cell is held as it is,
-# and the tree is left alone (no last gasp).
+# Repair works on the new cells alone: every start cell is held as it is
+# and stays in its place, and the tree is left alone (no last gasp).
+set start_status [dict create]
 foreach inst [$block getInsts] {
-    if {![dict exists $owner_of [$inst getName]]} { $inst setDoNotTouch 1 }
+    if {![dict exists $owner_of [$inst getName]]} {
+        $inst setDoNotTouch 1
+        dict set start_status $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
 }
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-repair_timing -setup -skip_last_gasp -setup_margin 10
+repair_timing -setup -skip_last_gasp -skip_cell_moves -skip_placing_again -setup_margin 10
 
-# Hold of the new and changed ends
-# Delay buffers go in front of each end that misses its target at FF.
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+
+# Hold of the new and changed ends, and of every crossing
+# Delay buffers go in front of each end that misses its target at FF. The
+# crossings of the release are taken too, because the new sinks on the
+# cfg_clk leaves move that tree's arrivals a little.
 # Crossings between the clocks keep the pin skew budget of the
-# integration notes (20 ps) and 5 ps more, the other ends 10 ps, which
-# also covers the shift mode.
+# integration notes (20 ps) and 25 ps more, because the estimated clock
+# wires of the new banks put their launch up to 20 ps later than the
+# extracted ones. The other ends aim at 10 ps, which also covers the shift
+# mode.
 set ends {}
 foreach entry [concat $flops $gates] {
     set inst [find_inst [lindex $entry 0]]
@@ -626,15 +691,23 @@ dict for {chain inserts} $stitched {
 }
 
 set hold_buffers 0
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 20} {incr round} {
     estimate_parasitics -placement
     set missing 0
-    foreach end $ends {
+    set round_ends $ends
+    foreach {from to} {core_clk cfg_clk cfg_clk core_clk} {
+        foreach path [find_timing_paths -scenes ff -path_delay min -from [get_clocks $from] -to [get_clocks $to] \
+                          -group_path_count 50 -endpoint_path_count 1] {
+            set end [get_full_name [get_property $path endpoint]]
+            if {[get_property $path slack] < 45.0 && [string match */* $end]} { lappend round_ends $end }
+        }
+    }
+    foreach end [lsort -unique $round_ends] {
         set pin [get_pins $end]
         set path [lindex [find_timing_paths -scenes ff -path_delay min -to $pin] 0]
         if {$path eq ""} continue
         set crossing [expr {[get_name [get_property $path startpoint_clock]] ne [get_name [get_property $path endpoint_clock]]}]
-        set target [expr {$crossing ? 25.0 : 10.0}]
+        set target [expr {$crossing ? 45.0 : 10.0}]
         if {[get_property $path slack] >= $target} continue
         incr missing
         incr hold_buffers
@@ -644,19 +717,12 @@ for {set round 0} {$round < 8} {incr round} {
     }
     if {!$missing} break
 }
-puts "eco1: $hold_buffers hold buffers"
+puts "eco1: $hold_buffers hold buffers, $missing ends still short after $round rounds"
 
-foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
-
-# Legal places for the cells that repair added or resized
-set held [dict create]
-foreach inst [$block getInsts] {
-    if {[string match eco1_* [$inst getName]] || [dict exists $owner_of [$inst getName]]} continue
-    dict set held $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-}
+# Legal places for the cells that repair added or resized, with the start
+# cells still held
 detailed_placement
-dict for {inst status} $held { $inst setPlacementStatus $status }
+dict for {inst status} $start_status { $inst setPlacementStatus $status }
 check_placement
 
 foreach inst [$block getInsts] {
@@ -671,14 +737,42 @@ report_worst_slack -min
 report_checks -path_delay max -scenes ss -format end -group_path_count 5
 report_checks -path_delay min -scenes ff -format end -group_path_count 5
 
+# The frozen table of the sign-off configuration
+# Sign-off compares this file with its committed copy, so the names of
+# the removed gates and of the new clock sinks there always match the run.
+proc toml_names {names} {
+    return [join [lmap name [lsort $names] { format {  "%s",} [string map {\\ {}} $name] }] \n]
+}
+set file [open build/eco1/frozen.toml w]
+puts $file "# \[frozen\] table of ECO 1, written by flow/eco1.tcl as build/eco1/frozen.toml; sign-off compares the two"
+puts $file "\[frozen\]"
+puts $file {start = "build/pd/final/diaspore_spmm.def"}
+puts $file {keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]}
+puts $file {reason = "ECO 1 adds the non-finite flag: gates of the replaced cones are removed, and the new flops and clock gates are new sinks of the release's clock trees"}
+puts $file "except = \["
+puts $file "  # gates of the replaced read-data, response and irq cones, which drive nothing after the ECO"
+puts $file [toml_names $removed]
+puts $file "  # new flops, each on a leaf net of its clock's tree or behind a new clock gate"
+puts $file [toml_names [lmap entry $flops { lindex $entry 0 }]]
+puts $file "  # new clock gates of the two row banks, each fed from a net of its port's tree"
+puts $file [toml_names [lmap entry $gates { lindex $entry 0 }]]
+puts $file "  # new leaf buffers of the clock trees, each for a group of new flops"
+puts $file [toml_names $clock_buffers]
+puts $file "\]"
+close $file
 # Routing of the touched nets
+# Repair can remove a net that was touched, so nets are found again by name.
+set rerouted {}
 dict for {name net} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    lappend rerouted $name
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco1: [dict size $touched] nets to route again"
+puts "eco1: [llength $rerouted] nets to route again"
 set file [open build/eco1/cones/rerouted.txt w]
-foreach name [lsort [dict keys $touched]] { puts $file $name }
+foreach name [lsort $rerouted] { puts $file $name }
 close $file
 global_route -end_incremental
 

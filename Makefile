@@ -209,11 +209,16 @@ FINAL_NETLIST := $(FINAL)/diaspore_spmm.v
 # SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
 
-signoff: layout views
+# Release 1.0 is signed off on its rebuilt database first, then ECO 1
+# on the ECO's layout, each with its own checks.
+signoff: layout views eco1 eco1_views
 	@status=0; \
 	signoff run signoff/diaspore_spmm.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory read_views || status=1; \
 	$(MAKE) --no-print-directory final_checks || status=1; \
+	signoff run signoff/diaspore_spmm_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco1_read_views || status=1; \
+	$(MAKE) --no-print-directory eco1_final_checks || status=1; \
 	exit $$status
 
 final_checks: layout
@@ -342,14 +347,122 @@ $(ECO1_FINAL)/diaspore_spmm.gds: $(ECO1_FINAL)/gds_inputs.sha | $(ECO1_FINAL)/di
 	    --out $@ > $(ECO1_FINAL)/merge_gds.log 2>&1 || { tail -20 $(ECO1_FINAL)/merge_gds.log; exit 1; }
 	@tail -1 $(ECO1_FINAL)/merge_gds.log
 
-.PHONY: eco1
+.PHONY: eco1 eco1_views eco1_read_views
 eco1: $(ECO1_FINAL)/diaspore_spmm.gds
+
+# Hand-off views of release 1.1, written by the release's view scripts
+# from the ECO's final layout
+ECO1_VIEWS := $(ECO1)/views
+ECO1_VIEW_ENV = LAYOUT=$(ECO1)/finish/diaspore_spmm.odb FINAL=$(ECO1_FINAL) VIEWS=$(ECO1_VIEWS)
+
+$(ECO1_VIEWS)/inputs.sha: flow/views.tcl flow/views_sdc.tcl $(LAYOUT_COMMON) $(ECO1)/finish/inputs.sha FORCE
+	$(update_stamp)
+
+$(ECO1_VIEWS)/model.sdc: $(ECO1_VIEWS)/inputs.sha
+	grep -v '^set_driving_cell' constraints/func.sdc > $@
+
+$(ECO1_VIEWS)/diaspore_spmm_%.lib: $(ECO1_VIEWS)/model.sdc | $(ECO1_FINAL)/diaspore_spmm.gds
+	$(ECO1_VIEW_ENV) CORNER=$* $(PNR) flow/views.tcl > $(ECO1_VIEWS)/views_$*.log 2>&1 || { tail -20 $(ECO1_VIEWS)/views_$*.log; exit 1; }
+
+$(ECO1_VIEWS)/diaspore_spmm.lef: $(ECO1_VIEWS)/diaspore_spmm_ss.lib
+	@test -s $@
+
+$(ECO1_VIEWS)/diaspore_spmm_%.sdc: constraints/%.sdc flow/views_sdc.tcl $(ECO1_VIEWS)/inputs.sha | $(ECO1_FINAL)/diaspore_spmm.gds
+	$(ECO1_VIEW_ENV) MODE=$* $(PNR) flow/views_sdc.tcl > $(ECO1_VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(ECO1_VIEWS)/sdc_$*.log; exit 1; }
+	@if grep -E 'STA-[0-9]+\] .* not found' $(ECO1_VIEWS)/sdc_$*.log; then echo "views: a constraint names nothing"; exit 1; fi
+	@test -s $@
+
+$(ECO1_VIEWS)/diaspore_spmm.gds $(ECO1_VIEWS)/diaspore_spmm.v: $(ECO1_VIEWS)/diaspore_spmm.%: $(ECO1_FINAL)/diaspore_spmm.% $(ECO1_VIEWS)/inputs.sha
+	cp $< $@
+
+$(ECO1_VIEWS)/diaspore_spmm_%.spef: $(ECO1_FINAL)/diaspore_spmm_%.spef $(ECO1_VIEWS)/inputs.sha
+	cp $< $@
+
+$(ECO1_VIEWS)/pin_order.txt: flow/pin_order.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco1_views: $(addprefix $(ECO1_VIEWS)/diaspore_spmm,.gds .lef .v _func.sdc _shift.sdc _ss.lib _ff.lib _ss.spef _ff.spef) $(ECO1_VIEWS)/pin_order.txt
+
+# The 1.1 views read back as the release's are, and held to the release:
+# the same LEF and pin order, and no port that the 1.0 models lack.
+LIBERTY_PORTS = sed -n 's/^ *pin *( *"*\([^")]*\)"* *).*/\1/p;s/^ *bus *( *"*\([^")]*\)"* *).*/\1/p' $(1) | sort
+
+eco1_read_views: eco1_views views
+	@mkdir -p $(ECO1_VIEWS)/read
+	@status=0; \
+	for step in abstract func shift; do \
+	    STEP=$$step VIEWS=$(ECO1_VIEWS) DEF=$(ECO1_FINAL)/diaspore_spmm.def REPORT_DIR=$(ECO1_VIEWS)/read \
+	        $(PNR) scripts/read_views.tcl > $(ECO1_VIEWS)/read/$$step.log 2>&1 || status=1; \
+	    grep -E '^read_views' $(ECO1_VIEWS)/read/$$step.log || status=1; \
+	    if grep -E 'STA-[0-9]+\] .* not found|ERROR' $(ECO1_VIEWS)/read/$$step.log; then status=1; fi; \
+	done; \
+	$(PYTHON) scripts/liberty_table.py --lib ss=$(ECO1_VIEWS)/diaspore_spmm_ss.lib --lib ff=$(ECO1_VIEWS)/diaspore_spmm_ff.lib \
+	    --sdc constraints/func.sdc --config signoff/diaspore_spmm_eco1.toml > $(ECO1_VIEWS)/read/liberty_table.txt 2>&1 || status=1; \
+	cat $(ECO1_VIEWS)/read/liberty_table.txt; \
+	if cmp -s $(VIEWS)/diaspore_spmm.lef $(ECO1_VIEWS)/diaspore_spmm.lef; then echo "eco1_views: LEF equals 1.0's"; \
+	else echo "eco1_views: FAIL: LEF differs from 1.0's"; status=1; fi; \
+	if cmp -s $(VIEWS)/pin_order.txt $(ECO1_VIEWS)/pin_order.txt; then echo "eco1_views: pin order equals 1.0's"; \
+	else echo "eco1_views: FAIL: pin order differs from 1.0's"; status=1; fi; \
+	for corner in ss ff; do \
+	    $(call LIBERTY_PORTS,$(VIEWS)/diaspore_spmm_$$corner.lib) > $(ECO1_VIEWS)/read/ports_10_$$corner.txt; \
+	    $(call LIBERTY_PORTS,$(ECO1_VIEWS)/diaspore_spmm_$$corner.lib) > $(ECO1_VIEWS)/read/ports_11_$$corner.txt; \
+	    if test -s $(ECO1_VIEWS)/read/ports_11_$$corner.txt && cmp -s $(ECO1_VIEWS)/read/ports_10_$$corner.txt $(ECO1_VIEWS)/read/ports_11_$$corner.txt; \
+	    then echo "eco1_views: $$corner Liberty has 1.0's $$(wc -l < $(ECO1_VIEWS)/read/ports_11_$$corner.txt) ports and buses"; \
+	    else echo "eco1_views: FAIL: $$corner Liberty ports differ from 1.0's"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Own checks of the ECO's final layout
+# The release's checks on the 1.1 layout, with the chains of the ECO, the
+# patched testbench for the workload's activity, and the crossing slack
+# against the pin skew budget of the integration notes.
+ECO1_IR := $(ECO1)/ir
+ECO1_IR_SIM = $(subst {filelist},$(ECO1_IR)/files.f,$(subst {top},ir_drop_tb,$(SIM_GATES))) +test=workload +case=workload
+
+$(ECO1_IR)/workload.vcd: $(ECO1_FINAL)/diaspore_spmm.v $(ECO1_SRC)/applied scripts/ir_drop_tb.sv $(wildcard sim/*.v tests/cases/workload/*)
+	@mkdir -p $(ECO1_IR)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(ECO1_FINAL)/diaspore_spmm.v > $(ECO1_IR)/netlist.v
+	printf '%s\n' $(abspath $(CELL_MODELS) $(wildcard sim/*.v) $(ECO1_IR)/netlist.v $(ECO1_SRC)/tb/diaspore_spmm_tb.sv scripts/ir_drop_tb.sv) > $(ECO1_IR)/files.f
+	$(ECO1_IR_SIM) > $(ECO1_IR)/window.log 2>&1 || { tail -5 $(ECO1_IR)/window.log; exit 1; }
+	@grep -q '^BENCH PASS' $(ECO1_IR)/window.log || { echo "ir_drop: the workload run failed"; tail -5 $(ECO1_IR)/window.log; exit 1; }
+	from=$$(sed -n 's/^FIGURE stream_start_ns //p' $(ECO1_IR)/window.log); \
+	to=$$(sed -n 's/^FIGURE stream_end_ns //p' $(ECO1_IR)/window.log); \
+	test -n "$$from" -a -n "$$to" || { echo "ir_drop: no stream window in $(ECO1_IR)/window.log"; exit 1; }; \
+	$(ECO1_IR_SIM) +vcd=$@ +from_ns=$$from +to_ns=$$to > $(ECO1_IR)/dump.log 2>&1 || { tail -5 $(ECO1_IR)/dump.log; exit 1; }; \
+	grep '^ir_drop_tb: VCD from' $(ECO1_IR)/dump.log || { echo "ir_drop: no VCD written"; exit 1; }
+
+.PHONY: eco1_ir_drop eco1_final_checks
+eco1_ir_drop: $(ECO1_IR)/workload.vcd $(ECO1_FINAL)/diaspore_spmm.def $(ECO1_FINAL)/diaspore_spmm_ss.spef
+	@DEF=$(ECO1_FINAL)/diaspore_spmm.def SPEF=$(ECO1_FINAL)/diaspore_spmm_ss.spef VCD=$(ECO1_IR)/workload.vcd OUT=$(ECO1_IR) \
+	    $(VIEWER) scripts/ir_drop.tcl > $(ECO1_IR)/ir_drop.log 2>&1; status=$$?; \
+	grep '^ir_drop' $(ECO1_IR)/ir_drop.log; \
+	test $$status -eq 0 && grep -q '^ir_drop: PASS' $(ECO1_IR)/ir_drop.log
+
+eco1_final_checks: eco1
+	@mkdir -p $(ECO1)/checks
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(PD)/floorplan/diaspore_spmm.def --placed $(ECO1_FINAL)/diaspore_spmm.def || status=1; \
+	$(PYTHON) scripts/vt_mix.py $(ECO1_FINAL)/diaspore_spmm.def || status=1; \
+	$(PYTHON) scripts/scan_flush.py --netlist $(ECO1_FINAL)/diaspore_spmm.v --chains $(ECO1)/chains.txt --work $(ECO1)/checks/scan_flush || status=1; \
+	$(PYTHON) scripts/reset_xcheck.py --netlist $(ECO1_FINAL)/diaspore_spmm.v --work $(ECO1)/checks/reset_xcheck || status=1; \
+	for corner in SS FF; do \
+	    spef=$(ECO1_FINAL)/diaspore_spmm_$$(echo $$corner | tr A-Z a-z).spef; \
+	    CORNER=$$corner DEF=$(ECO1_FINAL)/diaspore_spmm.def SPEF=$$spef \
+	        $(VIEWER) scripts/clock_skew.tcl > $(ECO1)/checks/clock_skew_$$corner.log 2>&1 || status=1; \
+	    grep -E '^clock_skew' $(ECO1)/checks/clock_skew_$$corner.log || status=1; \
+	    CORNER=$$corner ODB=$(ECO1)/finish/diaspore_spmm.odb SPEF=$$spef \
+	        $(PNR) scripts/crossing_slack.tcl > $(ECO1)/checks/crossing_slack_$$corner.log 2>&1 || status=1; \
+	    grep -E '^crossing_slack' $(ECO1)/checks/crossing_slack_$$corner.log || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco1_ir_drop || status=1; \
+	exit $$status
 
 # Continuous integration
 # Function checks on the RTL, the flow through placement with its own
 # checks, equivalence of the placed netlist, and the early sign-off on the
 # placed DEF. Each own check is also run on a bad input and must fail there.
-ci: model_tests check_scripts ci_function place check_sdc check_floorplan check_floorplan_bad equiv ci_early
+ci: model_tests check_scripts ci_function ci_eco1_function place check_sdc check_floorplan check_floorplan_bad equiv ci_early
 	@echo "ci: all steps passed"
 
 model_tests:
@@ -357,6 +470,10 @@ model_tests:
 
 ci_function:
 	signoff run signoff/diaspore_spmm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+
+# The patched RTL and testbench of ECO 1
+ci_eco1_function: eco1_src
+	signoff run signoff/diaspore_spmm_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-eco1-function
 
 # The floorplan check must fail when two south pins trade places.
 check_floorplan_bad: $(PD)/place/diaspore_spmm.odb

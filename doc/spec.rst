@@ -601,3 +601,89 @@ layout holds 62,708. The outline is fixed at a die of 215.46 x 110.43 um
 (23,793 um2) and a core of 210.06 x 105.03 um, sized for 54% utilization from
 the synthesized cell area and the macros. After the freeze an RTL change needs
 a reason from a report, a review or a failing test.
+
+
+ECO 1: non-finite result flag (release 1.1)
+===========================================
+
+Release 1.1 lets the solver's firmware learn that a pass produced an
+infinity or a NaN, and at which row, without reading the results back. What
+software sees (IRQ_STATUS[2], CTRL[2], NONFINITE_ROW and the exact cycles) is
+in the interface document, section "Non-finite results". The change is made
+as an ECO on the routed 1.0 database, so the released RTL, testbench and
+layout scripts stay as they are. The RTL and testbench changes are the
+patches ``eco/eco1/rtl.patch`` and ``eco/eco1/tb.patch``, which ``make
+eco1_src`` applies to copies under ``build/eco1/src``.
+
+Structure
+---------
+
+The result unit judges the slots that the result register is about to
+take. A slot is non-finite when its valid bit is set and its exponent is all
+ones. A 4-bit mask and the row of the lowest flagged slot are registered
+beside the result register, on its gated clock, so the flops that drive
+res_data get no new load and no reroute. At LANES = 2 this follows each beat
+of a split chunk, because the mask and row of the second beat come from the
+second-beat register in the cycle in which hold_q loads it.
+
+The rows of a first beat arrive late, from the row adders behind the
+accumulator (about 50 ps of setup slack at SS in 1.0). We therefore judge
+the first beat and the second-beat register separately and let hold_q pick
+between the two results last. Choosing the row after the hold_q mux instead
+left the row register 290 ps short at SS in the first ECO trial.
+
+On the core side, ``nonfinite_event`` holds a pending bit and a 24-bit row
+register. Every cycle with res_valid high and a non-zero mask sets pending,
+and the row register takes the beat's row while pending is clear or being
+cleared by the acknowledge. The row register is a bank behind its own clock
+gate. The cfg side reads pending and the row over the timed 1.0 ns crossing,
+like the counters, and answers with an acknowledge toggle, which the core
+compares with a copy taken at every core edge. NONFINITE_ROW is a bank behind
+a clock gate too, loaded only when the event is taken while IRQ_STATUS[2] is
+clear or being cleared.
+
+A core reset clears pending and the core's row register. A cfg reset clears
+IRQ_STATUS, CTRL and NONFINITE_ROW and the acknowledge toggle, and the core
+clears pending in every cycle in which it sees cfg_rst_q high. So no event
+from before a reset is reported after it.
+
+The patch adds 81 flops (54 on core_clk, 27 on cfg_clk) and two clock gates.
+Synthesis of the patched RTL gives 56,300 cells.
+
+The ECO on the routed database
+------------------------------
+
+``flow/eco_cones.py`` compares the final netlist of 1.0 with the synthesized
+patched RTL. Each register's next-state function is simulated on 65,536
+random patterns of the register outputs and inputs, and the registers whose
+function changed must match the list in ``eco/eco1/changed_registers.txt``
+(read data, read and write responses, irq). The fan-in cones of the new and
+changed registers are copied, except where a net of the cone has the same
+function as a net of the 1.0 layout. Such a net is taken from the layout
+only once a SAT proof (z3) shows the two equal, because random patterns can
+pair nets that differ only on one read address. The first trial without the
+proof reused a write-decode net of the wrong address for pending.
+
+``flow/eco1.tcl`` then edits the filled 1.0 database. It removes the fill,
+copies the cones, connects the changed registers, and removes every gate
+left driving nothing. The new cells are placed at the mean of the pins they
+connect to and legalized with every start cell locked. New flops become
+SDFHx1 of their own Vt. Each joins a leaf net of its clock's tree, at most
+three to a leaf, and the 28 flops beside the result register get a leaf
+buffer of their own on the same net as the result register's leaves. Each
+new clock gate is fed from the last-level tree net of its port at which its
+bank is clocked closest to the median of the release's flops. The new core
+flops are shared over the 15 core_clk chains (three or four each), each
+stitched ahead of the nearest flop of its chain, and the cfg flops go into
+the cfg_clk chain. Timing repair then works on the new cells alone, with
+every start cell marked dont_touch and locked. Hold is padded with buffers
+to 10 ps at every new end and to 45 ps at every crossing between the clocks
+(the 20 ps pin skew budget of the integration notes, plus the 20 ps by which
+the estimated wires of the new banks were seen to be pessimistic). Only the
+nets whose pins changed lose their wires, and the router routes them again.
+``flow/eco1_finish.tcl`` fills, extracts and writes the final files into
+``build/eco1/final``.
+
+The stage also writes the frozen table of the sign-off configuration, with
+every removed gate and new clock sink by name, and sign-off checks that the
+committed copy ``signoff/diaspore_spmm_eco1_frozen.toml`` equals it.

@@ -1,7 +1,14 @@
 # Hand-off views of one corner, named by CORNER (ss or ff)
 source flow/setup.tcl
 set corner $::env(CORNER)
-set views build/views
+
+# The release's layout unless LAYOUT, FINAL and VIEWS name another
+proc setting {name default} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set layout [setting LAYOUT build/pd/finish/diaspore_spmm.odb]
+set final [setting FINAL build/pd/final]
+set views [setting VIEWS build/views]
 
 if {$corner eq "ff"} {
     read_cell_libraries FF
@@ -15,10 +22,10 @@ define_scene $corner -liberty [concat $libs fakeregfile_128x64 $x_macro]
 # The constraints come without set_driving_cell, which would add the
 # port driver's delay into every arc of the model.
 set ::clock_tree_built 1
-read_db build/pd/finish/diaspore_spmm.odb
+read_db $layout
 read_sdc $views/model.sdc
 set_propagated_clock [all_clocks]
-read_spef build/pd/final/diaspore_spmm_$corner.spef
+read_spef $final/diaspore_spmm_$corner.spef
 
 write_timing_model -scene $corner -library_name diaspore_spmm_$corner $views/diaspore_spmm_$corner.lib
 

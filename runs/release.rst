@@ -58,6 +58,50 @@ CI
 ``.ci/run`` in a fresh clone of commit 5307a56, with an empty HOME, installed
 its packages and passed ``make ci`` in 8 minutes 6 seconds.
 
+What binds
+----------
+
+We read the worst paths of the sign-off command's timing reports in a
+whole run of ``signoff run signoff/diaspore_spmm.toml --release`` on the
+database built from commit e47d884 (SIGNOFF PASS, the same figures as
+above). Times are in ns, as the reports give them.
+
+Worst setup path, func mode at SS, +0.0419 ns. It runs from the x data
+register into the first partial-product row of a multiplier, through a
+chain of nine full adders::
+
+    Startpoint: u_xtile.xd_x[9]$_DFF_P_
+    Endpoint: u_datapath.g_mul_lane[0].g_mul_slot[0].u_mul.s1_sum_row[28]$_DFF_P_
+      0.2704 ^ u_xtile.xd_x[9]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      0.3913 v rebuffer1511/Y (BUFx3_ASAP7_75t_SL)      fanout 21
+      0.4905 ^ _075948_/CON (FAx1_ASAP7_75t_L)         first of nine FAx1
+      1.1382 ^ _075979_/SN (FAx1_ASAP7_75t_R)          last of nine FAx1
+      1.1801   data required time
+      0.0419   slack (MET)
+
+Worst hold paths, func mode at FF. The worst runs along a scan chain between
+two banks of the open-row accumulator (+0.0070 ns). The worst from a port
+runs from the AXI write data into the LOAD_ROWS staging register, with a
+minimum input delay of 0 (+0.0077 ns)::
+
+    Startpoint: u_datapath.u_accum.g_lane[0].g_sum_bank[2].sum_q[0][19]$_DFF_P_
+    Endpoint: u_datapath.u_accum.g_lane[0].g_sum_bank[1].sum_q[2][28]$_DFF_P_ (SI)
+      0.1424 ^ clkbuf_leaf_2__014154_/Y (BUFx6f_ASAP7_75t_L)   launch leaf
+      0.1822 v ...sum_q[2][28]$_DFF_P_/SI, QN straight to SI
+      0.1613 ^ clkbuf_leaf_4__014158_/Y (BUFx6f_ASAP7_75t_L)   capture leaf
+      0.0070   slack (MET)
+
+    Startpoint: axi_wdata[8] (input port clocked by cfg_clk)
+    Endpoint: u_cfg_regs.g_load_byte[1].load_rows_byte_q$_DFF_P_
+      0.1470 v axi_wdata[8] (in)
+      0.1612 v input2441/Y (BUFx2_ASAP7_75t_R)
+      0.1795 v _089676_/Y (AND2x2_ASAP7_75t_R)
+      0.0077   slack (MET)
+
+Shift mode at SS, +2.4417 ns: from axi_awaddr[9] through the write decode
+into the enable of the LOAD_ROWS clock gate. Shift mode at FF has the same
+worst hold path as func mode, +0.0070 ns, since that path is a scan path.
+
 Not checked
 -----------
 

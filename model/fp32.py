@@ -101,6 +101,11 @@ def add(a, b):
     return round_pack(int(total < 0), abs(total), exponent)
 
 
+def nonfinite(bits):
+    """Infinity or NaN, that is an all-ones exponent."""
+    return bits & INF == INF
+
+
 def from_float(value):
     """Bits of a Python float rounded to binary32 (only for building test data)."""
     return struct.unpack('<I', struct.pack('<f', value))[0]

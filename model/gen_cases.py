@@ -6,7 +6,7 @@ import random
 from pathlib import Path
 
 from fp32 import INF, QNAN, SIGN
-from spmm import SLOTS, Descriptor, Nonzero, expected, run
+from spmm import SLOTS, Descriptor, Nonzero, expected, nonfinite_rows, pack_nonfinite, run
 
 GENERATOR = 'model/gen_cases.py'
 CASES_DIR = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
@@ -493,6 +493,130 @@ def case_short(rng, lanes):
     return [Descriptor(24, 0x000200, 16)], chunks, fill
 
 
+# passes of the nonfinite case, in the order in which the testbench uses them
+NONFINITE_PROBES = 12
+NONFINITE_EVENTS = 17
+NONFINITE_BURSTS = 6
+BURST_CHUNKS = 12
+
+# x rows of the nonfinite case, as (lane 0, lane 1)
+COLUMN_ONE = 0
+COLUMN_INF_LANE0 = 1
+COLUMN_NAN_LANE1 = 2
+COLUMN_ZERO = 3
+COLUMN_ROUND_UP = 4
+COLUMN_ROUND_DOWN = 5
+COLUMN_MINUS_ONE = 6
+COLUMN_NAN = 7
+COLUMN_TWO = 8
+NONFINITE_TILE = [
+    (integer(1), integer(1)), (INF, integer(1)), (integer(1), QNAN), (0, 0),
+    (0x5F355335, 0x5F355335), (0x5EB55335, 0x5EB55335), (integer(-1), integer(-1)),
+    (0x7F800001, 0xFFC12345), (integer(2), integer(-2)),
+]
+NONFINITE_ROWS = 32
+
+# With x = 0x5F355335 the exact product lies below 2^128 and rounds up to it, so it overflows.
+# One exponent less gives 2^127, the largest power that stays finite.
+ROUND_UP_VALUE = 0x5FB4B6D3
+MAX = 0x7F7FFFFF
+
+
+def nonfinite_events():
+    """One pass per kind of non-finite result, each opening its first row with a chunk that closes nothing."""
+    one = integer(1)
+
+    def slot(bits, column=COLUMN_ONE, increment=0):
+        return Nonzero(bits, column, increment)
+
+    same = slot(one)
+    step = slot(one, increment=1)
+    plain = (same, same, same, same)
+    return [
+        # carried row with an infinite tail, closed at slot 0
+        [(same, same, same, slot(INF)), (step, same, same, same)],
+        # NaN in lane 1 only, in slot 3
+        [plain, (step, slot(one, COLUMN_NAN_LANE1), step, same)],
+        # carried row with NaN in lane 1, then a row with infinity in lane 0: the lower slot counts
+        [(same, slot(one, COLUMN_NAN_LANE1), same, same), (slot(one, COLUMN_INF_LANE0, 1), same, step, same)],
+        # split chunks: infinity in the second beat only, in the first only, and in both
+        [plain, (step, slot(INF, increment=1), step, same)],
+        [plain, (slot(INF, increment=1), step, step, same)],
+        [plain, (slot(0x7FA00000, increment=1), slot(INF | SIGN, increment=1), step, same)],
+        # NaN in lane 1 only, in the second beat of a split chunk
+        [plain, (step, slot(one, COLUMN_NAN_LANE1, 1), step, same)],
+        # product that overflows after rounding
+        [plain, (slot(ROUND_UP_VALUE, COLUMN_ROUND_UP, 1), step, same, same)],
+        # sum that overflows after rounding: MAX + 2^103 is a tie that rounds to even, upward
+        [plain, (slot(MAX, increment=1), slot(power(103)), step, same)],
+        # infinity times zero, in both lanes and, from a zero value, in lane 0 only
+        [plain, (slot(INF, COLUMN_ZERO, 1), step, slot(0, COLUMN_INF_LANE0, 1), step)],
+        # NaN inputs: a value, then an x row
+        [plain, (slot(0x7FA00000, increment=1), step, slot(one, COLUMN_NAN), step)],
+        # infinity minus infinity inside the scan
+        [plain, (slot(INF, increment=1), slot(INF | SIGN), step, same)],
+        # infinity minus infinity at the second level of the scan
+        [plain, (slot(INF, increment=1), same, slot(INF | SIGN), step)],
+        # infinity minus infinity between the partial sums of a carried row
+        [(same, same, same, slot(INF)), plain, (slot(INF | SIGN), same, same, same), (step, same, same, same)],
+        # partial sums of MAX that overflow when the carried row closes
+        [(same, same, same, slot(MAX)), (slot(MAX), slot(0), slot(0), slot(0)), (step, same, same, same)],
+        # minus infinity, and plus infinity from it in lane 1
+        [plain, (slot(INF | SIGN, COLUMN_TWO, 1), step, same, same)],
+        # the largest results that stay finite: no flag
+        [plain, (slot(MAX, increment=1), slot(MAX, COLUMN_MINUS_ONE, 1), slot(ROUND_UP_VALUE, COLUMN_ROUND_DOWN, 1),
+                 step),
+         (step, slot(power(127), increment=1), same, step)],
+    ]
+
+
+def case_nonfinite(rng, lanes):
+    # A 32-row load and a finite pass, probes of one event each, passes of one kind of event each,
+    # bursts of non-finite rows that close one per chunk, and a finite pass.
+    tile = list(NONFINITE_TILE) + [(normal(rng, -3, 3), normal(rng, -3, 3))
+                                   for _ in range(NONFINITE_ROWS - len(NONFINITE_TILE))]
+    fill = [fill_word(rng, lanes, lane_values[:lanes]) for lane_values in tile]
+    one = integer(1)
+
+    def finite_pass(count):
+        def make_row(first):
+            entries = [(normal(rng), rng.randrange(len(NONFINITE_TILE), NONFINITE_ROWS))
+                       for _ in range(rng.randint(4, 9))]
+            return (0 if first else rng.randint(1, 3)), entries
+        return build_pass(count, make_row, merge_safe=True)
+
+    descriptors = [Descriptor(2, rng.randrange(1 << 24), NONFINITE_ROWS)]
+    chunks = finite_pass(2)
+
+    # probe: the second chunk closes a row whose tail is infinite (or NaN in lane 1 only)
+    for number in range(NONFINITE_PROBES):
+        column = COLUMN_NAN_LANE1 if number % 3 == 2 else COLUMN_ONE
+        tail = INF if column == COLUMN_ONE else one
+        descriptors.append(Descriptor(2, rng.randrange(1 << 24), 0))
+        chunks += [(Nonzero(one, COLUMN_ONE, 0), Nonzero(one, COLUMN_ONE, 0), Nonzero(one, COLUMN_ONE, 0),
+                    Nonzero(tail, column, 0)),
+                   tuple(Nonzero(normal(rng), rng.randrange(len(NONFINITE_TILE), NONFINITE_ROWS), int(slot == 0))
+                         for slot in range(4))]
+
+    for event in nonfinite_events():
+        descriptors.append(Descriptor(len(event), rng.randrange(1 << 24), 0))
+        chunks += event
+
+    # bursts: every chunk closes the row before it with a non-finite result in slot 0 or 1
+    kinds = [(INF, COLUMN_ONE), (one, COLUMN_NAN_LANE1), (INF, COLUMN_INF_LANE0), (0, COLUMN_INF_LANE0)]
+    for number in range(NONFINITE_BURSTS):
+        start_row = 100 if number == 0 else (1 << 24) - 5 if number == 1 else rng.randrange(1 << 24)
+        descriptors.append(Descriptor(BURST_CHUNKS, start_row, 0))
+        for position in range(BURST_CHUNKS):
+            bits, column = rng.choice(kinds)
+            chunks.append((Nonzero(bits, column, 1 if position else 0), Nonzero(one, COLUMN_ONE, 0),
+                           Nonzero(one, COLUMN_ONE, 0), Nonzero(one, COLUMN_ONE, 0)))
+
+    descriptors.append(Descriptor(4, rng.randrange(1 << 24), 0))
+    chunks += finite_pass(4)
+    return descriptors, chunks, fill
+
+
 CASES = {
     'workload': (case_workload, 1),
     'random': (case_random, 2),
@@ -502,6 +626,7 @@ CASES = {
     'short': (case_short, 7),
     'merges': (case_merges, 8),
     'idle': (case_idle, 9),
+    'nonfinite': (case_nonfinite, 10),
 }
 
 # cases whose chunks must each fit one result beat
@@ -509,6 +634,9 @@ SINGLE_BEAT = {'workload', 'idle'}
 
 # cases whose beats at a pass end depend on whether the block merges it, so only the order of results is fixed
 VARIED_ENDS = {'merges'}
+
+# cases that also carry the row each beat reports as non-finite (nonfinite.hex)
+NONFINITE_CASES = {'nonfinite'}
 
 
 # vector files
@@ -561,16 +689,25 @@ def generate(name, lanes=LANES):
         'desc': [descriptor_word(descriptor) for descriptor in descriptors],
         'expect': beats,
         'lastnz': lasts,
+        'nonfinite': [pack_nonfinite(row) for row in nonfinite_rows(descriptors, chunks, fill, lanes)],
     }
 
 
 DIGITS = {'counts': 8, 'chunks': 48, 'fill': 32, 'desc': 16, 'expect': 60, 'lastnz': 16}
+NONFINITE_DIGITS = 8
+
+
+def kinds(name):
+    """Vector files of a case and the hex digits of their words."""
+    if name in NONFINITE_CASES:
+        return {**DIGITS, 'nonfinite': NONFINITE_DIGITS}
+    return DIGITS
 
 
 def write_case(name, folder, lanes):
     vectors = generate(name, lanes)
     folder.mkdir(parents=True, exist_ok=True)
-    for kind, digits in DIGITS.items():
+    for kind, digits in kinds(name).items():
         lines = [f'// generated by {GENERATOR}, case {name}']
         lines += [f'{word:0{digits}x}' for word in vectors[kind]]
         (folder / f'{kind}.hex').write_text('\n'.join(lines) + '\n')
@@ -580,7 +717,7 @@ def write_case(name, folder, lanes):
 def read_case(folder):
     """Words of every vector file in a case folder."""
     vectors = {}
-    for kind, digits in DIGITS.items():
+    for kind, digits in kinds(Path(folder).name).items():
         words = []
         for line in (Path(folder) / f'{kind}.hex').read_text().splitlines():
             line = line.strip()

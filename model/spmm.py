@@ -2,7 +2,7 @@
 
 from collections import namedtuple
 
-from fp32 import add, mul
+from fp32 import add, mul, nonfinite
 
 SLOTS = 4
 TILE_ROWS = 256
@@ -179,6 +179,24 @@ def pack_last(beat):
                 raise ValueError('chunk index does not fit 16 bits')
         word |= index << (16 * slot)
     return word
+
+
+def nonfinite_row(beat):
+    """Row of the beat's lowest non-finite result, or None when every result is finite."""
+    for result in beat:
+        if nonfinite(result.value):
+            return result.row
+    return None
+
+
+def nonfinite_rows(descriptors, chunks, fill, lanes=1, merge=False):
+    """Row that each result beat reports as non-finite, None for a finite beat."""
+    return [nonfinite_row(beat) for beat in split_beats(run(descriptors, chunks, fill, lanes, merge))]
+
+
+def pack_nonfinite(row):
+    """NONFINITE_ROW as it reads after the beat alone: bit 31 set and the row, or 0."""
+    return 0 if row is None else 1 << 31 | row
 
 
 def expected(descriptors, chunks, fill, lanes=1, merge=False):

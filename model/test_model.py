@@ -10,8 +10,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases
-from fp32 import INF, QNAN, SIGN, add, from_float, mul, to_float
-from spmm import Descriptor, Nonzero, Result, expected, pack_beat, run, scan, split_beats
+from fp32 import INF, QNAN, SIGN, add, from_float, mul, nonfinite, to_float
+from spmm import (Descriptor, Nonzero, Result, expected, nonfinite_row, nonfinite_rows, pack_beat, pack_nonfinite,
+                  run, scan, split_beats)
 
 ONE = 0x3F800000
 MAX = 0x7F7FFFFF
@@ -645,6 +646,178 @@ class Vectors(unittest.TestCase):
                 lengths[-1] += 1
             index += descriptor.pass_chunks
             self.assertGreaterEqual(min(lengths[:-1] or [2]), 2)
+
+
+class NonFinite(unittest.TestCase):
+    """Row that each beat reports as non-finite: the row of its lowest slot with an all-ones exponent."""
+
+    def rows(self, chunks, fill, lanes=1, start_row=40):
+        return nonfinite_rows([Descriptor(len(chunks), start_row, len(fill))], chunks, fill, lanes)
+
+    def one_row(self, values, x):
+        """Rows of the two beats when row 40 holds the values on x row 1 and row 41 a single 1."""
+        nonzeros = [Nonzero(bits, 1, 0) for bits in values] + [Nonzero(ONE, 0, 1)]
+        return self.rows(gen_cases.chunked(nonzeros), [ONE, x])
+
+    def test_exponent_class(self):
+        for bits in (INF, INF | SIGN, QNAN, 0x7F800001, 0xFFFFFFFF):
+            self.assertTrue(nonfinite(bits), f'{bits:08x}')
+        for bits in (MAX, MAX | SIGN, 0, SIGN, 0x7F000000, 0x00000001, ONE):
+            self.assertFalse(nonfinite(bits), f'{bits:08x}')
+
+    def test_overflow_after_rounding(self):
+        # the exact product lies below 2^128 and rounds up to it
+        value, x = gen_cases.ROUND_UP_VALUE, 0x5F355335
+        self.assertLess(exact_value(value) * exact_value(x), Fraction(2) ** 128)
+        self.assertEqual(mul(value, x), INF)
+        self.assertEqual(self.one_row([value], x), [40, None])
+        self.assertEqual(self.one_row([value], x - (1 << 23)), [None, None])
+
+        # MAX + 2^103 is a tie that rounds to even, which is upward; MAX + 2^102 stays finite
+        self.assertEqual(self.one_row([MAX, power(103)], ONE), [40, None])
+        self.assertEqual(self.one_row([MAX, power(102)], ONE), [None, None])
+        self.assertEqual(self.one_row([MAX, MAX | SIGN], ONE), [None, None])
+
+    def test_infinity_times_zero(self):
+        self.assertEqual(self.one_row([INF], 0), [40, None])
+        self.assertEqual(self.one_row([0], INF | SIGN), [40, None])
+        self.assertEqual(self.one_row([SIGN], ONE), [None, None])
+
+    def test_nan_inputs(self):
+        for nan in (QNAN, 0x7F800001, 0xFFC12345):
+            self.assertEqual(self.one_row([nan, ONE], ONE), [40, None])
+            self.assertEqual(self.one_row([ONE], nan), [40, None])
+
+    def test_infinity_minus_infinity(self):
+        # inside the scan of one chunk
+        self.assertEqual(self.one_row([INF, INF | SIGN], ONE), [40, None])
+
+        # between partial sums of a row carried over three chunks, closed at slot 0 of the fourth
+        chunks = [(Nonzero(ONE, 0, 0),) * 3 + (Nonzero(INF, 0, 0),), (Nonzero(ONE, 0, 0),) * 4,
+                  (Nonzero(INF | SIGN, 0, 0),) + (Nonzero(ONE, 0, 0),) * 3,
+                  (Nonzero(ONE, 0, 1),) + (Nonzero(ONE, 0, 0),) * 3]
+        beats = split_beats(run([Descriptor(4, 40, 1)], chunks, [ONE]))
+        self.assertEqual(beats[0], [Result(40, 0, QNAN, 2)])
+        self.assertEqual(self.rows(chunks, [ONE]), [40, None])
+
+    def test_overflow_of_partial_sums(self):
+        chunks = [(Nonzero(ONE, 0, 0),) * 3 + (Nonzero(MAX, 0, 0),), (Nonzero(MAX, 0, 0),) + (Nonzero(0, 0, 0),) * 3,
+                  (Nonzero(ONE, 0, 1),) + (Nonzero(ONE, 0, 0),) * 3]
+        self.assertEqual(self.rows(chunks, [ONE]), [40, None])
+
+    def test_nan_only_in_lane_1(self):
+        # lane 1 of x row 1 is NaN: the beat reports the row that lane 0 shares, from slot 1
+        fill = [ONE | ONE << 32, ONE | QNAN << 32]
+        chunk = (Nonzero(ONE, 0, 0), Nonzero(ONE, 1, 0), Nonzero(ONE, 0, 1), Nonzero(ONE, 0, 0))
+        beats = split_beats(run([Descriptor(1, 40, 2)], [chunk], fill, lanes=2))
+        self.assertEqual([(result.row, result.lane, result.value) for result in beats[0]],
+                         [(40, 0, integer(2)), (40, 1, QNAN)])
+        self.assertEqual(nonfinite_row(beats[0]), 40)
+        self.assertEqual(self.rows([chunk], fill, lanes=2), [40, None])
+        self.assertEqual(self.rows([chunk], fill, lanes=1), [None, None])
+
+    def test_lowest_slot_counts(self):
+        # row 40 is finite, row 41 NaN in lane 1 and row 42 infinite in lane 0: slot 3 gives row 41
+        fill = [ONE | ONE << 32, ONE | QNAN << 32, INF | ONE << 32]
+        chunk = (Nonzero(ONE, 0, 0), Nonzero(ONE, 1, 1), Nonzero(ONE, 2, 1), Nonzero(ONE, 0, 1))
+        beats = split_beats(run([Descriptor(1, 40, 3)], [chunk], fill, lanes=2))
+        self.assertEqual([result.row for result in beats[0]], [40, 40, 41, 41])
+        self.assertEqual([result.row for result in beats[1]], [42, 42])
+        self.assertEqual(self.rows([chunk], fill, lanes=2), [41, 42, None])
+
+    def test_split_beats_count_alone(self):
+        # one chunk closes three rows at two lanes: infinity only in the first beat, then only in the second
+        fill = [ONE | ONE << 32]
+        lead = (Nonzero(ONE, 0, 0),) * 4
+        first = (Nonzero(INF, 0, 1), Nonzero(ONE, 0, 1), Nonzero(ONE, 0, 1), Nonzero(ONE, 0, 0))
+        second = (Nonzero(ONE, 0, 1), Nonzero(INF, 0, 1), Nonzero(ONE, 0, 1), Nonzero(ONE, 0, 0))
+        self.assertEqual(self.rows([lead, first], fill, lanes=2), [41, None, None])
+        self.assertEqual(self.rows([lead, second], fill, lanes=2), [None, 42, None])
+
+    def test_packed_word(self):
+        self.assertEqual(pack_nonfinite(None), 0)
+        self.assertEqual(pack_nonfinite(0), 0x80000000)
+        self.assertEqual(pack_nonfinite(0xFFFFFF), 0x80FFFFFF)
+
+
+class NonFiniteVectors(unittest.TestCase):
+    """The nonfinite case and its nonfinite.hex."""
+
+    def test_rows_file(self):
+        for name in gen_cases.NONFINITE_CASES:
+            folder = gen_cases.CASES_DIR / name
+            first_line = (folder / 'nonfinite.hex').read_text().splitlines()[0]
+            self.assertEqual(first_line, f'// generated by model/gen_cases.py, case {name}')
+            vectors = committed(name)
+            self.assertEqual(vectors['nonfinite'], gen_cases.generate(name)['nonfinite'])
+            self.assertEqual(len(vectors['nonfinite']), vectors['counts'][3])
+
+            # the word of each beat follows from the expected beat alone
+            for beat, word in zip(vectors['expect'], vectors['nonfinite']):
+                want = 0
+                for slot in range(4):
+                    field = beat >> (60 * slot)
+                    if field >> 58 & 1 and nonfinite(field & 0xFFFFFFFF):
+                        want = 1 << 31 | field >> 34 & 0xFFFFFF
+                        break
+                self.assertEqual(word, want)
+
+    def test_sections(self):
+        vectors = committed('nonfinite')
+        descriptors, chunks = decode(vectors)
+        probes, events, bursts = gen_cases.NONFINITE_PROBES, gen_cases.NONFINITE_EVENTS, gen_cases.NONFINITE_BURSTS
+        self.assertEqual(len(descriptors), 1 + probes + events + bursts + 1)
+        self.assertEqual([descriptor.load_rows for descriptor in descriptors],
+                         [gen_cases.NONFINITE_ROWS] + [0] * (len(descriptors) - 1))
+        groups = run(descriptors, chunks, vectors['fill'], 2)
+        rows = vectors['nonfinite']
+
+        # beats of each descriptor, with the pass end that follows it
+        beats_of = []
+        beat = 0
+        group = 0
+        for number, descriptor in enumerate(descriptors):
+            count = 0
+            for _ in range(descriptor.pass_chunks + (number == len(descriptors) - 1)):
+                count += (len(groups[group]) + 3) // 4
+                group += 1
+            if number + 1 < len(descriptors):
+                count += (len(groups[group]) + 3) // 4
+                group += 1
+            beats_of.append(rows[beat:beat + count])
+            beat += count
+        self.assertEqual(beat, len(rows))
+
+        # no flag in the first and last pass, and one probe beat in each probe
+        self.assertFalse(any(beats_of[0]) or any(beats_of[-1]))
+        for words in beats_of[1:1 + probes]:
+            self.assertEqual(len(words), 2)
+            self.assertTrue(words[0] and not words[1])
+
+        # every event pass but the last has a flag, and the split beats carry one in the first only,
+        # the second only and both
+        event_words = beats_of[1 + probes:1 + probes + events]
+        self.assertTrue(all(any(words) for words in event_words[:-1]))
+        self.assertFalse(any(event_words[-1]))
+        splits = set()
+        for words in event_words:
+            if len(words) == 3:
+                splits.add((bool(words[0]), bool(words[1])))
+        self.assertTrue({(False, True), (True, False), (True, True)} <= splits)
+
+        # bursts: one flagged beat per chunk in row order, the last closed by the pass end
+        for number, words in enumerate(beats_of[1 + probes + events:-1]):
+            descriptor = descriptors[1 + probes + events + number]
+            self.assertEqual(descriptor.pass_chunks, gen_cases.BURST_CHUNKS)
+            self.assertEqual(words, [1 << 31 | (descriptor.start_row + offset) & 0xFFFFFF
+                                     for offset in range(gen_cases.BURST_CHUNKS)])
+        self.assertEqual(descriptors[1 + probes + events].start_row, 100)
+
+        # the reported rows set every bit of the row field both ways
+        reported = [word & 0xFFFFFF for word in rows if word]
+        for bit in range(24):
+            self.assertTrue(any(row >> bit & 1 for row in reported), bit)
+            self.assertTrue(any(not row >> bit & 1 for row in reported), bit)
 
 
 if __name__ == '__main__':

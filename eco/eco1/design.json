@@ -60,7 +60,8 @@
       "tests/cases/random",
       "tests/cases/short",
       "tests/cases/merges",
-      "tests/cases/idle"
+      "tests/cases/idle",
+      "tests/cases/nonfinite"
     ],
     "seconds": 3,
     "timescale": "1ns/1ps",

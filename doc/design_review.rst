@@ -13,6 +13,11 @@ Findings T1 to T3 came later, from reading the design as it stood after RTL
 freeze. They are gaps in verification rather than faults that a test had
 shown. The new tests passed on the frozen RTL, so no RTL change followed.
 
+Findings E1 to E5 are faults found in the plan of ECO 1 (the non-finite
+result flag of release 1.1) before its RTL and scripts were written. Each fix is in the specification or the
+interface document, and each row names the run that covers it on the
+patched design.
+
 The last column names the testbench run (``+test=NAME``) or flow run that
 covers each case. Their results are kept in the run table, not here.
 
@@ -195,3 +200,61 @@ covers each case. Their results are kept in the run table, not here.
      - The undecided runs are listed in ``tools/README.rst``. The crossings
        rest on static timing (both clocks in one SDC) and on the testbench's
        gate-level runs, and the scan path on the scan flush.
+   * - E1
+     - A beat that leaves with res_ready low in its own cycle (allowed by the
+       ready latency of one) is not flagged if the event is taken from
+       res_valid and res_ready. A NaN at row 42 in cycle 10 after res_ready
+       falls is lost, and a later beat at row 57 is reported instead. The
+       same holds for the first beat of a split chunk.
+     - high
+     - Every cycle with res_valid high is a beat that leaves, and the event
+       is taken from res_valid alone.
+     - axi: res_ready dropped in the cycle of every non-finite beat of the
+       nonfinite case, split chunks with the flag in the first and in the
+       second beat, each checked for the flag and the row against the
+       model. Every run: the bench's cycle model of the crossing, fed from
+       the port.
+   * - E2
+     - In a burst of non-finite beats, one per cycle from row 100, a new
+       event wins over the acknowledge's clear each time, but a row register
+       that captures only while pending is clear keeps row 100. A W1C in the
+       middle of the burst then reads 100 again.
+     - high
+     - The row register also captures in the cycle in which the acknowledge
+       clears pending, so it holds the newest event that the cfg side has not
+       taken.
+     - axi: bursts of one non-finite beat per chunk with a W1C of
+       IRQ_STATUS[2] at three positions, NONFINITE_ROW read after each and
+       checked against the crossing model.
+   * - E3
+     - The frozen check keeps the clock trees' cells. The row bank and
+       NONFINITE_ROW sit behind new clock gates, which are new cells of the
+       trees, so listing only the new sinks fails the check.
+     - medium
+     - The frozen table lists the new clock gates and the new leaf buffer
+       with the new sinks and the removed gates, each group with its reason.
+       The ECO stage writes the table, and sign-off compares the committed
+       copy with it.
+     - The whole sign-off of the ECO configuration: frozen and rebuilt pass.
+   * - E4
+     - About 30 new core flops sit together near the result register, in one
+       chain's band. Stitched into their nearest chain they would take it
+       from 905 to about 930 flops, past the 2% spread that the floorplan
+       check allows.
+     - medium
+     - The new core flops are shared over the 15 core_clk chains, three or
+       four each, each into the nearest chain that still has room. The cfg
+       flops join the cfg_clk chain.
+     - ``make eco1_final_checks``: the floorplan check (chains of 908 and 909
+       flops) and the scan flush through all 16 chains of the ECO netlist.
+   * - E5
+     - Reading the row from the result register's outputs puts new loads and
+       reroutes on 48 res_data nets. Hold repair of the new crossings to 0 ps
+       leaves less than the 20 ps pin skew budget of the integration notes.
+     - low
+     - The mask and row are computed one stage early and registered beside
+       the result register. Hold at every crossing is padded to 45 ps in the
+       estimate, which left 26.5 ps extracted at FF.
+     - ``make eco1_final_checks`` (crossing slack at SS and FF) and
+       ``make eco1_read_views`` (port timing of the 1.1 models against the
+       1.0 figures, run record ``runs/eco1.rst``).

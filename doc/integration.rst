@@ -10,6 +10,13 @@ specified in the interface document (interface.rst), and what follows is what
 the chip needs to get right around them. Figures come from the sign-off run
 and the view reads of the commit that the README names.
 
+These notes describe release 1.1, which adds the non-finite result flag
+(IRQ_STATUS[2], CTRL[2] and NONFINITE_ROW) to 1.0 by an ECO on the routed
+1.0 database. Pins, outline, LEF and pin order are those of 1.0, so a chip
+floorplan made for 1.0 takes 1.1 as it is. Where a figure differs between
+the releases, both are given. Release 1.0 lacks the flag: its map ends at
+0x02C and IRQ_STATUS[2] never sets.
+
 
 Clocks
 ======
@@ -33,19 +40,28 @@ corner loaded per session, extracted parasitics of the flow):
    * - Crossing
      - Setup slack, SS
      - Hold slack, FF
-   * - core_clk to cfg_clk
+   * - core_clk to cfg_clk, 1.0
      - 271 ps
      - 21 ps
-   * - cfg_clk to core_clk
+   * - cfg_clk to core_clk, 1.0
      - 261 ps
      - 32 ps
+   * - core_clk to cfg_clk, 1.1
+     - 213 ps
+     - 26.5 ps
+   * - cfg_clk to core_clk, 1.1
+     - 253 ps
+     - 41 ps
 
 A cfg_clk pin that is late against core_clk eats into the first hold slack, and
 an early one into the second. We ask for the two pins to be within 20 ps of
 each other at every corner, which leaves the block's setup margins untouched.
 ``make crossing_slack`` fails when a crossing path has less slack than that
-budget at either corner. The margin is thin at FF (21.2 ps against 20 ps), so
-the chip should not spend more of it.
+budget at either corner, and ``make eco1_final_checks`` does the same on the
+1.1 layout. The margin is thin at FF (21.2 ps against 20 ps in 1.0 and 26.5
+ps in 1.1), so the chip should not spend more of it. The ECO padded every
+crossing, the new ones of the non-finite event among them, with hold
+buffers to keep this budget.
 Inside the block the two trees are balanced at the crossing registers: the mean
 clock arrival at the registers is 253 ps for core_clk and 268 ps for cfg_clk at
 SS, and 153 ps and 156 ps at FF.
@@ -195,8 +211,10 @@ Scan
 ====
 
 The block has 16 scan chains, stitched by location after placement. Chains 0
-to 12, 14 and 15 are on core_clk with 905 flops each. Chain 13 is on cfg_clk
-with 107 flops. Chain k runs from scan_in[k] to scan_out[k], and every chain
+to 12, 14 and 15 are on core_clk with 905 flops each in 1.0 and 908 or 909
+in 1.1. Chain 13 is on cfg_clk with 107 flops in 1.0 and 134 in 1.1. The
+scan ports keep their chains, so a test program of 1.0 needs only the new
+chain lengths. Chain k runs from scan_in[k] to scan_out[k], and every chain
 inverts, because the scan flop has only an inverted output. In shift mode
 scan_en is high, both clocks run at 200 MHz in phase, and every clock gate is
 held open by its test enable. The scan ports are budgeted 2.0 ns in and out of
@@ -288,6 +306,12 @@ columns take the mean arrival above off again, to compare with the budget.
      - 254 / 193
      - 970 / 970
 
+These are the 1.0 models. ``make eco1_read_views`` gives the same table for
+1.1, where the result port's clock-to-output at the pins is 395 to 564 ps at
+SS and 222 to 318 ps at FF (17 ps and 9 ps later than 1.0), and the AXI
+clock-to-output reaches 712 ps at SS (669 ps in 1.0). The other entries move
+by a few ps. The run record ``runs/eco1.rst`` compares the two.
+
 Every hold figure stays below the mean clock arrival, so the block asks for no
 hold time beyond the clock edge at its registers (external minimum delays of
 0). res_ready's setup includes its path to every stall copy. The sign-off port
@@ -330,8 +354,12 @@ Views
      - ``pin_order.txt``
      - The south-edge order above.
 
-``make views`` builds all of them from the final routed database, and ``make
-read_views`` reads them back as described in ``runs/views_read.rst``. The
+``make views`` builds all of them from the final routed database of 1.0, and
+``make read_views`` reads them back as described in ``runs/views_read.rst``.
+``make eco1_views`` writes the 1.1 set into ``build/eco1/views`` from the
+ECO's database, and ``make eco1_read_views`` reads it back the same way and
+checks that its LEF and pin order equal 1.0's and that its Liberty models
+have exactly 1.0's ports. The
 Liberty models are written from the functional constraints without their
 driving cells, so that no port driver's delay is counted into the arcs.
 

@@ -1,6 +1,73 @@
-==========================
-Diaspore-SpMM release 1.0
-==========================
+===========================
+Diaspore-SpMM release notes
+===========================
+
+Release 1.1
+===========
+
+Release 1.1 adds one feature to 1.0: a non-finite result flag. The solver's
+firmware can now learn that a pass produced an infinity or a NaN, and which
+row did so first, without reading the results back. IRQ_STATUS[2] is set
+when a beat leaves the result register with a valid slot whose sum has an
+all-ones exponent, CTRL[2] enables it onto irq, and NONFINITE_ROW (0x030)
+gives the row of the first such beat since the bit was last clear. The
+interface document gives the exact cycles and the outcome of every meeting
+of requests, and doc/spec.rst the structure.
+
+The change is ECO 1, made on the routed 1.0 database rather than by a new
+implementation, so that the block's placement, clock trees, pins and
+outline stay those of 1.0, which the chip has already integrated. The 1.0
+RTL, testbench and layout scripts are unchanged and ``make`` still builds
+the 1.0 database. The RTL and testbench changes are the patches in
+``eco/eco1``, and ``flow/eco1.tcl`` and ``flow/eco1_finish.tcl`` are the ECO
+stage on that database.
+
+What 1.1 changes for the chip
+-----------------------------
+
+* Ports, pin shapes, pin order, outline and LEF are those of 1.0, byte for
+  byte, and the Liberty models have no new port.
+* The map gains NONFINITE_ROW at 0x030, so 0x030 no longer answers DECERR.
+  Addresses 0x034 and up still do.
+* The result port's clock-to-output moved by up to 17 ps at SS (378 to 550
+  ps at the pin in 1.0, 395 to 564 ps in 1.1), and the AXI read data's by
+  43 ps, both well inside their budgets.
+* The crossing slack at FF grew from 21.2 ps to 26.5 ps, so the 20 ps pin
+  skew budget of the integration notes has more margin than in 1.0.
+
+Sign-off verdict of 1.1
+-----------------------
+
+The ECO configuration ``signoff/diaspore_spmm_eco1.toml`` takes the same
+locked limits, names the patched RTL and testbench, takes the synthesized
+patched RTL as the synthesis netlist, and freezes ports, pins, pin order,
+outline, placement and the clock trees of 1.0. Its own goals are at most
+1,000 cells added, no start cell moved or resized and at most 2,000 nets
+rerouted. The verdicts and figures are in ``runs/eco1.rst`` and
+``runs/release.rst``, and the README holds the table of both releases.
+
+Views of 1.1
+------------
+
+``make eco1_views`` writes the same set of views as 1.0 into
+``build/eco1/views``, from the ECO's final database, and ``make
+eco1_read_views`` reads them back and holds them to 1.0's LEF, pin order and
+Liberty ports.
+
+Known weaknesses of 1.1
+-----------------------
+
+* Everything listed for 1.0 below still holds.
+* The hold margins of the ECO's repair (10 ps at new ends, 45 ps at
+  crossings, in the estimate) come from the gap seen between estimated and
+  extracted wires in one trial, not from a derivation.
+* The worst hold slack fell from 7.0 ps to 3.8 ps at FF, on an accumulator
+  scan path whose capture buffer now also feeds the new row bank's clock gate.
+* The bench judges irq exactly only while CTRL[1:0] is 0, and W1C with a
+  partial strobe is not tested.
+
+Release 1.0
+===========
 
 Release 1.0 is the first hand-off of ``diaspore_spmm`` to chip integration: a
 flat ASAP7 hard block of 215.46 x 110.43 um that multiplies a COO sparse
@@ -9,8 +76,8 @@ placed cells and seven SRAM macros. The release commit is the one that these
 notes first appear in. Later work (ECOs, speed grades, derivatives) starts
 from its checkout, which builds every result with ``make signoff``.
 
-Contents
-========
+Contents of 1.0
+---------------
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +100,8 @@ Contents
    * - Run table and records
      - ``runs/``
 
-Sign-off verdict
-================
+Sign-off verdict of 1.0
+-----------------------
 
 SIGNOFF PASS with the release bars, from ``make signoff
 SIGNOFF_ARGS=--release`` in a clean clone (``runs/release.rst``), with
@@ -44,8 +111,8 @@ activity with 1.30% static drop on VDD and 1.15% on VSS. It sustains 1,000
 chunks per 1,000 cycles with a row latency of at most 36 cycles. The README
 holds the full table of targets and results. Nothing is pending.
 
-Views
-=====
+Views of 1.0
+------------
 
 ``make views`` writes these into ``build/views`` from the final routed
 database, and ``make read_views`` reads them back:
@@ -62,8 +129,8 @@ database, and ``make read_views`` reads them back:
   each mode as the timer holds them on the final layout
 * ``pin_order.txt``: the order of the south-edge pins
 
-Known weaknesses
-================
+Known weaknesses of 1.0
+-----------------------
 
 * SRAM timing and power rest on typical-only macro views and stated macro
   figures, so every path through a macro, the power and the IR drop are
@@ -78,7 +145,7 @@ Known weaknesses
 * The placed cell count is 25% above the early estimate of about 50,000,
   because LANES = 2 was chosen from counted cells.
 
-Listed misses
-=============
+Listed misses of 1.0
+--------------------
 
 None. No test fails and no check is waived.

@@ -128,3 +128,44 @@ in the files named in the last column.
      - 0
      - 9,776 (placed cells)
      - release.rst
+   * - Base sign-off with the release bars on the rebuilt 1.0 database
+     - e47d884
+     - routed, filled, GDS
+     - +41.9 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - not routed again
+     - 0
+     - 9,776 (placed cells)
+     - release.rst
+   * - ECO 1, first trials of the stage (full cones, unproved reuse, row
+       after hold_q)
+     - not committed
+     - routed ECO
+     - -342, -977, -291 (flow)
+     - not summed
+     - not read
+     - 0
+     - 0 (router)
+     - not read
+     - eco1.rst
+   * - ECO 1, first sign-off
+     - not committed
+     - routed ECO, GDS
+     - +27.2 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0
+     - 9,859 (placed cells)
+     - eco1.rst
+   * - ECO 1, sign-off of the layout of the 1.1 records
+     - see README
+     - routed ECO, GDS
+     - +42.0 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - 9,871 (placed cells)
+     - eco1.rst

@@ -155,7 +155,7 @@ in the files named in the last column.
      - +27.2 (sign-off)
      - 0
      - +6.8 (sign-off)
-     - 0
+     - not read
      - 0
      - 9,859 (placed cells)
      - eco1.rst
@@ -165,7 +165,7 @@ in the files named in the last column.
      - +42.0 (sign-off)
      - 0
      - +3.8 (sign-off)
-     - 0
+     - not read
      - 0
      - 9,871 (placed cells)
      - eco1.rst

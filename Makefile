@@ -12,6 +12,7 @@ PD := build/pd
 NETLIST := $(SYNTH_DIR)/diaspore_spmm.v
 RTL := $(sort $(wildcard rtl/*.sv))
 
+
 .PHONY: all synth floorplan place check_floorplan check_sdc image cts route finish layout views read_views read_views_bad crossing_slack signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -347,8 +348,12 @@ $(ECO1_FINAL)/diaspore_spmm.gds: $(ECO1_FINAL)/gds_inputs.sha | $(ECO1_FINAL)/di
 	    --out $@ > $(ECO1_FINAL)/merge_gds.log 2>&1 || { tail -20 $(ECO1_FINAL)/merge_gds.log; exit 1; }
 	@tail -1 $(ECO1_FINAL)/merge_gds.log
 
-.PHONY: eco1 eco1_views eco1_read_views
+.PHONY: eco1 eco1_views eco1_read_views eco1_picture
 eco1: $(ECO1_FINAL)/diaspore_spmm.gds
+
+# The picture of the 1.1 layout
+eco1_picture: $(ECO1)/final/diaspore_spmm.def
+	QT_QPA_PLATFORM=offscreen STAGE=final DEF=$< IMAGE_WIDTH=640 IMAGE_OUT=doc/images/diaspore_spmm_eco1.png $(VIEWER) flow/image.tcl > build/eco1/picture.log 2>&1 || { tail build/eco1/picture.log; exit 1; }
 
 # Hand-off views of release 1.1, written by the release's view scripts
 # from the ECO's final layout

@@ -9,7 +9,7 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $platform/lef/fakeram_256x64.lef
-read_def build/pd/$stage/diaspore_spmm.def
+read_def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/pd/$stage/diaspore_spmm.def"}]
 
 # Cells and macros, without the rails and the upper grid
 set options {}

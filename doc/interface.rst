@@ -438,7 +438,7 @@ Registers
      - W1C
      - 0 (cfg)
      - [0] load done, [1] pass done, [2] non-finite result (1.1). Writing 1
-       clears a bit.
+       clears a bit, in a write with wstrb[0] set.
    * - 0x010
      - PASS_CHUNKS
      - RW

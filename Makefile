@@ -114,16 +114,21 @@ $(addprefix $(FINAL)/diaspore_spmm,.def .v _ss.spef _ff.spef): $(PD)/finish/dias
 $(FINAL)/gds_inputs.sha: flow/merge_gds.py $(PD)/finish/inputs.sha FORCE
 	$(update_stamp)
 
-$(FINAL)/diaspore_spmm.gds: $(FINAL)/gds_inputs.sha | $(FINAL)/diaspore_spmm.def
-	$(PYTHON) flow/merge_gds.py --top diaspore_spmm --def $(FINAL)/diaspore_spmm.def \
+# $(call merge_gds,FINAL_DIR): the GDS of the DEF in that folder
+define merge_gds
+	$(PYTHON) flow/merge_gds.py --top diaspore_spmm --def $(1)/diaspore_spmm.def \
 	    --tech $(PLATFORM)/KLayout/asap7.lyt \
 	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	    $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    --lef $(PLATFORM)/lef/fakeregfile_128x64.lef --lef $(PLATFORM)/lef/$(X_MACRO).lef \
 	    $(foreach vt,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	    --allow-empty 'fakeregfile_128x64|$(X_MACRO)' \
-	    --out $@ > $(FINAL)/merge_gds.log 2>&1 || { tail -20 $(FINAL)/merge_gds.log; exit 1; }
-	@tail -1 $(FINAL)/merge_gds.log
+	    --out $(1)/diaspore_spmm.gds > $(1)/merge_gds.log 2>&1 || { tail -20 $(1)/merge_gds.log; exit 1; }
+	@tail -1 $(1)/merge_gds.log
+endef
+
+$(FINAL)/diaspore_spmm.gds: $(FINAL)/gds_inputs.sha | $(FINAL)/diaspore_spmm.def
+	$(call merge_gds,$(FINAL))
 
 finish: $(FINAL)/diaspore_spmm.gds
 
@@ -338,15 +343,7 @@ $(ECO1_FINAL)/gds_inputs.sha: flow/merge_gds.py $(ECO1)/finish/inputs.sha FORCE
 	$(update_stamp)
 
 $(ECO1_FINAL)/diaspore_spmm.gds: $(ECO1_FINAL)/gds_inputs.sha | $(ECO1_FINAL)/diaspore_spmm.def
-	$(PYTHON) flow/merge_gds.py --top diaspore_spmm --def $(ECO1_FINAL)/diaspore_spmm.def \
-	    --tech $(PLATFORM)/KLayout/asap7.lyt \
-	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	    $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	    --lef $(PLATFORM)/lef/fakeregfile_128x64.lef --lef $(PLATFORM)/lef/$(X_MACRO).lef \
-	    $(foreach vt,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	    --allow-empty 'fakeregfile_128x64|$(X_MACRO)' \
-	    --out $@ > $(ECO1_FINAL)/merge_gds.log 2>&1 || { tail -20 $(ECO1_FINAL)/merge_gds.log; exit 1; }
-	@tail -1 $(ECO1_FINAL)/merge_gds.log
+	$(call merge_gds,$(ECO1_FINAL))
 
 .PHONY: eco1 eco1_views eco1_read_views eco1_picture
 eco1: $(ECO1_FINAL)/diaspore_spmm.gds

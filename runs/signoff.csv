@@ -19,3 +19,23 @@ diaspore_spmm,setup_slack_ns,0.041851
 diaspore_spmm,synth_cells,56914
 diaspore_spmm,timed_endpoints,56380
 diaspore_spmm,wire_length_um,278321
+diaspore_spmm_eco1,bench_chunks_per_kcycle,1000
+diaspore_spmm_eco1,bench_close_latency_max,35
+diaspore_spmm_eco1,bench_cycles,3004
+diaspore_spmm_eco1,bench_load_stall_max,256
+diaspore_spmm_eco1,bench_pass_end_latency_max,37
+diaspore_spmm_eco1,bench_row_latency_max,36
+diaspore_spmm_eco1,bench_stream_end_ns,2806
+diaspore_spmm_eco1,bench_stream_start_ns,304
+diaspore_spmm_eco1,cell_area_um2,9871.02
+diaspore_spmm_eco1,core_area_um2,22062.6
+diaspore_spmm_eco1,die_area_um2,23793.2
+diaspore_spmm_eco1,excepted_endpoints,0
+diaspore_spmm_eco1,exceptions,2
+diaspore_spmm_eco1,hold_slack_ns,0.003818
+diaspore_spmm_eco1,period_ns,1
+diaspore_spmm_eco1,power_mw,95.4642
+diaspore_spmm_eco1,setup_slack_ns,0.042032
+diaspore_spmm_eco1,synth_cells,56300
+diaspore_spmm_eco1,timed_endpoints,56708
+diaspore_spmm_eco1,wire_length_um,298950

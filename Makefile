@@ -402,18 +402,49 @@ eco1_read_views: eco1_views views
 	$(PYTHON) scripts/liberty_table.py --lib ss=$(ECO1_VIEWS)/diaspore_spmm_ss.lib --lib ff=$(ECO1_VIEWS)/diaspore_spmm_ff.lib \
 	    --sdc constraints/func.sdc --config signoff/diaspore_spmm_eco1.toml > $(ECO1_VIEWS)/read/liberty_table.txt 2>&1 || status=1; \
 	cat $(ECO1_VIEWS)/read/liberty_table.txt; \
-	if cmp -s $(VIEWS)/diaspore_spmm.lef $(ECO1_VIEWS)/diaspore_spmm.lef; then echo "eco1_views: LEF equals 1.0's"; \
+	$(MAKE) --no-print-directory eco1_views_match || status=1; \
+	exit $$status
+
+# 1.1's LEF and pin order equal 1.0's, and its Liberty models have 1.0's
+# ports. MATCH_VIEWS names the views to hold to 1.0.
+MATCH_VIEWS ?= $(ECO1_VIEWS)
+
+.PHONY: eco1_views_match eco1_views_match_bad
+eco1_views_match:
+	@status=0; \
+	mkdir -p $(MATCH_VIEWS)/read; \
+	if cmp -s $(VIEWS)/diaspore_spmm.lef $(MATCH_VIEWS)/diaspore_spmm.lef; then echo "eco1_views: LEF equals 1.0's"; \
 	else echo "eco1_views: FAIL: LEF differs from 1.0's"; status=1; fi; \
-	if cmp -s $(VIEWS)/pin_order.txt $(ECO1_VIEWS)/pin_order.txt; then echo "eco1_views: pin order equals 1.0's"; \
+	if cmp -s $(VIEWS)/pin_order.txt $(MATCH_VIEWS)/pin_order.txt; then echo "eco1_views: pin order equals 1.0's"; \
 	else echo "eco1_views: FAIL: pin order differs from 1.0's"; status=1; fi; \
 	for corner in ss ff; do \
-	    $(call LIBERTY_PORTS,$(VIEWS)/diaspore_spmm_$$corner.lib) > $(ECO1_VIEWS)/read/ports_10_$$corner.txt; \
-	    $(call LIBERTY_PORTS,$(ECO1_VIEWS)/diaspore_spmm_$$corner.lib) > $(ECO1_VIEWS)/read/ports_11_$$corner.txt; \
-	    if test -s $(ECO1_VIEWS)/read/ports_11_$$corner.txt && cmp -s $(ECO1_VIEWS)/read/ports_10_$$corner.txt $(ECO1_VIEWS)/read/ports_11_$$corner.txt; \
-	    then echo "eco1_views: $$corner Liberty has 1.0's $$(wc -l < $(ECO1_VIEWS)/read/ports_11_$$corner.txt) ports and buses"; \
+	    $(call LIBERTY_PORTS,$(VIEWS)/diaspore_spmm_$$corner.lib) > $(MATCH_VIEWS)/read/ports_10_$$corner.txt; \
+	    $(call LIBERTY_PORTS,$(MATCH_VIEWS)/diaspore_spmm_$$corner.lib) > $(MATCH_VIEWS)/read/ports_11_$$corner.txt; \
+	    if test -s $(MATCH_VIEWS)/read/ports_11_$$corner.txt && cmp -s $(MATCH_VIEWS)/read/ports_10_$$corner.txt $(MATCH_VIEWS)/read/ports_11_$$corner.txt; \
+	    then echo "eco1_views: $$corner Liberty has 1.0's $$(wc -l < $(MATCH_VIEWS)/read/ports_11_$$corner.txt) pins and buses"; \
 	    else echo "eco1_views: FAIL: $$corner Liberty ports differ from 1.0's"; status=1; fi; \
 	done; \
 	exit $$status
+
+# The same match on damaged copies of the 1.1 views, each of which must fail
+ECO1_BAD := build/checks/eco1_views_bad
+eco1_views_match_bad: eco1_views views
+	@rm -rf $(ECO1_BAD) && mkdir -p $(ECO1_BAD)/lef $(ECO1_BAD)/order $(ECO1_BAD)/lib
+	@for dir in lef order lib; do cp $(ECO1_VIEWS)/diaspore_spmm.lef $(ECO1_VIEWS)/pin_order.txt $(ECO1_VIEWS)/diaspore_spmm_ss.lib $(ECO1_VIEWS)/diaspore_spmm_ff.lib $(ECO1_BAD)/$$dir/; done
+	@sed -i '0,/^ *PIN /s//  PIN extra_pin\n  END extra_pin\n&/' $(ECO1_BAD)/lef/diaspore_spmm.lef
+	@awk '!/^#/ && ++n == 1 { first = $$0; next } !/^#/ && n == 2 { print; print first; next } { print }' $(ECO1_VIEWS)/pin_order.txt > $(ECO1_BAD)/order/pin_order.txt
+	@sed -i '0,/^ *pin *(/s//    pin (extra_port) { direction : input; }\n&/' $(ECO1_BAD)/lib/diaspore_spmm_ss.lib
+	$(call must_fail,eco1_views_lef,LEF differs,$(MAKE) --no-print-directory eco1_views_match MATCH_VIEWS=$(ECO1_BAD)/lef)
+	$(call must_fail,eco1_views_order,pin order differs,$(MAKE) --no-print-directory eco1_views_match MATCH_VIEWS=$(ECO1_BAD)/order)
+	$(call must_fail,eco1_views_port,ss Liberty ports differ,$(MAKE) --no-print-directory eco1_views_match MATCH_VIEWS=$(ECO1_BAD)/lib)
+
+# The cone script must stop when a register changes that the list does not
+# expect: here irq is left off the list.
+.PHONY: eco1_cones_bad
+eco1_cones_bad: $(ECO1)/cones/edits.tsv
+	@mkdir -p build/checks
+	grep -v 'irq_q' eco/eco1/changed_registers.txt > build/checks/changed_registers_short.txt
+	$(call must_fail,eco1_cones_unexpected,does not expect: u_cfg_regs.irq_q,$(PYTHON) flow/eco_cones.py --old $(FINAL)/diaspore_spmm.v --new $(ECO1_NETLIST) $(addprefix --lib ,$(ECO1_CELL_LIBS)) --expect build/checks/changed_registers_short.txt --out build/checks/edits_bad.tsv)
 
 # Own checks of the ECO's final layout
 # The release's checks on the 1.1 layout, with the chains of the ECO, the

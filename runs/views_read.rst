@@ -107,3 +107,24 @@ paths between the two clocks on the final layout::
 Setup slack is 261 ps or more each way at SS. With ``PIN_SKEW_PS=25`` the
 script failed at FF as it should (``worst crossing slack 21.2 ps is below
 the pin skew budget of 25 ps``). ``make signoff`` does not run this target.
+
+Views of release 1.1
+--------------------
+
+``make eco1_read_views`` reads the views that ``make eco1_views`` writes from
+the ECO's final database, in the same fresh sessions, and then holds them to
+1.0's with ``make eco1_views_match``::
+
+    read_views abstract: 215.460 x 110.430 um, 710 signal pins (566 south on M5), supplies VDD VSS on M8 and M9, 7 macros under obstructions
+    read_views func: 66508 instances and 710 ports as in the DEF, both models have every port, clocks core_clk cfg_clk
+    read_views shift: 66508 instances and 710 ports as in the DEF, both models have every port, clocks core_clk cfg_clk
+    liberty_table: PASS
+    eco1_views: LEF equals 1.0's
+    eco1_views: pin order equals 1.0's
+    eco1_views: ss Liberty has 1.0's 722 pins and buses
+    eco1_views: ff Liberty has 1.0's 722 pins and buses
+
+``make eco1_views_match_bad`` runs the match on three damaged copies of the
+1.1 views (an extra LEF pin, two south pins swapped in the pin order, an
+extra input in the SS model), and each failed as it should. The port
+timing of both models against 1.0's is in ``runs/eco1.rst``.

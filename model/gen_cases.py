@@ -617,6 +617,82 @@ def case_nonfinite(rng, lanes):
     return descriptors, chunks, fill
 
 
+# (guard, sticky) bit pairs of the 48-bit product, at both normalizations
+STICKY_BITS = [(23, sticky) for sticky in range(23)] + [(22, sticky) for sticky in range(22)]
+
+# TINY + TINY_BELOW = -2^-149, which flushes to -0
+TINY = 0x00800001
+TINY_BELOW = 0x80800002
+
+
+def sticky_pair(rng, guard, sticky):
+    """Significands whose exact product has the guard bit set, one sticky bit and an even kept bit."""
+    # The product has exactly `sticky` trailing zeros, so the odd parts of the two significands
+    # must multiply to the wanted bits above them, modulo the bits that the pattern fixes.
+    modulus = 1 << (guard + 2 - sticky)
+    wanted = (1 << (guard - sticky)) + 1
+    while True:
+        zeros_a = rng.randint(0, sticky)
+        zeros_b = sticky - zeros_a
+        odd_a = rng.randrange(1 << (23 - zeros_a), 1 << (24 - zeros_a)) | 1
+        residue = wanted * pow(odd_a, -1, modulus) % modulus
+        low = 1 << (23 - zeros_b)
+        first = residue + -(-(low - residue) // modulus) * modulus
+        count = -(-((2 * low) - first) // modulus)
+        if count <= 0:
+            continue
+        odd_b = first + rng.randrange(count) * modulus
+        product = (odd_a << zeros_a) * (odd_b << zeros_b)
+        if product >> 47 == (guard == 23):
+            return odd_a << zeros_a, odd_b << zeros_b
+
+
+def sticky_pass(rng, lanes):
+    """One-nonzero rows whose products have a single sticky bit, each bit in every slot and lane."""
+    rows = []
+    pairs = []
+    for guard, sticky in STICKY_BITS:
+        value_mant, x_mant = sticky_pair(rng, guard, sticky)
+        rows.append([with_exponent(127 + rng.randint(-20, 20), x_mant & 0x7FFFFF, lane % 2)
+                     for lane in range(lanes)])
+        pairs.append((with_exponent(127 + rng.randint(-20, 20), value_mant & 0x7FFFFF, rng.getrandbits(1)),
+                      len(rows) - 1))
+
+    # an odd count puts every pair in each of the four slots over four rounds
+    if len(pairs) % 2 == 0:
+        pairs.append(pairs[0])
+    nonzeros = []
+    for _ in range(4):
+        for bits, column in pairs:
+            nonzeros.append(Nonzero(bits, column, 1 if nonzeros else 0))
+    return rows, chunked(nonzeros)
+
+
+def zero_sign_row(column, trigger):
+    """A carried row whose four partials flush to -0, then gain -0 each, or +0 at partial trigger."""
+    # A +0 tail can only show after a partial has flushed to -0, since every other partial is
+    # +0 or nonzero and absorbs the sign. The +0 tail comes from (-0 + -0) + (+0 + +0).
+    plus = Nonzero(0, column, 0)
+    minus = Nonzero(SIGN, column, 0)
+    chunks = [(Nonzero(TINY, column, 1), plus, plus, plus)]
+    chunks += [(Nonzero(TINY, column, 0), plus, plus, plus)] * 3
+    chunks += [(Nonzero(TINY_BELOW, column, 0), plus, plus, plus)] * 4
+    for partial in range(4):
+        chunks.append((minus, minus, plus, plus) if partial == trigger else (minus, minus, minus, minus))
+    return chunks
+
+
+def case_rounding(rng, lanes):
+    # One load and one pass: single-sticky-bit products, then carried rows of signed zeros.
+    rows, chunks = sticky_pass(rng, lanes)
+    column = len(rows)
+    rows.append([integer(1)] * lanes)
+    for trigger in (0, 1, 2, 3, None):
+        chunks += zero_sign_row(column, trigger)
+    fill = [fill_word(rng, lanes, x_lanes) for x_lanes in rows]
+    return [Descriptor(len(chunks), 0x7000, len(fill))], chunks, fill
+
+
 CASES = {
     'workload': (case_workload, 1),
     'random': (case_random, 2),
@@ -627,6 +703,7 @@ CASES = {
     'merges': (case_merges, 8),
     'idle': (case_idle, 9),
     'nonfinite': (case_nonfinite, 10),
+    'rounding': (case_rounding, 11),
 }
 
 # cases whose chunks must each fit one result beat

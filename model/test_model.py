@@ -820,5 +820,51 @@ class NonFiniteVectors(unittest.TestCase):
             self.assertTrue(any(not row >> bit & 1 for row in reported), bit)
 
 
+
+class RoundingVectors(unittest.TestCase):
+    """The rounding case: one sticky bit per product, and zero signs that only a flushed partial shows."""
+
+    def test_single_sticky_bits(self):
+        # every slot and lane multiplies a pair whose only sticky bit is each bit below the guard
+        vectors = committed('rounding')
+        descriptors, chunks = decode(vectors)
+        tile = vectors['fill']
+
+        def pattern(value, x):
+            product = ((value & 0x7FFFFF) | 0x800000) * ((x & 0x7FFFFF) | 0x800000)
+            guard = 23 if product >> 47 else 22
+            rest = product & ((1 << guard) - 1)
+            if product >> guard & 3 == 1 and rest and rest & (rest - 1) == 0:
+                return guard, rest.bit_length() - 1
+            return None
+
+        seen = {(slot, lane): set() for slot in range(4) for lane in range(2)}
+        for chunk in chunks:
+            for slot, nonzero in enumerate(chunk):
+                for lane in range(2):
+                    found = pattern(nonzero.value, tile[nonzero.column] >> (32 * lane) & 0xFFFFFFFF)
+                    if found and nonzero.value & 0x7F800000:
+                        seen[slot, lane].add(found)
+        for place, found in seen.items():
+            self.assertEqual(set(gen_cases.STICKY_BITS) - found, set(), place)
+
+        # each such product is a row of its own, so its rounding reaches the port unchanged
+        results = flattened(run(descriptors, chunks, tile, 2))
+        for result in results[:4 * len(gen_cases.STICKY_BITS) * 2]:
+            nonzero = [nonzero for chunk in chunks for nonzero in chunk][result.row - descriptors[0].start_row]
+            x = tile[nonzero.column] >> (32 * result.lane) & 0xFFFFFFFF
+            self.assertEqual(result.value, exact_round(exact_value(nonzero.value) * exact_value(x), 0))
+
+    def test_flushed_partials(self):
+        self.assertEqual(add(gen_cases.TINY, gen_cases.TINY_BELOW), SIGN)
+
+        # the carried rows end +0 where the +0 tail meets a partial of -0, else -0, in both lanes
+        vectors = committed('rounding')
+        descriptors, chunks = decode(vectors)
+        results = flattened(run(descriptors, chunks, vectors['fill'], 2))
+        self.assertEqual([result.value for result in results[-10:]], [0] * 8 + [SIGN] * 2)
+        self.assertEqual([result.lane for result in results[-10:]], [0, 1] * 5)
+
+
 if __name__ == '__main__':
     unittest.main()

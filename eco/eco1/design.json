@@ -61,7 +61,8 @@
       "tests/cases/short",
       "tests/cases/merges",
       "tests/cases/idle",
-      "tests/cases/nonfinite"
+      "tests/cases/nonfinite",
+      "tests/cases/rounding"
     ],
     "seconds": 3,
     "timescale": "1ns/1ps",

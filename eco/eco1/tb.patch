@@ -319,7 +319,28 @@
      wait_cfg_ticks(2);
      read_reg(REG_IRQ_STATUS, status);
      if (status !== 32'h0) fail($sformatf("%s: IRQ_STATUS %h after clearing", what, status));
-@@ -1907,10 +2101,11 @@
+@@ -1590,6 +1784,20 @@
+     start_case(n_chunks);
+     finish_case("flags", 1'b1, 1'b1);
+     report_splits("flags", 1'b1);
++    rounding_case();
++  endtask
++
++  // products with one sticky bit in every slot and lane, and carried rows of signed zeros
++  task automatic rounding_case();
++    restart_into("rounding", "rounding case");
++    write_ok(REG_CTRL, 32'h3);
++    res_mode = RES_RANDOM;
++    res_percent = 85;
++    split_sent = 0;
++    split_first_ready_low = 0;
++    split_second_late = 0;
++    run_short("rounding case", 1'b0);
++    report_splits("rounding", 1'b1);
+   endtask
+ 
+   // reads registers at random while traffic runs; values must lie between the models before and after
+@@ -1907,10 +2115,11 @@
      expect_reg(REG_RESULTS_EMITTED, 0, '1, "reset RESULTS_EMITTED");
      expect_reg(REG_RESULT_STALL_CYCLES, 0, '1, "reset RESULT_STALL_CYCLES");
      expect_reg(REG_LOAD_CYCLES, 0, '1, "reset LOAD_CYCLES");
@@ -332,7 +353,7 @@
      write_ok(REG_CTRL, 32'h0);
      write_ok(REG_PASS_CHUNKS, 32'hFFFF_FFFF);
      expect_reg(REG_PASS_CHUNKS, 32'h00FF_FFFF, '1, "PASS_CHUNKS width");
-@@ -1947,15 +2142,18 @@
+@@ -1947,15 +2156,18 @@
      write_ok(REG_RESULTS_EMITTED, 32'h1234);
      write_ok(REG_RESULT_STALL_CYCLES, 32'h1234);
      write_ok(REG_LOAD_CYCLES, 32'h1234);
@@ -352,7 +373,7 @@
        axi_read(addr, data, resp);
        if (resp != RESP_DECERR || data !== 32'h0)
          fail($sformatf("read of unmapped %h gave %h with response %0d", addr, data, resp));
-@@ -2064,6 +2262,7 @@
+@@ -2064,6 +2276,7 @@
  
      pass_done_clear_sweep();
      idle_timing();
@@ -360,7 +381,7 @@
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -2311,6 +2510,295 @@
+@@ -2311,6 +2524,295 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -656,7 +677,7 @@
    // Resets
  
    // waits until the core shows out of reset over AXI; a clean core has nothing pending
-@@ -2386,6 +2874,69 @@
+@@ -2386,6 +2888,69 @@
      accepted = accept_cycle[n_chunks-1];
    endtask
  
@@ -726,7 +747,7 @@
    task automatic test_reset_core();
      logic [31:0] status;
      logic [31:0] value;
-@@ -2540,10 +3091,70 @@
+@@ -2540,10 +3105,70 @@
        expect_reg(REG_IRQ_STATUS, 0, '1, {what, ": IRQ_STATUS stays clear"});
        run_short(what, 1'b0);
      end
@@ -797,7 +818,7 @@
    task automatic test_reset_cfg();
      logic [31:0] value;
      logic [31:0] status;
-@@ -2702,6 +3313,8 @@
+@@ -2702,6 +3327,8 @@
        expect_reg(REG_IRQ_STATUS, 0, '1, {what, ": IRQ_STATUS stays clear"});
        finish_case(what, 1'b1, 1'b0);
      end
@@ -806,7 +827,7 @@
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -2717,6 +3330,7 @@
+@@ -2717,6 +3344,7 @@
      expect_reg(REG_RESULTS_EMITTED, 0, '1, {what, ": RESULTS_EMITTED"});
      expect_reg(REG_RESULT_STALL_CYCLES, 0, '1, {what, ": RESULT_STALL_CYCLES"});
      expect_reg(REG_LOAD_CYCLES, 0, '1, {what, ": LOAD_CYCLES"});
@@ -814,7 +835,7 @@
      if (irq !== 1'b0) fail({what, ": irq high"});
    endtask
  
-@@ -2904,6 +3518,7 @@
+@@ -2904,6 +3532,7 @@
      last_fill_cycle = -1;
      res_mode = RES_HIGH;
      res_percent = 100;
@@ -822,7 +843,7 @@
      res_ready_prev = 1'b1;
      sweep_high = 1;
      sweep_low = 1;
-@@ -2952,6 +3567,26 @@
+@@ -2952,6 +3581,26 @@
      desc_lock = 1'b0;
      fill_rows_in_flight = 0;
      reader_stop = 1'b0;
@@ -849,7 +870,7 @@
  
      // both resets at their minimum length from the first edge
      core_rst_at = 0;
-@@ -2999,6 +3634,8 @@
+@@ -2999,6 +3648,8 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  

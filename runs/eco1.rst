@@ -133,6 +133,10 @@ for hold):
      - +212.9 ps
      - +32.0 ps
 
+These come from the flow's extraction. The sign-off command's own reads
+the result register's hold lower, +4.6 ps from the second-beat register,
+so that register is among the closest hold ends of 1.1.
+
 The row beside the result register binds. Its path starts at the
 accumulator's control bank, runs through the row adders into the packed row
 of the first beat (1,005 ps), and then through the row select, which hold_q

@@ -1,6 +1,74 @@
 Release sign-off from a clean checkout
 ======================================
 
+Release 1.1
+-----------
+
+We cloned commit cd9d0ea into a fresh folder, beside a copy of the locked
+limits, and ran ``make signoff SIGNOFF_ARGS=--release`` there. It rebuilt
+the 1.0 layout from its RTL, signed it off with the release bars, read its
+views back and ran its own checks, and then built ECO 1 on that database,
+signed off the ECO configuration with the release bars, read the 1.1 views
+back against 1.0's and ran the own checks of the ECO layout. It took 46 minutes on this
+machine and ended with exit 0. Both configurations gave SIGNOFF PASS and
+every own check passed. Later commits change only documents.
+
+An earlier clean clone of commit 93e3231, whose 1.1 testbench lacked only
+the rounding case, ran the same command in 51 minutes with exit 0 and the
+same verdicts and figures. Both clones and the working build gave routed
+DEF files of 1.0 and of 1.1 that are byte-identical to each other.
+
+Sign-off command, ECO configuration::
+
+    PASS  rebuilt      1 of 1 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       22 of 22 items passed
+    figures: ... synth_cells=56300 die_area_um2=23793 cell_area_um2=9871
+             wire_length_um=2.9895e+05 power_mw=95.464 period_ns=1
+             setup_slack_ns=0.042032 hold_slack_ns=0.003818
+    SIGNOFF PASS diaspore_spmm_eco1: 31 passed; not applicable: antenna, levels, faults
+
+The base configuration gave SIGNOFF PASS with 29 checks and the figures of
+release 1.0 below, unchanged.
+
+Own checks of the 1.1 layout::
+
+    read_views abstract: PASS
+    read_views func: PASS
+    read_views shift: PASS
+    liberty_table: PASS
+    eco1_views: LEF equals 1.0's
+    eco1_views: pin order equals 1.0's
+    check_floorplan: floorplan, pins, macros and scan chains as planned
+    vt_mix: slvt_pct 3.27 limit 32.00
+    scan_flush: PASS
+    reset_xcheck: PASS
+    clock_skew SS: PASS: skew 31.3 ps within 80 ps
+    crossing_slack SS: PASS: worst crossing slack 51.8 ps covers the pin skew budget of 20 ps
+    clock_skew FF: PASS: skew 21.7 ps within 80 ps
+    crossing_slack FF: PASS: worst crossing slack 26.5 ps covers the pin skew budget of 20 ps
+    ir_drop: PASS: worst drop 1.30% within 3%
+
+What binds in 1.1: the worst setup path at SS is the 1.0 path from the x
+register through nine full adders into a multiplier's first sum row
+(+0.0420 ns). The worst hold path at FF is an accumulator scan path
+(+0.0038 ns), in both modes. Next come the result register, from the
+second-beat register (+0.0046 ns, whose capture clock the new leaf buffer
+on the same gated net delays a little), and, from a port, the AXI write data
+into the LOAD_ROWS staging register again (+0.0072 ns). Shift mode at SS: from axi_awaddr[9]
+through the write decode into the enable of the new NONFINITE_ROW clock gate
+(+2.3215 ns). ``runs/eco1.rst`` shows the paths through the new logic.
+
+Release 1.0
+-----------
+
+
 We cloned commit 61952ca into a fresh folder and ran ``make signoff
 SIGNOFF_ARGS=--release`` there. It rebuilt everything from the RTL to GDS and
 the hand-off views, ran the whole sign-off with the release bars, read the
@@ -9,7 +77,7 @@ minutes and ended with exit 0. Since 61952ca only documents and the
 equivalence script in ``tools/`` have changed, which ``make signoff`` does
 not read.
 
-Sign-off command::
+Sign-off command, 1.0::
 
     PASS  bench        16 of 16 items passed
     PASS  coverage     3 of 3 items passed
@@ -43,7 +111,7 @@ KLayout's layout comparison found the two GDS files equal (they differ only
 in bytes outside the geometry).
 
 Release commit
---------------
+~~~~~~~~~~~~~~
 
 The release commit 13ae167 adds only documents to 61952ca and the
 equivalence script. The same ``make signoff SIGNOFF_ARGS=--release`` in a
@@ -59,7 +127,7 @@ CI
 its packages and passed ``make ci`` in 8 minutes 6 seconds.
 
 What binds
-----------
+~~~~~~~~~~
 
 We read the worst paths of the sign-off command's timing reports in a
 whole run of ``signoff run signoff/diaspore_spmm.toml --release`` on the
@@ -103,7 +171,7 @@ into the enable of the LOAD_ROWS clock gate. Shift mode at FF has the same
 worst hold path as func mode, +0.0070 ns, since that path is a scan path.
 
 Not checked
------------
+~~~~~~~~~~~
 
 * The DRC deck ran on 53 of the die's 264 windows, as the command draws them
   at a release too.

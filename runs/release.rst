@@ -18,6 +18,11 @@ the rounding case, ran the same command in 51 minutes with exit 0 and the
 same verdicts and figures. Both clones and the working build gave routed
 DEF files of 1.0 and of 1.1 that are byte-identical to each other.
 
+``.ci/run`` in a fresh clone of commit cd9d0ea, with an empty HOME and a
+copy of the locked limits beside it, installed its packages and passed
+``make ci`` in 18 minutes, with the release run going on beside it. The
+function checks of the patched design took 9 of them.
+
 Sign-off command, ECO configuration::
 
     PASS  rebuilt      1 of 1 items passed
@@ -121,7 +126,7 @@ and 19.8 ps at FF, SLVT 3.17%, 1.30% drop in the own IR check), and a routed
 DEF byte-identical to the earlier one.
 
 CI
---
+~~
 
 ``.ci/run`` in a fresh clone of commit 5307a56, with an empty HOME, installed
 its packages and passed ``make ci`` in 8 minutes 6 seconds.

@@ -86,10 +86,6 @@ check_sdc: $(PD)/place/diaspore_spmm.odb
 image: $(PD)/place/diaspore_spmm.odb
 	QT_QPA_PLATFORM=offscreen STAGE=place $(VIEWER) flow/image.tcl > $(PD)/place/image.log 2>&1 || { tail $(PD)/place/image.log; exit 1; }
 
-# The README's picture of the final layout
-picture: $(PD)/final/diaspore_spmm.def
-	QT_QPA_PLATFORM=offscreen STAGE=final IMAGE_WIDTH=640 IMAGE_OUT=doc/images/diaspore_spmm.png $(VIEWER) flow/image.tcl > build/picture.log 2>&1 || { tail build/picture.log; exit 1; }
-
 # Clock trees, routing and fill
 $(eval $(call layout_stage,cts,place))
 $(eval $(call layout_stage,global_route,cts))
@@ -134,140 +130,6 @@ finish: $(FINAL)/diaspore_spmm.gds
 
 layout: finish
 
-# Hand-off views
-# Liberty is written in one session for each corner and the LEF at ss.
-# Each mode's SDC is written in a session of its own.
-# The models are made from a copy of the constraints without
-# set_driving_cell.
-VIEWS := build/views
-
-$(VIEWS)/inputs.sha: flow/views.tcl $(LAYOUT_COMMON) $(PD)/finish/inputs.sha FORCE
-	$(update_stamp)
-
-$(VIEWS)/model.sdc: $(VIEWS)/inputs.sha
-	grep -v '^set_driving_cell' constraints/func.sdc > $@
-
-$(VIEWS)/diaspore_spmm_%.lib: $(VIEWS)/model.sdc | $(FINAL)/diaspore_spmm.gds
-	CORNER=$* $(PNR) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
-
-$(VIEWS)/diaspore_spmm.lef: $(VIEWS)/diaspore_spmm_ss.lib
-	@test -s $@
-
-$(VIEWS)/diaspore_spmm_%.sdc: constraints/%.sdc flow/views_sdc.tcl $(VIEWS)/inputs.sha | $(FINAL)/diaspore_spmm.gds
-	MODE=$* $(PNR) flow/views_sdc.tcl > $(VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
-	@if grep -E 'STA-[0-9]+\] .* not found' $(VIEWS)/sdc_$*.log; then echo "views: a constraint names nothing"; exit 1; fi
-	@test -s $@
-
-$(VIEWS)/diaspore_spmm.gds $(VIEWS)/diaspore_spmm.v: $(VIEWS)/diaspore_spmm.%: $(FINAL)/diaspore_spmm.% $(VIEWS)/inputs.sha
-	cp $< $@
-
-$(VIEWS)/diaspore_spmm_%.spef: $(FINAL)/diaspore_spmm_%.spef $(VIEWS)/inputs.sha
-	cp $< $@
-
-views: $(addprefix $(VIEWS)/diaspore_spmm,.gds .lef .v _func.sdc _shift.sdc _ss.lib _ff.lib _ss.spef _ff.spef) $(VIEWS)/pin_order.txt
-
-$(VIEWS)/pin_order.txt: flow/pin_order.txt
-	@mkdir -p $(@D)
-	cp $< $@
-
-# The views read back in fresh sessions: the abstract beside the routed
-# DEF, then the netlist with both models and each mode's SDC, then the
-# models' port timing by interface.
-READ_VIEWS := build/views/read
-
-read_views: views
-	@mkdir -p $(READ_VIEWS)
-	@status=0; \
-	for step in abstract func shift; do \
-	    STEP=$$step $(PNR) scripts/read_views.tcl > $(READ_VIEWS)/$$step.log 2>&1 || status=1; \
-	    grep -E '^read_views' $(READ_VIEWS)/$$step.log || status=1; \
-	    if grep -E 'STA-[0-9]+\] .* not found|ERROR' $(READ_VIEWS)/$$step.log; then status=1; fi; \
-	done; \
-	$(PYTHON) scripts/liberty_table.py --lib ss=$(VIEWS)/diaspore_spmm_ss.lib --lib ff=$(VIEWS)/diaspore_spmm_ff.lib \
-	    --sdc constraints/func.sdc --config signoff/diaspore_spmm.toml > $(READ_VIEWS)/liberty_table.txt 2>&1 || status=1; \
-	cat $(READ_VIEWS)/liberty_table.txt; \
-	exit $$status
-
-# Crossing slack against the pin skew budget of the integration notes,
-# one corner per session
-crossing_slack: layout
-	@mkdir -p build/checks
-	@status=0; \
-	for corner in SS FF; do \
-	    CORNER=$$corner $(PNR) scripts/crossing_slack.tcl > build/checks/crossing_slack_$$corner.log 2>&1 || status=1; \
-	    grep -E '^crossing_slack' build/checks/crossing_slack_$$corner.log || status=1; \
-	done; \
-	exit $$status
-
-# The same reads on damaged copies of the views, each of which must fail
-read_views_bad: views
-	@mkdir -p build/checks/views_bad
-	$(PYTHON) scripts/damage_views.py --views $(VIEWS) --out build/checks/views_bad
-	$(call must_fail,views_swapped_pins,do not follow the pin-order file,STEP=abstract VIEWS=build/checks/views_bad REPORT_DIR=build/checks/views_bad/read $(PNR) scripts/read_views.tcl)
-	$(call must_fail,views_stray_port,name a missing object,STEP=func SDC=build/checks/views_bad/diaspore_spmm_func.sdc $(PNR) scripts/read_views.tcl)
-	$(call must_fail,views_lost_arc,has no timing arc,$(PYTHON) scripts/liberty_table.py --lib ss=build/checks/views_bad/diaspore_spmm_ss.lib --sdc constraints/func.sdc --config signoff/diaspore_spmm.toml)
-
-# Sign-off
-# The whole run judges the final layout, then the project's own checks
-# cover what it does not measure. Every check runs even after a failure.
-FINAL_NETLIST := $(FINAL)/diaspore_spmm.v
-
-# SIGNOFF_ARGS=--release applies the release bars.
-SIGNOFF_ARGS ?=
-
-# Release 1.0 is signed off on its rebuilt database first, then ECO 1
-# on the ECO's layout, each with its own checks.
-signoff: layout views eco1 eco1_views
-	@status=0; \
-	signoff run signoff/diaspore_spmm.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory read_views || status=1; \
-	$(MAKE) --no-print-directory final_checks || status=1; \
-	signoff run signoff/diaspore_spmm_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco1_read_views || status=1; \
-	$(MAKE) --no-print-directory eco1_final_checks || status=1; \
-	exit $$status
-
-final_checks: layout
-	@status=0; \
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(PD)/floorplan/diaspore_spmm.def --placed $(FINAL)/diaspore_spmm.def || status=1; \
-	$(PYTHON) scripts/vt_mix.py $(FINAL)/diaspore_spmm.def || status=1; \
-	$(PYTHON) scripts/scan_flush.py --netlist $(FINAL_NETLIST) --chains $(PD)/scan_stitch/chains.txt || status=1; \
-	$(PYTHON) scripts/reset_xcheck.py --netlist $(FINAL_NETLIST) || status=1; \
-	for corner in SS FF; do \
-	    CORNER=$$corner DEF=$(FINAL)/diaspore_spmm.def SPEF=$(FINAL)/diaspore_spmm_$$(echo $$corner | tr A-Z a-z).spef \
-	        $(VIEWER) scripts/clock_skew.tcl > build/checks/clock_skew_$$corner.log 2>&1 || status=1; \
-	    grep -E '^clock_skew' build/checks/clock_skew_$$corner.log || status=1; \
-	done; \
-	$(MAKE) --no-print-directory ir_drop || status=1; \
-	exit $$status
-
-# Static IR drop at the workload's activity
-# The workload runs twice on the final netlist. The first run finds the
-# window of the back-to-back stream, and the second dumps the block over
-# that window. The kit models RVT cells only, and the other Vt flavours
-# have the same function, so the netlist copy names the RVT cells.
-IR := build/ir
-IR_SIM = $(subst {filelist},$(IR)/files.f,$(subst {top},ir_drop_tb,$(SIM_GATES))) +test=workload +case=workload
-CELL_MODELS := $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM)/verilog/stdcell/empty.v
-
-$(IR)/workload.vcd: $(FINAL_NETLIST) tb/diaspore_spmm_tb.sv scripts/ir_drop_tb.sv $(wildcard sim/*.v tests/cases/workload/*)
-	@mkdir -p $(IR)
-	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(FINAL_NETLIST) > $(IR)/netlist.v
-	printf '%s\n' $(abspath $(CELL_MODELS) $(wildcard sim/*.v) $(IR)/netlist.v tb/diaspore_spmm_tb.sv scripts/ir_drop_tb.sv) > $(IR)/files.f
-	$(IR_SIM) > $(IR)/window.log 2>&1 || { tail -5 $(IR)/window.log; exit 1; }
-	@grep -q '^BENCH PASS' $(IR)/window.log || { echo "ir_drop: the workload run failed"; tail -5 $(IR)/window.log; exit 1; }
-	from=$$(sed -n 's/^FIGURE stream_start_ns //p' $(IR)/window.log); \
-	to=$$(sed -n 's/^FIGURE stream_end_ns //p' $(IR)/window.log); \
-	test -n "$$from" -a -n "$$to" || { echo "ir_drop: no stream window in $(IR)/window.log"; exit 1; }; \
-	$(IR_SIM) +vcd=$@ +from_ns=$$from +to_ns=$$to > $(IR)/dump.log 2>&1 || { tail -5 $(IR)/dump.log; exit 1; }; \
-	grep '^ir_drop_tb: VCD from' $(IR)/dump.log || { echo "ir_drop: no VCD written"; exit 1; }
-
-.PHONY: ir_drop
-ir_drop: $(IR)/workload.vcd $(FINAL)/diaspore_spmm.def $(FINAL)/diaspore_spmm_ss.spef
-	@$(VIEWER) scripts/ir_drop.tcl > $(IR)/ir_drop.log 2>&1; status=$$?; \
-	grep '^ir_drop' $(IR)/ir_drop.log; \
-	test $$status -eq 0 && grep -q '^ir_drop: PASS' $(IR)/ir_drop.log
-
 # ECO 1 sources
 # The released RTL and testbench stay as they are. The ECO's changes are
 # patches that are applied to a copy of both under build/eco1/src.
@@ -283,6 +145,10 @@ $(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha
 	cp -r rtl tb $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	@echo $(ECO1_PATCHES) > $@
+
+# The patched testbench, for the gate-level runs of the releases after 1.0
+$(ECO1_SRC)/tb/diaspore_spmm_tb.sv: $(ECO1_SRC)/applied
+	@test -s $@
 
 .PHONY: eco1_src eco1_synth
 eco1_src: $(ECO1_SRC)/applied
@@ -345,98 +211,8 @@ $(ECO1_FINAL)/gds_inputs.sha: flow/merge_gds.py $(ECO1)/finish/inputs.sha FORCE
 $(ECO1_FINAL)/diaspore_spmm.gds: $(ECO1_FINAL)/gds_inputs.sha | $(ECO1_FINAL)/diaspore_spmm.def
 	$(call merge_gds,$(ECO1_FINAL))
 
-.PHONY: eco1 eco1_views eco1_read_views eco1_picture
+.PHONY: eco1
 eco1: $(ECO1_FINAL)/diaspore_spmm.gds
-
-# The picture of the 1.1 layout
-eco1_picture: $(ECO1)/final/diaspore_spmm.def
-	QT_QPA_PLATFORM=offscreen STAGE=final DEF=$< IMAGE_WIDTH=640 IMAGE_OUT=doc/images/diaspore_spmm_eco1.png $(VIEWER) flow/image.tcl > build/eco1/picture.log 2>&1 || { tail build/eco1/picture.log; exit 1; }
-
-# Hand-off views of release 1.1, written by the release's view scripts
-# from the ECO's final layout
-ECO1_VIEWS := $(ECO1)/views
-ECO1_VIEW_ENV = LAYOUT=$(ECO1)/finish/diaspore_spmm.odb FINAL=$(ECO1_FINAL) VIEWS=$(ECO1_VIEWS)
-
-$(ECO1_VIEWS)/inputs.sha: flow/views.tcl flow/views_sdc.tcl $(LAYOUT_COMMON) $(ECO1)/finish/inputs.sha FORCE
-	$(update_stamp)
-
-$(ECO1_VIEWS)/model.sdc: $(ECO1_VIEWS)/inputs.sha
-	grep -v '^set_driving_cell' constraints/func.sdc > $@
-
-$(ECO1_VIEWS)/diaspore_spmm_%.lib: $(ECO1_VIEWS)/model.sdc | $(ECO1_FINAL)/diaspore_spmm.gds
-	$(ECO1_VIEW_ENV) CORNER=$* $(PNR) flow/views.tcl > $(ECO1_VIEWS)/views_$*.log 2>&1 || { tail -20 $(ECO1_VIEWS)/views_$*.log; exit 1; }
-
-$(ECO1_VIEWS)/diaspore_spmm.lef: $(ECO1_VIEWS)/diaspore_spmm_ss.lib
-	@test -s $@
-
-$(ECO1_VIEWS)/diaspore_spmm_%.sdc: constraints/%.sdc flow/views_sdc.tcl $(ECO1_VIEWS)/inputs.sha | $(ECO1_FINAL)/diaspore_spmm.gds
-	$(ECO1_VIEW_ENV) MODE=$* $(PNR) flow/views_sdc.tcl > $(ECO1_VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(ECO1_VIEWS)/sdc_$*.log; exit 1; }
-	@if grep -E 'STA-[0-9]+\] .* not found' $(ECO1_VIEWS)/sdc_$*.log; then echo "views: a constraint names nothing"; exit 1; fi
-	@test -s $@
-
-$(ECO1_VIEWS)/diaspore_spmm.gds $(ECO1_VIEWS)/diaspore_spmm.v: $(ECO1_VIEWS)/diaspore_spmm.%: $(ECO1_FINAL)/diaspore_spmm.% $(ECO1_VIEWS)/inputs.sha
-	cp $< $@
-
-$(ECO1_VIEWS)/diaspore_spmm_%.spef: $(ECO1_FINAL)/diaspore_spmm_%.spef $(ECO1_VIEWS)/inputs.sha
-	cp $< $@
-
-$(ECO1_VIEWS)/pin_order.txt: flow/pin_order.txt
-	@mkdir -p $(@D)
-	cp $< $@
-
-eco1_views: $(addprefix $(ECO1_VIEWS)/diaspore_spmm,.gds .lef .v _func.sdc _shift.sdc _ss.lib _ff.lib _ss.spef _ff.spef) $(ECO1_VIEWS)/pin_order.txt
-
-# The 1.1 views read back as the release's are, and held to the release:
-# the same LEF and pin order, and no port that the 1.0 models lack.
-LIBERTY_PORTS = sed -n 's/^ *pin *( *"*\([^")]*\)"* *).*/\1/p;s/^ *bus *( *"*\([^")]*\)"* *).*/\1/p' $(1) | sort
-
-eco1_read_views: eco1_views views
-	@mkdir -p $(ECO1_VIEWS)/read
-	@status=0; \
-	for step in abstract func shift; do \
-	    STEP=$$step VIEWS=$(ECO1_VIEWS) DEF=$(ECO1_FINAL)/diaspore_spmm.def REPORT_DIR=$(ECO1_VIEWS)/read \
-	        $(PNR) scripts/read_views.tcl > $(ECO1_VIEWS)/read/$$step.log 2>&1 || status=1; \
-	    grep -E '^read_views' $(ECO1_VIEWS)/read/$$step.log || status=1; \
-	    if grep -E 'STA-[0-9]+\] .* not found|ERROR' $(ECO1_VIEWS)/read/$$step.log; then status=1; fi; \
-	done; \
-	$(PYTHON) scripts/liberty_table.py --lib ss=$(ECO1_VIEWS)/diaspore_spmm_ss.lib --lib ff=$(ECO1_VIEWS)/diaspore_spmm_ff.lib \
-	    --sdc constraints/func.sdc --config signoff/diaspore_spmm_eco1.toml > $(ECO1_VIEWS)/read/liberty_table.txt 2>&1 || status=1; \
-	cat $(ECO1_VIEWS)/read/liberty_table.txt; \
-	$(MAKE) --no-print-directory eco1_views_match || status=1; \
-	exit $$status
-
-# 1.1's LEF and pin order equal 1.0's, and its Liberty models have 1.0's
-# ports. MATCH_VIEWS names the views to hold to 1.0.
-MATCH_VIEWS ?= $(ECO1_VIEWS)
-
-.PHONY: eco1_views_match eco1_views_match_bad
-eco1_views_match:
-	@status=0; \
-	mkdir -p $(MATCH_VIEWS)/read; \
-	if cmp -s $(VIEWS)/diaspore_spmm.lef $(MATCH_VIEWS)/diaspore_spmm.lef; then echo "eco1_views: LEF equals 1.0's"; \
-	else echo "eco1_views: FAIL: LEF differs from 1.0's"; status=1; fi; \
-	if cmp -s $(VIEWS)/pin_order.txt $(MATCH_VIEWS)/pin_order.txt; then echo "eco1_views: pin order equals 1.0's"; \
-	else echo "eco1_views: FAIL: pin order differs from 1.0's"; status=1; fi; \
-	for corner in ss ff; do \
-	    $(call LIBERTY_PORTS,$(VIEWS)/diaspore_spmm_$$corner.lib) > $(MATCH_VIEWS)/read/ports_10_$$corner.txt; \
-	    $(call LIBERTY_PORTS,$(MATCH_VIEWS)/diaspore_spmm_$$corner.lib) > $(MATCH_VIEWS)/read/ports_11_$$corner.txt; \
-	    if test -s $(MATCH_VIEWS)/read/ports_11_$$corner.txt && cmp -s $(MATCH_VIEWS)/read/ports_10_$$corner.txt $(MATCH_VIEWS)/read/ports_11_$$corner.txt; \
-	    then echo "eco1_views: $$corner Liberty has 1.0's $$(wc -l < $(MATCH_VIEWS)/read/ports_11_$$corner.txt) pins and buses"; \
-	    else echo "eco1_views: FAIL: $$corner Liberty ports differ from 1.0's"; status=1; fi; \
-	done; \
-	exit $$status
-
-# The same match on damaged copies of the 1.1 views, each of which must fail
-ECO1_BAD := build/checks/eco1_views_bad
-eco1_views_match_bad: eco1_views views
-	@rm -rf $(ECO1_BAD) && mkdir -p $(ECO1_BAD)/lef $(ECO1_BAD)/order $(ECO1_BAD)/lib
-	@for dir in lef order lib; do cp $(ECO1_VIEWS)/diaspore_spmm.lef $(ECO1_VIEWS)/pin_order.txt $(ECO1_VIEWS)/diaspore_spmm_ss.lib $(ECO1_VIEWS)/diaspore_spmm_ff.lib $(ECO1_BAD)/$$dir/; done
-	@sed -i '0,/^ *PIN /s//  PIN extra_pin\n  END extra_pin\n&/' $(ECO1_BAD)/lef/diaspore_spmm.lef
-	@awk '!/^#/ && ++n == 1 { first = $$0; next } !/^#/ && n == 2 { print; print first; next } { print }' $(ECO1_VIEWS)/pin_order.txt > $(ECO1_BAD)/order/pin_order.txt
-	@sed -i '0,/^ *pin *(/s//    pin (extra_port) { direction : input; }\n&/' $(ECO1_BAD)/lib/diaspore_spmm_ss.lib
-	$(call must_fail,eco1_views_lef,LEF differs,$(MAKE) --no-print-directory eco1_views_match MATCH_VIEWS=$(ECO1_BAD)/lef)
-	$(call must_fail,eco1_views_order,pin order differs,$(MAKE) --no-print-directory eco1_views_match MATCH_VIEWS=$(ECO1_BAD)/order)
-	$(call must_fail,eco1_views_port,ss Liberty ports differ,$(MAKE) --no-print-directory eco1_views_match MATCH_VIEWS=$(ECO1_BAD)/lib)
 
 # The cone script must stop when a register changes that the list does not
 # expect: here irq is left off the list.
@@ -446,50 +222,345 @@ eco1_cones_bad: $(ECO1)/cones/edits.tsv
 	grep -v 'irq_q' eco/eco1/changed_registers.txt > build/checks/changed_registers_short.txt
 	$(call must_fail,eco1_cones_unexpected,does not expect: u_cfg_regs.irq_q,$(PYTHON) flow/eco_cones.py --old $(FINAL)/diaspore_spmm.v --new $(ECO1_NETLIST) $(addprefix --lib ,$(ECO1_CELL_LIBS)) --expect build/checks/changed_registers_short.txt --out build/checks/edits_bad.tsv)
 
-# Own checks of the ECO's final layout
-# The release's checks on the 1.1 layout, with the chains of the ECO, the
-# patched testbench for the workload's activity, and the crossing slack
-# against the pin skew budget of the integration notes.
-ECO1_IR := $(ECO1)/ir
-ECO1_IR_SIM = $(subst {filelist},$(ECO1_IR)/files.f,$(subst {top},ir_drop_tb,$(SIM_GATES))) +test=workload +case=workload
+# Spare cells on the final database of ECO 1
+# A round plans the groups' sites on the 1.1 layout, places the spares and
+# ties, and routes the tie nets in a session of their own with every net
+# of 1.1 held. Spares that the router cannot reach, or that sit under one
+# of its markers, give up their sites to the next round. The routed tie
+# nets are then spliced into the placed DEF, and the finish stage fills,
+# extracts and writes the final files, the spare map and the frozen table.
+SPARES := build/spares
+SPARES_FINAL := $(SPARES)/final
+SPARE_ROUNDS := 1 2 3 4 5 6 7 8 9 10
+SPARE_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/$(X_MACRO).lef
+SPARE_PLAN = $(PYTHON) flow/spare_plan.py $(addprefix --lef ,$(SPARE_LEFS)) --avoid $(SPARES)/plan/avoid.txt --out $(SPARES)/plan/spares.tsv
 
-$(ECO1_IR)/workload.vcd: $(ECO1_FINAL)/diaspore_spmm.v $(ECO1_SRC)/applied scripts/ir_drop_tb.sv $(wildcard sim/*.v tests/cases/workload/*)
-	@mkdir -p $(ECO1_IR)
-	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(ECO1_FINAL)/diaspore_spmm.v > $(ECO1_IR)/netlist.v
-	printf '%s\n' $(abspath $(CELL_MODELS) $(wildcard sim/*.v) $(ECO1_IR)/netlist.v $(ECO1_SRC)/tb/diaspore_spmm_tb.sv scripts/ir_drop_tb.sv) > $(ECO1_IR)/files.f
-	$(ECO1_IR_SIM) > $(ECO1_IR)/window.log 2>&1 || { tail -5 $(ECO1_IR)/window.log; exit 1; }
-	@grep -q '^BENCH PASS' $(ECO1_IR)/window.log || { echo "ir_drop: the workload run failed"; tail -5 $(ECO1_IR)/window.log; exit 1; }
-	from=$$(sed -n 's/^FIGURE stream_start_ns //p' $(ECO1_IR)/window.log); \
-	to=$$(sed -n 's/^FIGURE stream_end_ns //p' $(ECO1_IR)/window.log); \
-	test -n "$$from" -a -n "$$to" || { echo "ir_drop: no stream window in $(ECO1_IR)/window.log"; exit 1; }; \
-	$(ECO1_IR_SIM) +vcd=$@ +from_ns=$$from +to_ns=$$to > $(ECO1_IR)/dump.log 2>&1 || { tail -5 $(ECO1_IR)/dump.log; exit 1; }; \
-	grep '^ir_drop_tb: VCD from' $(ECO1_IR)/dump.log || { echo "ir_drop: no VCD written"; exit 1; }
+$(SPARES)/route/inputs.sha: flow/spare_plan.py flow/spares.tcl flow/spares_route.tcl flow/splice_def.py $(LAYOUT_COMMON) $(ECO1)/finish/inputs.sha FORCE
+	$(update_stamp)
 
-.PHONY: eco1_ir_drop eco1_final_checks
-eco1_ir_drop: $(ECO1_IR)/workload.vcd $(ECO1_FINAL)/diaspore_spmm.def $(ECO1_FINAL)/diaspore_spmm_ss.spef
-	@DEF=$(ECO1_FINAL)/diaspore_spmm.def SPEF=$(ECO1_FINAL)/diaspore_spmm_ss.spef VCD=$(ECO1_IR)/workload.vcd OUT=$(ECO1_IR) \
-	    $(VIEWER) scripts/ir_drop.tcl > $(ECO1_IR)/ir_drop.log 2>&1; status=$$?; \
-	grep '^ir_drop' $(ECO1_IR)/ir_drop.log; \
-	test $$status -eq 0 && grep -q '^ir_drop: PASS' $(ECO1_IR)/ir_drop.log
-
-eco1_final_checks: eco1
-	@mkdir -p $(ECO1)/checks
-	@status=0; \
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(PD)/floorplan/diaspore_spmm.def --placed $(ECO1_FINAL)/diaspore_spmm.def || status=1; \
-	$(PYTHON) scripts/vt_mix.py $(ECO1_FINAL)/diaspore_spmm.def || status=1; \
-	$(PYTHON) scripts/scan_flush.py --netlist $(ECO1_FINAL)/diaspore_spmm.v --chains $(ECO1)/chains.txt --work $(ECO1)/checks/scan_flush || status=1; \
-	$(PYTHON) scripts/reset_xcheck.py --netlist $(ECO1_FINAL)/diaspore_spmm.v --work $(ECO1)/checks/reset_xcheck || status=1; \
-	for corner in SS FF; do \
-	    spef=$(ECO1_FINAL)/diaspore_spmm_$$(echo $$corner | tr A-Z a-z).spef; \
-	    CORNER=$$corner DEF=$(ECO1_FINAL)/diaspore_spmm.def SPEF=$$spef \
-	        $(VIEWER) scripts/clock_skew.tcl > $(ECO1)/checks/clock_skew_$$corner.log 2>&1 || status=1; \
-	    grep -E '^clock_skew' $(ECO1)/checks/clock_skew_$$corner.log || status=1; \
-	    CORNER=$$corner ODB=$(ECO1)/finish/diaspore_spmm.odb SPEF=$$spef \
-	        $(PNR) scripts/crossing_slack.tcl > $(ECO1)/checks/crossing_slack_$$corner.log 2>&1 || status=1; \
-	    grep -E '^crossing_slack' $(ECO1)/checks/crossing_slack_$$corner.log || status=1; \
+$(SPARES)/route/diaspore_spmm.def: $(SPARES)/route/inputs.sha | $(ECO1)/finish/diaspore_spmm.odb $(ECO1_FINAL)/diaspore_spmm.def
+	@mkdir -p $(SPARES)/plan $(SPARES)/place $(SPARES)/route
+	@rm -f $@ && : > $(SPARES)/plan/avoid.txt
+	@for round in $(SPARE_ROUNDS); do \
+	    $(SPARE_PLAN) --def $(ECO1_FINAL)/diaspore_spmm.def > $(SPARES)/plan/plan.log 2>&1 || { cat $(SPARES)/plan/plan.log; exit 1; }; \
+	    $(PNR) flow/spares.tcl > $(SPARES)/place/spares.log 2>&1 || { tail -20 $(SPARES)/place/spares.log; exit 1; }; \
+	    : > $(SPARES)/route/violations.rpt; \
+	    if $(PNR) flow/spares_route.tcl > $(SPARES)/route/spares_route.log 2>&1; then \
+	        echo "spares: round $$round routed the tie nets with no violation"; break; \
+	    fi; \
+	    grep -E '^spares_route:|DRT-0073' $(SPARES)/route/spares_route.log | tail -2; \
+	    $(SPARE_PLAN) --failed $(SPARES)/route/spares_route.log,$(SPARES)/route/violations.rpt || exit 1; \
 	done; \
-	$(MAKE) --no-print-directory eco1_ir_drop || status=1; \
+	grep -q '^spares_route: 0 router violations' $(SPARES)/route/spares_route.log || { echo "spares: tie nets not routed in $(words $(SPARE_ROUNDS)) rounds"; exit 1; }
+	@cat $(SPARES)/plan/plan.log
+	$(PYTHON) flow/splice_def.py --base $(SPARES)/place/diaspore_spmm.def --routed $(SPARES)/route/ties.def --out $@
+
+$(SPARES)/finish/inputs.sha: flow/spares_finish.tcl flow/spare_map.tcl $(LAYOUT_COMMON) $(SPARES)/route/inputs.sha FORCE
+	$(update_stamp)
+
+$(SPARES)/finish/diaspore_spmm.odb: $(SPARES)/finish/inputs.sha | $(SPARES)/route/diaspore_spmm.def
+	$(PNR) flow/spares_finish.tcl > $(SPARES)/finish/spares_finish.log 2>&1 || { tail -20 $(SPARES)/finish/spares_finish.log; exit 1; }
+	@grep -E '^spares_finish' $(SPARES)/finish/spares_finish.log
+	@for corner in SS FF; do \
+	    CORNER=$$corner $(PNR) flow/spare_map.tcl > $(SPARES)/finish/spare_map_$$corner.log 2>&1 || { tail -20 $(SPARES)/finish/spare_map_$$corner.log; exit 1; }; \
+	    grep '^spare_map' $(SPARES)/finish/spare_map_$$corner.log; \
+	done
+
+$(addprefix $(SPARES_FINAL)/,diaspore_spmm.def diaspore_spmm.v diaspore_spmm_ss.spef diaspore_spmm_ff.spef spare_map.tsv): $(SPARES)/finish/diaspore_spmm.odb
+	@test -s $@
+
+$(SPARES_FINAL)/gds_inputs.sha: flow/merge_gds.py $(SPARES)/finish/inputs.sha FORCE
+	$(update_stamp)
+
+$(SPARES_FINAL)/diaspore_spmm.gds: $(SPARES_FINAL)/gds_inputs.sha | $(SPARES_FINAL)/diaspore_spmm.def
+	$(call merge_gds,$(SPARES_FINAL))
+
+.PHONY: spares
+spares: $(SPARES_FINAL)/diaspore_spmm.gds
+
+# Releases
+# Each release is a final layout with its own views, own checks, IR drop
+# and picture. The settings below name its folders and inputs, and the
+# rules that follow are made for each release in RELEASES, as views-1.1,
+# read_views-1.1, views_match-1.1, final_checks-1.1, crossing_slack-1.1,
+# ir_drop-1.1 and picture-1.1.
+RELEASES := 1.0 1.1 1.2
+
+# Release 1.0, built from the RTL
+# Its views' stamp leaves out the SDC script, as it did when 1.0 was signed
+# off, so that the signed-off views are not rewritten. The SDC rule depends
+# on that script directly.
+FINAL_1.0 := $(FINAL)
+DATABASE_1.0 := $(PD)/finish/diaspore_spmm.odb
+VIEWS_1.0 := build/views
+VIEW_SCRIPTS_1.0 := flow/views.tcl
+CHECKS_1.0 := build/checks
+IR_1.0 := build/ir
+CHAINS_1.0 := $(PD)/scan_stitch/chains.txt
+TESTBENCH_1.0 := tb/diaspore_spmm_tb.sv
+SIGNOFF_CONFIG_1.0 := signoff/diaspore_spmm.toml
+PICTURE_1.0 := doc/images/diaspore_spmm.png
+
+# Release 1.1, ECO 1 on the routed database of 1.0
+FINAL_1.1 := $(ECO1_FINAL)
+DATABASE_1.1 := $(ECO1)/finish/diaspore_spmm.odb
+VIEWS_1.1 := $(ECO1)/views
+VIEW_SCRIPTS_1.1 := flow/views.tcl flow/views_sdc.tcl
+CHECKS_1.1 := $(ECO1)/checks
+IR_1.1 := $(ECO1)/ir
+CHAINS_1.1 := $(ECO1)/chains.txt
+TESTBENCH_1.1 := $(ECO1_SRC)/tb/diaspore_spmm_tb.sv
+SIGNOFF_CONFIG_1.1 := signoff/diaspore_spmm_eco1.toml
+PICTURE_1.1 := doc/images/diaspore_spmm_eco1.png
+REFERENCE_1.1 := 1.0
+CROSSING_CHECK_1.1 := yes
+
+# Release 1.2, spare cells on the final database of 1.1
+FINAL_1.2 := $(SPARES_FINAL)
+DATABASE_1.2 := $(SPARES)/finish/diaspore_spmm.odb
+VIEWS_1.2 := $(SPARES)/views
+VIEW_SCRIPTS_1.2 := flow/views.tcl flow/views_sdc.tcl
+VIEW_COPIES_1.2 := spare_map.tsv
+CHECKS_1.2 := $(SPARES)/checks
+IR_1.2 := $(SPARES)/ir
+CHAINS_1.2 := $(ECO1)/chains.txt
+TESTBENCH_1.2 := $(ECO1_SRC)/tb/diaspore_spmm_tb.sv
+SIGNOFF_CONFIG_1.2 := signoff/diaspore_spmm_spares.toml
+PICTURE_1.2 := doc/images/diaspore_spmm_spares.png
+REFERENCE_1.2 := 1.0
+CROSSING_CHECK_1.2 := yes
+CHECK_ARGS_1.2 := --spare-map $(FINAL_1.2)/spare_map.tsv
+EXTRA_CHECKS_1.2 := $(PYTHON) scripts/spare_coverage.py --def $(FINAL_1.2)/diaspore_spmm.def --map $(FINAL_1.2)/spare_map.tsv || status=1;
+
+# Settings that a release may leave unset:
+#   VIEW_COPIES      files of the final folder handed off with the views
+#   REFERENCE        the release whose LEF, pin order and ports the views keep
+#   CROSSING_CHECK   the own checks include the crossing slack
+#   CHECK_ARGS       more arguments to the floorplan and scan flush checks
+#   EXTRA_CHECKS     more own checks, each ending in "|| status=1;"
+
+# Hand-off views and the workload's activity
+# Liberty is written in one session for each corner and the LEF at ss.
+# Each mode's SDC is written in a session of its own. The models are made
+# from a copy of the constraints without set_driving_cell.
+view_env = LAYOUT=$(DATABASE_$(1)) FINAL=$(FINAL_$(1)) VIEWS=$(VIEWS_$(1))
+
+# $(call release_files,RELEASE)
+define release_files
+$(VIEWS_$(1))/inputs.sha: $(VIEW_SCRIPTS_$(1)) $(LAYOUT_COMMON) $(dir $(DATABASE_$(1)))inputs.sha FORCE
+	$$(update_stamp)
+
+$(VIEWS_$(1))/model.sdc: $(VIEWS_$(1))/inputs.sha
+	grep -v '^set_driving_cell' constraints/func.sdc > $$@
+
+$(VIEWS_$(1))/diaspore_spmm_%.lib: $(VIEWS_$(1))/model.sdc | $(FINAL_$(1))/diaspore_spmm.gds
+	$(call view_env,$(1)) CORNER=$$* $$(PNR) flow/views.tcl > $(VIEWS_$(1))/views_$$*.log 2>&1 || { tail -20 $(VIEWS_$(1))/views_$$*.log; exit 1; }
+
+$(VIEWS_$(1))/diaspore_spmm.lef: $(VIEWS_$(1))/diaspore_spmm_ss.lib
+	@test -s $$@
+
+$(VIEWS_$(1))/diaspore_spmm_%.sdc: constraints/%.sdc flow/views_sdc.tcl $(VIEWS_$(1))/inputs.sha | $(FINAL_$(1))/diaspore_spmm.gds
+	$(call view_env,$(1)) MODE=$$* $$(PNR) flow/views_sdc.tcl > $(VIEWS_$(1))/sdc_$$*.log 2>&1 || { tail -20 $(VIEWS_$(1))/sdc_$$*.log; exit 1; }
+	@if grep -E 'STA-[0-9]+\] .* not found' $(VIEWS_$(1))/sdc_$$*.log; then echo "views: a constraint names nothing"; exit 1; fi
+	@test -s $$@
+
+$(addprefix $(VIEWS_$(1))/,diaspore_spmm.gds diaspore_spmm.v diaspore_spmm_ss.spef diaspore_spmm_ff.spef $(VIEW_COPIES_$(1))): $(VIEWS_$(1))/%: $(FINAL_$(1))/% $(VIEWS_$(1))/inputs.sha
+	cp $$< $$@
+
+$(VIEWS_$(1))/pin_order.txt: flow/pin_order.txt
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+.PHONY: views-$(1)
+views-$(1): $(addprefix $(VIEWS_$(1))/diaspore_spmm,.gds .lef .v _func.sdc _shift.sdc _ss.lib _ff.lib _ss.spef _ff.spef) $(VIEWS_$(1))/pin_order.txt $(addprefix $(VIEWS_$(1))/,$(VIEW_COPIES_$(1)))
+
+$(IR_$(1))/workload.vcd: $(FINAL_$(1))/diaspore_spmm.v $(TESTBENCH_$(1)) scripts/ir_drop_tb.sv $(wildcard sim/*.v tests/cases/workload/*)
+	$$(call workload_vcd,$(1))
+endef
+
+# The workload runs twice on the final netlist. The first run finds the
+# window of the back-to-back stream, and the second dumps the block over
+# that window. The kit models RVT cells only, and the other Vt flavours
+# have the same function, so the netlist copy names the RVT cells.
+CELL_MODELS := $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM)/verilog/stdcell/empty.v
+ir_sim = $(subst {filelist},$(IR_$(1))/files.f,$(subst {top},ir_drop_tb,$(SIM_GATES))) +test=workload +case=workload
+
+# $(call workload_vcd,RELEASE): the recipe of the release's VCD
+define workload_vcd
+	@mkdir -p $(IR_$(1))
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(FINAL_$(1))/diaspore_spmm.v > $(IR_$(1))/netlist.v
+	printf '%s\n' $(abspath $(CELL_MODELS) $(wildcard sim/*.v) $(IR_$(1))/netlist.v $(TESTBENCH_$(1)) scripts/ir_drop_tb.sv) > $(IR_$(1))/files.f
+	$(call ir_sim,$(1)) > $(IR_$(1))/window.log 2>&1 || { tail -5 $(IR_$(1))/window.log; exit 1; }
+	@grep -q '^BENCH PASS' $(IR_$(1))/window.log || { echo "ir_drop: the workload run failed"; tail -5 $(IR_$(1))/window.log; exit 1; }
+	from=$$(sed -n 's/^FIGURE stream_start_ns //p' $(IR_$(1))/window.log); \
+	to=$$(sed -n 's/^FIGURE stream_end_ns //p' $(IR_$(1))/window.log); \
+	test -n "$$from" -a -n "$$to" || { echo "ir_drop: no stream window in $(IR_$(1))/window.log"; exit 1; }; \
+	$(call ir_sim,$(1)) +vcd=$@ +from_ns=$$from +to_ns=$$to > $(IR_$(1))/dump.log 2>&1 || { tail -5 $(IR_$(1))/dump.log; exit 1; }; \
+	grep '^ir_drop_tb: VCD from' $(IR_$(1))/dump.log || { echo "ir_drop: no VCD written"; exit 1; }
+endef
+
+$(foreach release,$(RELEASES),$(eval $(call release_files,$(release))))
+
+# Read-back, match, own checks, IR drop and picture of one release
+# The release is the stem of each target. A release that is not in
+# RELEASES has none of their inputs, so make stops there.
+.SECONDEXPANSION:
+
+# The views read back in fresh sessions: the abstract beside the routed
+# DEF, then the netlist with both models and each mode's SDC, then the
+# models' port timing by interface, and for a release with a reference
+# the match with it in a sub-make.
+# Only those releases mark the recipe recursive with +. The make call sits
+# in views_match_step, where make does not look for it, so that make -n
+# prints the read-back of 1.0 instead of running it.
+views_match_step = $(if $(REFERENCE_$(1)),$(MAKE) --no-print-directory views_match-$(1) || status=1;)
+
+read_views-%: views-% $$(addprefix views-,$$(REFERENCE_$$*))
+	@mkdir -p $(VIEWS_$*)/read
+	@$(if $(REFERENCE_$*),+)status=0; \
+	for step in abstract func shift; do \
+	    STEP=$$step VIEWS=$(VIEWS_$*) DEF=$(FINAL_$*)/diaspore_spmm.def REPORT_DIR=$(VIEWS_$*)/read \
+	        $(PNR) scripts/read_views.tcl > $(VIEWS_$*)/read/$$step.log 2>&1 || status=1; \
+	    grep -E '^read_views' $(VIEWS_$*)/read/$$step.log || status=1; \
+	    if grep -E 'STA-[0-9]+\] .* not found|ERROR' $(VIEWS_$*)/read/$$step.log; then status=1; fi; \
+	done; \
+	$(PYTHON) scripts/liberty_table.py --lib ss=$(VIEWS_$*)/diaspore_spmm_ss.lib --lib ff=$(VIEWS_$*)/diaspore_spmm_ff.lib \
+	    --sdc constraints/func.sdc --config $(SIGNOFF_CONFIG_$*) > $(VIEWS_$*)/read/liberty_table.txt 2>&1 || status=1; \
+	cat $(VIEWS_$*)/read/liberty_table.txt; \
+	$(call views_match_step,$*) \
 	exit $$status
+
+# The release's LEF and pin order equal its reference's, and its Liberty
+# models have the reference's ports. MATCH_VIEWS names other views to hold
+# to the reference, such as damaged copies. The port lists of each corner
+# are named after the releases without the dot, as ports_10_ss.txt.
+MATCH_VIEWS ?=
+LIBERTY_PORTS = sed -n 's/^ *pin *( *"*\([^")]*\)"* *).*/\1/p;s/^ *bus *( *"*\([^")]*\)"* *).*/\1/p' $(1) | sort
+
+views_match-%: HELD_VIEWS = $(or $(MATCH_VIEWS),$(VIEWS_$*))
+views_match-%: REFERENCE_VIEWS = $(VIEWS_$(REFERENCE_$*))
+views_match-%: HELD_PORTS = $(HELD_VIEWS)/read/ports_$(subst .,,$*)_$$corner.txt
+views_match-%: REFERENCE_PORTS = $(HELD_VIEWS)/read/ports_$(subst .,,$(REFERENCE_$*))_$$corner.txt
+views_match-%:
+	$(if $(REFERENCE_$*),,$(error views_match-$*: release $* has no reference release))
+	@status=0; \
+	mkdir -p $(HELD_VIEWS)/read; \
+	if cmp -s $(REFERENCE_VIEWS)/diaspore_spmm.lef $(HELD_VIEWS)/diaspore_spmm.lef; then echo "views $*: LEF equals $(REFERENCE_$*)'s"; \
+	else echo "views $*: FAIL: LEF differs from $(REFERENCE_$*)'s"; status=1; fi; \
+	if cmp -s $(REFERENCE_VIEWS)/pin_order.txt $(HELD_VIEWS)/pin_order.txt; then echo "views $*: pin order equals $(REFERENCE_$*)'s"; \
+	else echo "views $*: FAIL: pin order differs from $(REFERENCE_$*)'s"; status=1; fi; \
+	for corner in ss ff; do \
+	    $(call LIBERTY_PORTS,$(REFERENCE_VIEWS)/diaspore_spmm_$$corner.lib) > $(REFERENCE_PORTS); \
+	    $(call LIBERTY_PORTS,$(HELD_VIEWS)/diaspore_spmm_$$corner.lib) > $(HELD_PORTS); \
+	    if test -s $(HELD_PORTS) && cmp -s $(REFERENCE_PORTS) $(HELD_PORTS); \
+	    then echo "views $*: $$corner Liberty has $(REFERENCE_$*)'s $$(wc -l < $(HELD_PORTS)) pins and buses"; \
+	    else echo "views $*: FAIL: $$corner Liberty ports differ from $(REFERENCE_$*)'s"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Own checks of a final layout
+# Every check runs even after a failure. The skew and crossing checks take
+# the flow's extracted parasitics of each corner.
+# $(call crossing_slack_corner,RELEASE): the crossing check at the corner
+# and parasitics of the loop around it
+define crossing_slack_corner
+CORNER=$$corner ODB=$(DATABASE_$(1)) SPEF=$$spef \
+	        $(PNR) scripts/crossing_slack.tcl > $(CHECKS_$(1))/crossing_slack_$$corner.log 2>&1 || status=1; \
+	    grep -E '^crossing_slack' $(CHECKS_$(1))/crossing_slack_$$corner.log || status=1;
+endef
+
+final_checks-%: $$(FINAL_$$*)/diaspore_spmm.gds
+	@mkdir -p $(CHECKS_$*)
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(PD)/floorplan/diaspore_spmm.def --placed $(FINAL_$*)/diaspore_spmm.def $(CHECK_ARGS_$*) || status=1; \
+	$(PYTHON) scripts/vt_mix.py $(FINAL_$*)/diaspore_spmm.def || status=1; \
+	$(PYTHON) scripts/scan_flush.py --netlist $(FINAL_$*)/diaspore_spmm.v --chains $(CHAINS_$*) --work $(CHECKS_$*)/scan_flush $(CHECK_ARGS_$*) || status=1; \
+	$(PYTHON) scripts/reset_xcheck.py --netlist $(FINAL_$*)/diaspore_spmm.v --work $(CHECKS_$*)/reset_xcheck || status=1; \
+	for corner in SS FF; do \
+	    spef=$(FINAL_$*)/diaspore_spmm_$$(echo $$corner | tr A-Z a-z).spef; \
+	    CORNER=$$corner DEF=$(FINAL_$*)/diaspore_spmm.def SPEF=$$spef \
+	        $(VIEWER) scripts/clock_skew.tcl > $(CHECKS_$*)/clock_skew_$$corner.log 2>&1 || status=1; \
+	    grep -E '^clock_skew' $(CHECKS_$*)/clock_skew_$$corner.log || status=1; \
+	    $(if $(CROSSING_CHECK_$*),$(call crossing_slack_corner,$*)) \
+	done; \
+	$(EXTRA_CHECKS_$*) \
+	$(MAKE) --no-print-directory ir_drop-$* || status=1; \
+	exit $$status
+
+# Crossing slack against the pin skew budget of the integration notes,
+# one corner per session
+crossing_slack-%: $$(FINAL_$$*)/diaspore_spmm.gds
+	@mkdir -p $(CHECKS_$*)
+	@status=0; \
+	for corner in SS FF; do \
+	    spef=$(FINAL_$*)/diaspore_spmm_$$(echo $$corner | tr A-Z a-z).spef; \
+	    $(call crossing_slack_corner,$*) \
+	done; \
+	exit $$status
+
+# Static IR drop at the workload's activity
+ir_drop-%: $$(IR_$$*)/workload.vcd $$(FINAL_$$*)/diaspore_spmm.def $$(FINAL_$$*)/diaspore_spmm_ss.spef
+	@DEF=$(FINAL_$*)/diaspore_spmm.def SPEF=$(FINAL_$*)/diaspore_spmm_ss.spef VCD=$(IR_$*)/workload.vcd OUT=$(IR_$*) \
+	    $(VIEWER) scripts/ir_drop.tcl > $(IR_$*)/ir_drop.log 2>&1; status=$$?; \
+	grep '^ir_drop' $(IR_$*)/ir_drop.log; \
+	test $$status -eq 0 && grep -q '^ir_drop: PASS' $(IR_$*)/ir_drop.log
+
+# The README's pictures of the final layouts
+picture-%: $$(FINAL_$$*)/diaspore_spmm.def
+	QT_QPA_PLATFORM=offscreen STAGE=final DEF=$< IMAGE_WIDTH=640 IMAGE_OUT=$(PICTURE_$*) $(VIEWER) flow/image.tcl > $(FINAL_$*)/picture.log 2>&1 || { tail $(FINAL_$*)/picture.log; exit 1; }
+
+# Earlier names of the 1.0 and 1.1 targets
+.PHONY: final_checks ir_drop picture eco1_views eco1_read_views eco1_views_match eco1_final_checks
+views: views-1.0
+read_views: read_views-1.0
+final_checks: final_checks-1.0
+crossing_slack: crossing_slack-1.0
+ir_drop: ir_drop-1.0
+picture: picture-1.0
+eco1_views: views-1.1
+eco1_read_views: read_views-1.1
+eco1_views_match: views_match-1.1
+eco1_final_checks: final_checks-1.1
+
+# Sign-off
+# Each release in turn gets the whole run of its configuration, the
+# read-back of its views and its own checks, which cover what the run does
+# not measure. Every step runs even after a failure.
+# SIGNOFF_ARGS=--release applies the release bars.
+SIGNOFF_ARGS ?=
+
+signoff: $(foreach release,$(RELEASES),$(FINAL_$(release))/diaspore_spmm.gds views-$(release))
+	@status=0; \
+	$(foreach release,$(RELEASES), \
+	    signoff run $(SIGNOFF_CONFIG_$(release)) $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory read_views-$(release) || status=1; \
+	    $(MAKE) --no-print-directory final_checks-$(release) || status=1;) \
+	exit $$status
+
+# Views on bad inputs
+# The read-back of damaged copies of the 1.0 views, each of which must fail
+read_views_bad: views-1.0
+	@mkdir -p build/checks/views_bad
+	$(PYTHON) scripts/damage_views.py --views $(VIEWS_1.0) --out build/checks/views_bad
+	$(call must_fail,views_swapped_pins,do not follow the pin-order file,STEP=abstract VIEWS=build/checks/views_bad REPORT_DIR=build/checks/views_bad/read $(PNR) scripts/read_views.tcl)
+	$(call must_fail,views_stray_port,name a missing object,STEP=func SDC=build/checks/views_bad/diaspore_spmm_func.sdc $(PNR) scripts/read_views.tcl)
+	$(call must_fail,views_lost_arc,has no timing arc,$(PYTHON) scripts/liberty_table.py --lib ss=build/checks/views_bad/diaspore_spmm_ss.lib --sdc constraints/func.sdc --config $(SIGNOFF_CONFIG_1.0))
+
+# The match of damaged copies of the 1.1 views with 1.0, each of which
+# must fail
+ECO1_BAD := build/checks/eco1_views_bad
+
+.PHONY: eco1_views_match_bad
+eco1_views_match_bad: views-1.1 views-1.0
+	@rm -rf $(ECO1_BAD) && mkdir -p $(ECO1_BAD)/lef $(ECO1_BAD)/order $(ECO1_BAD)/lib
+	@for dir in lef order lib; do cp $(VIEWS_1.1)/diaspore_spmm.lef $(VIEWS_1.1)/pin_order.txt $(VIEWS_1.1)/diaspore_spmm_ss.lib $(VIEWS_1.1)/diaspore_spmm_ff.lib $(ECO1_BAD)/$$dir/; done
+	@sed -i '0,/^ *PIN /s//  PIN extra_pin\n  END extra_pin\n&/' $(ECO1_BAD)/lef/diaspore_spmm.lef
+	@awk '!/^#/ && ++n == 1 { first = $$0; next } !/^#/ && n == 2 { print; print first; next } { print }' $(VIEWS_1.1)/pin_order.txt > $(ECO1_BAD)/order/pin_order.txt
+	@sed -i '0,/^ *pin *(/s//    pin (extra_port) { direction : input; }\n&/' $(ECO1_BAD)/lib/diaspore_spmm_ss.lib
+	$(call must_fail,eco1_views_lef,LEF differs,$(MAKE) --no-print-directory views_match-1.1 MATCH_VIEWS=$(ECO1_BAD)/lef)
+	$(call must_fail,eco1_views_order,pin order differs,$(MAKE) --no-print-directory views_match-1.1 MATCH_VIEWS=$(ECO1_BAD)/order)
+	$(call must_fail,eco1_views_port,ss Liberty ports differ,$(MAKE) --no-print-directory views_match-1.1 MATCH_VIEWS=$(ECO1_BAD)/lib)
 
 # Continuous integration
 # Function checks on the RTL, the flow through placement with its own

@@ -331,7 +331,7 @@ PICTURE_1.2 := doc/images/diaspore_spmm_spares.png
 REFERENCE_1.2 := 1.0
 CROSSING_CHECK_1.2 := yes
 CHECK_ARGS_1.2 := --spare-map $(FINAL_1.2)/spare_map.tsv
-EXTRA_CHECKS_1.2 := $(PYTHON) scripts/spare_coverage.py --def $(FINAL_1.2)/diaspore_spmm.def --map $(FINAL_1.2)/spare_map.tsv || status=1;
+EXTRA_CHECKS_1.2 := $(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_1.2)/diaspore_spmm.def MAP=$(FINAL_1.2)/spare_map.tsv || status=1;
 
 # Settings that a release may leave unset:
 #   VIEW_COPIES      files of the final folder handed off with the views
@@ -579,11 +579,21 @@ ci_function:
 ci_eco1_function: eco1_src
 	signoff run signoff/diaspore_spmm_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-eco1-function
 
-# The floorplan check must fail when two south pins trade places.
+# The floorplan check must fail when two south pins trade places. Spare
+# groups added to copies of the placed DEF pass with their map, and fail
+# without it or with a spare flop on the clock.
+PLACED_SPARES := build/checks/placed_spares
+CHECK_PLACED = $(PYTHON) scripts/check_floorplan.py --floorplan $(PD)/floorplan/diaspore_spmm.def --placed
+
 check_floorplan_bad: $(PD)/place/diaspore_spmm.odb
 	@mkdir -p build/checks
 	awk '!/^#/ && ++n == 1 { first = $$0; next } !/^#/ && n == 2 { print; print first; next } { print }' flow/pin_order.txt > build/checks/pin_order_swapped.txt
-	$(call must_fail,floorplan_swapped,the pin-order file says,$(PYTHON) scripts/check_floorplan.py --floorplan $(PD)/floorplan/diaspore_spmm.def --placed $(PD)/place/diaspore_spmm.def --pin-order build/checks/pin_order_swapped.txt)
+	$(call must_fail,floorplan_swapped,the pin-order file says,$(CHECK_PLACED) $(PD)/place/diaspore_spmm.def --pin-order build/checks/pin_order_swapped.txt)
+	$(PYTHON) $(CHECKS)/spare_layout.py --into $(PD)/place/diaspore_spmm.def --out $(PLACED_SPARES)/tied
+	$(PYTHON) $(CHECKS)/spare_layout.py --into $(PD)/place/diaspore_spmm.def --out $(PLACED_SPARES)/clocked --clock-net core_clk
+	$(CHECK_PLACED) $(PLACED_SPARES)/tied/spare_layout.def --spare-map $(PLACED_SPARES)/tied/spare_map.tsv
+	$(call must_fail,floorplan_spares_unmapped,scan flops are in no chain,$(CHECK_PLACED) $(PLACED_SPARES)/tied/spare_layout.def)
+	$(call must_fail,floorplan_spare_clocked,CLK is on clock net,$(CHECK_PLACED) $(PLACED_SPARES)/clocked/spare_layout.def --spare-map $(PLACED_SPARES)/clocked/spare_map.tsv)
 
 ci_early: $(PD)/place/diaspore_spmm.odb
 	signoff run signoff/diaspore_spmm.toml --early $(PD)/place/diaspore_spmm.def --out build/signoff/ci-early
@@ -598,6 +608,7 @@ echo "$(1): failed as it should"
 endef
 
 CHECKS := tests/cases/checks
+SCAN_SPARE = $(PYTHON) scripts/scan_flush.py --chains $(CHECKS)/scan_pair.chains --top scan_pair --count 2 --spare-map $(CHECKS)/scan_spare_map.tsv
 
 check_scripts:
 	@mkdir -p build/checks
@@ -606,7 +617,30 @@ check_scripts:
 	$(call must_fail,scan_broken,chain 1,$(PYTHON) scripts/scan_flush.py --netlist $(CHECKS)/scan_pair_broken.v --chains $(CHECKS)/scan_pair.chains --top scan_pair --count 2 --work build/checks/scan_broken)
 	$(call must_fail,reset_unreset,fill_ready is x,$(PYTHON) scripts/reset_xcheck.py --netlist $(CHECKS)/reset_unreset_ready.v --top reset_unreset_ready --work build/checks/reset_unreset)
 	$(call must_fail,slvt_heavy,SLVT share over the limit,$(PYTHON) scripts/vt_mix.py $(CHECKS)/slvt_heavy.def)
+	$(SCAN_SPARE) --netlist $(CHECKS)/scan_spare.v --unscanned $(CHECKS)/scan_spare.unscanned --work build/checks/scan_spare
+	printf 'eco_flop0\n' > build/checks/unscanned_bare.txt
+	$(call must_fail,scan_spare_clocked,CLK is on clock net,$(SCAN_SPARE) --netlist $(CHECKS)/scan_spare_clocked.v --unscanned $(CHECKS)/scan_spare.unscanned --work build/checks/scan_spare_clocked)
+	$(call must_fail,scan_spare_unlisted,scan flops are on no chain,$(SCAN_SPARE) --netlist $(CHECKS)/scan_spare.v --work build/checks/scan_spare_unlisted)
+	$(call must_fail,scan_spare_no_reason,listed with no reason,$(SCAN_SPARE) --netlist $(CHECKS)/scan_spare.v --unscanned build/checks/unscanned_bare.txt --work build/checks/scan_spare_no_reason)
+	$(PYTHON) $(CHECKS)/spare_layout.py --out build/checks/spares
+	@$(MAKE) --no-print-directory spare_checks_bad DEF=build/checks/spares/spare_layout.def MAP=build/checks/spares/spare_map.tsv
 	@echo "check_scripts: every check passed its good input and failed its bad one"
+
+# Spare coverage of a layout DEF and its spare map (DEF=, MAP=), then of
+# copies without an interior group and without one kind of a group, which
+# must fail
+SPARE_BAD = $(dir $(MAP))spares_bad
+SPARE_COVERAGE = $(PYTHON) scripts/spare_coverage.py --def $(1)/$(notdir $(DEF)) --map $(1)/$(notdir $(MAP))
+
+.PHONY: spare_checks_bad
+spare_checks_bad:
+	@test -n "$(DEF)" -a -n "$(MAP)" || { echo "spare_checks_bad: give DEF= and MAP="; exit 1; }
+	@mkdir -p $(SPARE_BAD) build/checks
+	$(PYTHON) scripts/spare_coverage.py --def $(DEF) --map $(MAP)
+	$(PYTHON) scripts/damage_spares.py --def $(DEF) --map $(MAP) --out $(SPARE_BAD)/group --drop-group interior
+	$(PYTHON) scripts/damage_spares.py --def $(DEF) --map $(MAP) --out $(SPARE_BAD)/kind --drop-kind interior:NAND2x1
+	$(call must_fail,spares_no_group,has no spare group,$(call SPARE_COVERAGE,$(SPARE_BAD)/group))
+	$(call must_fail,spares_no_nand2,has no NAND2x1 within,$(call SPARE_COVERAGE,$(SPARE_BAD)/kind))
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PD)

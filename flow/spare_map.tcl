@@ -114,10 +114,15 @@ if {$corner eq "SS"} {
 } else {
     set out [open $final/spare_map.tsv w]
     puts $out "# Spare map of release 1.2, written by flow/spare_map.tcl"
+    puts $out "# point group grid_x_um grid_y_um: every grid point of the plan"
     puts $out "# cell instance master group grid_x_um grid_y_um x_um y_um (the cell's centre)"
     puts $out "# leaf group clock net distance_um arrival_ss_ns arrival_ff_ns: the ungated leaf net of each clock"
     puts $out "#   whose nearest register or clock gate clock pin lies closest to the grid point, with the late arrival at SS"
     puts $out "#   and the early arrival at FF at that pin"
+    foreach group [lsort -integer [dict keys $points]] {
+        lassign [dict get $points $group] grid_x grid_y
+        puts $out [join [list point $group $grid_x $grid_y] \t]
+    }
     foreach line $cells {
         puts $out $line
     }

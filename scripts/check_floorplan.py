@@ -8,6 +8,8 @@ import re
 import sys
 from collections import Counter
 
+from spare_map import InputError, plain, read_lef, read_spare_map, read_unscanned, tie_problems
+
 UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 2.0
@@ -233,7 +235,7 @@ def driver_pin(master):
     return None, None
 
 
-def check_chains(design):
+def check_chains(design, leave_out=None):
     loads = {}
     for net, members in design.nets.items():
         for component, pin in members:
@@ -320,14 +322,17 @@ def check_chains(design):
         domains.append(", ".join(sorted(str(c) for c in clocks)))
         print(f"chain {chain:2d}: {len(members):5d} flops on {', '.join(sorted(str(c) for c in clocks))}")
 
-    if stitched != flops:
-        fail(f"{len(flops - stitched)} scan flops are in no chain")
+    excused = set()
+    if leave_out is not None:
+        excused = excuse_unchained(design, flops, stitched, clock_of_net, *leave_out)
+    if flops - stitched - excused:
+        fail(f"{len(flops - stitched - excused)} scan flops are in no chain")
 
     # The shift takes as long as the longest chain. A domain too small for
     # a full chain (cfg_clk) gets a short one of its own, so only chains of
     # one domain are held to one length.
     if flops:
-        ideal = len(flops) / CHAINS
+        ideal = len(flops - excused) / CHAINS
         if max(lengths) > (1 + CHAIN_OVER_IDEAL) * ideal:
             fail(f"the longest chain holds {max(lengths)} flops, more than 10% over {ideal:.0f}")
         by_domain = {}
@@ -336,6 +341,42 @@ def check_chains(design):
         for clock, group in by_domain.items():
             if max(group) - min(group) > 1 + 0.02 * max(group):
                 fail(f"the chains on {clock} range from {min(group)} to {max(group)} flops")
+
+
+def excuse_unchained(design, flops, stitched, clock_of_net, spares, unscanned, pins):
+    """Unchained flops that are listed as unscanned or are tied-off spares of the map."""
+    names = {plain(flop): flop for flop in flops}
+    for name in sorted(unscanned):
+        if name not in names:
+            fail(f"the unscanned list names {name}, which is not a scan flop of the design")
+        elif names[name] in stitched:
+            fail(f"the unscanned list names {name}, which is on a chain")
+
+    def master_of(instance):
+        return design.components.get(instance, (None, None))[0]
+
+    excused = set()
+    tied = listed = 0
+    for flop in sorted(flops - stitched):
+        name = plain(flop)
+        if name in unscanned:
+            excused.add(flop)
+            listed += 1
+            continue
+        if name not in spares:
+            continue
+        excused.add(flop)
+        if spares[name].master != master_of(flop):
+            fail(f"spare flop {name} is a {master_of(flop)}, the spare map says {spares[name].master}")
+            continue
+        connections = {pin: design.net_of[(flop, pin)] for pin in pins.get(master_of(flop), {})
+                       if (flop, pin) in design.net_of}
+        problems = tie_problems(flop, connections, lambda net: design.nets[net], master_of, pins, clock_of_net)
+        for problem in problems:
+            fail(f"spare flop {name}: {problem}")
+        tied += not problems
+    print(f"unchained: {tied} tied-off spare flops, {listed} listed as unscanned")
+    return excused
 
 
 def check_layers(design, flow_dir):
@@ -362,18 +403,32 @@ def main():
     parser.add_argument("--placed", default="build/pd/place/diaspore_spmm.def")
     parser.add_argument("--pin-order", default="flow/pin_order.txt")
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--spare-map", help="spare map of the layout, whose tied-off flops may stay off the chains")
+    parser.add_argument("--unscanned", help="flops left off the chains on purpose, each with a reason")
     args = parser.parse_args()
 
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
-    sizes, pin_side = read_lef_sizes(sorted(glob.glob(os.path.join(lef_dir, "*.lef"))))
+    lef_paths = sorted(glob.glob(os.path.join(lef_dir, "*.lef")))
+    sizes, pin_side = read_lef_sizes(lef_paths)
     pin_order = [line.strip() for line in open(args.pin_order) if line.strip() and not line.startswith("#")]
+
+    leave_out = None
+    if args.spare_map or args.unscanned:
+        try:
+            spares = read_spare_map(args.spare_map).cells if args.spare_map else {}
+            unscanned = read_unscanned(args.unscanned) if args.unscanned else {}
+            leave_out = (spares, unscanned, read_lef(lef_paths).pins)
+        except InputError as error:
+            print(f"FAIL: {error}")
+            print("check_floorplan: 1 violations")
+            return 1
 
     check_floorplan(Design(args.floorplan, sizes), sizes)
     placed = Design(args.placed, sizes)
     boxes = check_macros(placed, sizes, pin_side, pin_order)
     check_keepouts(placed, sizes, boxes)
     check_pins(placed, pin_order)
-    check_chains(placed)
+    check_chains(placed, leave_out)
     check_layers(placed, args.flow)
 
     for message in failures:

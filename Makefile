@@ -226,12 +226,13 @@ eco1_cones_bad: $(ECO1)/cones/edits.tsv
 # A round plans the groups' sites on the 1.1 layout, places the spares and
 # ties, and routes the tie nets in a session of their own with every net
 # of 1.1 held. Spares that the router cannot reach, or that sit under one
-# of its markers, give up their sites to the next round. The routed tie
+# of its markers, give up their sites to the next round, and the others
+# stay where they are. The routed tie
 # nets are then spliced into the placed DEF, and the finish stage fills,
 # extracts and writes the final files, the spare map and the frozen table.
 SPARES := build/spares
 SPARES_FINAL := $(SPARES)/final
-SPARE_ROUNDS := 1 2 3 4 5 6 7 8 9 10
+SPARE_ROUNDS := $(shell seq 1 16)
 SPARE_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/$(X_MACRO).lef
 SPARE_PLAN = $(PYTHON) flow/spare_plan.py $(addprefix --lef ,$(SPARE_LEFS)) --avoid $(SPARES)/plan/avoid.txt --out $(SPARES)/plan/spares.tsv
@@ -242,18 +243,20 @@ $(SPARES)/route/inputs.sha: flow/spare_plan.py flow/spares.tcl flow/spares_route
 $(SPARES)/route/diaspore_spmm.def: $(SPARES)/route/inputs.sha | $(ECO1)/finish/diaspore_spmm.odb $(ECO1_FINAL)/diaspore_spmm.def
 	@mkdir -p $(SPARES)/plan $(SPARES)/place $(SPARES)/route
 	@rm -f $@ && : > $(SPARES)/plan/avoid.txt
-	@for round in $(SPARE_ROUNDS); do \
-	    $(SPARE_PLAN) --def $(ECO1_FINAL)/diaspore_spmm.def > $(SPARES)/plan/plan.log 2>&1 || { cat $(SPARES)/plan/plan.log; exit 1; }; \
+	@routed=no; \
+	for round in $(SPARE_ROUNDS); do \
+	    $(SPARE_PLAN) --def $(ECO1_FINAL)/diaspore_spmm.def $$(test $$round -gt 1 && echo --keep) \
+	        > $(SPARES)/plan/plan_$$round.log 2>&1 || { cat $(SPARES)/plan/plan_$$round.log; exit 1; }; \
 	    $(PNR) flow/spares.tcl > $(SPARES)/place/spares.log 2>&1 || { tail -20 $(SPARES)/place/spares.log; exit 1; }; \
 	    : > $(SPARES)/route/violations.rpt; \
 	    if $(PNR) flow/spares_route.tcl > $(SPARES)/route/spares_route.log 2>&1; then \
-	        echo "spares: round $$round routed the tie nets with no violation"; break; \
+	        echo "spares: round $$round routed the tie nets with no violation"; routed=yes; break; \
 	    fi; \
-	    grep -E '^spares_route:|DRT-0073' $(SPARES)/route/spares_route.log | tail -2; \
+	    grep -E '^spares_route: [0-9]+ router|DRT-0073' $(SPARES)/route/spares_route.log | tail -2; \
 	    $(SPARE_PLAN) --failed $(SPARES)/route/spares_route.log,$(SPARES)/route/violations.rpt || exit 1; \
 	done; \
-	grep -q '^spares_route: 0 router violations' $(SPARES)/route/spares_route.log || { echo "spares: tie nets not routed in $(words $(SPARE_ROUNDS)) rounds"; exit 1; }
-	@cat $(SPARES)/plan/plan.log
+	test $$routed = yes || { echo "spares: tie nets not routed in $(words $(SPARE_ROUNDS)) rounds"; exit 1; }
+	@cat $(SPARES)/plan/plan_1.log
 	$(PYTHON) flow/splice_def.py --base $(SPARES)/place/diaspore_spmm.def --routed $(SPARES)/route/ties.def --out $@
 
 $(SPARES)/finish/inputs.sha: flow/spares_finish.tcl flow/spare_map.tcl $(LAYOUT_COMMON) $(SPARES)/route/inputs.sha FORCE
@@ -507,8 +510,17 @@ ir_drop-%: $$(IR_$$*)/workload.vcd $$(FINAL_$$*)/diaspore_spmm.def $$(FINAL_$$*)
 	test $$status -eq 0 && grep -q '^ir_drop: PASS' $(IR_$*)/ir_drop.log
 
 # The README's pictures of the final layouts
+# The picture of 1.2 has a red box around each spare group, drawn over a
+# picture of the die and its margin at 0.34 um a pixel.
+PICTURE_AREA := -2 -2 217.46 112.43
+PICTURE_RESOLUTION := 0.34
+
 picture-%: $$(FINAL_$$*)/diaspore_spmm.def
-	QT_QPA_PLATFORM=offscreen STAGE=final DEF=$< IMAGE_WIDTH=640 IMAGE_OUT=$(PICTURE_$*) $(VIEWER) flow/image.tcl > $(FINAL_$*)/picture.log 2>&1 || { tail $(FINAL_$*)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen STAGE=final DEF=$< IMAGE_OUT=$(PICTURE_$*) \
+	    $(if $(filter spare_map.tsv,$(VIEW_COPIES_$*)),IMAGE_AREA="$(PICTURE_AREA)" IMAGE_RESOLUTION=$(PICTURE_RESOLUTION),IMAGE_WIDTH=640) \
+	    $(VIEWER) flow/image.tcl > $(FINAL_$*)/picture.log 2>&1 || { tail $(FINAL_$*)/picture.log; exit 1; }
+	$(if $(filter spare_map.tsv,$(VIEW_COPIES_$*)),convert $(PICTURE_$*) -fill none -stroke '#ff2020' -strokewidth 2 \
+	    -draw "$$($(PYTHON) flow/mark_spares.py --map $(FINAL_$*)/spare_map.tsv --area '$(PICTURE_AREA)' --resolution $(PICTURE_RESOLUTION))" $(PICTURE_$*))
 
 # Earlier names of the 1.0 and 1.1 targets
 .PHONY: final_checks ir_drop picture eco1_views eco1_read_views eco1_views_match eco1_final_checks

@@ -16,6 +16,12 @@ set options {}
 foreach layer {M1 M2 M5 M6 M7 M8 M9 V1 V2 V5 V6 V7 V8} {
     lappend options -display_option [list "Layers/$layer" false]
 }
-set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
 set out [expr {[info exists ::env(IMAGE_OUT)] ? $::env(IMAGE_OUT) : "build/pd/$stage/diaspore_spmm.png"}]
-save_image -width $width {*}$options $out
+
+# A fixed area and scale, when given, let marks be drawn over the picture.
+if {[info exists ::env(IMAGE_AREA)]} {
+    save_image -area $::env(IMAGE_AREA) -resolution $::env(IMAGE_RESOLUTION) {*}$options $out
+} else {
+    set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+    save_image -width $width {*}$options $out
+}

@@ -15,6 +15,7 @@ MERGE_UM = 10.0
 SITE_BOUND_UM = 19.0
 SEARCH_UM = 6.0
 VIA_GUARD = 54
+METAL_SPACING = 18
 
 # Spare kinds of a group, largest first, with the instance stem of each
 GROUP = [
@@ -57,6 +58,40 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def outward(start, low, high):
+    # Sites from start outwards, nearest first, within [low, high]
+    yield start
+    for offset in range(1, high - low + 1):
+        if start - offset < low and start + offset > high:
+            return
+        if start - offset >= low:
+            yield start - offset
+        if start + offset <= high:
+            yield start + offset
+
+
+def read_lef_shapes(paths, masters, layers):
+    # Obstruction and pin rectangles of the spare masters on the given layers
+    shapes = {master: [] for master in masters}
+    for path in paths:
+        master = None
+        layer = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master = words[1] if words[1] in shapes else None
+                elif master and words[0] == "LAYER":
+                    layer = words[1]
+                elif master and words[0] == "RECT" and layer in layers:
+                    shapes[master].append((layer, *(float(v) for v in words[1:5])))
+                elif master and words[0] == "END" and len(words) > 1 and words[1] == master:
+                    master = None
+    return shapes
+
+
 class Layout:
     def __init__(self, path, sizes):
         self.rows = []
@@ -92,15 +127,40 @@ class Layout:
         self.read_vias(section.group(1))
 
     def read_vias(self, text):
-        # Contacts of routed nets to M1 pins, whose access a spare must not take
+        # Contacts of routed nets to M1 pins, whose access a spare must not
+        # take, and the M2 and V1 shapes of the routed nets, which the
+        # M2 and V1 shapes inside a spare must keep clear of
+        self.metal = []
         last = [0, 0]
-        for token in re.finditer(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)|(VIA12)\b|(;)", text):
-            if token.group(1) is not None:
-                for axis, value in enumerate(token.group(1, 2)):
+        layer = None
+        previous = None
+        pattern = r"(ROUTED|NEW) (M\d)|\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)|RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)|(VIA\d\d)\b|(;)"
+        for token in re.finditer(pattern, text):
+            if token.group(2):
+                layer = token.group(2)
+                previous = None
+            elif token.group(3) is not None:
+                for axis, value in enumerate(token.group(3, 4)):
                     if value != "*":
                         last[axis] = int(value)
-            elif token.group(3):
-                self.vias.setdefault(last[1], []).append(last[0])
+                if layer == "M2" and previous is not None:
+                    x0, x1 = sorted((previous[0], last[0]))
+                    y0, y1 = sorted((previous[1], last[1]))
+                    self.metal.append(("M2", x0 - 9, y0 - 9, x1 + 9, y1 + 9))
+                previous = tuple(last)
+            elif token.group(5) is not None:
+                dx0, dy0, dx1, dy1 = (int(v) for v in token.group(5, 6, 7, 8))
+                if layer == "M2":
+                    self.metal.append(("M2", last[0] + dx0, last[1] + dy0, last[0] + dx1, last[1] + dy1))
+            elif token.group(9):
+                via = token.group(9)
+                if via == "VIA12":
+                    self.vias.setdefault(last[1], []).append(last[0])
+                    self.metal.append(("V1", last[0] - 9, last[1] - 9, last[0] + 9, last[1] + 9))
+                if via in ("VIA12", "VIA23"):
+                    self.metal.append(("M2", last[0] - 14, last[1] - 9, last[0] + 14, last[1] + 9))
+            else:
+                previous = None
         for xs in self.vias.values():
             xs.sort()
 
@@ -136,7 +196,51 @@ def add_avoided(args):
     with open(args.avoid, "a") as avoid:
         for name in sorted(failed):
             avoid.write("%.3f %.3f %.3f %.3f %s\n" % (*boxes[name], name))
+    with open(args.avoid + ".last", "w") as last:
+        last.write("\n".join(sorted(failed)) + "\n")
     print(f"spare_plan: {len(failed)} spares move to other sites: {' '.join(sorted(failed))}")
+
+
+def keep_plan(args, sizes, dbu, row_height, free, block_spot, place):
+    # The spares of the last plan stay where they are, with their groups,
+    # grid points and tie nets. Only those that --avoid names are placed
+    # again, on free sites nearest their grid point (a tie nearest its
+    # loads), so that each round leaves the routed spares alone.
+    with open(args.avoid + ".last") as last:
+        moved = set(last.read().split())
+    with open(args.out) as plan:
+        rows = [line.rstrip("\n").split("\t") for line in plan if not line.startswith("#")]
+    for fields in rows:
+        if fields[1] not in moved:
+            x, y = int(fields[6]), int(fields[7])
+            block_spot(x, y, x + round(sizes[fields[2]][0] * dbu))
+    loads = {}
+    for fields in rows:
+        if fields[9]:
+            loads.setdefault(fields[9], []).append(fields)
+    out_rows = []
+    for fields in rows:
+        name, master, px, py = fields[1], fields[2], float(fields[4]) * dbu, float(fields[5]) * dbu
+        if name in moved:
+            if fields[9]:
+                spot = place(master, px, py, SEARCH_UM * dbu)
+                if spot is None or spot[3] > GROUP_RADIUS_UM * dbu:
+                    fail(f"{name} has no other site within {GROUP_RADIUS_UM} um of its grid point")
+            else:
+                members = loads[name.replace("_tie", "_lo")]
+                centre_x = sum(int(m[6]) + sizes[m[2]][0] * dbu / 2 for m in members) / len(members)
+                centre_y = sum(int(m[7]) + row_height / 2 for m in members) / len(members)
+                spot = place(master, centre_x, centre_y, SEARCH_UM * dbu)
+                if spot is None:
+                    fail(f"{name} has no other site")
+            fields = fields[:6] + [str(spot[0]), str(spot[1]), spot[2]] + fields[9:]
+        out_rows.append(fields)
+    with open(args.out, "w") as out:
+        out.write("# Spare cells of release 1.2, written by flow/spare_plan.py\n")
+        out.write("# cell instance master group grid_x_um grid_y_um x_dbu y_dbu orient tie_net\n")
+        for fields in out_rows:
+            out.write("\t".join(fields) + "\n")
+    print(f"spare_plan: {len(moved)} spares moved, the others kept")
 
 
 def main():
@@ -146,6 +250,8 @@ def main():
     parser.add_argument("--avoid", help="boxes in um where no spare may stand, one 'x0 y0 x1 y1' a line")
     parser.add_argument("--out", required=True)
     parser.add_argument("--failed", help="router log and marker report of the last round; their spares' sites are added to --avoid")
+    parser.add_argument("--keep", action="store_true",
+                        help="keep every spare of the plan in --out that --avoid does not name, and move only those")
     args = parser.parse_args()
 
     if args.failed:
@@ -186,6 +292,25 @@ def main():
                 if line.strip() and not line.startswith("#"):
                     x0, y0, x1, y1 = (round(float(v) * dbu) for v in line.split()[:4])
                     block(x0, y0, x1, y1)
+
+    def block_spot(x0, y0, x1):
+        # Takes the sites of a kept cell out of the free intervals
+        for index in by_y.get(y0, []):
+            _, start, count, step, _ = segments[index]
+            first = max(0, (x0 - start) // step)
+            last = min(count, -(-(x1 - start) // step))
+            if first >= last:
+                continue
+            intervals = []
+            for low, high in free[index]:
+                if high <= first or low >= last:
+                    intervals.append([low, high])
+                    continue
+                if low < first:
+                    intervals.append([low, first])
+                if high > last:
+                    intervals.append([last, high])
+            free[index] = intervals
 
     free = []
     for index, spans in enumerate(occupied):
@@ -271,10 +396,48 @@ def main():
     for via_xs in vias.values():
         via_xs.sort()
 
+    # M2 and V1 shapes of routed nets, by row and layer, sorted by x
+    widest = {}
+    metal = {}
+    for layer_name, x0, y0, x1, y1 in layout.metal:
+        first = (y0 - bottom) // row_height
+        last = (y1 - bottom) // row_height
+        for row in range(first, last + 1):
+            metal.setdefault((layer_name, bottom + row * row_height), []).append((x0, y0, x1, y1))
+        widest[layer_name] = max(widest.get(layer_name, 0), x1 - x0)
+    for shapes in metal.values():
+        shapes.sort()
+    metal_x = {key: [shape[0] for shape in shapes] for key, shapes in metal.items()}
+    inside = read_lef_shapes(args.lef, [kind + SUFFIX for kind, _, _ in GROUP], {"M2", "V1"})
+
     def via_clear(y, x0, x1):
         via_xs = vias.get(y, [])
         position = bisect_left(via_xs, x0 - VIA_GUARD)
         return position == len(via_xs) or via_xs[position] > x1 + VIA_GUARD
+
+    def metal_clear(master, x, y, orient):
+        # The spare's own M2 and V1 shapes keep the layer's spacing from
+        # every routed shape of 1.1.
+        height = round(sizes[master][1] * dbu)
+        for layer_name, rx0, ry0, rx1, ry1 in inside.get(master, []):
+            if orient == "FS":
+                ry0, ry1 = sizes[master][1] - ry1, sizes[master][1] - ry0
+            x0 = x + round(rx0 * dbu) - METAL_SPACING
+            x1 = x + round(rx1 * dbu) + METAL_SPACING
+            y0 = y + round(ry0 * dbu) - METAL_SPACING
+            y1 = y + round(ry1 * dbu) + METAL_SPACING
+            for row_y in {y - row_height, y, y + row_height}:
+                key = (layer_name, row_y)
+                if key not in metal:
+                    continue
+                shapes = metal[key]
+                start = bisect_left(metal_x[key], x0 - widest[layer_name])
+                for sx0, sy0, sx1, sy1 in shapes[start:]:
+                    if sx0 >= x1:
+                        break
+                    if sx1 > x0 and sy0 < y1 and sy1 > y0:
+                        return False
+        return True
 
     def place(master, px, py, radius):
         width = round(sizes[master][0] * dbu)
@@ -288,14 +451,13 @@ def main():
                 first, last = interval
                 if last - first < sites:
                     continue
-                ideal = round((px - x - width / 2) / step)
-                for site in sorted({min(max(ideal, first), last - sites), first, last - sites},
-                                   key=lambda s: abs(x + s * step + width / 2 - px)):
+                ideal = min(max(round((px - x - width / 2) / step), first), last - sites)
+                for site in outward(ideal, first, last - sites):
                     x0 = x + site * step
                     cost = abs(x0 + width / 2 - px) + abs(cy - py)
                     if best is not None and cost >= best[0]:
                         break
-                    if via_clear(y, x0, x0 + width):
+                    if via_clear(y, x0, x0 + width) and metal_clear(master, x0, y, orient):
                         best = (cost, index, interval, site, sites)
                         break
         if best is None:
@@ -323,6 +485,10 @@ def main():
                 worst = max(worst, spot[3])
                 cells.append((f"{stem}{k}", master, spot))
         return cells, worst
+
+    if args.keep:
+        keep_plan(args, sizes, dbu, row_height, free, block_spot, place)
+        return
 
     # A point where the group does not fit within 5 um moves by steps of
     # 2 um, nearest first, until it does.

@@ -232,7 +232,7 @@ eco1_cones_bad: $(ECO1)/cones/edits.tsv
 # extracts and writes the final files, the spare map and the frozen table.
 SPARES := build/spares
 SPARES_FINAL := $(SPARES)/final
-SPARE_ROUNDS := $(shell seq 1 16)
+SPARE_ROUNDS := $(shell seq 1 32)
 SPARE_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/$(X_MACRO).lef
 SPARE_PLAN = $(PYTHON) flow/spare_plan.py $(addprefix --lef ,$(SPARE_LEFS)) --avoid $(SPARES)/plan/avoid.txt --out $(SPARES)/plan/spares.tsv
@@ -242,7 +242,7 @@ $(SPARES)/route/inputs.sha: flow/spare_plan.py flow/spares.tcl flow/spares_route
 
 $(SPARES)/route/diaspore_spmm.def: $(SPARES)/route/inputs.sha | $(ECO1)/finish/diaspore_spmm.odb $(ECO1_FINAL)/diaspore_spmm.def
 	@mkdir -p $(SPARES)/plan $(SPARES)/place $(SPARES)/route
-	@rm -f $@ && : > $(SPARES)/plan/avoid.txt
+	@rm -f $@ && : > $(SPARES)/plan/avoid.txt && : > $(SPARES)/route/keepouts.txt
 	@routed=no; \
 	for round in $(SPARE_ROUNDS); do \
 	    $(SPARE_PLAN) --def $(ECO1_FINAL)/diaspore_spmm.def $$(test $$round -gt 1 && echo --keep) \
@@ -252,7 +252,7 @@ $(SPARES)/route/diaspore_spmm.def: $(SPARES)/route/inputs.sha | $(ECO1)/finish/d
 	    if $(PNR) flow/spares_route.tcl > $(SPARES)/route/spares_route.log 2>&1; then \
 	        echo "spares: round $$round routed the tie nets with no violation"; routed=yes; break; \
 	    fi; \
-	    grep -E '^spares_route: [0-9]+ router|DRT-0073' $(SPARES)/route/spares_route.log | tail -2; \
+	    grep -E '^spares_route: [0-9]+ (router|tie)|DRT-0073' $(SPARES)/route/spares_route.log | tail -2; \
 	    $(SPARE_PLAN) --failed $(SPARES)/route/spares_route.log,$(SPARES)/route/violations.rpt || exit 1; \
 	done; \
 	test $$routed = yes || { echo "spares: tie nets not routed in $(words $(SPARE_ROUNDS)) rounds"; exit 1; }

@@ -167,7 +167,8 @@ class Layout:
 
 def add_avoided(args):
     # Spares whose pins the router could not reach, or that sit under a
-    # router marker, give up their sites for the next round.
+    # marker of their own, give up their sites for the next round. A round
+    # that failed only on tie wires beside clock wires moves no spare.
     sizes = read_lef_sizes(args.lef)
     boxes = {}
     with open(args.out) as plan:
@@ -186,12 +187,15 @@ def add_avoided(args):
             if match:
                 failed.add(match.group(1))
     with open(report) as text:
-        for match in re.finditer(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)", text.read()):
+        markers = [m for m in text.read().split("violation type:") if re.search(r"srcs:[^\n]*spare_", m)]
+        for match in re.finditer(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)", "\n".join(markers)):
             x0, y0, x1, y1 = (float(v) for v in match.groups())
             for name, (bx0, by0, bx1, by1) in boxes.items():
                 if bx0 < x1 + 0.1 and bx1 > x0 - 0.1 and by0 < y1 and by1 > y0:
                     failed.add(name)
-    if not failed:
+    with open(log) as text:
+        neighbours = sum(1 for line in text if line.startswith("spares_route: clock neighbour"))
+    if not failed and not neighbours:
         fail("the last round failed, but no spare is named in its log or markers")
     with open(args.avoid, "a") as avoid:
         for name in sorted(failed):
@@ -199,6 +203,7 @@ def add_avoided(args):
     with open(args.avoid + ".last", "w") as last:
         last.write("\n".join(sorted(failed)) + "\n")
     print(f"spare_plan: {len(failed)} spares move to other sites: {' '.join(sorted(failed))}")
+    print(f"spare_plan: {neighbours} tie wires beside clock wires become keep-outs")
 
 
 def keep_plan(args, sizes, dbu, row_height, free, block_spot, place):

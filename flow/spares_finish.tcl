@@ -18,6 +18,43 @@ read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
+# Supply pins last
+# A database read from DEF has the supply pins first, and the abstract
+# lists pins in database order. They are made again at the end, so that
+# the LEF of 1.2 equals that of 1.0 byte for byte.
+set tech [[ord::get_db] getTech]
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set io [$bterm getIoType]
+    set sig [$bterm getSigType]
+    set special [$bterm isSpecial]
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+        set boxes {}
+        foreach box [$bpin getBoxes] {
+            lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        lappend pins [list [$bpin getPlacementStatus] $boxes]
+    }
+    odb::dbBTerm_destroy $bterm
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType $io
+    $bterm setSigType $sig
+    if {$special} {
+        $bterm setSpecial
+    }
+    foreach pin $pins {
+        lassign $pin status boxes
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1
+            odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        }
+        $bpin setPlacementStatus $status
+    }
+}
+
 # Fill
 # Plain fillers of every Vt, as in the release's finish stage
 set fillers {}

@@ -39,3 +39,23 @@ diaspore_spmm_eco1,setup_slack_ns,0.042032
 diaspore_spmm_eco1,synth_cells,56300
 diaspore_spmm_eco1,timed_endpoints,56708
 diaspore_spmm_eco1,wire_length_um,298950
+diaspore_spmm_spares,bench_chunks_per_kcycle,1000
+diaspore_spmm_spares,bench_close_latency_max,35
+diaspore_spmm_spares,bench_cycles,3004
+diaspore_spmm_spares,bench_load_stall_max,256
+diaspore_spmm_spares,bench_pass_end_latency_max,37
+diaspore_spmm_spares,bench_row_latency_max,36
+diaspore_spmm_spares,bench_stream_end_ns,2806
+diaspore_spmm_spares,bench_stream_start_ns,304
+diaspore_spmm_spares,cell_area_um2,10019.7
+diaspore_spmm_spares,core_area_um2,22062.6
+diaspore_spmm_spares,die_area_um2,23793.2
+diaspore_spmm_spares,excepted_endpoints,0
+diaspore_spmm_spares,exceptions,2
+diaspore_spmm_spares,hold_slack_ns,0.003809
+diaspore_spmm_spares,period_ns,1
+diaspore_spmm_spares,power_mw,95.4685
+diaspore_spmm_spares,setup_slack_ns,0.041981
+diaspore_spmm_spares,synth_cells,56300
+diaspore_spmm_spares,timed_endpoints,56708
+diaspore_spmm_spares,wire_length_um,299901

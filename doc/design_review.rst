@@ -18,6 +18,11 @@ result flag of release 1.1) before its RTL and scripts were written. Each fix is
 interface document, and each row names the run that covers it on the
 patched design.
 
+Findings P1 to P5 are faults found in the plan of the spare cells of
+release 1.2, with its paragraph on later metal-only ECOs, before the spare
+stage and its checks were written. Each fix is in the spare stage, its
+checks or the integration notes.
+
 The last column names the testbench run (``+test=NAME``) or flow run that
 covers each case. Their results are kept in the run table, not here.
 
@@ -258,3 +263,73 @@ covers each case. Their results are kept in the run table, not here.
      - ``make eco1_final_checks`` (crossing slack at SS and FF) and
        ``make eco1_read_views`` (port timing of the 1.1 models against the
        1.0 figures, run record ``runs/eco1.rst``).
+   * - P1
+     - Routing the about 180 tie nets of the spares as ECO 1 routed its
+       nets (incremental global route, then a detailed route of the whole
+       database) also moves neighbouring nets and clock trunks, which FIXED
+       wiring and dont_touch do not stop. The rerouted nets then outnumber
+       the tie nets, and a moved core_clk trunk shifts leaf arrivals against
+       the +3.8 ps FF hold slack of 1.1.
+     - high
+     - The tie nets are routed in a session of their own, read from the
+       placed DEF, in which every net of 1.1 is special wiring. Only their
+       wiring is spliced back into the DEF. A spare whose pins the router
+       cannot reach, or that sits under a router marker, moves to another
+       gap in the next round.
+     - The whole sign-off of the 1.2 configuration: frozen with
+       nets_rerouted at most the 240 tie nets, and the FF hold slack against
+       1.1's (run record ``runs/spares.rst``).
+   * - P2
+     - The floorplan and scan check fails on scan flops in no chain, and the
+       scan flush on every scan flop off a chain, so the 120 spare SDFHx1
+       with SI tied fail both, and so would a used spare that an ECO leaves
+       unscanned.
+     - medium
+     - Both checks read the spare map and an ECO's list of unscanned flops.
+       An unchained flop passes only if it is listed with its reason, or is
+       a spare with CLK, D, SI and SE on tie nets and its output open. Every
+       other unchained flop still fails, and without the new options the
+       checks behave as before.
+     - ``make final_checks-1.2`` (both checks on the 1.2 layout) and the
+       1.0 and 1.1 checks unchanged. CI: a spare flop on the clock, an
+       unlisted flop and a list entry without a reason, each on a small
+       netlist, and spare groups added to the placed DEF with and without
+       the map and with a spare clocked.
+   * - P3
+     - A grid taken from the floorplan sketch misses the built floorplan.
+       The FIFO macros start at about x = 20 um, so the rows west of them
+       reach the north edge, and the nearest planned group lies about 40 um
+       from the core's north-west corner. East of the last x copy the free
+       width is about 62 um, not 82 um.
+     - medium
+     - The grid points are derived from the rows of the 1.1 layout, less
+       the macros and their halos: a lattice of about 20 um, each point off
+       the rows moved to the nearest row site, with groups in the west
+       strip, the east area, under the macro row and in the channels.
+     - The spare coverage check on the 1.2 layout.
+   * - P4
+     - Hanging a spare flop on the nearest clock leaf is wrong for enabled
+       banks. Most datapath leaves are gated, so the flop silently takes
+       another bank's enable, and an enabled bit on an ungated leaf runs
+       free. A spare ICG on a leaf repeats an ECO 1 trial in which a bank
+       came 64 ps late and the skew reached 88.5 ps.
+     - medium
+     - The integration notes give the rules: a flop that joins a bank goes
+       on that bank's gated net, a new bank uses a spare ICG with SE moved to
+       scan_en, fed from the ungated leaf that brings the bank nearest the
+       median arrival with at most three new sinks a leaf, and a free-running
+       flop goes on an ungated leaf. The spare map gives each group's nearest
+       ungated leaf of each clock with its distance and arrivals.
+     - For 1.2, the spare map's leaf rows. A metal-only ECO reruns the skew,
+       crossing-slack and FF hold checks.
+   * - P5
+     - On a full 20 um grid the worst site lies about 20 um from a group,
+       and with one interior group removed still 20 um, so a 25 um site
+       bound alone passes that layout. A group missing one kind passes too.
+     - low
+     - The spare map lists every grid point, and the coverage check also
+       requires each point's whole group, every kind, within 5 um. The
+       25 um site bound stays for the edges and macro corners.
+     - The spare coverage check fails on a copy with an interior group
+       removed and on one with a kind missing from a group, on a generated
+       layout in CI and on the 1.2 layout in ``make signoff``.

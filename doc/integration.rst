@@ -10,12 +10,14 @@ specified in the interface document (interface.rst), and what follows is what
 the chip needs to get right around them. Figures come from the sign-off run
 and the view reads of the commit that the README names.
 
-These notes describe release 1.1, which adds the non-finite result flag
+These notes describe release 1.2, which is release 1.1 with spare cells
+for later metal-only fixes. Release 1.1 added the non-finite result flag
 (IRQ_STATUS[2], CTRL[2] and NONFINITE_ROW) to 1.0 by an ECO on the routed
-1.0 database. Pins, outline, LEF and pin order are those of 1.0, so a chip
-floorplan made for 1.0 takes 1.1 as it is. Where a figure differs between
-the releases, both are given. Release 1.0 lacks the flag: its map ends at
-0x02C and IRQ_STATUS[2] never sets.
+1.0 database. Pins, outline, LEF and pin order are those of 1.0 in every
+release, so a chip floorplan made for 1.0 takes 1.1 and 1.2 as they are.
+The function, the ports and the timing of 1.2 are those of 1.1, and where a
+figure differs between the releases, each is given. Release 1.0 lacks the
+flag: its map ends at 0x02C and IRQ_STATUS[2] never sets.
 
 
 Clocks
@@ -212,14 +214,65 @@ Scan
 
 The block has 16 scan chains, stitched by location after placement. Chains 0
 to 12, 14 and 15 are on core_clk with 905 flops each in 1.0 and 908 or 909
-in 1.1. Chain 13 is on cfg_clk with 107 flops in 1.0 and 134 in 1.1. The
-scan ports keep their chains, so a test program of 1.0 needs only the new
+in 1.1 and 1.2. Chain 13 is on cfg_clk with 107 flops in 1.0 and 134 in
+1.1 and 1.2. The 120 spare flops of 1.2 are on no chain. The scan ports
+keep their chains, so a test program of 1.0 needs only the new
 chain lengths. Chain k runs from scan_in[k] to scan_out[k], and every chain
 inverts, because the scan flop has only an inverted output. In shift mode
 scan_en is high, both clocks run at 200 MHz in phase, and every clock gate is
 held open by its test enable. The scan ports are budgeted 2.0 ns in and out of
 the 5 ns test period. In functional use scan_en must be held low.
 
+
+Spare cells
+===========
+
+Release 1.2 carries 60 groups of spare cells for fixes in the metal and via
+layers only. Each group holds 16 LVT cells, two INVx2, one BUFx2, two
+NAND2x1, two NOR2x1, one AND2x2, one OR2x2, one XOR2x1, one AOI22x1, one
+OAI22x1, one AO22x1 (with an inverter, a mux), two SDFHx1 and one ICGx1,
+and four TIELOx1 cells. Every input of a spare, the flops' CLK, D, SI and SE
+and the clock gate's CLK, ENA and SE included, sits on one of the group's
+four tie nets, and every output is open. The spares draw leakage only, no
+spare is a clock sink, and the scan chains are those of 1.1.
+
+The groups stand on a grid of 19.1 x 17.5 um laid over the core, with each
+point that fell on a macro moved to the nearest row and points closer than
+10 um merged. So there are groups in the strip west of the FIFO macros, in
+the macro channels, under the macro row and across the area east of the x
+copies. Every cell of a group lies within 5 um of its grid point, and every
+row site lies within 25 um of a spare of each kind. The spare map
+(``spare_map.tsv`` among the views of 1.2) gives each grid point, each
+spare and tie with its group and place, and for each group the nearest
+ungated leaf net of core_clk and of cfg_clk, with its distance and its
+clock arrival at SS and FF.
+
+A metal-only fix picks the group nearest the logic that it changes, cuts
+the tie wires of the inputs that it uses and connects them, and routes only
+the nets that it changes. Those nets are routed as the tie nets were, in a
+session read from DEF in which every other net is held as special wiring,
+and their wiring is then spliced into the layout. The fix keeps every cell
+and fill cell in place, and the ports, pins, pin order and outline.
+
+Clocks of spare flops follow the banks that they join:
+
+* A flop that joins an existing enabled bank goes on that bank's gated
+  clock net, the output of its clock gate.
+* A new enabled bank uses a group's spare ICG. Its SE moves from the tie to
+  scan_en, so that the bank is clocked in shift, and its CLK goes on the
+  ungated leaf net that brings the bank nearest the median arrival of its
+  clock, with at most three new sinks on one leaf.
+* A flop without an enable goes on an ungated leaf net.
+
+Most leaf nets of the datapath are gated, so the nearest leaf of a flop is
+often another bank's gated net. Putting a spare flop there would give it
+that bank's enable, which is why the map lists ungated leaves only. Each
+used spare flop is stitched by metal into the nearest chain of its clock,
+or listed with its reason in the fix's list of unscanned flops, which the
+floorplan and scan check and the scan flush read. The fix reruns the skew,
+crossing-slack and FF hold checks, and has its own sign-off configuration
+with a frozen table that keeps base_layers, ports, pins, pin_order and
+outline.
 
 Port timing
 ===========
@@ -354,12 +407,14 @@ Views
      - ``pin_order.txt``
      - The south-edge order above.
 
-``make views`` builds all of them from the final routed database of 1.0, and
-``make read_views`` reads them back as described in ``runs/views_read.rst``.
-``make eco1_views`` writes the 1.1 set into ``build/eco1/views`` from the
-ECO's database, and ``make eco1_read_views`` reads it back the same way and
-checks that its LEF and pin order equal 1.0's and that its Liberty models
-have exactly 1.0's ports. The
+``make views-1.0`` builds all of them from the final routed database of
+1.0, and ``make read_views-1.0`` reads them back as described in
+``runs/views_read.rst``. ``make views-1.1`` and ``make views-1.2`` write
+the sets of 1.1 and 1.2 into ``build/eco1/views`` and ``build/spares/views``,
+the 1.2 set with the spare map, and ``make read_views-1.1`` and ``make
+read_views-1.2`` read them back the same way and check that their LEF and
+pin order equal 1.0's and that their Liberty models have exactly 1.0's
+ports. The
 Liberty models are written from the functional constraints without their
 driving cells, so that no port driver's delay is counted into the arcs.
 

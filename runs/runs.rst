@@ -169,3 +169,33 @@ in the files named in the last column.
      - 0
      - 9,871 (placed cells)
      - eco1.rst
+   * - 1.2, first spare layout, tie nets on M2 to M4, whole sign-off
+     - ec777f0
+     - routed spares, GDS
+     - +41.9 (sign-off)
+     - 0
+     - +3.808 (sign-off)
+     - not read
+     - 0
+     - 10,020 (placed cells)
+     - spares.rst
+   * - 1.2, tie routing variants, slack check only
+     - not committed
+     - routed spares
+     - +41.8 to +41.98 (sign-off)
+     - 0
+     - +3.795 to +3.809 (sign-off)
+     - not read
+     - 0 on tie nets
+     - 10,020 (placed cells)
+     - spares.rst
+   * - 1.2, layout of the 1.2 records, whole sign-off
+     - d30bd98
+     - routed spares, GDS
+     - +42.0 (sign-off)
+     - 0
+     - +3.809 (sign-off)
+     - not read
+     - 0
+     - 10,020 (placed cells)
+     - spares.rst

@@ -666,8 +666,10 @@ The two resets can overlap in any way and be released in either order.
        reset. A beat that moved at the edge which first sampled the reset is
        dropped with the rest. The x copies keep their contents, but a load cut
        short leaves the tile incomplete.
-     - STATUS shows core in reset, and descriptor pending reads 0. COMMIT is
-       answered SLVERR. A load done or pass done in flight is lost, and none
+     - STATUS shows core in reset, and descriptor pending reads 0, except
+       after a COMMIT that was answered OKAY at the cfg_clk edge at which the
+       reset began: as the STATUS bits say, that COMMIT shows descriptor
+       pending in the next cfg cycle. Later COMMITs are answered SLVERR. A load done or pass done in flight is lost, and none
        is created. CTRL, the staging registers, IRQ_STATUS and NONFINITE_ROW
        keep their values. A non-finite event that is pending in the core and
        not yet taken is lost.

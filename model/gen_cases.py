@@ -495,7 +495,7 @@ def case_short(rng, lanes):
 
 # passes of the nonfinite case, in the order in which the testbench uses them
 NONFINITE_PROBES = 12
-NONFINITE_EVENTS = 17
+NONFINITE_EVENTS = 19
 NONFINITE_BURSTS = 6
 BURST_CHUNKS = 12
 
@@ -532,6 +532,9 @@ def nonfinite_events():
     same = slot(one)
     step = slot(one, increment=1)
     plain = (same, same, same, same)
+
+    def infinite(bits, increment=0):
+        return (slot(one, increment=increment), same, same, slot(bits))
     return [
         # carried row with an infinite tail, closed at slot 0
         [(same, same, same, slot(INF)), (step, same, same, same)],
@@ -563,6 +566,12 @@ def nonfinite_events():
         [(same, same, same, slot(MAX)), (slot(MAX), slot(0), slot(0), slot(0)), (step, same, same, same)],
         # minus infinity, and plus infinity from it in lane 1
         [plain, (slot(INF | SIGN, COLUMN_TWO, 1), step, same, same)],
+        # infinities in partials 2 and 3 of a carried row, of like signs and then of unlike signs
+        [plain, plain, infinite(INF), infinite(INF),
+         (step, same, same, same), plain, infinite(INF | SIGN), infinite(INF), (step, same, same, same)],
+        # the same in partials 0 and 1
+        [infinite(INF), infinite(INF), plain, plain,
+         infinite(INF | SIGN, 1), infinite(INF), plain, plain, (step, same, same, same)],
         # the largest results that stay finite: no flag
         [plain, (slot(MAX, increment=1), slot(MAX, COLUMN_MINUS_ONE, 1), slot(ROUND_UP_VALUE, COLUMN_ROUND_DOWN, 1),
                  step),
@@ -693,6 +702,93 @@ def case_rounding(rng, lanes):
     return [Descriptor(len(chunks), 0x7000, len(fill))], chunks, fill
 
 
+# units of the interrupts case, in the order in which the testbench uses them: L is a load-only
+# descriptor, F a one-chunk finite pass and X a pass whose second chunk closes a non-finite row and whose
+# third keeps it open, so that its pass end can wait
+INTERRUPT_ORDERS = ['LFX', 'LX', 'FLX', 'FXL', 'XL', 'XLF']
+INTERRUPT_STROBE_UNITS = 'XL' * 8
+INTERRUPT_TAKE_UNITS = 'XXX'
+INTERRUPT_MERGES = 7
+
+# x rows of the interrupts case, as (lane 0, lane 1)
+INTERRUPT_TILE = [(integer(1), integer(1)), (INF, integer(1)), (integer(1), QNAN), (INF, INF)]
+INTERRUPT_ROWS = 16
+INTERRUPT_LOAD_ROWS = 2
+
+
+def case_interrupts(rng, lanes):
+    # A 16-row load and a finite pass, the units of the event orders, strobes and take edges, then a
+    # chain of two-chunk passes whose pass ends the testbench merges with the next first chunk.
+    one = integer(1)
+    tile = list(INTERRUPT_TILE) + [(normal(rng, -3, 3), normal(rng, -3, 3))
+                                   for _ in range(INTERRUPT_ROWS - len(INTERRUPT_TILE))]
+    fill = [fill_word(rng, lanes, lane_values[:lanes]) for lane_values in tile]
+
+    def finite(increment=0):
+        return Nonzero(normal(rng), rng.randrange(len(INTERRUPT_TILE), INTERRUPT_ROWS), increment)
+
+    def step():
+        return rng.choice([1, 2, 3, 5, 17, 255])
+
+    def plain():
+        return tuple(finite() for _ in range(4))
+
+    descriptors = [Descriptor(1, rng.randrange(1 << 24), INTERRUPT_ROWS)]
+    chunks = [plain()]
+
+    # event units
+    event_columns = [3, 1, 2]
+    units = ''.join(INTERRUPT_ORDERS) + INTERRUPT_STROBE_UNITS + INTERRUPT_TAKE_UNITS
+    for number, unit in enumerate(units):
+        if unit == 'L':
+            descriptors.append(Descriptor(0, 0, INTERRUPT_LOAD_ROWS))
+            fill += [fill_word(rng, lanes, lane_values[:lanes]) for lane_values in tile[:INTERRUPT_LOAD_ROWS]]
+        elif unit == 'F':
+            descriptors.append(Descriptor(1, rng.randrange(1 << 24), 0))
+            chunks.append(plain())
+        else:
+            descriptors.append(Descriptor(3, rng.randrange(1 << 24), 0))
+            column = event_columns[number % len(event_columns)]
+            chunks += [(finite(), finite(), finite(), Nonzero(one, column, 0)),
+                       (finite(step()), finite(), finite(), finite()), plain()]
+
+    # Merge chain. Each first chunk closes the row carried from the pass before at slot 0 and its own
+    # rows at its later flags. The columns give infinity in both lanes (3), in lane 0 (1) or NaN in
+    # lane 1 (2), and each pass's second chunk sets what the next merge carries.
+    def first_chunk(flags, columns):
+        nonzeros = []
+        for slot in range(4):
+            increment = step() if slot in flags else 0
+            nonzeros.append(Nonzero(one, columns[slot], increment) if slot in columns else finite(increment))
+        return tuple(nonzeros)
+
+    def tail(column=None):
+        return (finite(), finite(), finite(), Nonzero(one, column, 0) if column is not None else finite())
+
+    merges = [
+        # own row at slot 2 infinite: the lowest flagged slot is 2
+        (first_chunk({2}, {1: 3}), tail(3)),
+        # carried row infinite, own row NaN in lane 1: slot 0
+        (first_chunk({1}, {0: 2}), tail()),
+        # three own rows, the last infinite in lane 0: only the second beat, at its slot 2
+        (first_chunk({1, 2, 3}, {2: 1}), tail()),
+        # own row NaN in lane 1 at slot 3, and an infinite row in the second beat
+        (first_chunk({1, 3}, {0: 2, 2: 3}), tail(2)),
+        # carried row NaN in lane 1, own row infinite in lane 0: slot 1
+        (first_chunk({2}, {0: 1}), tail()),
+        # infinite own rows in both beats: the first beat's slot 2
+        (first_chunk({1, 2, 3}, {0: 3, 2: 1}), tail()),
+        # finite: no event
+        (first_chunk({2}, {}), tail()),
+    ]
+    descriptors.append(Descriptor(2, rng.randrange(1 << 24), 0))
+    chunks += [plain(), tail()]
+    for first, last in merges:
+        descriptors.append(Descriptor(2, rng.randrange(1 << 24), 0))
+        chunks += [first, last]
+    return descriptors, chunks, fill
+
+
 CASES = {
     'workload': (case_workload, 1),
     'random': (case_random, 2),
@@ -704,16 +800,17 @@ CASES = {
     'idle': (case_idle, 9),
     'nonfinite': (case_nonfinite, 10),
     'rounding': (case_rounding, 11),
+    'interrupts': (case_interrupts, 12),
 }
 
 # cases whose chunks must each fit one result beat
 SINGLE_BEAT = {'workload', 'idle'}
 
 # cases whose beats at a pass end depend on whether the block merges it, so only the order of results is fixed
-VARIED_ENDS = {'merges'}
+VARIED_ENDS = {'merges', 'interrupts'}
 
 # cases that also carry the row each beat reports as non-finite (nonfinite.hex)
-NONFINITE_CASES = {'nonfinite'}
+NONFINITE_CASES = {'nonfinite', 'interrupts'}
 
 
 # vector files

@@ -821,6 +821,59 @@ class NonFiniteVectors(unittest.TestCase):
 
 
 
+class InterruptVectors(unittest.TestCase):
+    """The interrupts case: units in the testbench's order, and the chain whose pass ends it merges."""
+
+    def setUp(self):
+        self.vectors = committed('interrupts')
+        self.descriptors, self.chunks = decode(self.vectors)
+        self.units = ''.join(gen_cases.INTERRUPT_ORDERS) + gen_cases.INTERRUPT_STROBE_UNITS
+        self.units += gen_cases.INTERRUPT_TAKE_UNITS
+
+    def test_units(self):
+        shapes = {'L': (0, gen_cases.INTERRUPT_LOAD_ROWS), 'F': (1, 0), 'X': (3, 0)}
+        found = [(descriptor.pass_chunks, descriptor.load_rows) for descriptor in self.descriptors]
+        self.assertEqual(found[0], (1, gen_cases.INTERRUPT_ROWS))
+        self.assertEqual(found[1:1 + len(self.units)], [shapes[unit] for unit in self.units])
+        self.assertEqual(found[1 + len(self.units):], [(2, 0)] * (gen_cases.INTERRUPT_MERGES + 1))
+
+        # every later load writes x rows 0 and 1 again with the lanes they already hold
+        fill = self.vectors['fill']
+        lanes = (1 << 64) - 1
+        for start in range(gen_cases.INTERRUPT_ROWS, len(fill), gen_cases.INTERRUPT_LOAD_ROWS):
+            for row in range(gen_cases.INTERRUPT_LOAD_ROWS):
+                self.assertEqual(fill[start + row] & lanes, fill[row] & lanes)
+
+    def test_event_beats(self):
+        # F and the first pass close one finite row at their pass end, and X closes its non-finite row with
+        # the second chunk and a finite row at its pass end
+        groups = run(self.descriptors, self.chunks, self.vectors['fill'], 2)
+        index = 0
+        for number, descriptor in enumerate(self.descriptors[:1 + len(self.units)]):
+            if not descriptor.pass_chunks:
+                continue
+            own = groups[index:index + descriptor.pass_chunks + 1]
+            index += descriptor.pass_chunks + 1
+            rows = [nonfinite_row(results) for results in own if results]
+            if descriptor.pass_chunks == 3:
+                self.assertEqual([len(results) for results in own], [0, 2, 0, 2], number)
+                self.assertIsNotNone(rows[0], number)
+                self.assertIsNone(rows[1], number)
+            else:
+                self.assertEqual([len(results) for results in own], [0, 2], number)
+                self.assertEqual(rows, [None], number)
+
+    def test_merged_chain(self):
+        # positions of the non-finite results in each merged group: the carried row first, then the rows
+        # that the first chunk closes, split into beats of four
+        groups = run(self.descriptors, self.chunks, self.vectors['fill'], 2, merge=True)
+        chain = groups[-2 * gen_cases.INTERRUPT_MERGES - 1:-1:2]
+        positions = [[place for place, result in enumerate(results) if nonfinite(result.value)] for results in chain]
+        self.assertEqual(positions, [[2, 3], [0, 1, 3], [6], [3, 4, 5], [1, 2], [2, 3, 6], []])
+        self.assertNotEqual(expected(self.descriptors, self.chunks, self.vectors['fill'], 2, merge=True)[0],
+                            self.vectors['expect'])
+
+
 class RoundingVectors(unittest.TestCase):
     """The rounding case: one sticky bit per product, and zero signs that only a flushed partial shows."""
 

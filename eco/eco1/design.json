@@ -62,7 +62,8 @@
       "tests/cases/merges",
       "tests/cases/idle",
       "tests/cases/nonfinite",
-      "tests/cases/rounding"
+      "tests/cases/rounding",
+      "tests/cases/interrupts"
     ],
     "seconds": 3,
     "timescale": "1ns/1ps",

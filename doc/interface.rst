@@ -669,8 +669,8 @@ The two resets can overlap in any way and be released in either order.
      - STATUS shows core in reset, and descriptor pending reads 0, except
        after a COMMIT that was answered OKAY at the cfg_clk edge at which the
        reset began: as the STATUS bits say, that COMMIT shows descriptor
-       pending in the next cfg cycle. Later COMMITs are answered SLVERR. A load done or pass done in flight is lost, and none
-       is created. CTRL, the staging registers, IRQ_STATUS and NONFINITE_ROW
+       pending in the next cfg cycle. Later COMMITs are answered SLVERR. A
+       load done or pass done in flight is lost, and none is created. CTRL, the staging registers, IRQ_STATUS and NONFINITE_ROW
        keep their values. A non-finite event that is pending in the core and
        not yet taken is lost.
    * - cfg alone

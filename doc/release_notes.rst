@@ -2,6 +2,47 @@
 Diaspore-SpMM release notes
 ===========================
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with spare cells, so that a fix found later can
+be made in the metal and via layers alone. The function, ports, pins, pin
+order, outline and timing are those of 1.1, and every cell and every wire
+of 1.1 stays where it was. The 60 groups of 16 LVT spares and four tie
+cells each stand on a grid of about 20 um over the core, in the free sites
+nearest their grid points, with every input tied low and every output
+open. The integration notes describe where they are and how a metal-only
+fix uses them.
+
+The spares come from a scripted stage on the final database of 1.1
+(``make spares``), and the 1.0 and 1.1 scripts are unchanged, so ``make``
+still builds both. The tie nets are routed in a session of their own, in
+which every net of 1.1 is held as special wiring, and only their wiring is
+taken back into the layout.
+
+What 1.2 changes for the chip
+-----------------------------
+
+* Ports, pin shapes, pin order, outline and LEF are those of 1.0, byte for
+  byte, and the Liberty models have 1.0's ports.
+* The views gain the spare map, ``spare_map.tsv``, which gives every grid
+  point, every spare and tie with its place, and each group's nearest
+  ungated clock leaf of each clock with its SS and FF arrival.
+* The 120 spare flops are on no scan chain, and the chains are those of
+  1.1.
+* Setup and hold are those of 1.1 within 0.1 ps (FF hold +3.809 ps against
+  +3.818 ps), and power at the workload's activity rose by 0.004 mW.
+
+Sign-off verdict of 1.2
+-----------------------
+
+The spares configuration ``signoff/diaspore_spmm_spares.toml`` takes the
+same locked limits and the patched RTL and testbench of 1.1, and freezes
+ports, pins, pin order, outline, placement and the clock trees of 1.1. Its
+goals are 1,200 cells added at most, no cell of 1.1 moved, resized or
+removed, and no more rerouted nets than the 240 new tie nets. The verdicts
+and figures are in ``runs/spares.rst`` and ``runs/release.rst``.
+
 Release 1.1
 ===========
 

@@ -1,8 +1,78 @@
 Release sign-off from a clean checkout
 ======================================
 
+Release 1.2
+-----------
+
+We cloned commit 0830552 into a fresh folder, beside a copy of the locked
+limits, and ran ``make signoff SIGNOFF_ARGS=--release`` there. It rebuilt
+the 1.0 layout from its RTL, ECO 1 on it and the spare cells of 1.2 on
+that, and then, for each release in turn, ran the whole sign-off with the
+release bars, read the views back and ran the own checks of the final
+layout. It took 77 minutes on this machine, with CI running beside it
+for the first 18, and ended with exit 0. All three configurations gave
+SIGNOFF PASS and every own check passed. The routed DEF files of 1.0, 1.1
+and 1.2 are byte-identical to those of the working build, so the
+refactored per-release targets rebuilt 1.0 and 1.1 as before. Later
+commits change only documents.
+
+The 1.1 configuration ran the extended bench of 1.1 (exact irq under every
+CTRL, W1C with every strobe, the row of merged pass-end beats) and passed
+with 31 checks and the figures of 1.1 below, unchanged. The base
+configuration passed with 29 checks and the figures of 1.0.
+
+Sign-off command, spares configuration::
+
+    PASS  rebuilt      1 of 1 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  goals        9 of 9 items passed
+    PASS  record       22 of 22 items passed
+    figures: ... synth_cells=56300 die_area_um2=23793 cell_area_um2=10020
+             wire_length_um=2.999e+05 power_mw=95.468 period_ns=1
+             setup_slack_ns=0.041981 hold_slack_ns=0.003809
+    SIGNOFF PASS diaspore_spmm_spares: 31 passed; not applicable: antenna, levels, faults
+
+Own checks of the 1.2 layout::
+
+    read_views abstract: PASS
+    read_views func: PASS
+    read_views shift: PASS
+    liberty_table: PASS
+    views 1.2: LEF equals 1.0's
+    views 1.2: pin order equals 1.0's
+    unchained: 120 tied-off spare flops, 0 listed as unscanned
+    check_floorplan: floorplan, pins, macros and scan chains as planned
+    vt_mix: slvt_pct 3.21 limit 32.00
+    scan_flush: PASS
+    reset_xcheck: PASS
+    clock_skew SS: PASS: skew 31.3 ps within 80 ps
+    crossing_slack SS: PASS: worst crossing slack 51.8 ps covers the pin skew budget of 20 ps
+    clock_skew FF: PASS: skew 21.7 ps within 80 ps
+    crossing_slack FF: PASS: worst crossing slack 26.5 ps covers the pin skew budget of 20 ps
+    spare_coverage: PASS: 60 groups, 1200 cells, worst site distance 21.41 um (kind OR2x2)
+    spares_no_group: failed as it should
+    spares_no_nand2: failed as it should
+    ir_drop: PASS: worst drop 1.30% within 3%
+
+What binds in 1.2 is what bound in 1.1: the same worst setup path at SS
+(+0.0420 ns) and the same accumulator scan path for hold at FF, now
++0.0038 ns (3.809 ps against 3.818 ps). ``runs/spares.rst`` shows why.
+
+``.ci/run`` in a fresh clone of commit 0830552, with an empty HOME and a
+copy of the locked limits beside it, installed its packages and passed
+``make ci`` in 18 minutes, with the release run going on beside it.
+
 Release 1.1
 -----------
+
+The figures of 1.1 below come from its own release run. The run of 1.2
+above repeated them.
 
 We cloned commit cd9d0ea into a fresh folder, beside a copy of the locked
 limits, and ran ``make signoff SIGNOFF_ARGS=--release`` there. It rebuilt

@@ -687,3 +687,61 @@ nets whose pins changed lose their wires, and the router routes them again.
 The stage also writes the frozen table of the sign-off configuration, with
 every removed gate and new clock sink by name, and sign-off checks that the
 committed copy ``signoff/diaspore_spmm_eco1_frozen.toml`` equals it.
+
+
+Spare cells (release 1.2)
+=========================
+
+Release 1.2 adds spare cells to the final database of 1.1, so that a fix
+found after the base layers are made can be built in the metal and via
+layers alone. Nothing else changes: the function, the ports, pins, pin
+order and outline, the place and size of every cell of 1.1, the wiring of
+every net of 1.1 and the clock trees stay. Where the spares are and how a
+metal-only fix uses them is in the integration notes, section "Spare
+cells".
+
+Groups and grid
+---------------
+
+A group holds 16 LVT spares of drive x1 or x2: two INVx2, one BUFx2, two
+NAND2x1, two NOR2x1, one AND2x2, one OR2x2, one XOR2x1, one AOI22x1, one
+OAI22x1, one AO22x1, two SDFHx1 and one ICGx1. Every input, the flops'
+CLK, D, SI and SE and the clock gate's CLK, ENA and SE included, sits on
+one of four tie nets, each driven by a TIELOx1 of the group, and every
+output is open. So a spare draws leakage only and is no clock sink.
+
+``flow/spare_plan.py`` derives the grid from the rows of the 1.1 layout. A
+lattice of 11 x 6 points (19.1 x 17.5 um) covers the core. A point off the
+rows moves to the nearest row site, and one that lands within 10 um of a
+point already taken is dropped, which leaves 60 points. The rows already
+leave out the macros and their halos, so groups stand in the strip west of
+the FIFO macros, in the macro channels, under the macro row and east of the
+x copies. Each cell takes the free site nearest its grid point, with every
+cell of 1.1 where it was, as long as its own M2 and V1 shapes keep the M2
+spacing from the wiring of 1.1 and it is not next to a contact of a routed
+net. A group that does not fit within 5 um moves its point by 2 um steps.
+The ties stand among the spares that they feed.
+
+The stage
+---------
+
+``flow/spares.tcl`` removes the fill and places the spares and ties as
+planned. No placer runs, so no cell of 1.1 moves. The tie nets are routed
+by ``flow/spares_route.tcl`` in a session read from the placed DEF, in
+which every net of 1.1 becomes special wiring, a fixed obstruction to the
+router. They route on M2 and M3, below the clock trunks, and a tie wire
+that runs within four tracks of a clock wire on its own layer leaves its
+place to a keep-out in the next round. A spare whose pins the router
+cannot reach, or that lies under a router marker of its own, moves to
+another site, and the other spares stay. ``flow/splice_def.py`` then copies
+the tie wiring into the placed DEF, so every net entry of 1.1 stays as it
+was. ``flow/spares_finish.tcl`` fills, extracts and writes the final files,
+the frozen table of the sign-off configuration, and the spare cells of the
+map, and ``flow/spare_map.tcl`` adds each group's nearest ungated leaf net
+of each clock, with its arrival at SS and at FF, each corner in a session
+of its own.
+
+The spare flops stay out of the scan chains. The floorplan and scan check
+and the scan flush read the spare map: an unchained flop passes only as a
+spare with CLK, D, SI and SE on tie nets and its output open, or as a flop
+that an ECO lists as unscanned with its reason.

@@ -11,6 +11,13 @@ read_views-1.2`` and ``make final_checks-1.2`` on the same layout.
 The spares
 ----------
 
+.. image:: ../doc/images/diaspore_spmm_spares.png
+   :alt: Routed layout of release 1.2 with a red box around each spare group
+
+The picture (``make picture-1.2``) marks each group with a red box. Groups
+stand in the strip west of the FIFO macros, in the two wide macro
+channels, under the macro row and across the area east of the x copies.
+
 .. list-table::
    :header-rows: 1
 

@@ -15,7 +15,7 @@ The spares
    :alt: Routed layout of release 1.2 with a red box around each spare group
 
 The picture (``make picture-1.2``) marks each group with a red box. Groups
-stand in the strip west of the FIFO macros, in the two wide macro
+stand in the strip west of the FIFO macros, in the three macro
 channels, under the macro row and across the area east of the x copies.
 
 .. list-table::

@@ -167,6 +167,40 @@ $(ECO1_NETLIST): $(ECO1)/synth/inputs.sha | $(ECO1_SRC)/applied
 
 eco1_synth: $(ECO1_NETLIST)
 
+# ECO 2 sources
+# The patches of ECO 2 apply on top of those of ECO 1, to a copy under
+# build/eco2/src. The RTL and testbench of 1.1 stay as released.
+ECO2 := build/eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+
+$(ECO2_SRC)/inputs.sha: $(RTL) tb/diaspore_spmm_tb.sv $(ECO1_PATCHES) $(ECO2_PATCHES) FORCE
+	$(update_stamp)
+
+$(ECO2_SRC)/applied: $(ECO2_SRC)/inputs.sha
+	rm -rf $(ECO2_SRC)/rtl $(ECO2_SRC)/tb
+	cp -r rtl tb $(ECO2_SRC)/
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES); do patch -s -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	@echo $(ECO1_PATCHES) $(ECO2_PATCHES) > $@
+
+$(ECO2_SRC)/tb/diaspore_spmm_tb.sv: $(ECO2_SRC)/applied
+	@test -s $@
+
+.PHONY: eco2_src eco2_synth
+eco2_src: $(ECO2_SRC)/applied
+
+ECO2_RTL = $(ECO2_SRC)/rtl/diaspore_pkg.sv $$(ls $(ECO2_SRC)/rtl/*.sv | grep -v /diaspore_pkg.sv)
+ECO2_NETLIST := $(ECO2)/synth/diaspore_spmm.v
+
+$(ECO2)/synth/inputs.sha: $(RTL) eco/eco1/rtl.patch eco/eco2/rtl.patch tools/synth.tcl constraints/func.sdc FORCE
+	$(update_stamp)
+
+$(ECO2_NETLIST): $(ECO2)/synth/inputs.sha | $(ECO2_SRC)/applied
+	SYNTH_DIR=$(ECO2)/synth $(SYNTH) tools/synth.tcl $(ECO2_RTL) > $(ECO2)/synth/synth.log 2>&1 || { tail -20 $(ECO2)/synth/synth.log; exit 1; }
+	@cat $(ECO2)/synth/report.txt
+
+eco2_synth: $(ECO2_NETLIST)
+
 # ECO 1 on the routed release database
 # The cones of the new and changed registers are found by comparing the
 # release's final netlist with the patched synthesis. The ECO stage edits

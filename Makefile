@@ -316,6 +316,65 @@ $(SPARES_FINAL)/diaspore_spmm.gds: $(SPARES_FINAL)/gds_inputs.sha | $(SPARES_FIN
 .PHONY: spares
 spares: $(SPARES_FINAL)/diaspore_spmm.gds
 
+# ECO 2, metal only, on the final layout of 1.2
+# The plan proves which nets of the 1.2 netlist carry the functions that
+# the change needs, picks the spares and writes the connection list, which
+# must equal the committed one. The coverage check then runs on the
+# candidate list before anything is connected. The route stage applies the
+# list and routes the changed nets with every other net held, the splice
+# copies their wiring into the 1.2 DEF, and the finish stage writes the
+# final files. Cells, fill and places stay those of 1.2.
+ECO2_PLAN := $(ECO2)/plan
+ECO2_FINAL := $(ECO2)/final
+
+$(ECO2_PLAN)/inputs.sha: flow/eco2_plan.py flow/eco_cones.py eco/eco2/changed_registers.txt $(ECO2)/synth/inputs.sha $(SPARES)/finish/inputs.sha FORCE
+	$(update_stamp)
+
+$(ECO2_PLAN)/connections.tsv: $(ECO2_PLAN)/inputs.sha | $(ECO2_NETLIST) $(SPARES_FINAL)/diaspore_spmm.v $(SPARES_FINAL)/spare_map.tsv
+	$(PYTHON) flow/eco2_plan.py --old $(SPARES_FINAL)/diaspore_spmm.v --new $(ECO2_NETLIST) --def $(SPARES_FINAL)/diaspore_spmm.def \
+	    --map $(SPARES_FINAL)/spare_map.tsv $(addprefix --lib ,$(ECO1_CELL_LIBS)) --expect eco/eco2/changed_registers.txt \
+	    --out $(ECO2_PLAN) > $(ECO2_PLAN)/plan.log 2>&1 || { cat $(ECO2_PLAN)/plan.log; exit 1; }
+	@cat $(ECO2_PLAN)/plan.log
+	@cmp -s $@ eco/eco2/connections.tsv || { echo "eco2: the plan differs from eco/eco2/connections.tsv"; diff $@ eco/eco2/connections.tsv; exit 1; }
+	$(PYTHON) scripts/spare_coverage.py --def $(SPARES_FINAL)/diaspore_spmm.def --map $(ECO2_PLAN)/candidate_map.tsv \
+	    --connections eco/eco2/connections.tsv --planned
+
+$(ECO2)/route/inputs.sha: flow/eco2_route.tcl flow/eco2_splice.py flow/splice_def.py eco/eco2/connections.tsv $(ECO2_PLAN)/inputs.sha FORCE
+	$(update_stamp)
+
+$(ECO2)/route/diaspore_spmm.def: $(ECO2)/route/inputs.sha | $(ECO2_PLAN)/connections.tsv $(SPARES_FINAL)/diaspore_spmm.def
+	@mkdir -p $(@D)
+	$(PNR) flow/eco2_route.tcl > $(ECO2)/route/eco2_route.log 2>&1 || { grep -E '^eco2_route|Error' $(ECO2)/route/eco2_route.log | tail -20; exit 1; }
+	@grep -E '^eco2_route: [0-9]' $(ECO2)/route/eco2_route.log
+	$(PYTHON) flow/eco2_splice.py --base $(SPARES_FINAL)/diaspore_spmm.def --routed $(ECO2)/route/routed.def \
+	    --changed $(ECO2)/route/changed_nets.txt --out $@
+
+$(ECO2)/finish/inputs.sha: flow/eco2_finish.tcl $(LAYOUT_COMMON) $(ECO2)/route/inputs.sha FORCE
+	$(update_stamp)
+
+$(ECO2)/finish/diaspore_spmm.odb: $(ECO2)/finish/inputs.sha | $(ECO2)/route/diaspore_spmm.def
+	$(PNR) flow/eco2_finish.tcl > $(ECO2)/finish/eco2_finish.log 2>&1 || { tail -20 $(ECO2)/finish/eco2_finish.log; exit 1; }
+	@grep -E '^eco2_finish' $(ECO2)/finish/eco2_finish.log
+
+$(addprefix $(ECO2_FINAL)/diaspore_spmm,.def .v _ss.spef _ff.spef): $(ECO2)/finish/diaspore_spmm.odb
+	@test -s $@
+
+# The spare map of 1.3 is that of 1.2 with a row for each used spare.
+$(ECO2_FINAL)/spare_map.tsv: $(SPARES_FINAL)/spare_map.tsv eco/eco2/connections.tsv | $(ECO2)/finish/diaspore_spmm.odb
+	{ echo '# Spare map of release 1.3: the map of 1.2, whose leaf arrivals come from the 1.2 layout, with the spares that ECO 2 uses'; \
+	  echo '# used instance function: a spare of eco/eco2/connections.tsv and what it does in 1.3'; \
+	  grep -v '^# Spare map of release' $(SPARES_FINAL)/spare_map.tsv; \
+	  awk -F'\t' '$$1 == "use" { print "used\t" $$2 "\t" $$3 }' eco/eco2/connections.tsv; } > $@
+
+$(ECO2_FINAL)/gds_inputs.sha: flow/merge_gds.py $(ECO2)/finish/inputs.sha FORCE
+	$(update_stamp)
+
+$(ECO2_FINAL)/diaspore_spmm.gds: $(ECO2_FINAL)/gds_inputs.sha | $(ECO2_FINAL)/diaspore_spmm.def
+	$(call merge_gds,$(ECO2_FINAL))
+
+.PHONY: eco2
+eco2: $(ECO2_FINAL)/diaspore_spmm.gds $(ECO2_FINAL)/spare_map.tsv
+
 # Releases
 # Each release is a final layout with its own views, own checks, IR drop
 # and picture. The settings below name its folders and inputs, and the

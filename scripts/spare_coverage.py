@@ -70,13 +70,14 @@ class Layout:
         if end < 0:
             raise InputError(f"{path}: no COMPONENTS section")
         section = text[head.end():end]
-        self.spares, self.macros = {}, {}
+        self.spares, self.macros, self.masters = {}, {}, {}
         count = 0
         for match in re.finditer(r"-\s+(\S+)\s+(\S+)([^;]*);", section):
             count += 1
             name, master, rest = match.groups()
             if master not in lef.sizes:
                 raise InputError(f"{path}: {name} is a {master}, which is in no LEF")
+            self.masters[plain(name)] = master
             spare = plain(name).startswith("spare_")
             if not spare and lef.classes.get(master) != "BLOCK":
                 continue
@@ -216,8 +217,11 @@ def check_agreement(spares, layout, lef, report):
 def check_grid(spares, groups, centres, layout, report):
     # Each point row of the map is a grid point of the plan. Its group
     # must stand there whole, because the 25 um reach of the sites alone
-    # does not show a hole of one group in a 20 um grid.
+    # does not show a hole of one group in a 20 um grid. A spare that an
+    # ECO has used no longer counts, and a kind that a group has given up
+    # entirely is left to the site reach.
     worst = 0
+    given_up = 0
     for group, (gx, gy) in sorted(spares.points.items()):
         point = f"point ({um(gx)}, {um(gy)})"
         if not layout.on_site(round(gx * layout.units), round(gy * layout.units)):
@@ -226,7 +230,10 @@ def check_grid(spares, groups, centres, layout, report):
             report.fail("grid", f"{point} has no spare group")
             continue
         near = set()
-        for cell in groups[group]:
+        unused = [cell for cell in groups[group] if cell.name not in spares.used]
+        kept = {cell.kind for cell in unused}
+        given_up += len(set(KINDS) - kept)
+        for cell in unused:
             centre = centres.get(cell.name, cell.centre)
             distance = abs(centre[0] - gx) + abs(centre[1] - gy)
             worst = max(worst, distance)
@@ -235,9 +242,10 @@ def check_grid(spares, groups, centres, layout, report):
             else:
                 near.add(cell.kind)
         for kind in KINDS:
-            if kind not in near:
+            if kind in kept and kind not in near:
                 report.fail("grid", f"{point}, group {group} has no {kind} within {GRID_REACH_UM:g} um")
-    print(f"spare_coverage: {len(spares.points)} grid points, worst cell {worst:.2f} um from its point")
+    print(f"spare_coverage: {len(spares.points)} grid points, worst cell {worst:.2f} um from its point"
+          + (f", {given_up} kinds given up by their groups" if spares.used else ""))
 
 
 def check_sites(spares, centres, layout, report):
@@ -250,7 +258,8 @@ def check_sites(spares, centres, layout, report):
     units = layout.units
     worst = {}
     for kind in KINDS:
-        points = np.array([centres[c.name] for c in spares.cells.values() if c.kind == kind and c.name in centres])
+        points = np.array([centres[c.name] for c in spares.cells.values()
+                           if c.kind == kind and c.name in centres and c.name not in spares.used])
         if not len(points):
             report.fail("sites", f"no {kind} in the layout")
             continue
@@ -263,7 +272,8 @@ def check_sites(spares, centres, layout, report):
             if distance[index] > kind_worst:
                 kind_worst, where = distance[index], (xs[index] / units, y / units)
         worst[kind] = kind_worst / units
-        print(f"spare_coverage: {kind:8s} worst site {worst[kind]:6.2f} um at ({um(where[0])}, {um(where[1])})")
+        unused = "unused " if spares.used else ""
+        print(f"spare_coverage: {unused}{kind:8s} worst site {worst[kind]:6.2f} um at ({um(where[0])}, {um(where[1])})")
         if far:
             report.fail("sites", f"site ({um(where[0])}, {um(where[1])}) is {worst[kind]:.2f} um from the nearest "
                                  f"{kind} ({far} sites beyond {SITE_REACH_UM:g} um)")
@@ -273,11 +283,85 @@ def check_sites(spares, centres, layout, report):
     return worst[kind], kind
 
 
+def read_connections(path, spares):
+    """The use and connect rows of an ECO's connection list."""
+    uses, connects = {}, []
+    try:
+        with open(path) as handle:
+            lines = list(enumerate(handle, 1))
+    except OSError as error:
+        raise InputError(f"cannot read connection list {path}: {error.strerror}")
+    for number, line in lines:
+        text = line.rstrip("\n")
+        if not text.strip() or text.startswith("#"):
+            continue
+        fields = text.split("\t")
+        if fields[0] == "use" and len(fields) == 3:
+            uses[fields[1]] = fields[2]
+        elif fields[0] == "connect" and len(fields) == 4:
+            connects.append(tuple(fields[1:]))
+        else:
+            raise InputError(f"{path}:{number}: unparsed line: {text.strip()}")
+    if set(uses) != set(spares.used):
+        raise InputError(f"{path} uses {len(uses)} spares and the map marks {len(spares.used)}, not the same")
+    return uses, connects
+
+
+def read_net_pins(path):
+    """The (instance, pin) members of every net of a DEF, and the net of each pin."""
+    with open(path) as handle:
+        text = handle.read()
+    head = re.search(r"^\s*NETS\s+(\d+)\s*;", text, re.M)
+    end = text.find("END NETS", head.end()) if head else -1
+    if end < 0:
+        raise InputError(f"{path}: no NETS section")
+    net_of = {}
+    members = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", text[head.end():end], re.M | re.S):
+        name = plain(match.group(1))
+        pins = [(plain(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2).split("+")[0])]
+        members[name] = pins
+        for pin in pins:
+            net_of[pin] = name
+    if len(members) != int(head.group(1)):
+        raise InputError(f"{path}: NETS says {head.group(1)}, {len(members)} parsed")
+    return net_of, members
+
+
+def check_connections(spares, connects, def_path, layout, lef, report):
+    # Every listed pin is on its net. The other inputs of a used spare
+    # stay on a net driven by a tie cell alone, and an output that the
+    # list does not name stays open.
+    net_of, members = read_net_pins(def_path)
+    listed = {(instance, pin): net for instance, pin, net in connects}
+    for (instance, pin), net in sorted(listed.items()):
+        if net_of.get((instance, pin)) != net:
+            report.fail("connections", f"{instance} {pin} is on {net_of.get((instance, pin), 'no net')}, "
+                                       f"the list says {net}")
+    for name in sorted(spares.used):
+        master = spares.cells[name].master
+        for pin, direction in lef.pins[master].items():
+            if pin in ("VDD", "VSS") or (name, pin) in listed:
+                continue
+            net = net_of.get((name, pin))
+            if direction == "INPUT":
+                drivers = [member for member in members.get(net, [])
+                           if lef.pins.get(layout.masters.get(member[0]), {}).get(member[1]) == "OUTPUT"]
+                if len(drivers) != 1 or not layout.masters.get(drivers[0][0], "").startswith(TIE):
+                    report.fail("connections", f"used spare {name}: unlisted input {pin} is not on a tie net")
+            elif net is not None and len(members[net]) > 1:
+                report.fail("connections", f"used spare {name}: unlisted output {pin} drives {net}")
+    print(f"spare_coverage: {len(spares.used)} used spares, {len(listed)} listed pins checked in the DEF")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--map", required=True)
     parser.add_argument("--lef", action="append", help="LEF files (default: every LEF of the kit)")
+    parser.add_argument("--connections", help="an ECO's connection list, whose use rows must match the map's used rows")
+    parser.add_argument("--planned", action="store_true",
+                        help="the list is not applied yet: check the reach of the unused spares only")
     args = parser.parse_args()
 
     try:
@@ -288,6 +372,11 @@ def main():
         if not spares.points:
             raise InputError(f"no grid points in {args.map}")
         layout = Layout(args.def_file, lef)
+        connects = None
+        if spares.used and not args.connections:
+            raise InputError(f"{args.map} marks used spares, so give their --connections")
+        if args.connections:
+            uses, connects = read_connections(args.connections, spares)
     except InputError as error:
         print(f"spare_coverage: FAIL: {error}")
         return 1
@@ -296,8 +385,15 @@ def main():
     groups, centres = check_agreement(spares, layout, lef, report)
     check_grid(spares, groups, centres, layout, report)
     distance, kind = check_sites(spares, centres, layout, report)
+    if connects is not None and not args.planned:
+        try:
+            check_connections(spares, connects, args.def_file, layout, lef, report)
+        except InputError as error:
+            report.fail("connections", str(error))
 
     summary = f"{len(groups)} groups, {len(spares.cells)} cells, worst site distance {distance:.2f} um (kind {kind})"
+    if spares.used:
+        summary += f", {len(spares.used)} used" + (" (planned, connections not checked)" if args.planned else "")
     if report.count():
         report.print()
         print(f"spare_coverage: FAIL: {report.count()} violations, {summary}")

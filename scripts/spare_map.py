@@ -21,7 +21,7 @@ FLOP_INPUTS = ("CLK", "D", "SI", "SE")
 
 Cell = namedtuple("Cell", "name master kind group grid centre line")
 Leaf = namedtuple("Leaf", "group clock net distance arrival_ss arrival_ff line")
-SpareMap = namedtuple("SpareMap", "cells leaves points")
+SpareMap = namedtuple("SpareMap", "cells leaves points used")
 
 MICRONS = re.compile(r"-?\d+\.\d{3}$")
 NUMBER = re.compile(r"-?\d+(\.\d+)?$")
@@ -45,7 +45,7 @@ def numbered_lines(path, what):
 
 
 def read_spare_map(path):
-    cells, leaves, points = {}, [], {}
+    cells, leaves, points, used = {}, [], {}, {}
     for number, line in numbered_lines(path, "spare map"):
         text = line.rstrip("\n")
         if not text.strip() or text.startswith("#"):
@@ -59,6 +59,10 @@ def read_spare_map(path):
             cells[cell.name] = cell
         elif fields[0] == "leaf" and len(fields) == 7:
             leaves.append(parse_leaf(fields, where))
+        elif fields[0] == "used" and len(fields) == 3 and fields[1] and fields[2].strip():
+            if fields[1] in used:
+                raise InputError(f"{where}: {fields[1]} is marked used twice")
+            used[fields[1]] = fields[2].strip()
         elif fields[0] == "point" and len(fields) == 4:
             _, group, *numbers = fields
             if not group.isdigit() or not all(MICRONS.match(value) for value in numbers):
@@ -68,7 +72,10 @@ def read_spare_map(path):
             points[int(group)] = tuple(float(value) for value in numbers)
         else:
             raise InputError(f"{where}: unparsed line: {text.strip()}")
-    return SpareMap(cells, leaves, points)
+    for name in used:
+        if name not in cells:
+            raise InputError(f"{path}: used spare {name} has no cell row")
+    return SpareMap(cells, leaves, points, used)
 
 
 def parse_cell(fields, where):

@@ -381,7 +381,7 @@ eco2: $(ECO2_FINAL)/diaspore_spmm.gds $(ECO2_FINAL)/spare_map.tsv
 # rules that follow are made for each release in RELEASES, as views-1.1,
 # read_views-1.1, views_match-1.1, final_checks-1.1, crossing_slack-1.1,
 # ir_drop-1.1 and picture-1.1.
-RELEASES := 1.0 1.1 1.2
+RELEASES := 1.0 1.1 1.2 1.3
 
 # Release 1.0, built from the RTL
 # Its views' stamp leaves out the SDC script, as it did when 1.0 was signed
@@ -428,6 +428,29 @@ REFERENCE_1.2 := 1.0
 CROSSING_CHECK_1.2 := yes
 CHECK_ARGS_1.2 := --spare-map $(FINAL_1.2)/spare_map.tsv
 EXTRA_CHECKS_1.2 := $(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_1.2)/diaspore_spmm.def MAP=$(FINAL_1.2)/spare_map.tsv || status=1;
+
+# Release 1.3, ECO 2 in metal only on the final layout of 1.2
+FINAL_1.3 := $(ECO2_FINAL)
+DATABASE_1.3 := $(ECO2)/finish/diaspore_spmm.odb
+VIEWS_1.3 := $(ECO2)/views
+VIEW_SCRIPTS_1.3 := flow/views.tcl flow/views_sdc.tcl
+VIEW_COPIES_1.3 := spare_map.tsv masks.txt
+CHECKS_1.3 := $(ECO2)/checks
+IR_1.3 := $(ECO2)/ir
+CHAINS_1.3 := $(ECO1)/chains.txt
+TESTBENCH_1.3 := $(ECO2_SRC)/tb/diaspore_spmm_tb.sv
+SIGNOFF_CONFIG_1.3 := signoff/diaspore_spmm_eco2.toml
+PICTURE_1.3 := doc/images/diaspore_spmm_eco2.png
+REFERENCE_1.3 := 1.0
+CROSSING_CHECK_1.3 := yes
+CHECK_ARGS_1.3 := --spare-map $(FINAL_1.3)/spare_map.tsv
+EXTRA_CHECKS_1.3 := $(PYTHON) scripts/netlist_diff.py --old $(FINAL_1.2)/diaspore_spmm.v --new $(FINAL_1.3)/diaspore_spmm.v \
+        --expect $(ECO2)/route/changed_nets.txt || status=1; \
+    $(PYTHON) scripts/spare_coverage.py --def $(FINAL_1.3)/diaspore_spmm.def --map $(FINAL_1.3)/spare_map.tsv \
+        --connections eco/eco2/connections.tsv || status=1; \
+    $(MASK_DIFF) --old $(FINAL_1.2)/diaspore_spmm.gds --new $(FINAL_1.3)/diaspore_spmm.gds || status=1; \
+    $(MAKE) --no-print-directory mask_checks_bad OLD=$(FINAL_1.2)/diaspore_spmm.gds NEW=$(FINAL_1.3)/diaspore_spmm.gds || status=1; \
+    $(MAKE) --no-print-directory eco2_checks_bad || status=1;
 
 # Settings that a release may leave unset:
 #   VIEW_COPIES      files of the final folder handed off with the views
@@ -604,16 +627,25 @@ ir_drop-%: $$(IR_$$*)/workload.vcd $$(FINAL_$$*)/diaspore_spmm.def $$(FINAL_$$*)
 
 # The README's pictures of the final layouts
 # The picture of 1.2 has a red box around each spare group, drawn over a
-# picture of the die and its margin at 0.34 um a pixel.
+# picture of the die and its margin at 0.34 um a pixel. That of 1.3 shows
+# the west part at 0.14 um a pixel, with the used spares in yellow and the
+# changed wires in cyan.
 PICTURE_AREA := -2 -2 217.46 112.43
 PICTURE_RESOLUTION := 0.34
+PICTURE_AREA_1.2 := $(PICTURE_AREA)
+PICTURE_RESOLUTION_1.2 := $(PICTURE_RESOLUTION)
+PICTURE_MARKS_1.2 = -fill none -stroke '\#ff2020' -strokewidth 2 \
+    -draw "$$($(PYTHON) flow/mark_spares.py --map $(FINAL_1.2)/spare_map.tsv --area '$(PICTURE_AREA_1.2)' --resolution $(PICTURE_RESOLUTION_1.2))"
+PICTURE_AREA_1.3 := -2 -2 70 112.43
+PICTURE_RESOLUTION_1.3 := 0.14
+PICTURE_MARKS_1.3 = -draw "$$($(PYTHON) flow/mark_eco2.py --def $(FINAL_1.3)/diaspore_spmm.def --map $(FINAL_1.3)/spare_map.tsv \
+    --changed $(ECO2)/route/changed_nets.txt --area '$(PICTURE_AREA_1.3)' --resolution $(PICTURE_RESOLUTION_1.3))"
 
 picture-%: $$(FINAL_$$*)/diaspore_spmm.def
 	QT_QPA_PLATFORM=offscreen STAGE=final DEF=$< IMAGE_OUT=$(PICTURE_$*) \
-	    $(if $(filter spare_map.tsv,$(VIEW_COPIES_$*)),IMAGE_AREA="$(PICTURE_AREA)" IMAGE_RESOLUTION=$(PICTURE_RESOLUTION),IMAGE_WIDTH=640) \
+	    $(if $(PICTURE_AREA_$*),IMAGE_AREA="$(PICTURE_AREA_$*)" IMAGE_RESOLUTION=$(PICTURE_RESOLUTION_$*),IMAGE_WIDTH=640) \
 	    $(VIEWER) flow/image.tcl > $(FINAL_$*)/picture.log 2>&1 || { tail $(FINAL_$*)/picture.log; exit 1; }
-	$(if $(filter spare_map.tsv,$(VIEW_COPIES_$*)),convert $(PICTURE_$*) -fill none -stroke '#ff2020' -strokewidth 2 \
-	    -draw "$$($(PYTHON) flow/mark_spares.py --map $(FINAL_$*)/spare_map.tsv --area '$(PICTURE_AREA)' --resolution $(PICTURE_RESOLUTION))" $(PICTURE_$*))
+	$(if $(PICTURE_MARKS_$*),convert $(PICTURE_$*) $(PICTURE_MARKS_$*) $(PICTURE_$*))
 
 # Earlier names of the 1.0 and 1.1 targets
 .PHONY: final_checks ir_drop picture eco1_views eco1_read_views eco1_views_match eco1_final_checks
@@ -631,7 +663,8 @@ eco1_final_checks: final_checks-1.1
 # Sign-off
 # Each release in turn gets the whole run of its configuration, the
 # read-back of its views and its own checks, which cover what the run does
-# not measure. Every step runs even after a failure.
+# not measure, and then the proof of the loop adder's mutant runs. Every
+# step runs even after a failure.
 # SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
 
@@ -641,6 +674,7 @@ signoff: $(foreach release,$(RELEASES),$(FINAL_$(release))/diaspore_spmm.gds vie
 	    signoff run $(SIGNOFF_CONFIG_$(release)) $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory read_views-$(release) || status=1; \
 	    $(MAKE) --no-print-directory final_checks-$(release) || status=1;) \
+	$(MAKE) --no-print-directory loop_add_proof loop_add_proof_bad || status=1; \
 	exit $$status
 
 # Views on bad inputs
@@ -746,6 +780,34 @@ spare_checks_bad:
 	$(PYTHON) scripts/damage_spares.py --def $(DEF) --map $(MAP) --out $(SPARE_BAD)/kind --drop-kind interior:NAND2x1
 	$(call must_fail,spares_no_group,has no spare group,$(call SPARE_COVERAGE,$(SPARE_BAD)/group))
 	$(call must_fail,spares_no_nand2,has no NAND2x1 within,$(call SPARE_COVERAGE,$(SPARE_BAD)/kind))
+
+# The checks of 1.3 on bad inputs: the list held against the 1.2 layout,
+# in which nothing is connected yet, a west-column OR2x2 taken as well,
+# which leaves the west edge beyond reach of an unused one, and the
+# netlist of 1.2 in place of that of 1.3
+ECO2_BAD := build/checks/eco2_bad
+
+.PHONY: eco2_checks_bad
+eco2_checks_bad: $(FINAL_1.3)/spare_map.tsv $(FINAL_1.3)/diaspore_spmm.v
+	@mkdir -p $(ECO2_BAD)
+	cp $(FINAL_1.3)/spare_map.tsv $(ECO2_BAD)/spare_map.tsv
+	cp eco/eco2/connections.tsv $(ECO2_BAD)/connections.tsv
+	printf 'used\tspare_44_or2_0\ttaken by a bad input\n' >> $(ECO2_BAD)/spare_map.tsv
+	printf 'use\tspare_44_or2_0\ttaken by a bad input\n' >> $(ECO2_BAD)/connections.tsv
+	$(call must_fail,eco2_unconnected,the list says,$(PYTHON) scripts/spare_coverage.py --def $(FINAL_1.2)/diaspore_spmm.def --map $(FINAL_1.3)/spare_map.tsv --connections eco/eco2/connections.tsv)
+	$(call must_fail,eco2_west_or2,from the nearest OR2x2,$(PYTHON) scripts/spare_coverage.py --def $(FINAL_1.3)/diaspore_spmm.def --map $(ECO2_BAD)/spare_map.tsv --connections $(ECO2_BAD)/connections.tsv --planned)
+	$(call must_fail,eco2_netlist_unchanged,0 nets differ,$(PYTHON) scripts/netlist_diff.py --old $(FINAL_1.2)/diaspore_spmm.v --new $(FINAL_1.2)/diaspore_spmm.v --expect $(ECO2)/route/changed_nets.txt)
+
+# The loop adder's flush bound, the survivor of the third mutant draw
+# (exp_result < 0), proved equal at the accumulator's outputs. A bound of
+# 2 also flushes results with exponent 1, which changes the sums.
+.PHONY: loop_add_proof loop_add_proof_bad
+loop_add_proof: eco1_src
+	tests/formal/loop_add_proof.sh --rtl build/eco1/src/rtl --work build/formal/loop_add
+
+loop_add_proof_bad: eco1_src
+	@mkdir -p build/checks
+	$(call must_fail,loop_add_bound_2,relation is not kept,tests/formal/loop_add_proof.sh --rtl build/eco1/src/rtl --bound 2 --work build/formal/loop_add_bad)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PD)

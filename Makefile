@@ -375,6 +375,20 @@ $(ECO2_FINAL)/diaspore_spmm.gds: $(ECO2_FINAL)/gds_inputs.sha | $(ECO2_FINAL)/di
 .PHONY: eco2
 eco2: $(ECO2_FINAL)/diaspore_spmm.gds $(ECO2_FINAL)/spare_map.tsv
 
+# Slack into the rewired flops on the final layouts of 1.2 and 1.3, one
+# corner per session
+.PHONY: eco2_paths
+eco2_paths: $(ECO2)/finish/diaspore_spmm.odb
+	@mkdir -p $(ECO2)/checks
+	@for release in 1.2 1.3; do for corner in SS FF; do \
+	    database=$$(test $$release = 1.2 && echo $(DATABASE_1.2) || echo $(DATABASE_1.3)); \
+	    final=$$(test $$release = 1.2 && echo $(FINAL_1.2) || echo $(FINAL_1.3)); \
+	    CORNER=$$corner ODB=$$database SPEF=$$final/diaspore_spmm_$$(echo $$corner | tr A-Z a-z).spef \
+	        OUT=$(ECO2)/checks/paths_$${release}_$$corner.txt $(PNR) scripts/eco2_paths.tcl \
+	        > $(ECO2)/checks/paths_$${release}_$$corner.log 2>&1 || { tail -5 $(ECO2)/checks/paths_$${release}_$$corner.log; exit 1; }; \
+	    sed "s/^/$$release /" $(ECO2)/checks/paths_$${release}_$$corner.txt; \
+	done; done
+
 # Releases
 # Each release is a final layout with its own views, own checks, IR drop
 # and picture. The settings below name its folders and inputs, and the

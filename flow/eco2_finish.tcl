@@ -102,19 +102,3 @@ foreach scene {func_ss func_ff shift_ss shift_ff} {
 report_clock_skew -scenes func_ss
 report_clock_skew -scenes func_ff
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# Paths into the flops that ECO 2 rewired
-set file [open $final/eco2_paths.txt w]
-foreach flop {u_cfg_regs.ctrl_q[0]$_DFF_P_ u_cfg_regs.ctrl_q[1]$_DFF_P_ u_cfg_regs.ctrl_q[2]$_DFF_P_ u_cfg_regs.irq_q$_DFF_P_} {
-    set pin [get_pins [string map {[ \\[ ] \\]} $flop]/D]
-    foreach scene {func_ss func_ff shift_ss shift_ff} {
-        foreach delay {max min} {
-            set path [lindex [find_timing_paths -scenes $scene -to $pin -path_delay $delay] 0]
-            set slack [get_property $path slack]
-            set start [get_full_name [get_property $path startpoint]]
-            puts $file [join [list $flop $scene [expr {$delay eq "max" ? "setup" : "hold"}] $slack $start] \t]
-            puts "eco2_finish: $flop $scene [expr {$delay eq "max" ? "setup" : "hold"}] $slack ps from $start"
-        }
-    }
-}
-close $file

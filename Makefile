@@ -186,7 +186,7 @@ $(ECO2_SRC)/applied: $(ECO2_SRC)/inputs.sha
 $(ECO2_SRC)/tb/diaspore_spmm_tb.sv: $(ECO2_SRC)/applied
 	@test -s $@
 
-.PHONY: eco2_src eco2_synth
+.PHONY: eco2_src eco2_synth ci_eco2_function
 eco2_src: $(ECO2_SRC)/applied
 
 ECO2_RTL = $(ECO2_SRC)/rtl/diaspore_pkg.sv $$(ls $(ECO2_SRC)/rtl/*.sv | grep -v /diaspore_pkg.sv)
@@ -366,6 +366,11 @@ $(ECO2_FINAL)/spare_map.tsv: $(SPARES_FINAL)/spare_map.tsv eco/eco2/connections.
 	  grep -v '^# Spare map of release' $(SPARES_FINAL)/spare_map.tsv; \
 	  awk -F'\t' '$$1 == "use" { print "used\t" $$2 "\t" $$3 }' eco/eco2/connections.tsv; } > $@
 
+# The layers in which the GDS of 1.3 differs from that of 1.2, which are
+# the masks that the change needs. Only signal metals and vias may differ.
+$(ECO2_FINAL)/masks.tsv: $(ECO2_FINAL)/diaspore_spmm.gds $(SPARES_FINAL)/diaspore_spmm.gds scripts/mask_diff.py
+	$(MASK_REAL_DIFF) $(SPARES_FINAL)/diaspore_spmm.gds $(ECO2_FINAL)/diaspore_spmm.gds --list $@
+
 $(ECO2_FINAL)/gds_inputs.sha: flow/merge_gds.py $(ECO2)/finish/inputs.sha FORCE
 	$(update_stamp)
 
@@ -448,7 +453,7 @@ FINAL_1.3 := $(ECO2_FINAL)
 DATABASE_1.3 := $(ECO2)/finish/diaspore_spmm.odb
 VIEWS_1.3 := $(ECO2)/views
 VIEW_SCRIPTS_1.3 := flow/views.tcl flow/views_sdc.tcl
-VIEW_COPIES_1.3 := spare_map.tsv masks.txt
+VIEW_COPIES_1.3 := spare_map.tsv masks.tsv
 CHECKS_1.3 := $(ECO2)/checks
 IR_1.3 := $(ECO2)/ir
 CHAINS_1.3 := $(ECO1)/chains.txt
@@ -462,7 +467,7 @@ EXTRA_CHECKS_1.3 := $(PYTHON) scripts/netlist_diff.py --old $(FINAL_1.2)/diaspor
         --expect $(ECO2)/route/changed_nets.txt || status=1; \
     $(PYTHON) scripts/spare_coverage.py --def $(FINAL_1.3)/diaspore_spmm.def --map $(FINAL_1.3)/spare_map.tsv \
         --connections eco/eco2/connections.tsv || status=1; \
-    $(MASK_DIFF) --old $(FINAL_1.2)/diaspore_spmm.gds --new $(FINAL_1.3)/diaspore_spmm.gds || status=1; \
+    $(MAKE) --no-print-directory $(FINAL_1.3)/masks.tsv && cat $(FINAL_1.3)/masks.tsv || status=1; \
     $(MAKE) --no-print-directory mask_checks_bad OLD=$(FINAL_1.2)/diaspore_spmm.gds NEW=$(FINAL_1.3)/diaspore_spmm.gds || status=1; \
     $(MAKE) --no-print-directory eco2_checks_bad || status=1;
 
@@ -719,7 +724,7 @@ eco1_views_match_bad: views-1.1 views-1.0
 # Function checks on the RTL, the flow through placement with its own
 # checks, equivalence of the placed netlist, and the early sign-off on the
 # placed DEF. Each own check is also run on a bad input and must fail there.
-ci: model_tests check_scripts ci_function ci_eco1_function place check_sdc check_floorplan check_floorplan_bad equiv ci_early
+ci: model_tests check_scripts check_mask_diff ci_function ci_eco2_function place check_sdc check_floorplan check_floorplan_bad equiv ci_early
 	@echo "ci: all steps passed"
 
 model_tests:
@@ -728,9 +733,15 @@ model_tests:
 ci_function:
 	signoff run signoff/diaspore_spmm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
-# The patched RTL and testbench of ECO 1
+# The patched RTL and testbench of ECO 1 and of ECO 2
+# CI runs those of 1.3 only, to stay near 20 minutes. The RTL and bench of
+# 1.1 are released and their patches locked, and their bench, coverage and
+# mutants run in the whole sign-off of 1.1 and 1.2 in make signoff.
 ci_eco1_function: eco1_src
 	signoff run signoff/diaspore_spmm_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-eco1-function
+
+ci_eco2_function: eco2_src
+	signoff run signoff/diaspore_spmm_eco2.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-eco2-function
 
 # The floorplan check must fail when two south pins trade places. Spare
 # groups added to copies of the placed DEF pass with their map, and fail
@@ -778,6 +789,63 @@ check_scripts:
 	$(PYTHON) $(CHECKS)/spare_layout.py --out build/checks/spares
 	@$(MAKE) --no-print-directory spare_checks_bad DEF=build/checks/spares/spare_layout.def MAP=build/checks/spares/spare_map.tsv
 	@echo "check_scripts: every check passed its good input and failed its bad one"
+
+# Mask comparison of a metal-only change
+# On a small layout of kit cells, a copy with a wire added on M2 must pass,
+# and copies with a cell moved, a spare swapped to SLVT, a filler swapped,
+# a wire on M8, an unknown layer, an empty top cell or no file must fail
+# for the reason named.
+MASK_DIFF = $(PYTHON) scripts/mask_diff.py
+MASK_LAYOUT = $(PYTHON) $(CHECKS)/mask_layout.py
+MASK_SMALL := build/checks/mask_small
+comma := ,
+
+.PHONY: check_mask_diff
+check_mask_diff:
+	@mkdir -p $(MASK_SMALL) build/checks
+	$(MASK_LAYOUT) --out $(MASK_SMALL)/base.gds
+	$(MASK_LAYOUT) --out $(MASK_SMALL)/wire.gds --add-wire M2 --near spare_0_nand2_0
+	$(MASK_LAYOUT) --out $(MASK_SMALL)/moved.gds --move spare_0_inv0
+	$(MASK_LAYOUT) --out $(MASK_SMALL)/slvt.gds --swap-vt spare_0_inv0 SL
+	$(MASK_LAYOUT) --out $(MASK_SMALL)/fill.gds --swap-cell FILLER_2_0 TAPCELL_ASAP7_75t_R
+	$(MASK_LAYOUT) --out $(MASK_SMALL)/power.gds --add-wire M8
+	$(MASK_LAYOUT) --out $(MASK_SMALL)/marker.gds --add-shape 31/0
+	$(MASK_LAYOUT) --out $(MASK_SMALL)/empty.gds --empty
+	$(MASK_DIFF) $(MASK_SMALL)/base.gds $(MASK_SMALL)/base.gds
+	$(MASK_DIFF) $(MASK_SMALL)/base.gds $(MASK_SMALL)/wire.gds --list $(MASK_SMALL)/wire.tsv
+	@awk -F'\t' '$$1 == "M2 drawing" && $$2 == "20/0" && $$3 == "metal" { found = 1 } END { exit !found }' $(MASK_SMALL)/wire.tsv || { echo "mask_wire: M2 is not in the list"; exit 1; }
+	$(call must_fail,mask_moved,base layers differ: .*BOUNDARY drawing 100/0,$(MASK_DIFF) $(MASK_SMALL)/base.gds $(MASK_SMALL)/moved.gds)
+	$(call must_fail,mask_slvt,base layers differ: SLVT drawing 97/0$(comma) LVT drawing 98/0$$,$(MASK_DIFF) $(MASK_SMALL)/base.gds $(MASK_SMALL)/slvt.gds)
+	$(call must_fail,mask_fill,base layers differ: .*Active drawing 11/0,$(MASK_DIFF) $(MASK_SMALL)/base.gds $(MASK_SMALL)/fill.gds)
+	$(call must_fail,mask_power,base layers differ: M8 drawing 80/0$$,$(MASK_DIFF) $(MASK_SMALL)/base.gds $(MASK_SMALL)/power.gds)
+	$(call must_fail,mask_marker,not in the layer map: 31/0,$(MASK_DIFF) $(MASK_SMALL)/base.gds $(MASK_SMALL)/marker.gds)
+	$(call must_fail,mask_empty,top cell mask_small of .* is empty,$(MASK_DIFF) $(MASK_SMALL)/base.gds $(MASK_SMALL)/empty.gds)
+	$(call must_fail,mask_missing,no such file,$(MASK_DIFF) $(MASK_SMALL)/base.gds $(MASK_SMALL)/absent.gds)
+	@echo "check_mask_diff: the metal-only copy passed and every other copy failed"
+
+# Copies of a real metal-only GDS (NEW=) held against its start (OLD=):
+# one with a spare moved and one with it swapped to SLVT, compared side by
+# side, must both fail. The GDS merge writes the DEF's placement blockages
+# on 31/0, a number that the DEF reader picks and the kit's layer map does
+# not have, so it is named here and compared as a base layer.
+MASK_REAL := build/checks/mask_real
+MASK_SPARE ?= spare_40_inv0
+MASK_REAL_DIFF = $(MASK_DIFF) --layer PLACEMENT_BLK=31/0
+
+.PHONY: mask_checks_bad
+mask_checks_bad:
+	@test -n "$(OLD)" -a -n "$(NEW)" || { echo "mask_checks_bad: give OLD= and NEW="; exit 1; }
+	@mkdir -p $(MASK_REAL) build/checks
+	$(MASK_LAYOUT) --from $(NEW) --out $(MASK_REAL)/moved.gds --move $(MASK_SPARE)
+	$(MASK_LAYOUT) --from $(NEW) --out $(MASK_REAL)/slvt.gds --swap-vt $(MASK_SPARE) SL
+	@$(MAKE) --no-print-directory -j 2 mask_real_moved mask_real_slvt OLD=$(OLD)
+
+.PHONY: mask_real_moved mask_real_slvt
+mask_real_moved:
+	$(call must_fail,mask_real_moved,base layers differ: .*BOUNDARY drawing 100/0,$(MASK_REAL_DIFF) $(OLD) $(MASK_REAL)/moved.gds)
+
+mask_real_slvt:
+	$(call must_fail,mask_real_slvt,base layers differ: SLVT drawing 97/0$(comma) LVT drawing 98/0$$,$(MASK_REAL_DIFF) $(OLD) $(MASK_REAL)/slvt.gds)
 
 # Spare coverage of a layout DEF and its spare map (DEF=, MAP=), then of
 # copies without an interior group and without one kind of a group, which

@@ -424,9 +424,10 @@ Registers
    * - 0x004
      - CTRL
      - RW
-     - 0 (cfg)
+     - 0x7 (cfg)
      - [0] irq enable for load done, [1] irq enable for pass done,
-       [2] irq enable for non-finite result (1.1).
+       [2] irq enable for non-finite result (1.1). Resets to 0x7 from
+       release 1.3.
    * - 0x008
      - STATUS
      - RO
@@ -438,7 +439,8 @@ Registers
      - W1C
      - 0 (cfg)
      - [0] load done, [1] pass done, [2] non-finite result (1.1). Writing 1
-       clears a bit, in a write with wstrb[0] set.
+       clears a bit, in a write with wstrb[0] set. Such a write also holds
+       irq low for one cfg cycle, whatever its data (1.3).
    * - 0x010
      - PASS_CHUNKS
      - RW
@@ -490,7 +492,9 @@ Registers
 Registers marked (cfg) are cleared by cfg_rst_n and those marked (core) by
 core_rst_n. Addresses 0x034 to 0xFFC are outside the map. Release 1.0 has no
 NONFINITE_ROW, and its map ends at 0x02C: there 0x030 reads 0 with DECERR,
-CTRL[2] reads 0 and ignores writes, and IRQ_STATUS[2] is never set.
+CTRL[2] reads 0 and ignores writes, and IRQ_STATUS[2] is never set. Before
+release 1.3, CTRL resets to 0, so no interrupt is enabled until software
+writes CTRL.
 
 STATUS bits
 -----------
@@ -524,9 +528,62 @@ with PASS_CHUNKS = 0 and LOAD_ROWS = 0 is taken and does nothing.
 
 IRQ_STATUS load done is set when a load's last row is written. Pass done is set
 when a pass's end (its token, or the next pass's first chunk that closes it)
-leaves the result register. A load-only descriptor sets no pass done. irq is a
-register that is high from the cycle after any bit of IRQ_STATUS is 1 with its
-enable in CTRL set, and low from the cycle after there is none.
+leaves the result register. A load-only descriptor sets no pass done.
+
+irq is a register on cfg_clk, cleared by the cfg reset. At each cfg_clk edge
+out of reset it takes 1 when a bit of IRQ_STATUS is 1 with its enable in CTRL
+set, as both stand before the edge, except at an edge that takes a write to
+IRQ_STATUS with wstrb[0] set. There it takes 0, whatever the data. So irq is
+high from the cfg cycle after an enabled bit is set, is low in the cfg cycle
+after every such write, and from the cycle after that follows the bits again.
+A write to IRQ_STATUS with wstrb[0] clear changes neither IRQ_STATUS nor irq.
+
+The drop is there for the chip's interrupt collector, which takes a rising
+edge of irq. Release 1.1 has no drop, and irq is simply high while an enabled
+bit is set. There, a W1C that clears one bit while another enabled bit stays
+set leaves irq high, and the collector sees no new edge for the bit that
+remains. In release 1.3 every W1C gives one, so software can clear just the
+bits it has handled. For example, with CTRL = 0x7 and load done and pass done
+both set, software writes 0x1 to IRQ_STATUS, and its awready cycle ends at
+cfg_clk edge E. IRQ_STATUS reads 0x2 from the cycle after E, irq is low in that
+cycle and high again from the next cfg_clk edge.
+
+Load done and pass done
+-----------------------
+
+Each of the two events is a pulse of one core cycle, which crosses to cfg_clk
+as a toggle. The exact rules, in core cycles (n is the cycle of the pulse, and
+the edge that ends it is edge n+1):
+
+* **Pulse.** Load done is high in cycle n when the fill beat of the load's last
+  row was accepted in cycle n-1, because the row is written one cycle after its
+  acceptance. Pass done is high in cycle n when the last beat of the pass end
+  is on the result port in cycle n.
+* **Toggle.** A core register (one per event) flips at edge n+1. It never flips
+  at two edges in a row: a pulse that comes in the cycle right after a flip
+  waits for the next edge, and a count holds up to three waiting pulses. So
+  the cfg side, which samples every other core edge, sees every flip. A core
+  reset clears the toggle and the waiting pulses.
+* **cfg side.** The cfg side keeps its own copy of each toggle, taken at every
+  cfg_clk edge. At a cfg_clk edge at which the toggle differs from the copy,
+  cfg_rst_q is 0 and core in reset is 0, the edge sets the IRQ_STATUS bit. The
+  toggle is read over the timed 1.0 ns crossing, like the counters, and there
+  is no synchronizer, because the clocks are phase aligned.
+
+A toggle that flips at edge n+1 therefore sets its bit at the first cfg_clk
+edge after edge n+1, which is edge n+2 or n+3. The bit reads 1 from the cfg
+cycle after that edge, and irq follows one cfg cycle later when the bit is
+enabled and that next edge takes no W1C. Which of n+2 and n+3 it is depends
+only on the phase of cycle n against cfg_clk, so each event has exactly one
+possible cycle. The testbench models the toggles and the copies cycle by cycle
+and accepts that cycle only, for IRQ_STATUS and for irq alike.
+
+For example, with cfg edges on the even core edges, the last fill row of a
+load is accepted in cycle 20 and load done is high in cycle 21. The toggle
+flips at edge 22 and IRQ_STATUS[0] is set at edge 24. A read whose arready
+cycle ends at edge 26 returns it, and with CTRL[0] set irq is high from edge 26.
+A pass end whose last beat is on the port in cycle 21 sets IRQ_STATUS[1] at
+the same edge 24.
 
 Non-finite results
 ------------------
@@ -570,7 +627,8 @@ edge n+1):
 
 A beat in cycle n is therefore taken at the first cfg_clk edge after edge
 n+1, which is edge n+2 or n+3. IRQ_STATUS[2] reads 1 from the cfg cycle after
-that edge, and irq follows one cfg cycle later when CTRL[2] is set. For
+that edge, and irq follows one cfg cycle later when CTRL[2] is set and that
+next edge takes no W1C. For
 example, with cfg edges on the even core edges, a NaN beat at row 42 in core
 cycle 9 sets pending at edge 10 and is taken at edge 12. The core sees the
 toggle change in cycle 12 and clears pending at edge 13.
@@ -612,8 +670,27 @@ When requests meet
      - The value as it stands at the cfg_clk edge that ends the arready cycle.
    * - Read and write of one address accepted in the same cycle
      - The read returns the value from before the write.
-   * - W1C of an IRQ_STATUS bit in the cycle its event sets it
-     - The bit stays set.
+   * - W1C of an IRQ_STATUS bit at the edge at which its event sets it
+     - The bit stays set, because the new event wins. irq is low in the next
+       cfg cycle, like after any W1C, and high again from the cycle after when
+       the bit is enabled, so the collector sees a new rising edge.
+   * - W1C while the only enabled bit is set
+     - irq is low for one cfg cycle. When the write leaves that bit set (data
+       0, or only other bits), irq is high again from the next edge, which is
+       a new rising edge, and when it clears the bit irq stays low. Bits that
+       are set but not enabled make no difference.
+   * - Write to IRQ_STATUS with wstrb[0] clear
+     - IRQ_STATUS and irq do not change, and irq does not drop. OKAY.
+   * - W1C presented during a cfg reset
+     - Not accepted, because awready is low, and no response follows. irq is
+       low from the second cycle of the reset and stays low, since the reset
+       clears IRQ_STATUS.
+   * - W1C accepted at the earliest cycle after a cfg reset, which is the
+       second, since awready is low in the first
+     - It acts as at any other time. A load done or pass done set at the edge
+       that ends the first cycle is cleared by it if its data says so, and
+       otherwise irq rises at the edge after the one-cycle drop. One set at
+       the W1C's own edge stays set.
    * - W1C of IRQ_STATUS[2] at the cfg_clk edge that takes a non-finite event
      - The bit stays set, and NONFINITE_ROW takes the row of the event taken
        at that edge.
@@ -674,9 +751,10 @@ The two resets can overlap in any way and be released in either order.
        keep their values. A non-finite event that is pending in the core and
        not yet taken is lost.
    * - cfg alone
-     - CTRL, IRQ_STATUS, NONFINITE_ROW and the staging registers clear, irq
-       goes low, and every AXI ready and valid output is low. A transaction in
-       progress is dropped without a response.
+     - IRQ_STATUS, NONFINITE_ROW and the staging registers clear, CTRL
+       returns to 0x7 (0 before release 1.3), irq goes low, and every AXI
+       ready and valid output is low. A transaction in progress is dropped
+       without a response.
      - The core keeps streaming its pass and keeps its pending descriptor. A
        COMMIT that takes effect at the edge that first samples cfg_rst_n low
        may or may not be taken, and its response is lost. It is never taken
@@ -701,5 +779,9 @@ STATUS shows the core out of reset. A COMMIT that takes effect at a cfg_clk
 edge where core in reset is 0 is taken normally.
 
 After a cfg reset, an AXI request presented in the first cycle after the reset
-is accepted in the next cycle, as at any other time. A read of CTRL,
-IRQ_STATUS or a staging register then returns 0.
+is accepted in the next cycle, as at any other time. awready and arready are
+low in the first cycle, so the second is the earliest in which a request can
+be accepted. A read of CTRL then returns 0x7 (0 before release 1.3), and a read
+of IRQ_STATUS or a staging register returns 0. With CTRL at 0x7, a load done,
+pass done or non-finite event after the reset raises irq even if software has
+not written CTRL.

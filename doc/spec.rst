@@ -416,7 +416,8 @@ and COMMIT is refused. Toggles from the core are resynchronised without an
 event, so a load done or pass done in flight is lost.
 
 A cfg reset alone clears the registers, the AXI state and IRQ_STATUS, and irq
-goes low. The core keeps streaming its current pass and keeps any pending
+goes low. From release 1.3, CTRL instead resets to 0x7, with every interrupt
+enabled. The core keeps streaming its current pass and keeps any pending
 descriptor. The core side copies the cfg toggles without an event, so a commit
 that is on its way at the reset may be lost. The pending flag that software
 reads still shows a descriptor held by the core.
@@ -745,3 +746,58 @@ The spare flops stay out of the scan chains. The floorplan and scan check
 and the scan flush read the spare map: an unchained flop passes only as a
 spare with CLK, D, SI and SE on tie nets and its output open, or as a flop
 that an ECO lists as unscanned with its reason.
+
+
+ECO 2: interrupt re-arm and enables at reset (release 1.3)
+==========================================================
+
+Release 1.3 changes two things in the interrupt logic of 1.1. Everything
+else, the non-finite flag included, works as in 1.1.
+
+* **CTRL resets to 0x7.** A cfg reset sets all three interrupt enables, so
+  boot software that never writes CTRL still gets load done, pass done and
+  non-finite interrupts. Writes to CTRL work as before.
+* **irq re-arms on a write to IRQ_STATUS.** The chip's interrupt collector
+  takes a rising edge of irq. Under the level rule of 1.1, a W1C that clears
+  one bit while another enabled bit stays set leaves irq high, and the
+  collector sees nothing for the bit that remains. In 1.3 irq is low in the
+  cfg cycle after every accepted write to IRQ_STATUS with wstrb[0] set,
+  whatever its data, and follows the rule of 1.1 again from the cycle after
+  that. A write with wstrb[0] clear changes neither IRQ_STATUS nor irq.
+
+The interface document gives the exact rule, the timing of each event from
+the core to irq, the reset values and the cases where a W1C meets an event or
+a reset. In the RTL the irq register takes ``|(IRQ_STATUS & CTRL)`` and not
+the W1C strobe of its edge, and the cfg reset still clears it. The three CTRL
+flops keep their clock gate, which the reset already opens, and take 1
+instead of 0. No port, register address or field changes. The RTL and
+testbench changes are the patches ``eco/eco2/rtl.patch`` and
+``eco/eco2/tb.patch``, which ``make eco2_src`` applies after those of ECO 1
+to copies under ``build/eco2/src``.
+
+Testbench
+---------
+
+The bench's cycle model of the interrupt logic follows the new rule: it
+holds irq low in the cfg cycle after each write to IRQ_STATUS with wstrb[0]
+set and resets CTRL to 0x7, and it judges irq in every cfg cycle of every
+run and every read of CTRL. After every cfg reset, power-up included, the
+first accepted read must be of CTRL and must return 0x7. Directed tests
+cover the new rows of the interface's table of requests that meet:
+
+* a W1C of pass done swept across the edge that sets it, with pass done
+  enabled alone and with load done also set and enabled (axi run),
+* W1Cs with data 0, with data for other bits and with wstrb[0] clear while
+  load done is the only enabled bit that is set, with pass done set and
+  disabled in the later steps (axi run),
+* a W1C offered only during a cfg reset of minimum length (four cfg cycles),
+  alone in the reset_cfg run and with a core reset in the reset_both run,
+* a W1C held through a cfg reset of minimum length and accepted in the second
+  cycle after it, with load done set at the last edge of the reset, the first
+  edge after it, the W1C's edge and the edge after that, from both core
+  phases (reset_cfg run).
+
+In the reset_cfg run the random case keeps streaming after its cfg resets
+with CTRL at its reset value, and a handler answers each rise of irq with a
+W1C of random bits and strobes. The reset_both run streams after both resets
+without writing CTRL.

@@ -23,6 +23,13 @@ release 1.2, with its paragraph on later metal-only ECOs, before the spare
 stage and its checks were written. Each fix is in the spare stage, its
 checks or the integration notes.
 
+Findings F1 to F3 are faults found in the plan of ECO 2 (the interrupt
+defaults and re-arm of release 1.3, made in metal only on the layout of
+1.2) before its RTL, bench and scripts were written. The same reading
+worked the two changes through re-arm around W1C and events, the CTRL
+default with the enabled clock gate in reset, the new AXI paths at SS and
+FF and the frozen keep list, and found them sound there.
+
 The last column names the testbench run (``+test=NAME``) or flow run that
 covers each case. Their results are kept in the run table, not here.
 
@@ -333,3 +340,48 @@ covers each case. Their results are kept in the run table, not here.
      - The spare coverage check fails on a copy with an interior group
        removed and on one with a kind missing from a group, on a generated
        layout in CI and on the 1.2 layout in ``make signoff``.
+   * - F1
+     - A used spare is gone for the next fix, so on 1.3 the rule that every
+       grid point has every kind within 5 um fails for each group that
+       gives up a kind it holds once. Taking the OR2x2 of a west-column
+       group, about 9.6 um from the edge, leaves the west-edge sites level
+       with it about 27 um from the next OR2x2. Counting used spares instead
+       passes and promises cells that are gone.
+     - medium
+     - On 1.3 the coverage check holds every spare of the map in its place,
+       every used spare connected as ``eco/eco2/connections.tsv`` lists it
+       (its other inputs on tie nets, its other outputs open), and the
+       unused spares of each kind within 25 um of every row site. A group
+       keeps the 5 um rule for the kinds it still has. The plan takes kinds
+       that a group holds once from interior columns only, and at most one
+       of each pair from a west-column group, and the stage runs the check
+       on its candidate list before it connects anything.
+     - ``make eco2`` (the check on the candidate list) and ``make
+       final_checks-1.3`` (the check on the 1.3 layout, and a copy that
+       also takes the OR2x2 of group 44, which fails at 28.43 um from the
+       west edge). The worst reach per kind is in ``runs/eco2.rst``.
+   * - F2
+     - A new row for a W1C "accepted in the last cycle of a cfg reset or the
+       first after it" cannot occur: awready is low during the reset and in
+       the first cycle after it. The real boundary, accepted in the second
+       cycle with irq low in the third, was left open.
+     - low
+     - Two rows: a W1C presented during the reset is not accepted, gets no
+       response and irq stays low, and a W1C accepted at the earliest cycle,
+       the second after the reset, behaves as at any other time.
+     - Directed bench tests of both rows at the reset's minimum length, in
+       the 1.3 bench (``eco/eco2/tb.patch``).
+   * - F3
+     - A mask script that fails only when a layer below M1 differs misses
+       the Vt implant, SDT, boundary and SRAM Vt layers, whose GDS numbers
+       lie above M1's in this kit. A spare swapped from LVT to SLVT changes
+       only those layers. Changes on M8, M9, V7 or V8 of the supply grid are
+       not caught either.
+     - low
+     - The script keeps a list of the layers that may differ, M1 to M7 and
+       V1 to V6 in every purpose, and every other layer must be equal. It
+       is also run on a copy with a spare swapped to SLVT.
+     - The mask script on the 1.3 GDS against 1.2, and on copies with one
+       cell moved and with one spare swapped to SLVT, which must fail, in
+       ``make final_checks-1.3``. CI runs the same cases on a small
+       generated layout.

@@ -274,6 +274,65 @@ crossing-slack and FF hold checks, and has its own sign-off configuration
 with a frozen table that keeps base_layers, ports, pins, pin_order and
 outline.
 
+Release 1.3 in metal only
+=========================
+
+Release 1.3 is the first fix made with the spares. Its two interrupt
+changes (CTRL resets to 0x7, and irq drops for a cycle after each write to
+IRQ_STATUS) come from ``make eco2`` on the final layout of 1.2, and every
+cell and fill cell, and so every base layer, is that of 1.2.
+
+The plan script reads the 1.2 netlist and proves with a SAT solver which
+nets carry the functions that the change needs. The registered cfg reset is
+on four nets of its buffer tree, and the write strobe of IRQ_STATUS on one
+net that synthesis had kept. Each CTRL bit then takes OR(old D, reset) and
+irq takes AND(old D, NOT strobe), and both forms are proved against the
+synthesized netlist of the 1.3 RTL before any spare is picked. Only the
+flop's own D pin moves to the new gate, because the old D net of a CTRL bit
+also feeds the staging registers of the same data bit.
+
+The gates are built from one group each, from the kinds that come in pairs:
+a NOR2x1 and an INVx2 for each OR, and an INVx2 and a NOR2x1 for the
+AND-NOT. Groups 44, 37, 52 and 22 of the west column give one of each, so
+every group keeps at least one of every kind, and the unused spares of
+each kind still reach every row site within 25 um (worst 21.41 um, INVx2
+and OR2x2 at the west edge). The list of pin connections is
+``eco/eco2/connections.tsv``, and the spare map of 1.3 marks the eight
+used spares with their function.
+
+The 21 changed nets are routed whole in a session read from the 1.2 DEF,
+with every other net held as special wiring. They are the four old D nets,
+the reset leaf and the strobe net that gain a spare input, the seven tie
+nets that lose one and the eight new nets. Every clock wire near them on
+M2 to M4 gets a keep-out four tracks wide, cut back only within 0.3 um of a
+changed pin, so that the pins stay reachable. The new wires pass a clock
+wire only there, in 51 places.
+
+Spare capacity left after 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Used in 1.3
+     - Unused
+     - Worst row site to an unused one (um)
+   * - INVx2
+     - 4
+     - 116
+     - 21.41
+   * - NOR2x1
+     - 4
+     - 116
+     - 21.03
+   * - Every other kind
+     - 0
+     - as in 1.2
+     - as in 1.2, at most 21.41
+
+Spare flops and clock gates are untouched, so the clock rules above have
+not yet been tried on a real fix.
+
 Port timing
 ===========
 

@@ -2,6 +2,54 @@
 Diaspore-SpMM release notes
 ===========================
 
+Release 1.3
+===========
+
+Release 1.3 changes two things in the interrupt logic. CTRL now resets to
+0x7, so boot software that never writes CTRL still gets load done, pass
+done and non-finite interrupts. And irq is low in the cfg cycle after every
+accepted write to IRQ_STATUS with wstrb[0] set, whatever its data, and
+follows the enabled bits again from the cycle after. The chip's interrupt
+collector takes rising edges, and with the level rule of 1.1 a W1C that
+cleared one bit while another enabled bit stayed set gave no new edge. The
+interface document gives the new rows of the table of requests that meet
+and the cycle of every IRQ_STATUS bit.
+
+The change is ECO 2, made in the metal and via layers only on the final
+layout of 1.2, so the base-layer masks of 1.2 are kept. Eight spare gates
+of four spare groups at the west edge (a NOR2x1 and an INVx2 from each)
+build the new next state of the three CTRL flops and of the irq flop, and
+21 nets are routed. The RTL and testbench changes are the patches in
+``eco/eco2``, applied on top of those of ``eco/eco1``, and ``make eco2``
+runs the stage on the 1.2 layout, whose scripts are unchanged.
+
+What 1.3 changes for the chip
+-----------------------------
+
+* CTRL reads 0x7 after a cfg reset, and irq drops for one cfg cycle after
+  each W1C. Software that wrote CTRL at boot and cleared IRQ_STATUS bit by
+  bit sees no other difference.
+* Masks: M2 to M7 and V1 to V6 change (12 masks). M1, every front-end and
+  implant layer, and M8, M9, V7 and V8 of the supply grid are those of 1.2.
+  The list is ``masks.tsv`` among the views. M5 to M7 change because the
+  rerouted old D nets had wiring there.
+* Ports, pin shapes, pin order, outline and LEF are those of 1.0, byte for
+  byte, and the Liberty models have 1.0's ports.
+* The spare map marks the eight used spares. Every kind still has an
+  unused spare within 25 um of every row site.
+* Setup at SS and hold at FF are those of 1.2 (+42.0 ps and +3.809 ps).
+
+Sign-off verdict of 1.3
+-----------------------
+
+The configuration ``signoff/diaspore_spmm_eco2.toml`` takes the same locked
+limits, the patched RTL and testbench of 1.3 and the synthesized netlist of
+that RTL, and freezes ports, pins, pin order, outline, base layers and the
+clock trees of 1.2. Its goals are no cell added, moved, resized or removed,
+and no more rerouted nets than the 21 whose connections differ between the
+netlists of 1.2 and 1.3. The verdicts and figures are in ``runs/eco2.rst``
+and ``runs/release.rst``.
+
 Release 1.2
 ===========
 

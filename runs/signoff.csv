@@ -39,6 +39,26 @@ diaspore_spmm_eco1,setup_slack_ns,0.042032
 diaspore_spmm_eco1,synth_cells,56300
 diaspore_spmm_eco1,timed_endpoints,56708
 diaspore_spmm_eco1,wire_length_um,298950
+diaspore_spmm_eco2,bench_chunks_per_kcycle,1000
+diaspore_spmm_eco2,bench_close_latency_max,35
+diaspore_spmm_eco2,bench_cycles,3010
+diaspore_spmm_eco2,bench_load_stall_max,256
+diaspore_spmm_eco2,bench_pass_end_latency_max,37
+diaspore_spmm_eco2,bench_row_latency_max,36
+diaspore_spmm_eco2,bench_stream_end_ns,2813
+diaspore_spmm_eco2,bench_stream_start_ns,311
+diaspore_spmm_eco2,cell_area_um2,10019.7
+diaspore_spmm_eco2,core_area_um2,22062.6
+diaspore_spmm_eco2,die_area_um2,23793.2
+diaspore_spmm_eco2,excepted_endpoints,0
+diaspore_spmm_eco2,exceptions,2
+diaspore_spmm_eco2,hold_slack_ns,0.003809
+diaspore_spmm_eco2,period_ns,1
+diaspore_spmm_eco2,power_mw,95.4694
+diaspore_spmm_eco2,setup_slack_ns,0.041981
+diaspore_spmm_eco2,synth_cells,56379
+diaspore_spmm_eco2,timed_endpoints,56708
+diaspore_spmm_eco2,wire_length_um,300056
 diaspore_spmm_spares,bench_chunks_per_kcycle,1000
 diaspore_spmm_spares,bench_close_latency_max,35
 diaspore_spmm_spares,bench_cycles,3004

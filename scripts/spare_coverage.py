@@ -231,7 +231,8 @@ def check_grid(spares, groups, centres, layout, report):
             continue
         near = set()
         unused = [cell for cell in groups[group] if cell.name not in spares.used]
-        kept = {cell.kind for cell in unused}
+        used_kinds = {cell.kind for cell in groups[group] if cell.name in spares.used}
+        kept = set(KINDS) - (used_kinds - {cell.kind for cell in unused})
         given_up += len(set(KINDS) - kept)
         for cell in unused:
             centre = centres.get(cell.name, cell.centre)

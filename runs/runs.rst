@@ -199,3 +199,33 @@ in the files named in the last column.
      - 0
      - 10,020 (placed cells)
      - spares.rst
+   * - 1.3, changed nets with keep-outs added round by round
+     - not committed
+     - ECO 2 routing session
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 57 on changed nets after 12 rounds, 45 wires beside clock wires
+     - 10,020 (placed cells)
+     - eco2.rst
+   * - 1.3, keep-outs around clock wires from the start, physical checks
+     - 5e06b30
+     - routed ECO 2, GDS
+     - +42.0 (sign-off)
+     - 0
+     - +3.809 (sign-off)
+     - not read
+     - 0
+     - 10,020 (placed cells)
+     - eco2.rst
+   * - 1.3, layout of the 1.3 records, whole sign-off
+     - 7a46034
+     - routed ECO 2, GDS
+     - +42.0 (sign-off)
+     - 0
+     - +3.809 (sign-off)
+     - not read
+     - 0
+     - 10,020 (placed cells)
+     - eco2.rst

@@ -369,8 +369,11 @@ covers each case. Their results are kept in the run table, not here.
      - Two rows: a W1C presented during the reset is not accepted, gets no
        response and irq stays low, and a W1C accepted at the earliest cycle,
        the second after the reset, behaves as at any other time.
-     - Directed bench tests of both rows at the reset's minimum length, in
-       the 1.3 bench (``eco/eco2/tb.patch``).
+     - Directed tests of both rows at the reset's minimum length in the 1.3
+       bench (``eco/eco2/tb.patch``): ``w1c_in_cfg_reset`` in
+       ``+test=reset_cfg`` and ``+test=reset_both``, and
+       ``w1c_after_cfg_reset`` in ``+test=reset_cfg``
+       (``runs/eco2_bench.rst``).
    * - F3
      - A mask script that fails only when a layer below M1 differs misses
        the Vt implant, SDT, boundary and SRAM Vt layers, whose GDS numbers

@@ -1,6 +1,90 @@
 Release sign-off from a clean checkout
 ======================================
 
+Release 1.3
+-----------
+
+We cloned commit 93732f3 into a fresh folder, beside a copy of the locked
+limits, and ran ``make signoff SIGNOFF_ARGS=--release`` there. It rebuilt
+the 1.0 layout from its RTL, ECO 1 on it, the spare cells of 1.2 on that
+and ECO 2 on the 1.2 layout, and then, for each release in turn, ran the
+whole sign-off with the release bars, read the views back and ran the own
+checks of the final layout, and last the proof of the loop adder's mutant
+and its failing case. It took 101.5 minutes on this machine, with CI
+running beside it for the first 19, and ended with exit 0. All four
+configurations gave SIGNOFF PASS (29, 31, 31 and 30 checks) and every own
+check passed. The routed DEF files of 1.0, 1.1, 1.2 and 1.3, the connection
+list that the plan wrote and the mask list are byte-identical to those of
+the working build. Later commits change only documents.
+
+The 1.0, 1.1 and 1.2 configurations passed with their figures unchanged,
+each with its record check passing.
+
+Sign-off command, ECO 2 configuration::
+
+    PASS  lock         2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        9 of 9 items passed
+    PASS  record       22 of 22 items passed
+    figures: ... synth_cells=56379 die_area_um2=23793 cell_area_um2=10020
+             wire_length_um=3.0006e+05 power_mw=95.469 period_ns=1
+             setup_slack_ns=0.041981 hold_slack_ns=0.003809
+    SIGNOFF PASS diaspore_spmm_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Own checks of the 1.3 layout::
+
+    read_views abstract: PASS
+    read_views func: PASS
+    read_views shift: PASS
+    liberty_table: PASS
+    views 1.3: LEF equals 1.0's
+    views 1.3: pin order equals 1.0's
+    views 1.3: ss Liberty has 1.0's 722 pins and buses
+    views 1.3: ff Liberty has 1.0's 722 pins and buses
+    check_floorplan: floorplan, pins, macros and scan chains as planned
+    vt_mix: slvt_pct 3.21 limit 32.00
+    scan_flush: unchained: 120 tied-off spare flops, 0 listed as unscanned
+    scan_flush: PASS
+    reset_xcheck: PASS
+    clock_skew SS: PASS: skew 31.3 ps within 80 ps
+    crossing_slack SS: PASS: worst crossing slack 53.2 ps covers the pin skew budget of 20 ps
+    clock_skew FF: PASS: skew 21.7 ps within 80 ps
+    crossing_slack FF: PASS: worst crossing slack 27.2 ps covers the pin skew budget of 20 ps
+    netlist_diff: PASS: 21 nets differ, 21 routed
+    spare_coverage: PASS: 60 groups, 1200 cells, worst site distance 21.41 um (kind INVx2), 8 used
+    mask_diff: PASS: only signal metals and vias differ: M2 drawing 20/0, V1 drawing 21/0, ... M7 drawing 70/0
+    mask_real_slvt: failed as it should
+    mask_real_moved: failed as it should
+    eco2_unconnected: failed as it should
+    eco2_west_or2: failed as it should
+    eco2_netlist_unchanged: failed as it should
+    ir_drop: PASS: worst drop 1.30% within 3%
+    loop_add_proof: PASS: 12702 flip-flop bits, accum outputs and clock gate pins agree, and the relation is inductive
+    loop_add_bound_2: failed as it should
+
+What binds in 1.3 is what bound in 1.2: the same worst setup path at SS
+(+0.0420 ns) and the same accumulator scan path for hold at FF
+(+0.0038 ns, 3.809 ps in both). ``runs/eco2.rst`` gives the paths into the
+rewired flops.
+
+``.ci/run`` in a fresh clone of commit 93732f3, with an empty HOME and a
+copy of the locked limits beside it, installed its packages and passed
+``make ci`` in 19.4 minutes, with the release run going on beside it. It
+ran the function checks of 1.0 and 1.3 and the mask comparison's
+generated cases.
+
 Release 1.2
 -----------
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
 # Equivalence of a netlist of the flow with the RTL, run from the project root
 
-set options [dict create -netlist build/pd/place/diaspore_spmm.v -synth build/synth -out build/equiv/place]
+set options [dict create -netlist build/pd/place/diaspore_spmm.v -synth build/synth -out build/equiv/place -rtl rtl]
 foreach {name value} $argv {
     if {![dict exists $options $name]} {
         puts stderr "equiv: unknown option $name"
@@ -18,7 +18,7 @@ set top diaspore_spmm
 if {[info exists env(LANES)]} {
     set lanes $env(LANES)
 } else {
-    set file [open rtl/diaspore_pkg.sv]
+    set file [open [dict get $options -rtl]/diaspore_pkg.sv]
     regexp {`define\s+DIASPORE_LANES\s+(\d+)} [read $file] -> lanes
     close $file
 }
@@ -78,7 +78,8 @@ lappend libraries $lib_dir/fakeregfile_128x64.lib $lib_dir/$x_macro.lib
 # The SRAM macros and the clock gate cells stay instances of their
 # Liberty cells. scan_out is tied low in the RTL and carries the chains in
 # the netlist, so it is taken off both sides.
-set sources [concat rtl/diaspore_pkg.sv [lsort [lsearch -all -inline -not [glob rtl/*.sv] rtl/diaspore_pkg.sv]]]
+set rtl [dict get $options -rtl]
+set sources [concat $rtl/diaspore_pkg.sv [lsort [lsearch -all -inline -not [glob $rtl/*.sv] $rtl/diaspore_pkg.sv]]]
 set lib_words {}
 foreach library $libraries { lappend lib_words --lib $library }
 if {[catch {exec gatesyn ref --top $top {*}$lib_words -D DIASPORE_LANES=$lanes \

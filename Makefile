@@ -394,13 +394,163 @@ eco2_paths: $(ECO2)/finish/diaspore_spmm.odb
 	    sed "s/^/$$release /" $(ECO2)/checks/paths_$${release}_$$corner.txt; \
 	done; done
 
+# The 1.2 GHz grade (release 2.0)
+# The grade is built from RTL in a flow of its own (flow/grade/), with its
+# own constraints (constraints/grade/) and synthesis script, so that the
+# files that rebuild 1.0 to 1.3 stay as they are. The trial runs the RTL of
+# 1.3 unchanged through synthesis and placement at 0.833 ns. The grade's
+# RTL is that of 1.3 with the patches in grade/, applied to a copy.
+GRADE := build/grade
+GRADE_TRIAL := build/grade_trial
+GRADE_SRC := $(GRADE)/src
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+GRADE_LAYOUT_COMMON := flow/grade/setup.tcl constraints/grade/func.sdc
+
+$(GRADE_SRC)/inputs.sha: $(RTL) tb/diaspore_spmm_tb.sv $(ECO1_PATCHES) $(ECO2_PATCHES) $(GRADE_PATCHES) FORCE
+	$(update_stamp)
+
+$(GRADE_SRC)/applied: $(GRADE_SRC)/inputs.sha
+	rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb
+	cp -r rtl tb $(GRADE_SRC)/
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES) $(GRADE_PATCHES); do patch -s -d $(GRADE_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	@echo $(ECO1_PATCHES) $(ECO2_PATCHES) $(GRADE_PATCHES) > $@
+
+.PHONY: grade_src grade_trial grade_trial_synth
+grade_src: $(GRADE_SRC)/applied
+
+# $(call grade_synth,BUILD,SOURCE_FOLDER,INPUTS): synthesis at 0.833 ns of
+# the RTL in SOURCE_FOLDER into BUILD/synth
+define grade_synth
+$(1)/synth/inputs.sha: $(3) tools/synth_grade.tcl constraints/grade/func.sdc FORCE
+	$$(update_stamp)
+
+$(1)/synth/diaspore_spmm.v: $(1)/synth/inputs.sha | $(2)/applied
+	SYNTH_DIR=$(1)/synth $$(SYNTH) tools/synth_grade.tcl $(2)/rtl/diaspore_pkg.sv $$$$(ls $(2)/rtl/*.sv | grep -v /diaspore_pkg.sv) \
+	    > $(1)/synth/synth.log 2>&1 || { tail -20 $(1)/synth/synth.log; exit 1; }
+	@cat $(1)/synth/report.txt
+endef
+
+$(eval $(call grade_synth,$(GRADE_TRIAL),$(ECO2_SRC),$(RTL) $(ECO1_PATCHES) $(ECO2_PATCHES)))
+$(eval $(call grade_synth,$(GRADE),$(GRADE_SRC),$(RTL) $(ECO1_PATCHES) $(ECO2_PATCHES) $(GRADE_PATCHES)))
+
+# $(call grade_stage,BUILD,STAGE,PREVIOUS,EXTRA_INPUTS)
+define grade_stage
+$(1)/pd/$(2)/inputs.sha: flow/grade/$(2).tcl $(GRADE_LAYOUT_COMMON) $(4) $(if $(3),$(1)/pd/$(3)/inputs.sha) FORCE
+	$$(update_stamp)
+
+$(1)/pd/$(2)/diaspore_spmm.odb: $(1)/pd/$(2)/inputs.sha | $(if $(3),$(1)/pd/$(3)/diaspore_spmm.odb)
+	GRADE_BUILD=$(1) GRADE_PREVIOUS=$(3) $$(PNR) flow/grade/$(2).tcl > $(1)/pd/$(2)/$(2).log 2>&1 || { tail -20 $(1)/pd/$(2)/$(2).log; exit 1; }
+	@if grep -E 'STA-[0-9]+\] .* not found' $(1)/pd/$(2)/$(2).log; then echo "$(2): a constraint names nothing"; exit 1; fi
+	@grep -E '^(floorplan|macros|scan_swap|scan_stitch|place|spares|cts|finish):|^(wns|tns|worst slack) ' $(1)/pd/$(2)/$(2).log || true
+endef
+
+# $(call grade_place,BUILD): the stages up to legal placement
+define grade_place
+$(call grade_stage,$(1),floorplan,,$(1)/synth/diaspore_spmm.v)
+$(call grade_stage,$(1),macros,floorplan,flow/pin_order.txt)
+$(call grade_stage,$(1),pins,macros,flow/pin_order.txt)
+$(call grade_stage,$(1),pdn,pins)
+$(call grade_stage,$(1),scan_swap,pdn)
+$(call grade_stage,$(1),global_place,scan_swap)
+$(call grade_stage,$(1),scan_stitch,global_place)
+$(call grade_stage,$(1),place,scan_stitch)
+endef
+
+# $(call grade_route,BUILD,BEFORE_CTS): clock trees, routing and fill
+define grade_route
+$(call grade_stage,$(1),cts,$(2))
+$(call grade_stage,$(1),global_route,cts)
+$(call grade_stage,$(1),route,global_route)
+$(call grade_stage,$(1),finish,route)
+endef
+
+$(eval $(call grade_place,$(GRADE_TRIAL)))
+
+# The netlist of 1.3, synthesized for 1.0 ns, placed at 0.833 ns: what the
+# trial would have found without a new synthesis
+GRADE_TRIAL_1G := build/grade_trial_1g
+
+$(GRADE_TRIAL_1G)/synth/diaspore_spmm.v: $(ECO2_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(eval $(call grade_place,$(GRADE_TRIAL_1G)))
+
+.PHONY: grade_trial_1g
+grade_trial_1g: $(GRADE_TRIAL_1G)/pd/place/diaspore_spmm.odb
+	$(call path_classes,$(GRADE_TRIAL_1G),place,placement,ideal)
+$(eval $(call grade_route,$(GRADE_TRIAL),place))
+$(eval $(call grade_place,$(GRADE)))
+
+# Spare groups of the grade, planned on free sites of the legal placement
+# by the planner of 1.2, and placed ahead of the clock trees
+GRADE_SPARE_PLAN = $(PYTHON) flow/spare_plan.py $(addprefix --lef ,$(SPARE_LEFS))
+
+$(GRADE)/pd/spares/spares.tsv: $(GRADE)/pd/place/inputs.sha flow/spare_plan.py | $(GRADE)/pd/place/diaspore_spmm.odb
+	@mkdir -p $(@D)
+	$(GRADE_SPARE_PLAN) --def $(GRADE)/pd/place/diaspore_spmm.def --out $@.new > $(@D)/plan.log 2>&1 || { cat $(@D)/plan.log; exit 1; }
+	sed -i '1s/.*/# Spare cells of release 2.0, written by flow\/spare_plan.py/' $@.new
+	@mv $@.new $@
+	@cat $(@D)/plan.log
+
+$(eval $(call grade_stage,$(GRADE),spares,place,$(GRADE)/pd/spares/spares.tsv))
+$(eval $(call grade_route,$(GRADE),spares))
+
+GRADE_FINAL := $(GRADE)/final
+
+$(addprefix $(GRADE_FINAL)/diaspore_spmm,.def .v _ss.spef _ff.spef): $(GRADE)/pd/finish/diaspore_spmm.odb
+	@test -s $@
+
+# The spare map takes the leaf arrivals of the final layout, at SS and then
+# at FF.
+$(GRADE_FINAL)/spare_map.tsv: $(GRADE)/pd/finish/inputs.sha flow/grade/spare_map.tcl | $(GRADE)/pd/finish/diaspore_spmm.odb
+	@for corner in SS FF; do \
+	    GRADE_BUILD=$(GRADE) CORNER=$$corner $(PNR) flow/grade/spare_map.tcl > $(GRADE)/pd/finish/spare_map_$$corner.log 2>&1 \
+	        || { tail -20 $(GRADE)/pd/finish/spare_map_$$corner.log; exit 1; }; \
+	    grep '^spare_map' $(GRADE)/pd/finish/spare_map_$$corner.log; \
+	done
+
+$(GRADE_FINAL)/gds_inputs.sha: flow/merge_gds.py $(GRADE)/pd/finish/inputs.sha FORCE
+	$(update_stamp)
+
+$(GRADE_FINAL)/diaspore_spmm.gds: $(GRADE_FINAL)/gds_inputs.sha | $(GRADE_FINAL)/diaspore_spmm.def
+	$(call merge_gds,$(GRADE_FINAL))
+
+.PHONY: grade grade_place
+grade: $(GRADE_FINAL)/diaspore_spmm.gds $(GRADE_FINAL)/spare_map.tsv
+grade_place: $(GRADE)/pd/place/diaspore_spmm.odb
+
+grade_trial_synth: $(GRADE_TRIAL)/synth/diaspore_spmm.v
+grade_trial: $(GRADE_TRIAL)/pd/place/diaspore_spmm.odb
+
+# Worst setup path of every endpoint, sorted into classes: the placement
+# under ideal clocks, and the global routes under the built trees
+# $(call path_classes,BUILD,STAGE,PARASITICS,CLOCKS)
+define path_classes
+	GRADE_BUILD=$(1) STAGE=$(2) PARASITICS=$(3) CLOCKS=$(4) OUT=$(1)/classes_$(2).tsv \
+	    $(PNR) scripts/path_classes.tcl > $(1)/classes_$(2).log 2>&1 || { tail -5 $(1)/classes_$(2).log; exit 1; }
+	@column -t -s "$$(printf '\t')" $(1)/classes_$(2).tsv | cut -c1-150
+endef
+
+.PHONY: grade_trial_classes grade_classes grade_trial_picture
+grade_trial_classes: $(GRADE_TRIAL)/pd/place/diaspore_spmm.odb
+	$(call path_classes,$(GRADE_TRIAL),place,placement,ideal)
+
+grade_classes: $(GRADE)/pd/global_route/diaspore_spmm.odb
+	$(call path_classes,$(GRADE),place,placement,ideal)
+	$(call path_classes,$(GRADE),global_route,global_route,propagated)
+
+grade_trial_picture: $(GRADE_TRIAL)/pd/place/diaspore_spmm.odb
+	QT_QPA_PLATFORM=offscreen STAGE=place DEF=$(GRADE_TRIAL)/pd/place/diaspore_spmm.def IMAGE_OUT=doc/images/diaspore_spmm_1200_trial.png \
+	    IMAGE_WIDTH=1200 $(VIEWER) flow/image.tcl > $(GRADE_TRIAL)/picture.log 2>&1 || { tail $(GRADE_TRIAL)/picture.log; exit 1; }
+
 # Releases
 # Each release is a final layout with its own views, own checks, IR drop
 # and picture. The settings below name its folders and inputs, and the
 # rules that follow are made for each release in RELEASES, as views-1.1,
 # read_views-1.1, views_match-1.1, final_checks-1.1, crossing_slack-1.1,
 # ir_drop-1.1 and picture-1.1.
-RELEASES := 1.0 1.1 1.2 1.3
+RELEASES := 1.0 1.1 1.2 1.3 2.0
 
 # Release 1.0, built from the RTL
 # Its views' stamp leaves out the SDC script, as it did when 1.0 was signed
@@ -471,12 +621,46 @@ EXTRA_CHECKS_1.3 := $(PYTHON) scripts/netlist_diff.py --old $(FINAL_1.2)/diaspor
     $(MAKE) --no-print-directory mask_checks_bad OLD=$(FINAL_1.2)/diaspore_spmm.gds NEW=$(FINAL_1.3)/diaspore_spmm.gds || status=1; \
     $(MAKE) --no-print-directory eco2_checks_bad || status=1;
 
+# Release 2.0, the 1.2 GHz grade, laid out from RTL in the outline of 1.0
+FINAL_2.0 := $(GRADE_FINAL)
+DATABASE_2.0 := $(GRADE)/pd/finish/diaspore_spmm.odb
+VIEWS_2.0 := $(GRADE)/views
+VIEW_SCRIPTS_2.0 := flow/views.tcl flow/grade/views_sdc.tcl
+VIEW_SDC_SCRIPT_2.0 := flow/grade/views_sdc.tcl
+VIEW_COPIES_2.0 := spare_map.tsv
+SDC_DIR_2.0 := constraints/grade
+CHECKS_2.0 := $(GRADE)/checks
+IR_2.0 := $(GRADE)/ir
+CHAINS_2.0 := $(GRADE)/pd/scan_stitch/chains.txt
+TESTBENCH_2.0 := $(GRADE_SRC)/tb/diaspore_spmm_tb.sv
+SIGNOFF_CONFIG_2.0 := signoff/diaspore_spmm_1200.toml
+PICTURE_2.0 := doc/images/diaspore_spmm_1200.png
+REFERENCE_2.0 := 1.0
+CROSSING_CHECK_2.0 := yes
+FLOORPLAN_2.0 := $(GRADE)/pd/floorplan/diaspore_spmm.def
+IR_SIM_ARGS_2.0 := +period_ns=0.833
+CHECK_ARGS_2.0 := --spare-map $(FINAL_2.0)/spare_map.tsv
+FLOORPLAN_ARGS_2.0 = --utilization $(GRADE_UTILIZATION) --max-cell-area $(GRADE_CELL_AREA_MAX) --flow flow/grade
+EXTRA_CHECKS_2.0 := $(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_2.0)/diaspore_spmm.def MAP=$(FINAL_2.0)/spare_map.tsv || status=1;
+
+# The grade's floorplan targets: the synthesized cells and macros of the
+# trial over the fixed core (8,410.8 + 3,651.6 um2 over 22,062.6 um2), and
+# the ceiling of placed standard cells at 65% of the core left free by the
+# macros.
+GRADE_UTILIZATION := 0.547
+GRADE_CELL_AREA_MAX := 11900
+
 # Settings that a release may leave unset:
 #   VIEW_COPIES      files of the final folder handed off with the views
 #   REFERENCE        the release whose LEF, pin order and ports the views keep
 #   CROSSING_CHECK   the own checks include the crossing slack
 #   CHECK_ARGS       more arguments to the floorplan and scan flush checks
 #   EXTRA_CHECKS     more own checks, each ending in "|| status=1;"
+#   SDC_DIR          the folder of the release's constraints (constraints)
+#   VIEW_SDC_SCRIPT  the script that writes each mode's SDC (flow/views_sdc.tcl)
+#   FLOORPLAN        the floorplan DEF of the floorplan check (that of 1.0)
+#   FLOORPLAN_ARGS   more arguments to the floorplan check alone
+#   IR_SIM_ARGS      more arguments to the workload runs of the IR check
 
 # Hand-off views and the workload's activity
 # Liberty is written in one session for each corner and the LEF at ss.
@@ -490,7 +674,7 @@ $(VIEWS_$(1))/inputs.sha: $(VIEW_SCRIPTS_$(1)) $(LAYOUT_COMMON) $(dir $(DATABASE
 	$$(update_stamp)
 
 $(VIEWS_$(1))/model.sdc: $(VIEWS_$(1))/inputs.sha
-	grep -v '^set_driving_cell' constraints/func.sdc > $$@
+	grep -v '^set_driving_cell' $(or $(SDC_DIR_$(1)),constraints)/func.sdc > $$@
 
 $(VIEWS_$(1))/diaspore_spmm_%.lib: $(VIEWS_$(1))/model.sdc | $(FINAL_$(1))/diaspore_spmm.gds
 	$(call view_env,$(1)) CORNER=$$* $$(PNR) flow/views.tcl > $(VIEWS_$(1))/views_$$*.log 2>&1 || { tail -20 $(VIEWS_$(1))/views_$$*.log; exit 1; }
@@ -498,8 +682,8 @@ $(VIEWS_$(1))/diaspore_spmm_%.lib: $(VIEWS_$(1))/model.sdc | $(FINAL_$(1))/diasp
 $(VIEWS_$(1))/diaspore_spmm.lef: $(VIEWS_$(1))/diaspore_spmm_ss.lib
 	@test -s $$@
 
-$(VIEWS_$(1))/diaspore_spmm_%.sdc: constraints/%.sdc flow/views_sdc.tcl $(VIEWS_$(1))/inputs.sha | $(FINAL_$(1))/diaspore_spmm.gds
-	$(call view_env,$(1)) MODE=$$* $$(PNR) flow/views_sdc.tcl > $(VIEWS_$(1))/sdc_$$*.log 2>&1 || { tail -20 $(VIEWS_$(1))/sdc_$$*.log; exit 1; }
+$(VIEWS_$(1))/diaspore_spmm_%.sdc: $(or $(SDC_DIR_$(1)),constraints)/%.sdc $(or $(VIEW_SDC_SCRIPT_$(1)),flow/views_sdc.tcl) $(VIEWS_$(1))/inputs.sha | $(FINAL_$(1))/diaspore_spmm.gds
+	$(call view_env,$(1)) MODE=$$* $$(PNR) $(or $(VIEW_SDC_SCRIPT_$(1)),flow/views_sdc.tcl) > $(VIEWS_$(1))/sdc_$$*.log 2>&1 || { tail -20 $(VIEWS_$(1))/sdc_$$*.log; exit 1; }
 	@if grep -E 'STA-[0-9]+\] .* not found' $(VIEWS_$(1))/sdc_$$*.log; then echo "views: a constraint names nothing"; exit 1; fi
 	@test -s $$@
 
@@ -522,7 +706,7 @@ endef
 # that window. The kit models RVT cells only, and the other Vt flavours
 # have the same function, so the netlist copy names the RVT cells.
 CELL_MODELS := $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM)/verilog/stdcell/empty.v
-ir_sim = $(subst {filelist},$(IR_$(1))/files.f,$(subst {top},ir_drop_tb,$(SIM_GATES))) +test=workload +case=workload
+ir_sim = $(subst {filelist},$(IR_$(1))/files.f,$(subst {top},ir_drop_tb,$(SIM_GATES))) +test=workload +case=workload $(IR_SIM_ARGS_$(1))
 
 # $(call workload_vcd,RELEASE): the recipe of the release's VCD
 define workload_vcd
@@ -564,7 +748,7 @@ read_views-%: views-% $$(addprefix views-,$$(REFERENCE_$$*))
 	    if grep -E 'STA-[0-9]+\] .* not found|ERROR' $(VIEWS_$*)/read/$$step.log; then status=1; fi; \
 	done; \
 	$(PYTHON) scripts/liberty_table.py --lib ss=$(VIEWS_$*)/diaspore_spmm_ss.lib --lib ff=$(VIEWS_$*)/diaspore_spmm_ff.lib \
-	    --sdc constraints/func.sdc --config $(SIGNOFF_CONFIG_$*) > $(VIEWS_$*)/read/liberty_table.txt 2>&1 || status=1; \
+	    --sdc $(or $(SDC_DIR_$*),constraints)/func.sdc --config $(SIGNOFF_CONFIG_$*) > $(VIEWS_$*)/read/liberty_table.txt 2>&1 || status=1; \
 	cat $(VIEWS_$*)/read/liberty_table.txt; \
 	$(call views_match_step,$*) \
 	exit $$status
@@ -603,7 +787,7 @@ views_match-%:
 # $(call crossing_slack_corner,RELEASE): the crossing check at the corner
 # and parasitics of the loop around it
 define crossing_slack_corner
-CORNER=$$corner ODB=$(DATABASE_$(1)) SPEF=$$spef \
+CORNER=$$corner ODB=$(DATABASE_$(1)) SPEF=$$spef SDC=$(or $(SDC_DIR_$(1)),constraints)/func.sdc \
 	        $(PNR) scripts/crossing_slack.tcl > $(CHECKS_$(1))/crossing_slack_$$corner.log 2>&1 || status=1; \
 	    grep -E '^crossing_slack' $(CHECKS_$(1))/crossing_slack_$$corner.log || status=1;
 endef
@@ -611,13 +795,14 @@ endef
 final_checks-%: $$(FINAL_$$*)/diaspore_spmm.gds
 	@mkdir -p $(CHECKS_$*)
 	@status=0; \
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(PD)/floorplan/diaspore_spmm.def --placed $(FINAL_$*)/diaspore_spmm.def $(CHECK_ARGS_$*) || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(or $(FLOORPLAN_$*),$(PD)/floorplan/diaspore_spmm.def) --placed $(FINAL_$*)/diaspore_spmm.def \
+	    $(CHECK_ARGS_$*) $(FLOORPLAN_ARGS_$*) || status=1; \
 	$(PYTHON) scripts/vt_mix.py $(FINAL_$*)/diaspore_spmm.def || status=1; \
 	$(PYTHON) scripts/scan_flush.py --netlist $(FINAL_$*)/diaspore_spmm.v --chains $(CHAINS_$*) --work $(CHECKS_$*)/scan_flush $(CHECK_ARGS_$*) || status=1; \
 	$(PYTHON) scripts/reset_xcheck.py --netlist $(FINAL_$*)/diaspore_spmm.v --work $(CHECKS_$*)/reset_xcheck || status=1; \
 	for corner in SS FF; do \
 	    spef=$(FINAL_$*)/diaspore_spmm_$$(echo $$corner | tr A-Z a-z).spef; \
-	    CORNER=$$corner DEF=$(FINAL_$*)/diaspore_spmm.def SPEF=$$spef \
+	    CORNER=$$corner DEF=$(FINAL_$*)/diaspore_spmm.def SPEF=$$spef SDC=$(or $(SDC_DIR_$*),constraints)/func.sdc \
 	        $(VIEWER) scripts/clock_skew.tcl > $(CHECKS_$*)/clock_skew_$$corner.log 2>&1 || status=1; \
 	    grep -E '^clock_skew' $(CHECKS_$*)/clock_skew_$$corner.log || status=1; \
 	    $(if $(CROSSING_CHECK_$*),$(call crossing_slack_corner,$*)) \
@@ -640,6 +825,7 @@ crossing_slack-%: $$(FINAL_$$*)/diaspore_spmm.gds
 # Static IR drop at the workload's activity
 ir_drop-%: $$(IR_$$*)/workload.vcd $$(FINAL_$$*)/diaspore_spmm.def $$(FINAL_$$*)/diaspore_spmm_ss.spef
 	@DEF=$(FINAL_$*)/diaspore_spmm.def SPEF=$(FINAL_$*)/diaspore_spmm_ss.spef VCD=$(IR_$*)/workload.vcd OUT=$(IR_$*) \
+	    SDC=$(or $(SDC_DIR_$*),constraints)/func.sdc \
 	    $(VIEWER) scripts/ir_drop.tcl > $(IR_$*)/ir_drop.log 2>&1; status=$$?; \
 	grep '^ir_drop' $(IR_$*)/ir_drop.log; \
 	test $$status -eq 0 && grep -q '^ir_drop: PASS' $(IR_$*)/ir_drop.log
@@ -898,3 +1084,8 @@ clean:
 .PHONY: equiv
 equiv: $(PD)/place/diaspore_spmm.odb
 	$(EQUIV_CHECK) -netlist $(PD)/place/diaspore_spmm.v -synth $(SYNTH_DIR) -out build/equiv/place
+
+# Equivalence of the grade's placed netlist with its RTL
+.PHONY: grade_equiv
+grade_equiv: $(GRADE)/pd/place/diaspore_spmm.odb | $(GRADE_SRC)/applied
+	$(EQUIV_CHECK) -netlist $(GRADE)/pd/place/diaspore_spmm.v -synth $(GRADE)/synth -rtl $(GRADE_SRC)/rtl -out build/equiv/grade_place

@@ -119,18 +119,32 @@ def cell_area(design, sizes, skip_physical):
     return cells, macros
 
 
-def check_floorplan(design, sizes):
+def check_floorplan(design, sizes, target):
     cells, macros = cell_area(design, sizes, skip_physical=True)
     left, bottom, right, top = design.core
     core_area = (right - left) * (top - bottom)
     utilization = (cells + macros) / core_area
     print(f"floorplan: core {right - left:.2f} x {top - bottom:.2f} um, cells {cells:.1f} um2, "
           f"macros {macros:.1f} um2, utilization {100 * utilization:.1f}%")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail(f"floorplan utilization {100 * utilization:.1f}% is not within 1 point of {100 * UTILIZATION:.0f}%")
+    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+        fail(f"floorplan utilization {100 * utilization:.1f}% is not within 1 point of {100 * target:.1f}%")
     aspect = (right - left) / (top - bottom)
     if abs(aspect - ASPECT) > ASPECT * ASPECT_TOLERANCE:
         fail(f"core aspect {aspect:.3f} is not 2:1 with the long edge south")
+
+
+def check_placed_area(design, sizes, ceiling):
+    # Every placed standard cell counts, taps, repair and hold buffers and
+    # spares included. Only fillers are left out.
+    area = 0.0
+    for master, _ in design.components.values():
+        if master.startswith(("fake", "FILLER")):
+            continue
+        width, height = sizes[master]
+        area += width * height
+    print(f"placed: standard cells {area:.1f} um2, ceiling {ceiling:.1f} um2")
+    if area >= ceiling:
+        fail(f"placed standard-cell area {area:.1f} um2 is not below the ceiling of {ceiling:.1f} um2")
 
 
 def macro_boxes(design, sizes):
@@ -405,6 +419,9 @@ def main():
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--spare-map", help="spare map of the layout, whose tied-off flops may stay off the chains")
     parser.add_argument("--unscanned", help="flops left off the chains on purpose, each with a reason")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="floorplan utilization target of the synthesized cells and macros")
+    parser.add_argument("--max-cell-area", type=float, help="ceiling of the placed standard-cell area in um2")
     args = parser.parse_args()
 
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -423,8 +440,10 @@ def main():
             print("check_floorplan: 1 violations")
             return 1
 
-    check_floorplan(Design(args.floorplan, sizes), sizes)
+    check_floorplan(Design(args.floorplan, sizes), sizes, args.utilization)
     placed = Design(args.placed, sizes)
+    if args.max_cell_area:
+        check_placed_area(placed, sizes, args.max_cell_area)
     boxes = check_macros(placed, sizes, pin_side, pin_order)
     check_keepouts(placed, sizes, boxes)
     check_pins(placed, pin_order)

@@ -523,6 +523,21 @@ grade_place: $(GRADE)/pd/place/diaspore_spmm.odb
 grade_trial_synth: $(GRADE_TRIAL)/synth/diaspore_spmm.v
 grade_trial: $(GRADE_TRIAL)/pd/place/diaspore_spmm.odb
 
+# Every output port of the grade's RTL, cycle by cycle, against that of
+# 1.3 over the bench's own runs. The comparison must fail on a copy of the
+# grade's RTL with one register stage added before the result register.
+PORT_COMPARE = $(PYTHON) scripts/port_compare.py --tb $(GRADE_SRC)/tb/diaspore_spmm_tb.sv --design grade/design.json --jobs 4
+
+.PHONY: grade_ports grade_ports_bad
+grade_ports: | $(ECO2_SRC)/applied $(GRADE_SRC)/applied
+	$(PORT_COMPARE) --ref $(ECO2_SRC)/rtl --new $(GRADE_SRC)/rtl --work build/ports/grade
+
+grade_ports_bad: | $(ECO2_SRC)/applied $(GRADE_SRC)/applied
+	@mkdir -p build/checks
+	rm -rf build/checks/port_added_stage
+	$(PYTHON) $(CHECKS)/add_stage.py --rtl $(GRADE_SRC)/rtl --out build/checks/port_added_stage
+	$(call must_fail,port_added_stage,01_workload_workload .*first difference at cycle 353: res_data,$(PORT_COMPARE) --ref $(ECO2_SRC)/rtl --new build/checks/port_added_stage --work build/checks/port_added_stage_work)
+
 # Worst setup path of every endpoint, sorted into classes: the placement
 # under ideal clocks, and the global routes under the built trees
 # $(call path_classes,BUILD,STAGE,PARASITICS,CLOCKS)

@@ -654,6 +654,7 @@ REFERENCE_2.0 := 1.0
 CROSSING_CHECK_2.0 := yes
 FLOORPLAN_2.0 := $(GRADE)/pd/floorplan/diaspore_spmm.def
 IR_SIM_ARGS_2.0 := +period_ns=0.833
+MACRO_MW_2.0 := fakeregfile_128x64 2.4 fakeram_256x64 4.8
 CHECK_ARGS_2.0 := --spare-map $(FINAL_2.0)/spare_map.tsv
 FLOORPLAN_ARGS_2.0 = --utilization $(GRADE_UTILIZATION) --max-cell-area $(GRADE_CELL_AREA_MAX) --flow flow/grade
 EXTRA_CHECKS_2.0 := $(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_2.0)/diaspore_spmm.def MAP=$(FINAL_2.0)/spare_map.tsv || status=1;
@@ -676,6 +677,7 @@ GRADE_CELL_AREA_MAX := 11900
 #   FLOORPLAN        the floorplan DEF of the floorplan check (that of 1.0)
 #   FLOORPLAN_ARGS   more arguments to the floorplan check alone
 #   IR_SIM_ARGS      more arguments to the workload runs of the IR check
+#   MACRO_MW         the macros' power of the IR check, where the limits change it
 
 # Hand-off views and the workload's activity
 # Liberty is written in one session for each corner and the LEF at ss.
@@ -840,7 +842,7 @@ crossing_slack-%: $$(FINAL_$$*)/diaspore_spmm.gds
 # Static IR drop at the workload's activity
 ir_drop-%: $$(IR_$$*)/workload.vcd $$(FINAL_$$*)/diaspore_spmm.def $$(FINAL_$$*)/diaspore_spmm_ss.spef
 	@DEF=$(FINAL_$*)/diaspore_spmm.def SPEF=$(FINAL_$*)/diaspore_spmm_ss.spef VCD=$(IR_$*)/workload.vcd OUT=$(IR_$*) \
-	    SDC=$(or $(SDC_DIR_$*),constraints)/func.sdc \
+	    SDC=$(or $(SDC_DIR_$*),constraints)/func.sdc $(if $(MACRO_MW_$*),MACRO_MW="$(MACRO_MW_$*)") \
 	    $(VIEWER) scripts/ir_drop.tcl > $(IR_$*)/ir_drop.log 2>&1; status=$$?; \
 	grep '^ir_drop' $(IR_$*)/ir_drop.log; \
 	test $$status -eq 0 && grep -q '^ir_drop: PASS' $(IR_$*)/ir_drop.log

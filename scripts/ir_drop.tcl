@@ -43,6 +43,8 @@ foreach file [list $def_file $spef_file $sdc_file $vcd_file] {
 # power to the power that Liberty gives the macro, and the sign-off command
 # adds such figures in the same way.
 set macro_mw {fakeregfile_128x64 2.0 fakeram7_256x32 2.0 fakeram_256x64 4.0}
+# A release at another clock names its macros' power here, as in its limits.
+if {[info exists ::env(MACRO_MW)]} { set macro_mw [dict merge $macro_mw $::env(MACRO_MW)] }
 
 # A Tcl error anywhere below still ends in a FAIL line.
 if {[catch {

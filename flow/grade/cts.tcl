@@ -141,6 +141,39 @@ while {$core_mean - $cfg_mean > $step / 2} {
     set step [expr {$cfg_mean - $before}]
 }
 puts [format "cts: cfg registers now at %.1f ps" $cfg_mean]
+
+# Macro clock delay
+# The branch clocks the x copies and the FIFO about 100 ps ahead of the
+# registers. At 833 ps the address and enable paths from the stall copies
+# into the macros cannot spare that, while the read paths out of them have
+# over 400 ps. Buffers ahead of the branch's trunk bring the macros to 30 ps
+# before the registers' mean arrival, which keeps the 50 ps hold time of
+# their inputs covered by the clock-to-output of the launching registers.
+set core_registers [lsearch -all -inline -not -glob [lmap cell [all_registers -clock core_clk -cells] { get_full_name $cell }] *u_macro]
+set core_mean [mean_latency [get_cells $core_registers]]
+proc macro_mean {} {
+    set sum 0.0
+    set count 0
+    foreach pair $::macro_clock_pins {
+        set pin [sta_pins [list [lindex $pair 1]]]
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+set macro_lead 30.0
+set macro_mean [macro_mean]
+set trunk [get_pins -of_objects [get_cells macro_clk_trunk*] -filter "direction == input"]
+set step 0.0
+while {$core_mean - $macro_mean - $macro_lead > $step / 2} {
+    set before $macro_mean
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $trunk -buffer_name macro_clk_delay -net_name macro_clk_delay
+    estimate_parasitics -placement
+    set macro_mean [macro_mean]
+    set step [expr {$macro_mean - $before}]
+    if {$step <= 0} { error "cts: a delay buffer did not delay the macro clocks" }
+}
+puts [format "cts: %d core registers at %.1f ps, macros now at %.1f ps" [llength $core_registers] $core_mean $macro_mean]
 foreach pair $macro_clock_pins {
     set pin [sta_pins [list [lindex $pair 1]]]
     puts [format "cts: %-50s %6.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
@@ -152,6 +185,12 @@ foreach pair $macro_clock_pins {
 set ::clock_tree_built 1
 read_sdc constraints/grade/func.sdc
 set_propagated_clock [all_clocks]
+# Crossings
+# The chip may skew the two clock pins by up to 20 ps against each other,
+# so hold between the clocks is repaired with that on top of the 8 ps of
+# the constraints. The hand-off constraints keep 8 ps.
+set_clock_uncertainty -hold 28 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold 28 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 estimate_parasitics -placement
 
 report_clock_skew -scenes ss
@@ -163,7 +202,7 @@ report_worst_slack -min
 report_tns -min
 
 # Repair
-repair_timing -setup
+repair_timing -setup -few_cells
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

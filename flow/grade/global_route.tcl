@@ -13,6 +13,13 @@ define_scene ss -liberty [concat [lmap lib [get_libs *_SS_*] { get_name $lib }] 
 define_scene ff -liberty [concat [lmap lib [get_libs *_FF_*] { get_name $lib }] $macro_libs]
 set_propagated_clock [all_clocks]
 
+# Crossings
+# The chip may skew the two clock pins by up to 20 ps against each other,
+# so hold between the clocks is repaired with that on top of the 8 ps of
+# the constraints. The hand-off constraints keep 8 ps.
+set_clock_uncertainty -hold 28 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold 28 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
 # Layers
 # Signals on M2 to M7, clock trunks on M4 to M7 as in the tree stage. M2
 # loses a track under every row to the rails and carries most pin access,
@@ -72,7 +79,7 @@ global_route -end_incremental
 
 # Hold is aimed 5 ps past zero here, half the margin of the tree stage,
 # because the global routes foretell the extracted hold slack to a few ps.
-repair_timing -setup
+repair_timing -setup -few_cells -setup_margin 15
 repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement

@@ -849,7 +849,8 @@ ir_drop-%: $$(IR_$$*)/workload.vcd $$(FINAL_$$*)/diaspore_spmm.def $$(FINAL_$$*)
 
 # The README's pictures of the final layouts
 # The picture of 1.2 has a red box around each spare group, drawn over a
-# picture of the die and its margin at 0.34 um a pixel. That of 1.3 shows
+# picture of the die and its margin at 0.34 um a pixel, and so has that of
+# 2.0. That of 1.3 shows
 # the west part at 0.14 um a pixel, with the used spares in yellow and the
 # changed wires in cyan.
 PICTURE_AREA := -2 -2 217.46 112.43
@@ -862,6 +863,11 @@ PICTURE_AREA_1.3 := -2 -2 70 112.43
 PICTURE_RESOLUTION_1.3 := 0.14
 PICTURE_MARKS_1.3 = -draw "$$($(PYTHON) flow/mark_eco2.py --def $(FINAL_1.3)/diaspore_spmm.def --map $(FINAL_1.3)/spare_map.tsv \
     --changed $(ECO2)/route/changed_nets.txt --area '$(PICTURE_AREA_1.3)' --resolution $(PICTURE_RESOLUTION_1.3))"
+
+PICTURE_AREA_2.0 := $(PICTURE_AREA)
+PICTURE_RESOLUTION_2.0 := $(PICTURE_RESOLUTION)
+PICTURE_MARKS_2.0 = -fill none -stroke '\#ff2020' -strokewidth 2 \
+    -draw "$$($(PYTHON) flow/mark_spares.py --map $(FINAL_2.0)/spare_map.tsv --area '$(PICTURE_AREA_2.0)' --resolution $(PICTURE_RESOLUTION_2.0))"
 
 picture-%: $$(FINAL_$$*)/diaspore_spmm.def
 	QT_QPA_PLATFORM=offscreen STAGE=final DEF=$< IMAGE_OUT=$(PICTURE_$*) \
@@ -927,7 +933,8 @@ eco1_views_match_bad: views-1.1 views-1.0
 # Function checks on the RTL, the flow through placement with its own
 # checks, equivalence of the placed netlist, and the early sign-off on the
 # placed DEF. Each own check is also run on a bad input and must fail there.
-ci: model_tests check_scripts check_mask_diff ci_function ci_eco2_function place check_sdc check_floorplan check_floorplan_bad equiv ci_early
+ci: model_tests check_scripts check_mask_diff ci_function ci_grade_function grade_ports grade_ports_bad \
+    grade_place grade_check_sdc grade_check_floorplan grade_check_floorplan_bad grade_equiv ci_grade_early
 	@echo "ci: all steps passed"
 
 model_tests:
@@ -936,15 +943,50 @@ model_tests:
 ci_function:
 	signoff run signoff/diaspore_spmm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
-# The patched RTL and testbench of ECO 1 and of ECO 2
-# CI runs those of 1.3 only, to stay near 20 minutes. The RTL and bench of
-# 1.1 are released and their patches locked, and their bench, coverage and
-# mutants run in the whole sign-off of 1.1 and 1.2 in make signoff.
+# The patched RTL and testbench of ECO 1, of ECO 2 and of the grade
+# CI runs those of the grade only, and the grade's flow through placement
+# in place of that of 1.0, to stay near 20 minutes. The RTL and benches of
+# 1.1 and 1.3 are released and their patches locked, and they run with the
+# layout of 1.0 in the whole sign-offs of make signoff.
 ci_eco1_function: eco1_src
 	signoff run signoff/diaspore_spmm_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-eco1-function
 
 ci_eco2_function: eco2_src
 	signoff run signoff/diaspore_spmm_eco2.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-eco2-function
+
+ci_grade_function: grade_src
+	signoff run signoff/diaspore_spmm_1200.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-grade-function
+
+# The grade's placed design: constraints of both modes, floorplan and
+# scan targets with the grade's own utilization and area ceiling, the
+# floorplan check on bad inputs, and the early sign-off
+GRADE_CHECK_PLACED = $(PYTHON) scripts/check_floorplan.py --floorplan $(GRADE)/pd/floorplan/diaspore_spmm.def \
+    --utilization $(GRADE_UTILIZATION) --max-cell-area $(GRADE_CELL_AREA_MAX) --flow flow/grade --placed
+
+.PHONY: ci_grade_function grade_check_sdc grade_check_floorplan grade_check_floorplan_bad ci_grade_early
+grade_check_sdc: $(GRADE)/pd/place/diaspore_spmm.odb
+	@for mode in func shift; do \
+	    GRADE_BUILD=$(GRADE) MODE=$$mode $(PNR) flow/grade/check_sdc.tcl > $(GRADE)/pd/place/check_sdc_$$mode.log 2>&1 \
+	        || { tail -5 $(GRADE)/pd/place/check_sdc_$$mode.log; exit 1; }; \
+	    if grep -E 'STA-[0-9]+\] .* not found' $(GRADE)/pd/place/check_sdc_$$mode.log; then echo "check_sdc: $$mode names nothing"; exit 1; fi; \
+	    grep '^check_sdc:' $(GRADE)/pd/place/check_sdc_$$mode.log; \
+	done
+
+grade_check_floorplan: $(GRADE)/pd/place/diaspore_spmm.odb
+	$(GRADE_CHECK_PLACED) $(GRADE)/pd/place/diaspore_spmm.def
+
+# The grade's check must fail on a utilization target that is not its
+# own (that of 1.0 less a point) and on an area ceiling under the placed
+# cells.
+grade_check_floorplan_bad: $(GRADE)/pd/place/diaspore_spmm.odb
+	@mkdir -p build/checks
+	$(call must_fail,grade_floorplan_target,is not within 1 point of 53.0%,$(PYTHON) scripts/check_floorplan.py --floorplan $(GRADE)/pd/floorplan/diaspore_spmm.def --utilization 0.53 --flow flow/grade --placed $(GRADE)/pd/place/diaspore_spmm.def)
+	$(call must_fail,grade_cell_area,is not below the ceiling of 9000.0 um2,$(PYTHON) scripts/check_floorplan.py --floorplan $(GRADE)/pd/floorplan/diaspore_spmm.def --utilization $(GRADE_UTILIZATION) --max-cell-area 9000 --flow flow/grade --placed $(GRADE)/pd/place/diaspore_spmm.def)
+	awk '!/^#/ && ++n == 1 { first = $$0; next } !/^#/ && n == 2 { print; print first; next } { print }' flow/pin_order.txt > build/checks/pin_order_swapped.txt
+	$(call must_fail,grade_floorplan_swapped,the pin-order file says,$(GRADE_CHECK_PLACED) $(GRADE)/pd/place/diaspore_spmm.def --pin-order build/checks/pin_order_swapped.txt)
+
+ci_grade_early: $(GRADE)/pd/place/diaspore_spmm.odb
+	signoff run signoff/diaspore_spmm_1200.toml --early $(GRADE)/pd/place/diaspore_spmm.def --out build/signoff/ci-grade-early
 
 # The floorplan check must fail when two south pins trade places. Spare
 # groups added to copies of the placed DEF pass with their map, and fail

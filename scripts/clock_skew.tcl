@@ -150,6 +150,9 @@ if {[catch {
 
   puts [format "%s at %s: %d register clock pins, arrival %.1f to %.1f ps, skew %.1f ps, limit %s ps" \
     $clock_name $corner [llength $arrivals] $earliest $latest $skew $limit]
+  set sum 0.0
+  foreach entry $arrivals { set sum [expr {$sum + [lindex $entry 0]}] }
+  puts [format "%s at %s: mean arrival %.1f ps" $clock_name $corner [expr {$sum / [llength $arrivals]}]]
   puts "earliest:"
   foreach entry [lrange $arrivals 0 4] {
     puts [format "  %8.1f  %s" {*}$entry]

@@ -551,9 +551,10 @@ endef
 grade_trial_classes: $(GRADE_TRIAL)/pd/place/diaspore_spmm.odb
 	$(call path_classes,$(GRADE_TRIAL),place,placement,ideal)
 
-grade_classes: $(GRADE)/pd/global_route/diaspore_spmm.odb
+grade_classes: $(GRADE_FINAL)/diaspore_spmm_ss.spef
 	$(call path_classes,$(GRADE),place,placement,ideal)
 	$(call path_classes,$(GRADE),global_route,global_route,propagated)
+	$(call path_classes,$(GRADE),finish,$(GRADE_FINAL)/diaspore_spmm_ss.spef,propagated)
 
 grade_trial_picture: $(GRADE_TRIAL)/pd/place/diaspore_spmm.odb
 	QT_QPA_PLATFORM=offscreen STAGE=place DEF=$(GRADE_TRIAL)/pd/place/diaspore_spmm.def IMAGE_OUT=doc/images/diaspore_spmm_1200_trial.png \

@@ -229,3 +229,63 @@ in the files named in the last column.
      - 0
      - 10,020 (placed cells)
      - eco2.rst
+   * - 2.0 trial, RTL of 1.3 at 0.833 ns, placement
+     - 97a3285
+     - placement, ideal clocks
+     - +16.9
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 9,676 (placed cells)
+     - grade_trial.rst
+   * - 2.0 trial, netlist of 1.3 synthesized for 1.0 ns, placement
+     - 97a3285
+     - placement, ideal clocks
+     - -16.9
+     - -55.7
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - grade_trial.rst
+   * - 2.0 trial, through the trees and global route
+     - 97a3285
+     - global route
+     - +37.5
+     - 0
+     - +9.8
+     - 1 track at global route
+     - not routed
+     - 10,103 (placed cells)
+     - grade_trial.rst
+   * - 2.0 layout 1, flow of 1.0 at 0.833 ns
+     - 6b6b395
+     - routed, filled, GDS
+     - +51.0 (sign-off)
+     - 0
+     - +5.74 (sign-off)
+     - 1 track at global route
+     - 0
+     - 10,250 (placed cells)
+     - grade.rst
+   * - 2.0 layout 2, macro clocks delayed, repair on failing paths
+     - not committed
+     - routed, filled, GDS
+     - +27.7 (flow)
+     - 0
+     - +6.3 (flow)
+     - 1 track at global route
+     - 0
+     - 10,184 (placed cells)
+     - grade.rst
+   * - 2.0 layout 3, crossing hold against the pin skew, release 2.0
+     - b03f77b
+     - routed, filled, GDS
+     - +32.7 (sign-off)
+     - 0
+     - +5.98 (sign-off)
+     - 1 track at global route
+     - 0
+     - 10,195 (placed cells)
+     - grade.rst

@@ -1,6 +1,7 @@
 # Worst setup path into every endpoint of a grade stage, sorted into classes
-# GRADE_BUILD and STAGE name the database. PARASITICS is placement or
-# global_route, CLOCKS is ideal or propagated, and OUT is the report.
+# GRADE_BUILD and STAGE name the database. PARASITICS is placement,
+# global_route or an extracted SPEF file, CLOCKS is ideal or propagated, and
+# OUT is the report.
 source flow/grade/setup.tcl
 
 set stage $::env(STAGE)
@@ -8,10 +9,11 @@ set propagated [expr {$::env(CLOCKS) eq "propagated"}]
 if {$propagated} { set ::clock_tree_built 1 }
 load_stage $stage
 if {$propagated} { set_propagated_clock [all_clocks] }
-if {$::env(PARASITICS) eq "global_route"} {
-    estimate_parasitics -global_routing
-} else {
-    estimate_parasitics -placement
+switch -glob -- $::env(PARASITICS) {
+    global_route { estimate_parasitics -global_routing }
+    placement { estimate_parasitics -placement }
+    *.spef { read_spef $::env(PARASITICS) }
+    default { error "path_classes: PARASITICS must be placement, global_route or a SPEF file" }
 }
 
 # Classes, first match wins

@@ -30,6 +30,9 @@ worked the two changes through re-arm around W1C and events, the CTRL
 default with the enabled clock gate in reset, the new AXI paths at SS and
 FF and the frozen keep list, and found them sound there.
 
+Findings G1 to G5 are faults found in the plan of the 1.2 GHz grade
+(release 2.0) before its trial and flow were written.
+
 The last column names the testbench run (``+test=NAME``) or flow run that
 covers each case. Their results are kept in the run table, not here.
 
@@ -388,3 +391,78 @@ covers each case. Their results are kept in the run table, not here.
        cell moved and with one spare swapped to SLVT, which must fail, in
        ``make final_checks-1.3``. CI runs the same cases on a small
        generated layout.
+   * - G1
+     - At 0.833 ns the result register's inputs would fail by the slack of
+       1.0 scaled to the shorter period: the 24-bit row adders from the
+       accumulator's control bank through the row select into the
+       non-finite row register (+57.7 ps at 1.0 GHz, about -109 ps), and
+       the result data and mask (about -68 ps). The registers already sit
+       at their pins, so placement cannot help.
+     - high
+     - The class is on the trial's list. Moving the row sum one register
+       earlier inside the close stage was planned if the trial showed the
+       miss. The trial placed the class at +69.6 ps under ideal clocks,
+       because synthesis at 0.833 ns builds the adders faster than the 1.0
+       netlist that the estimate scaled, so the RTL was not changed.
+     - The trial's class table (``runs/grade_trial.rst``, ``make
+       grade_trial_classes``): +69.6 ps at placement. The grade's classes
+       (``runs/grade.rst``, ``make grade_classes``): +45.9 ps at global
+       route and +47.5 ps extracted. Sign-off of 2.0: setup +32.7 ps for
+       the whole design, the worst path in the multiplier's stage 1.
+   * - G2
+     - The outline is fixed, but the floorplan check of 1.0 holds the
+       utilization to 54% of the synthesized area, and its floorplan script
+       sizes the die from the synthesis. A trial through that script gets
+       another die, and every change made for 0.833 ns must fit within 3%
+       of the area of 1.0.
+     - high
+     - The die and core of 1.0 are numbers in the grade's floorplan script
+       (``flow/grade/floorplan.tcl``). The grade's floorplan and scan check
+       takes the trial's own target, 54.7% (8,410.8 um2 of cells and
+       3,651.6 um2 of macros in a core of 22,062.6 um2), and a ceiling of
+       11,900 um2 of placed standard cells, hold buffers and spares
+       included.
+     - ``make final_checks-2.0`` (54.7%, 10,194.7 um2) and ``make
+       grade_check_floorplan`` in CI, which fails as it should with a target
+       of 53% and with a ceiling of 9,000 um2 (``make
+       grade_check_floorplan_bad``). The area at each stage is in
+       ``runs/grade.rst``.
+   * - G3
+     - The port budgets were read as including the clock insertion and
+       quoted the wrong paths, so the margins at 0.833 ns looked either
+       hopeless or ample.
+     - medium
+     - The specification gives the budgets per interface from the mean
+       clock arrival at the registers (403 ps after a south input, 353 ps
+       before a south output, 636 ps each way on AXI). The port registers
+       stay at their pins, and the class report follows res_ready and
+       fill_valid into the stall copies and the result and ready outputs
+       from the trial on. The integration notes give the measured insertion
+       and the port timing of the models.
+     - The sign-off of 2.0 (sdc and slack checks, output setup +100.0 ps at
+       SS). The class report of ``runs/grade.rst``: res_ready and
+       fill_valid into the stall copies +111.6 ps, nz_ready and fill_ready
+       out +88.4 ps, the result out +74.2 ps, extracted. The integration
+       notes' table of port timing.
+   * - G4
+     - The AXI budget of the plan, half the cfg_clk period, differed from
+       the interface document's 1.0 ns of external delay. A 700 ps AXI
+       input path would pass sign-off and fail in a chip built to the
+       document by 64 ps.
+     - medium
+     - The grade's limits and constraints keep 1.0 ns of external delay on
+       AXI, which leaves 636 ps inside the block each way.
+     - The sign-off of 2.0 (sdc check of the port delays against the
+       limits). The class report: AXI inputs +147.9 ps and outputs
+       +352.4 ps, extracted.
+   * - G5
+     - CI of 1.3 took 19.4 minutes, and the grade adds function checks,
+       the port comparison, synthesis and placement at 0.833 ns, an
+       equivalence check and an early check, for 30 to 35 minutes.
+     - low
+     - In CI the grade's function checks replace those of 1.3, and the
+       grade's flow through placement, its floorplan and constraint checks,
+       equivalence check and early check replace those of 1.0. ``make
+       signoff`` still rebuilds and signs off 1.0 to 1.3. The README says
+       what moved.
+     - The CI time of the release commit in ``runs/release.rst``.

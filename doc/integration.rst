@@ -10,7 +10,8 @@ specified in the interface document (interface.rst), and what follows is what
 the chip needs to get right around them. Figures come from the sign-off run
 and the view reads of the commit that the README names.
 
-These notes describe release 1.2, which is release 1.1 with spare cells
+Release 2.0, the 1.2 GHz grade, has its own section below. The rest of
+these notes describe release 1.2, which is release 1.1 with spare cells
 for later metal-only fixes. Release 1.1 added the non-finite result flag
 (IRQ_STATUS[2], CTRL[2] and NONFINITE_ROW) to 1.0 by an ECO on the routed
 1.0 database. Pins, outline, LEF and pin order are those of 1.0 in every
@@ -333,6 +334,131 @@ Spare capacity left after 1.3:
 Spare flops and clock gates are untouched, so the clock rules above have
 not yet been tried on a real fix.
 
+Release 2.0, the 1.2 GHz grade
+==============================
+
+Release 2.0 runs core_clk at 1.2 GHz (0.833 ns) and cfg_clk at 600 MHz
+(1.666 ns), phase aligned and 2:1 as before. It is laid out anew from the
+RTL of 1.3, and at every port it is cycle for cycle the same as 1.3, so the
+interface document, the register map and the software of 1.3 hold as they
+are. The outline, pin shapes, pin layers, pin order and LEF are those of
+1.0 byte for byte, and its Liberty models have 1.0's 722 pins and buses, so
+a chip floorplan made for 1.0 takes 2.0 in the same slot. What changes for
+the chip:
+
+* Liberty. The models are written at 0.833 ns from the grade's
+  constraints, one corner a session. Use them, not those of 1.3, in any
+  chip timing of a 2.0 slot. The port timing is in the table below.
+* Clocks. The chip delivers the two clocks at 0.833 and 1.666 ns, with
+  each cfg_clk edge on a core_clk edge and the two pins within 20 ps of
+  each other at every corner. The crossing paths have 62.5 ps of hold
+  slack at SS and 28.4 ps at FF beyond the 8 ps of uncertainty, so the
+  20 ps budget holds with the same rule as 1.3. Their setup slack is
+  62.6 ps and more at SS.
+* Clock insertion. On the final layout the mean arrival at the registers
+  is 278.1 ps for core_clk and 304.2 ps for cfg_clk at SS, and 166.9 ps
+  and 176.6 ps at FF (``scripts/clock_skew.tcl``, flow extraction). The
+  skew of core_clk is 22.4 ps at SS and 15.4 ps at FF. The SRAM macros are
+  clocked about 30 ps before the registers' mean.
+* Power. The workload draws 115.4 mW at TT against 95.5 mW for 1.3, 59.8
+  mW of it in the macros at their scaled power (2.4 mW for each 128x64
+  macro and each 256x32 half of an x copy). Leakage is 0.96 mW. The grid
+  and the supply pins are those of 1.0.
+* IR drop. The block's own static drop is 1.55% on VDD and 1.38% on VSS
+  at that power, at the FIFO macro of the third word. The chip's drop to
+  the pins comes on top, as for 1.3, and the block takes 21% more current.
+* Spares. The grade has its own 60 spare groups, placed by the rule of
+  1.2, and its own spare map (``spare_map.tsv`` among the views) with the
+  grade's leaf nets and arrivals. The unused spares of each kind reach
+  every row site within 20.06 um. Metal-only fixes of 1.3 do not carry
+  over, since the grade's cells and wires are all new.
+* Scan. 16 chains of 134 to 909 flops, as in 1.3, shifting at 5 ns. Chain
+  order follows the grade's placement, so the test patterns of 1.3 do not
+  apply to 2.0 and must be generated for its netlist.
+
+Port timing of 2.0 from its models (``make read_views-2.0``), with the mean
+arrival taken off as in the table of 1.0 below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Corner
+     - Setup at pin (ps)
+     - Hold at pin (ps)
+     - Clock to out at pin (ps)
+     - Inside the block, in / out (ps)
+     - Budget inside the block (ps)
+   * - Streamer nonzeros
+     - SS
+     - -1
+     - 195
+     - 417 to 483
+     - 277 / 205
+     - 403 / 353
+   * - Streamer fill
+     - SS
+     - 8
+     - 177
+     - 415 to 472
+     - 286 / 194
+     - 403 / 353
+   * - Result
+     - SS
+     - -37
+     - 210
+     - 361 to 497
+     - 241 / 219
+     - 403 / 353
+   * - AXI4-Lite
+     - SS
+     - 184
+     - 228
+     - 404 to 549
+     - 488 / 245
+     - 636 / 636
+   * - Interrupt
+     - SS
+     -
+     -
+     - 467 to 488
+     - \- / 184
+     - \- / 636
+   * - Streamer nonzeros
+     - FF
+     - -24
+     - 125
+     - 242 to 266
+     - 143 / 99
+     - 403 / 353
+   * - Streamer fill
+     - FF
+     - -13
+     - 115
+     - 246 to 265
+     - 154 / 98
+     - 403 / 353
+   * - Result
+     - FF
+     - -31
+     - 128
+     - 209 to 285
+     - 136 / 118
+     - 403 / 353
+   * - AXI4-Lite
+     - FF
+     - 82
+     - 138
+     - 225 to 290
+     - 259 / 113
+     - 636 / 636
+
+The sign-off of 2.0 measured the port budgets from the mean arrival and
+passed, with +100.0 ps on the worst output (res_valid) at SS. As for 1.0,
+every hold figure stays below the mean clock arrival, so the block asks for
+no hold time beyond the clock edge at its registers.
+
+
 Port timing
 ===========
 
@@ -466,8 +592,10 @@ Views
      - ``pin_order.txt``
      - The south-edge order above.
 
-``make views-1.0`` builds all of them from the final routed database of
-1.0, and ``make read_views-1.0`` reads them back as described in
+``make views-2.0`` writes the set of 2.0 into ``build/grade/views``, with
+its spare map, and ``make read_views-2.0`` reads it back and holds its LEF,
+pin order and Liberty ports to 1.0's. ``make views-1.0`` builds all of them
+from the final routed database of 1.0, and ``make read_views-1.0`` reads them back as described in
 ``runs/views_read.rst``. ``make views-1.1`` and ``make views-1.2`` write
 the sets of 1.1 and 1.2 into ``build/eco1/views`` and ``build/spares/views``,
 the 1.2 set with the spare map, and ``make read_views-1.1`` and ``make

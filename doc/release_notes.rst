@@ -2,6 +2,49 @@
 Diaspore-SpMM release notes
 ===========================
 
+Release 2.0
+===========
+
+Release 2.0 is a faster grade of the engine: the function of 1.3 with
+core_clk at 1.2 GHz (0.833 ns) and cfg_clk at 600 MHz (1.666 ns). It is a
+new set of base layers, laid out from the RTL of 1.3 with its own
+synthesis, constraints and flow, in the outline, pins and pin order of 1.0.
+At every port it is cycle for cycle the same as 1.3: the latency, the tile
+load stall, the interrupt and done timing and the register map do not
+change, and the bench of 1.3 passes on it unchanged.
+
+The trial at 0.833 ns found no path class that misses after synthesis at
+the grade's period, so no register moved and no stage changed. The
+layout closes by three changes of the flow: setup repair on failing paths
+only (5.3% SLVT), the SRAM macros clocked 30 ps before the registers
+instead of about 100 ps, and hold between the two clocks repaired against
+the 20 ps of pin skew. Every fix and figure is in ``runs/grade_trial.rst``
+and ``runs/grade.rst``.
+
+What 2.0 changes for the chip
+-----------------------------
+
+* The clocks run 20% faster, and the block's Liberty models are those of
+  2.0, at 0.833 ns. The port budgets inside the block are 403 ps after a
+  south input, 353 ps before a south output and 636 ps each way on AXI,
+  counted from the mean clock arrival (278.1 ps for core_clk at SS).
+* Power at the workload rises from 95.5 to 115.4 mW, and the static IR
+  drop from 1.30% to 1.55% on VDD.
+* Ports, pin shapes, pin order, outline and LEF are those of 1.0 byte for
+  byte, and the Liberty models have 1.0's ports.
+* The spare map is the grade's own: 60 groups of the kinds of 1.2, none
+  used. Fixes made in metal on 1.3 do not apply to 2.0.
+* The scan chains are the grade's, so its test patterns are its own.
+
+Sign-off verdict of 2.0
+-----------------------
+
+The configuration ``signoff/diaspore_spmm_1200.toml`` includes the locked
+limits of the grade (``signoff/diaspore_spmm_1200.limits.toml``), names the
+grade's RTL and bench (those of 1.3), synthesized netlist, final DEF and
+GDS, and the grade's constraints by mode. Its verdict and figures are in
+``runs/grade.rst`` and ``runs/release.rst``.
+
 Release 1.3
 ===========
 

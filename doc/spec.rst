@@ -801,3 +801,119 @@ In the reset_cfg run the random case keeps streaming after its cfg resets
 with CTRL at its reset value, and a handler answers each rise of irq with a
 W1C of random bits and strobes. The reset_both run streams after both resets
 without writing CTRL.
+
+
+The 1.2 GHz grade (release 2.0)
+===============================
+
+Release 2.0 is the function of 1.3 at 1.2 GHz, for the high-bandwidth parts
+of the solver. It is laid out anew from the RTL of 1.3 in the outline and
+pins of 1.0, so that it drops into the same slot of the engine array. It is
+cycle for cycle identical to 1.3 at every port, so the interface document
+holds for it as it stands, with its cycle counts: a latency of 35 and 36
+cycles, 256 stalled cycles for a full tile load, and the interrupt and done
+timing.
+
+Clocks
+------
+
+core_clk runs at 0.833 ns and cfg_clk at 1.666 ns, still phase aligned and
+2:1, with cfg_clk edges at 0, 1.666 and 3.332 ns and core_clk edges at 0,
+0.833 and 1.666 ns. Every crossing is a single-cycle path of 0.833 ns. Scan
+shift stays at 5 ns on both clocks. Uncertainty (30 ps setup, 8 ps hold),
+the 5% OCV derates, the corners, the skew limit of 80 ps, IR drop of 3% and
+the SLVT cap of 32% are those of 1.0. The grade has its own constraints
+(``constraints/grade/func.sdc`` and ``shift.sdc``), limits
+(``signoff/diaspore_spmm_1200.limits.toml``) and configuration
+(``signoff/diaspore_spmm_1200.toml``). The macros' power is that of the
+specification scaled with the clock, 2.4 mW for each 128x64 macro and each
+256x32 half of an x copy.
+
+Port budgets
+------------
+
+The external delays belong to the streamer and the AXI master, and do not
+scale with the clock. Sign-off counts the budgets from the mean clock
+arrival at the registers, as at 1.0 GHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External delay
+     - Left inside the block
+   * - Streamer inputs (nz_*, fill_*, res_ready, core_rst_n)
+     - 400 ps
+     - 833 - 400 - 30 = 403 ps after the pin
+   * - Streamer outputs (nz_ready, fill_ready, res_*)
+     - 450 ps
+     - 833 - 450 - 30 = 353 ps before the pin
+   * - AXI4-Lite inputs and cfg_rst_n
+     - 1,000 ps
+     - 1,666 - 1,000 - 30 = 636 ps
+   * - AXI4-Lite outputs and irq
+     - 1,000 ps
+     - 636 ps
+   * - Scan ports in func mode
+     - 400 ps
+     - 403 ps (about half a core cycle, which the tester does not use)
+
+The AXI delays stay at 1.0 ns, as the interface document gives them. At
+1.0 GHz the worst port paths were the fill input (312 ps), res_ready into
+the stall copies (310 ps), nz_ready out (301 ps) and the result data out
+(297 ps), so the port registers stay at their pins and near the mean
+arrival. The AXI paths of 1.0 (512 ps in, 444 ps out) fit in 636 ps.
+
+Area
+----
+
+The die (215.46 x 110.43 um) and core (210.06 x 105.03 um) of 1.0 are
+numbers in the grade's floorplan script, not sized from its synthesis. The
+macros leave 18,411 um2 of the core free. The grade's floorplan target is
+the trial's synthesized area: 8,410.8 um2 of cells and 3,651.6 um2 of
+macros over 22,062.6 um2, which is 54.7%, held to one point as at 1.0. The
+placed standard cells, taps, hold buffers and spares included, must stay
+under 11,900 um2, 65% of the free core, above which legalization starts to
+cost timing.
+
+What differs inside
+-------------------
+
+The RTL is that of 1.3. The trial (``runs/grade_trial.rst``) took it
+through synthesis and placement at 0.833 ns and found no class of paths
+that misses, because synthesis at the shorter period builds the
+arithmetic stages faster (2.2% more cell area and twice the LVT cells).
+Every stage keeps its cycles, and no register moved.
+
+The layout differs from 1.0 in three ways, each for a class of paths:
+
+* Setup repair changes the cells of failing paths only, and after global
+  routing keeps 15 ps in hand. Repairing all cells together had put 17% of
+  the cells on SLVT for a few failing ends. The grade has 5.3%.
+* The SRAM macros hang on a branch of the core_clk tree with delay buffers
+  ahead of its trunk, so that they are clocked 30 ps before the registers'
+  mean arrival, not about 100 ps before it. The address and enable paths
+  from the stall copies into the x copies need that time, and the paths
+  out of the macros keep over 400 ps. The 30 ps lead keeps the macros'
+  50 ps input hold covered by the launching registers.
+* Hold between the two clocks is repaired against 28 ps of uncertainty,
+  the 8 ps of the constraints and the 20 ps of pin skew that the
+  integration notes allow between the clock pins.
+
+The spares follow the rule of 1.2 (60 groups of the same 16 kinds and four
+ties, each group within 5 um of its grid point, every row site within
+25 um of each kind, flops tied off and out of the chains). They are placed
+on free sites of the legal placement before the clock trees, with the
+planner of 1.2, and routed with the design. Their map, with the leaf nets
+and arrivals of the grade, is one of its views.
+
+Verification
+------------
+
+The released bench of 1.3 runs on the grade's RTL as it is, the workload
+run included. ``make grade_ports`` compares every output port of the
+grade's RTL with that of 1.3 in every core_clk cycle of the bench's twelve
+runs, and fails on a copy with one register stage added before the result
+register (``make grade_ports_bad``). Coverage and mutants run on the
+grade's RTL in its sign-off. A mutant that survives there gets a test in an
+extra bench of the grade or a proof, never a change to the locked bench.

@@ -4,8 +4,10 @@
 # Synthesis: a Tcl script with its source files as words
 SYNTH ?= gatesyn
 
-# Place and route: runs an OpenROAD Tcl script and exits
+# Place and route: runs an OpenROAD Tcl script and exits. The grade's
+# stages take the tool's own repair options from the hook file.
 PNR ?= laypnr -no_init -exit
+export PNR_HOOKS ?= tools/pnr_hooks.tcl
 
 # Simulation and equivalence
 SIM ?= poppy

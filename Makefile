@@ -404,7 +404,7 @@ GRADE := build/grade
 GRADE_TRIAL := build/grade_trial
 GRADE_SRC := $(GRADE)/src
 GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
-GRADE_LAYOUT_COMMON := flow/grade/setup.tcl constraints/grade/func.sdc
+GRADE_LAYOUT_COMMON := flow/grade/setup.tcl constraints/grade/func.sdc $(PNR_HOOKS)
 
 $(GRADE_SRC)/inputs.sha: $(RTL) tb/diaspore_spmm_tb.sv $(ECO1_PATCHES) $(ECO2_PATCHES) $(GRADE_PATCHES) FORCE
 	$(update_stamp)

@@ -66,8 +66,8 @@ repair after the clock trees and again after global routing sized all
 cells together whenever a single end failed (16,378 cells resized, 13,498
 of them to another Vt, for 28 failing ends after the trees, and 11,492 for
 one end at -4.9 ps after global routing). Most of them sat on paths that
-met. Setup repair now changes the cells of failing paths only
-(``-few_cells``). After global routing it aims at 15 ps in hand, which
+met. Setup repair now changes the cells of failing paths only (a repair
+step of ``tools/pnr_hooks.tcl``). After global routing it aims at 15 ps in hand, which
 resized 225 cells where no margin resized 62 and left +9.1 ps. Sign-off
 found setup 9.5 to 14 ps better than the global routes in layouts 1 and 3,
 but the margin does not count on that. SLVT fell from

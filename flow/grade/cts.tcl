@@ -202,7 +202,7 @@ report_worst_slack -min
 report_tns -min
 
 # Repair
-repair_timing -setup -few_cells
+repair_setup_failing
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

@@ -79,7 +79,7 @@ global_route -end_incremental
 
 # Hold is aimed 5 ps past zero here, half the margin of the tree stage,
 # because the global routes foretell the extracted hold slack to a few ps.
-repair_timing -setup -few_cells -setup_margin 15
+repair_setup_failing -setup_margin 15
 repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement

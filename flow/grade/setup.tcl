@@ -7,6 +7,9 @@ set_thread_count 4
 set pd $::env(GRADE_BUILD)/pd
 set final $::env(GRADE_BUILD)/final
 
+# Repair steps that need options of the tool's own
+source $::env(PNR_HOOKS)
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 2}]
 set x_macro [expr {$lanes == 2 ? "fakeram_256x64" : "fakeram7_256x32"}]

@@ -296,6 +296,28 @@ corner that sign-off takes for it. The macro power
 of 2.0 is that of the limits scaled to 1.2 GHz (2.4 mW for each 128x64 and
 256x32 macro).
 
+Function
+--------
+
+The sign-off of 2.0 ran the released bench of 1.3 (the locked bench of 1.0
+with the patches of ECO 1 and ECO 2) on the grade's RTL as it is, with
+core_clk at 0.833 ns. All twelve runs passed, and the workload run gave
+1,000 chunks per 1,000 cycles, a row latency of 36 cycles and a tile-load
+stall of 256 cycles. Coverage was 100% of lines (553 of 553) and branches
+(207 of 207), and the mutants 30 of 30 and 20 of 20 control mutants, so no
+survivor needed a bench of the grade's own. ``make grade_ports`` found
+every output port equal to that of 1.3 in all 159,214 core cycles of the
+twelve runs, and failed on the copy with one stage added, at cycle 353 of
+the workload run on res_data.
+
+Floorplan
+---------
+
+The macros stand where the floorplan of 1.0 puts them, and the channels
+keep their width. With the macro clocks brought to 30 ps before the
+registers, no path into or out of a macro called for a move, and the
+macro inputs ended at +79.3 ps.
+
 Own checks
 ----------
 

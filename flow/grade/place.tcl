@@ -9,7 +9,9 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 
 # port buffers
-buffer_ports
+# The port buffers are LVT, and SLVT stays barred as in global placement.
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+buffer_ports -buffer_cell BUFx3_ASAP7_75t_L
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 

@@ -40,6 +40,7 @@ set rules {
     {"multiplier stages 2 to 4"              *               {*u_mul.*}}
     {"result register inputs (row, mask, data)" *            {u_datapath.u_result.*}}
     {"stall fan-out"                         {u_stall.*}     *}
+    {"stall copies, from the reset and the stall terms" *   {u_stall.*}}
     {"issue stage into x address"            {u_issue.*}     {u_xtile.*}}
     {"fill path into x copies"               {u_xtile.fill*} *}
     {"x data into the multipliers"           {u_xtile.*}     *}

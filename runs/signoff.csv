@@ -27,18 +27,18 @@ diaspore_spmm_1200,bench_pass_end_latency_max,37
 diaspore_spmm_1200,bench_row_latency_max,36
 diaspore_spmm_1200,bench_stream_end_ns,2343
 diaspore_spmm_1200,bench_stream_start_ns,259
-diaspore_spmm_1200,cell_area_um2,10105.3
+diaspore_spmm_1200,cell_area_um2,10161.3
 diaspore_spmm_1200,core_area_um2,22062.6
 diaspore_spmm_1200,die_area_um2,23793.2
 diaspore_spmm_1200,excepted_endpoints,0
 diaspore_spmm_1200,exceptions,2
-diaspore_spmm_1200,hold_slack_ns,0.005984
+diaspore_spmm_1200,hold_slack_ns,0.008083
 diaspore_spmm_1200,period_ns,0.833
-diaspore_spmm_1200,power_mw,115.387
-diaspore_spmm_1200,setup_slack_ns,0.032738
+diaspore_spmm_1200,power_mw,115.326
+diaspore_spmm_1200,setup_slack_ns,0.029484
 diaspore_spmm_1200,synth_cells,58560
 diaspore_spmm_1200,timed_endpoints,56708
-diaspore_spmm_1200,wire_length_um,291427
+diaspore_spmm_1200,wire_length_um,293655
 diaspore_spmm_eco1,bench_chunks_per_kcycle,1000
 diaspore_spmm_eco1,bench_close_latency_max,35
 diaspore_spmm_eco1,bench_cycles,3004

@@ -229,7 +229,7 @@ in the files named in the last column.
      - 0
      - 10,020 (placed cells)
      - eco2.rst
-   * - 2.0 trial, RTL of 1.3 at 0.833 ns, placement
+   * - 2.0 trial, RTL of 1.3 at 0.833 ns, placement, SLVT allowed
      - 97a3285
      - placement, ideal clocks
      - +16.9
@@ -239,7 +239,8 @@ in the files named in the last column.
      - not routed
      - 9,676 (placed cells)
      - grade_trial.rst
-   * - 2.0 trial, netlist of 1.3 synthesized for 1.0 ns, placement
+   * - 2.0 trial, netlist of 1.3 synthesized for 1.0 ns, placement, SLVT
+       allowed
      - 97a3285
      - placement, ideal clocks
      - -16.9
@@ -279,7 +280,7 @@ in the files named in the last column.
      - 0
      - 10,184 (placed cells)
      - grade.rst
-   * - 2.0 layout 3, crossing hold against the pin skew, release 2.0
+   * - 2.0 layout 3, crossing hold against the pin skew
      - b03f77b
      - routed, filled, GDS
      - +32.7 (sign-off)
@@ -289,3 +290,33 @@ in the files named in the last column.
      - 0
      - 10,195 (placed cells)
      - grade.rst
+   * - 2.0 layout 4, no SLVT before the trees, release 2.0
+     - 02d234a
+     - routed, filled, GDS
+     - +29.5 (sign-off)
+     - 0
+     - +8.08 (sign-off)
+     - 7 tracks at global route
+     - 0
+     - 10,251 (placed cells)
+     - grade.rst
+   * - 2.0 trial, RTL of 1.3 at 0.833 ns, placement of 2.0
+     - 02d234a
+     - placement, ideal clocks
+     - -7.1
+     - -17.0
+     - not timed
+     - not routed
+     - not routed
+     - 9,710 (placed cells)
+     - grade_trial.rst
+   * - 2.0 trial, netlist of 1.3 synthesized for 1.0 ns, placement of 2.0
+     - 02d234a
+     - placement, ideal clocks
+     - -65.4
+     - -3,663.9
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - grade_trial.rst

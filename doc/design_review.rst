@@ -401,14 +401,15 @@ covers each case. Their results are kept in the run table, not here.
      - high
      - The class is on the trial's list. Moving the row sum one register
        earlier inside the close stage was planned if the trial showed the
-       miss. The trial placed the class at +69.6 ps under ideal clocks,
+       miss. The trial placed the class at +68.0 ps under ideal clocks,
        because synthesis at 0.833 ns builds the adders faster than the 1.0
        netlist that the estimate scaled, so the RTL was not changed.
      - The trial's class table (``runs/grade_trial.rst``, ``make
-       grade_trial_classes``): +69.6 ps at placement. The grade's classes
-       (``runs/grade.rst``, ``make grade_classes``): +45.9 ps at global
-       route and +47.5 ps extracted. Sign-off of 2.0: setup +32.7 ps for
-       the whole design, the worst path in the multiplier's stage 1.
+       grade_trial_classes``): +68.0 ps at placement (+69.6 ps in its first
+       run). The grade's classes (``runs/grade.rst``, ``make
+       grade_classes``): +31.2 ps at global route and +40.2 ps extracted.
+       Sign-off of 2.0: setup +29.5 ps for the whole design, the worst path
+       in the segmented scan.
    * - G2
      - The outline is fixed, but the floorplan check of 1.0 holds the
        utilization to 54% of the synthesized area, and its floorplan script
@@ -422,7 +423,7 @@ covers each case. Their results are kept in the run table, not here.
        3,651.6 um2 of macros in a core of 22,062.6 um2), and a ceiling of
        11,900 um2 of placed standard cells, hold buffers and spares
        included.
-     - ``make final_checks-2.0`` (54.7%, 10,194.7 um2) and ``make
+     - ``make final_checks-2.0`` (54.7%, 10,250.7 um2) and ``make
        grade_check_floorplan`` in CI, which fails as it should with a target
        of 53% and with a ceiling of 9,000 um2 (``make
        grade_check_floorplan_bad``). The area at each stage is in
@@ -439,10 +440,10 @@ covers each case. Their results are kept in the run table, not here.
        fill_valid into the stall copies and the result and ready outputs
        from the trial on. The integration notes give the measured insertion
        and the port timing of the models.
-     - The sign-off of 2.0 (sdc and slack checks, output setup +100.0 ps at
+     - The sign-off of 2.0 (sdc and slack checks, output setup +76.1 ps at
        SS). The class report of ``runs/grade.rst``: res_ready and
-       fill_valid into the stall copies +111.6 ps, nz_ready and fill_ready
-       out +88.4 ps, the result out +74.2 ps, extracted. The integration
+       fill_valid into the stall copies +86.0 ps, nz_ready and fill_ready
+       out +58.8 ps, the result out +68.3 ps, extracted. The integration
        notes' table of port timing.
    * - G4
      - The AXI budget of the plan, half the cfg_clk period, differed from
@@ -453,8 +454,8 @@ covers each case. Their results are kept in the run table, not here.
      - The grade's limits and constraints keep 1.0 ns of external delay on
        AXI, which leaves 636 ps inside the block each way.
      - The sign-off of 2.0 (sdc check of the port delays against the
-       limits). The class report: AXI inputs +147.9 ps and outputs
-       +352.4 ps, extracted.
+       limits). The class report: AXI inputs +135.2 ps and outputs
+       +359.2 ps, extracted.
    * - G5
      - CI of 1.3 took 19.4 minutes, and the grade adds function checks,
        the port comparison, synthesis and placement at 0.833 ns, an

@@ -351,26 +351,26 @@ the chip:
   chip timing of a 2.0 slot. The port timing is in the table below.
 * Clocks. The chip delivers the two clocks at 0.833 and 1.666 ns, with
   each cfg_clk edge on a core_clk edge and the two pins within 20 ps of
-  each other at every corner. The crossing paths have 62.5 ps of hold
-  slack at SS and 28.4 ps at FF beyond the 8 ps of uncertainty, so the
+  each other at every corner. The crossing paths have 82.8 ps of hold
+  slack at SS and 33.4 ps at FF beyond the 8 ps of uncertainty, so the
   20 ps budget holds with the same rule as 1.3. Their setup slack is
-  62.6 ps and more at SS.
+  90.7 ps and more at SS.
 * Clock insertion. On the final layout the mean arrival at the registers
-  is 278.1 ps for core_clk and 304.2 ps for cfg_clk at SS, and 166.9 ps
-  and 176.6 ps at FF (``scripts/clock_skew.tcl``, flow extraction). The
-  skew of core_clk is 22.4 ps at SS and 15.4 ps at FF. The SRAM macros are
+  is 269.7 ps for core_clk and 299.1 ps for cfg_clk at SS, and 161.6 ps
+  and 173.4 ps at FF (``scripts/clock_skew.tcl``, flow extraction). The
+  skew of core_clk is 26.6 ps at SS and 24.8 ps at FF. The SRAM macros are
   clocked about 30 ps before the registers' mean.
-* Power. The workload draws 115.4 mW at TT against 95.5 mW for 1.3, 59.8
+* Power. The workload draws 115.3 mW at TT against 95.5 mW for 1.3, 59.8
   mW of it in the macros at their scaled power (2.4 mW for each 128x64
-  macro and each 256x32 half of an x copy). Leakage is 0.96 mW. The grid
+  macro and each 256x32 half of an x copy). Leakage is 0.93 mW. The grid
   and the supply pins are those of 1.0.
-* IR drop. The block's own static drop is 1.55% on VDD and 1.38% on VSS
+* IR drop. The block's own static drop is 1.56% on VDD and 1.38% on VSS
   at that power, at the FIFO macro of the third word. The chip's drop to
   the pins comes on top, as for 1.3, and the block takes 21% more current.
 * Spares. The grade has its own 60 spare groups, placed by the rule of
   1.2, and its own spare map (``spare_map.tsv`` among the views) with the
   grade's leaf nets and arrivals. The unused spares of each kind reach
-  every row site within 20.06 um. Metal-only fixes of 1.3 do not carry
+  every row site within 20.01 um. Metal-only fixes of 1.3 do not carry
   over, since the grade's cells and wires are all new.
 * Scan. 16 chains of 134 to 909 flops, as in 1.3, shifting at 5 ns. Chain
   order follows the grade's placement, so the test patterns of 1.3 do not
@@ -391,70 +391,70 @@ arrival taken off as in the table of 1.0 below:
      - Budget inside the block (ps)
    * - Streamer nonzeros
      - SS
-     - -1
-     - 195
-     - 417 to 483
-     - 277 / 205
+     - 12
+     - 185
+     - 469 to 498
+     - 282 / 228
      - 403 / 353
    * - Streamer fill
      - SS
-     - 8
-     - 177
-     - 415 to 472
-     - 286 / 194
+     - 43
+     - 164
+     - 463 to 517
+     - 313 / 247
      - 403 / 353
    * - Result
      - SS
-     - -37
-     - 210
-     - 361 to 497
-     - 241 / 219
+     - 14
+     - 193
+     - 360 to 506
+     - 284 / 236
      - 403 / 353
    * - AXI4-Lite
      - SS
-     - 184
-     - 228
-     - 404 to 549
-     - 488 / 245
+     - 201
+     - 219
+     - 400 to 534
+     - 500 / 235
      - 636 / 636
    * - Interrupt
      - SS
      -
      -
-     - 467 to 488
-     - \- / 184
-     - \- / 636
+     - 450 to 469
+     - \\- / 170
+     - \\- / 636
    * - Streamer nonzeros
      - FF
-     - -24
-     - 125
-     - 242 to 266
-     - 143 / 99
+     - -17
+     - 117
+     - 259 to 280
+     - 145 / 118
      - 403 / 353
    * - Streamer fill
      - FF
-     - -13
+     - 7
      - 115
-     - 246 to 265
-     - 154 / 98
+     - 255 to 295
+     - 169 / 133
      - 403 / 353
    * - Result
      - FF
-     - -31
-     - 128
-     - 209 to 285
-     - 136 / 118
+     - -6
+     - 123
+     - 207 to 288
+     - 156 / 126
      - 403 / 353
    * - AXI4-Lite
      - FF
-     - 82
-     - 138
-     - 225 to 290
-     - 259 / 113
+     - 79
+     - 132
+     - 222 to 283
+     - 252 / 110
      - 636 / 636
 
 The sign-off of 2.0 measured the port budgets from the mean arrival and
-passed, with +100.0 ps on the worst output (res_valid) at SS. As for 1.0,
+passed, with +76.1 ps on the worst output (fill_ready) at SS. As for 1.0,
 every hold figure stays below the mean clock arrival, so the block asks for
 no hold time beyond the clock edge at its registers.
 

@@ -15,10 +15,10 @@ change, and the bench of 1.3 passes on it unchanged.
 
 The trial at 0.833 ns found no path class that misses after synthesis at
 the grade's period, so no register moved and no stage changed. The
-layout closes by three changes of the flow: setup repair on failing paths
-only (5.3% SLVT), the SRAM macros clocked 30 ps before the registers
-instead of about 100 ps, and hold between the two clocks repaired against
-the 20 ps of pin skew. Every fix and figure is in ``runs/grade_trial.rst``
+layout closes by four changes of the flow: setup repair on failing paths
+only, no SLVT before the clock trees (0.7% SLVT in all), the SRAM macros
+clocked 30 ps before the registers instead of about 100 ps, and hold
+between the two clocks repaired against the 20 ps of pin skew. Every fix and figure is in ``runs/grade_trial.rst``
 and ``runs/grade.rst``.
 
 What 2.0 changes for the chip
@@ -27,9 +27,9 @@ What 2.0 changes for the chip
 * The clocks run 20% faster, and the block's Liberty models are those of
   2.0, at 0.833 ns. The port budgets inside the block are 403 ps after a
   south input, 353 ps before a south output and 636 ps each way on AXI,
-  counted from the mean clock arrival (278.1 ps for core_clk at SS).
-* Power at the workload rises from 95.5 to 115.4 mW, and the static IR
-  drop from 1.30% to 1.55% on VDD.
+  counted from the mean clock arrival (269.7 ps for core_clk at SS).
+* Power at the workload rises from 95.5 to 115.3 mW, and the static IR
+  drop from 1.30% to 1.56% on VDD.
 * Ports, pin shapes, pin order, outline and LEF are those of 1.0 byte for
   byte, and the Liberty models have 1.0's ports.
 * The spare map is the grade's own: 60 groups of the kinds of 1.2, none

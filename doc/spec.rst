@@ -885,11 +885,13 @@ that misses, because synthesis at the shorter period builds the
 arithmetic stages faster (2.2% more cell area and twice the LVT cells).
 Every stage keeps its cycles, and no register moved.
 
-The layout differs from 1.0 in three ways, each for a class of paths:
+The layout differs from 1.0 in four ways, each for a class of paths:
 
 * Setup repair changes the cells of failing paths only, and after global
   routing keeps 15 ps in hand. Repairing all cells together had put 17% of
-  the cells on SLVT for a few failing ends. The grade has 5.3%.
+  the cells on SLVT for a few failing ends.
+* Placement and the port buffers use no SLVT, so that only those repairs
+  bring it in. The grade has 0.7% SLVT.
 * The SRAM macros hang on a branch of the core_clk tree with delay buffers
   ahead of its trunk, so that they are clocked 30 ps before the registers'
   mean arrival, not about 100 ps before it. The address and enable paths

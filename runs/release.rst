@@ -1,6 +1,92 @@
 Release sign-off from a clean checkout
 ======================================
 
+Release 2.0
+-----------
+
+We cloned commit d12272f into a fresh folder, beside a copy of the locked
+limits (those of the grade included), and ran ``make signoff
+SIGNOFF_ARGS=--release`` there. It rebuilt the 1.0 layout from its RTL,
+ECO 1 on it, the spares of 1.2 on that, ECO 2 on the 1.2 layout and the
+1.2 GHz grade from its own synthesis, and then, for each release in turn,
+ran the whole sign-off with the release bars, read the views back and ran
+the own checks of the final layout, and last the proof of the loop
+adder's mutant and its failing case. It took 130.4 minutes on this machine
+and ended with exit 0. All five configurations gave SIGNOFF PASS (29, 31,
+31, 30 and 29 checks) and every own check passed. The routed DEF files of
+all five releases and the spare map of 2.0 are byte-identical to those of
+the working build. Commit d12272f changes only documents after e830519,
+whose figures the record check compared. Later commits change only
+documents.
+
+An earlier clean run of commit e830519 stopped after the 1.0 sign-off,
+when the disk of the machine filled up with old build folders. It was not
+counted, and the folders were removed.
+
+The 1.0 to 1.3 configurations passed with their figures unchanged, each
+with its record check passing.
+
+Sign-off command, configuration of the grade::
+
+    PASS  lock         3 of 3 items passed
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  record       22 of 22 items passed
+    figures: ... synth_cells=58560 die_area_um2=23793 cell_area_um2=10161
+             wire_length_um=2.9366e+05 power_mw=115.33 period_ns=0.833
+             setup_slack_ns=0.029484 hold_slack_ns=0.008083
+    SIGNOFF PASS diaspore_spmm_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Own checks of the 2.0 layout::
+
+    read_views abstract: PASS
+    read_views func: PASS
+    read_views shift: PASS
+    liberty_table: PASS
+    views 2.0: LEF equals 1.0's
+    views 2.0: pin order equals 1.0's
+    views 2.0: ss Liberty has 1.0's 722 pins and buses
+    views 2.0: ff Liberty has 1.0's 722 pins and buses
+    floorplan: core 210.06 x 105.03 um, cells 8410.8 um2, macros 3651.6 um2, utilization 54.7%
+    placed: standard cells 10250.7 um2, ceiling 11900.0 um2
+    check_floorplan: floorplan, pins, macros and scan chains as planned
+    vt_mix: slvt_pct 0.71 limit 32.00
+    scan_flush: PASS
+    reset_xcheck: PASS
+    clock_skew SS: PASS: skew 26.6 ps within 80 ps
+    crossing_slack SS: PASS: worst crossing slack 82.8 ps covers the pin skew budget of 20 ps
+    clock_skew FF: PASS: skew 24.8 ps within 80 ps
+    crossing_slack FF: PASS: worst crossing slack 33.4 ps covers the pin skew budget of 20 ps
+    spare_coverage: PASS: 60 groups, 1200 cells, worst site distance 20.01 um (kind AND2x2)
+    spares_no_group: failed as it should
+    spares_no_nand2: failed as it should
+    ir_drop: PASS: worst drop 1.55% within 3%
+    loop_add_proof: PASS: 12702 flip-flop bits, accum outputs and clock gate pins agree, and the relation is inductive
+    loop_add_bound_2: failed as it should
+
+``.ci/run`` in a fresh clone of commit d12272f, with an empty HOME and a
+copy of the locked limits beside it, installed its packages and passed
+``make ci`` in 19.4 minutes (1,164.8 s), with the first clean run going
+on beside it. It ran the function checks of 1.0 and of the grade, the
+grade's port comparison and its failing case, the grade's flow through
+placement with its constraint and floorplan checks and their bad inputs,
+the equivalence check of its placed netlist and its early sign-off. That
+is the CI time that design review G5 asks for.
+
 Release 1.3
 -----------
 

@@ -320,3 +320,14 @@ in the files named in the last column.
      - not routed
      - not measured
      - grade_trial.rst
+   * - Clean checkout of release 2.0, make signoff with the release bars,
+       1.0 to 1.3 and 2.0
+     - d12272f
+     - routed, filled, GDS, views, five releases
+     - +29.5 (2.0, sign-off)
+     - 0
+     - +8.08 (2.0, sign-off)
+     - 7 tracks at global route (2.0)
+     - 0
+     - 10,251 (2.0, placed cells)
+     - release.rst

@@ -560,6 +560,41 @@ grade_trial_picture: $(GRADE_TRIAL)/pd/place/diaspore_spmm.odb
 	QT_QPA_PLATFORM=offscreen STAGE=place DEF=$(GRADE_TRIAL)/pd/place/diaspore_spmm.def IMAGE_OUT=doc/images/diaspore_spmm_1200_trial.png \
 	    IMAGE_WIDTH=1200 $(VIEWER) flow/image.tcl > $(GRADE_TRIAL)/picture.log 2>&1 || { tail $(GRADE_TRIAL)/picture.log; exit 1; }
 
+# The one-lane derivative (release 3.0)
+# The RTL of 1.3 (the locked RTL with both locked patches) elaborated at
+# LANES = 1 through the package define, with no source change, laid out at
+# 1.0 GHz in an outline of its own by its own flow (flow/lane1/) and
+# constraints (constraints/lane1/). Its bench is the 1.3 bench with the
+# patches in lane1/, applied to a copy after the two locked patches.
+LANE1 := build/lane1
+LANE1_TRIAL := build/lane1_trial
+LANE1_SRC := $(LANE1)/src
+LANE1_PATCHES := $(sort $(wildcard lane1/*.patch))
+LANE1_LAYOUT_COMMON := flow/lane1/setup.tcl constraints/lane1/func.sdc $(PNR_HOOKS)
+
+$(LANE1_SRC)/inputs.sha: $(RTL) tb/diaspore_spmm_tb.sv $(ECO1_PATCHES) $(ECO2_PATCHES) $(LANE1_PATCHES) FORCE
+	$(update_stamp)
+
+$(LANE1_SRC)/applied: $(LANE1_SRC)/inputs.sha
+	rm -rf $(LANE1_SRC)/rtl $(LANE1_SRC)/tb
+	cp -r rtl tb $(LANE1_SRC)/
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES) $(LANE1_PATCHES); do patch -s -d $(LANE1_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	@echo $(ECO1_PATCHES) $(ECO2_PATCHES) $(LANE1_PATCHES) > $@
+
+.PHONY: lane1_src lane1_synth
+lane1_src: $(LANE1_SRC)/applied
+
+# Synthesis of the 1.3 RTL at LANES = 1 and 1.0 ns, with the script and
+# constraints of 1.0
+$(LANE1)/synth/inputs.sha: $(RTL) $(ECO1_PATCHES) $(ECO2_PATCHES) tools/synth.tcl constraints/func.sdc FORCE
+	$(update_stamp)
+
+$(LANE1)/synth/diaspore_spmm.v: $(LANE1)/synth/inputs.sha | $(ECO2_SRC)/applied
+	LANES=1 SYNTH_DIR=$(LANE1)/synth $(SYNTH) tools/synth.tcl $(ECO2_RTL) > $(LANE1)/synth/synth.log 2>&1 || { tail -20 $(LANE1)/synth/synth.log; exit 1; }
+	@cat $(LANE1)/synth/report.txt
+
+lane1_synth: $(LANE1)/synth/diaspore_spmm.v
+
 # Releases
 # Each release is a final layout with its own views, own checks, IR drop
 # and picture. The settings below name its folders and inputs, and the

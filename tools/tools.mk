@@ -4,10 +4,12 @@
 # Synthesis: a Tcl script with its source files as words
 SYNTH ?= gatesyn
 
-# Place and route: runs an OpenROAD Tcl script and exits. The grade's
-# stages take the tool's own repair options from the hook file.
+# Place and route: runs an OpenROAD Tcl script and exits. The stages of
+# the grade and of the one-lane derivative take the tool's own options
+# from the hook files.
 PNR ?= laypnr -no_init -exit
 export PNR_HOOKS ?= tools/pnr_hooks.tcl
+export PNR_HOOKS_LANE1 ?= tools/pnr_hooks_lane1.tcl
 
 # Simulation and equivalence
 SIM ?= poppy

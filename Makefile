@@ -116,9 +116,9 @@ define merge_gds
 	    --tech $(PLATFORM)/KLayout/asap7.lyt \
 	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	    $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	    --lef $(PLATFORM)/lef/fakeregfile_128x64.lef --lef $(PLATFORM)/lef/$(X_MACRO).lef \
+	    --lef $(PLATFORM)/lef/fakeregfile_128x64.lef --lef $(PLATFORM)/lef/$(or $(2),$(X_MACRO)).lef \
 	    $(foreach vt,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	    --allow-empty 'fakeregfile_128x64|$(X_MACRO)' \
+	    --allow-empty 'fakeregfile_128x64|$(or $(2),$(X_MACRO))' \
 	    --out $(1)/diaspore_spmm.gds > $(1)/merge_gds.log 2>&1 || { tail -20 $(1)/merge_gds.log; exit 1; }
 	@tail -1 $(1)/merge_gds.log
 endef
@@ -570,7 +570,7 @@ LANE1 := build/lane1
 LANE1_TRIAL := build/lane1_trial
 LANE1_SRC := $(LANE1)/src
 LANE1_PATCHES := $(sort $(wildcard lane1/*.patch))
-LANE1_LAYOUT_COMMON := flow/lane1/setup.tcl constraints/lane1/func.sdc $(PNR_HOOKS)
+LANE1_LAYOUT_COMMON := flow/lane1/setup.tcl constraints/lane1/func.sdc $(PNR_HOOKS) $(PNR_HOOKS_LANE1)
 
 $(LANE1_SRC)/inputs.sha: $(RTL) tb/diaspore_spmm_tb.sv $(ECO1_PATCHES) $(ECO2_PATCHES) $(LANE1_PATCHES) FORCE
 	$(update_stamp)
@@ -594,6 +594,90 @@ $(LANE1)/synth/diaspore_spmm.v: $(LANE1)/synth/inputs.sha | $(ECO2_SRC)/applied
 	@cat $(LANE1)/synth/report.txt
 
 lane1_synth: $(LANE1)/synth/diaspore_spmm.v
+
+# Layout stages of the derivative, each with its database and DEF in
+# build/lane1/pd/STAGE/
+# $(call lane1_stage,STAGE,PREVIOUS,EXTRA_INPUTS)
+define lane1_stage
+$(LANE1)/pd/$(1)/inputs.sha: flow/lane1/$(1).tcl $(LANE1_LAYOUT_COMMON) $(3) $(if $(2),$(LANE1)/pd/$(2)/inputs.sha) FORCE
+	$$(update_stamp)
+
+$(LANE1)/pd/$(1)/diaspore_spmm.odb: $(LANE1)/pd/$(1)/inputs.sha | $(if $(2),$(LANE1)/pd/$(2)/diaspore_spmm.odb)
+	LANE1_BUILD=$(LANE1) LANE1_PREVIOUS=$(2) $$(PNR) flow/lane1/$(1).tcl > $(LANE1)/pd/$(1)/$(1).log 2>&1 || { tail -20 $(LANE1)/pd/$(1)/$(1).log; exit 1; }
+	@if grep -E 'STA-[0-9]+\] .* not found' $(LANE1)/pd/$(1)/$(1).log; then echo "$(1): a constraint names nothing"; exit 1; fi
+	@grep -E '^(floorplan|macros|scan_swap|scan_stitch|place|spares|cts|finish):|^(wns|tns|worst slack) ' $(LANE1)/pd/$(1)/$(1).log || true
+endef
+
+$(eval $(call lane1_stage,floorplan,,$(LANE1)/synth/diaspore_spmm.v))
+$(eval $(call lane1_stage,macros,floorplan,flow/lane1/pin_order.txt))
+$(eval $(call lane1_stage,pins,macros,flow/lane1/pin_order.txt))
+$(eval $(call lane1_stage,pdn,pins))
+$(eval $(call lane1_stage,scan_swap,pdn))
+$(eval $(call lane1_stage,global_place,scan_swap))
+$(eval $(call lane1_stage,scan_stitch,global_place))
+$(eval $(call lane1_stage,place,scan_stitch))
+
+# Spare groups, planned on free sites of the legal placement by the
+# planner of 1.2 and placed ahead of the clock trees
+LANE1_SPARE_PLAN = $(PYTHON) flow/spare_plan.py $(addprefix --lef ,$(filter-out %/$(X_MACRO).lef,$(SPARE_LEFS)) $(PLATFORM)/lef/fakeram7_256x32.lef)
+
+$(LANE1)/pd/spares/spares.tsv: $(LANE1)/pd/place/inputs.sha flow/spare_plan.py | $(LANE1)/pd/place/diaspore_spmm.odb
+	@mkdir -p $(@D)
+	$(LANE1_SPARE_PLAN) --def $(LANE1)/pd/place/diaspore_spmm.def --out $@.new > $(@D)/plan.log 2>&1 || { cat $(@D)/plan.log; exit 1; }
+	sed -i '1s/.*/# Spare cells of release 3.0, written by flow\/spare_plan.py/' $@.new
+	@mv $@.new $@
+	@cat $(@D)/plan.log
+
+$(eval $(call lane1_stage,spares,place,$(LANE1)/pd/spares/spares.tsv))
+$(eval $(call lane1_stage,cts,spares))
+$(eval $(call lane1_stage,global_route,cts))
+$(eval $(call lane1_stage,route,global_route))
+$(eval $(call lane1_stage,finish,route))
+
+LANE1_FINAL := $(LANE1)/final
+
+$(addprefix $(LANE1_FINAL)/diaspore_spmm,.def .v _ss.spef _ff.spef): $(LANE1)/pd/finish/diaspore_spmm.odb
+	@test -s $@
+
+$(LANE1_FINAL)/spare_map.tsv: $(LANE1)/pd/finish/inputs.sha flow/lane1/spare_map.tcl | $(LANE1)/pd/finish/diaspore_spmm.odb
+	@for corner in SS FF; do \
+	    LANE1_BUILD=$(LANE1) CORNER=$$corner $(PNR) flow/lane1/spare_map.tcl > $(LANE1)/pd/finish/spare_map_$$corner.log 2>&1 \
+	        || { tail -20 $(LANE1)/pd/finish/spare_map_$$corner.log; exit 1; }; \
+	    grep '^spare_map' $(LANE1)/pd/finish/spare_map_$$corner.log; \
+	done
+
+$(LANE1_FINAL)/gds_inputs.sha: flow/merge_gds.py $(LANE1)/pd/finish/inputs.sha FORCE
+	$(update_stamp)
+
+$(LANE1_FINAL)/diaspore_spmm.gds: $(LANE1_FINAL)/gds_inputs.sha | $(LANE1_FINAL)/diaspore_spmm.def
+	$(call merge_gds,$(LANE1_FINAL),fakeram7_256x32)
+
+.PHONY: lane1 lane1_place lane1_route lane1_classes lane1_place_classes lane1_trial_picture
+lane1: $(LANE1_FINAL)/diaspore_spmm.gds $(LANE1_FINAL)/spare_map.tsv
+lane1_place: $(LANE1)/pd/place/diaspore_spmm.odb
+lane1_route: $(LANE1)/pd/global_route/diaspore_spmm.odb
+
+# Path classes of the derivative at placement, global route and sign-off's
+# corner of the flow's extraction
+LANE1_CLASSES = FLOW_SETUP=flow/lane1/setup.tcl LANE1_BUILD=$(LANE1) STAGE=$(1) PARASITICS=$(2) CLOCKS=$(3) OUT=$(LANE1)/classes_$(1).tsv \
+    $(PNR) scripts/path_classes.tcl > $(LANE1)/classes_$(1).log 2>&1 || { tail -5 $(LANE1)/classes_$(1).log; exit 1; }; \
+    column -t -s "$$(printf '\t')" $(LANE1)/classes_$(1).tsv | cut -c1-150
+
+lane1_place_classes: $(LANE1)/pd/place/diaspore_spmm.odb
+	@$(call LANE1_CLASSES,place,placement,ideal)
+
+lane1_classes: $(LANE1_FINAL)/diaspore_spmm_ss.spef
+	@$(call LANE1_CLASSES,place,placement,ideal)
+	@$(call LANE1_CLASSES,global_route,global_route,propagated)
+	@$(call LANE1_CLASSES,finish,$(LANE1_FINAL)/diaspore_spmm_ss.spef,propagated)
+
+lane1_trial_picture: $(LANE1)/pd/place/diaspore_spmm.odb
+	QT_QPA_PLATFORM=offscreen STAGE=place DEF=$(LANE1)/pd/place/diaspore_spmm.def IMAGE_OUT=doc/images/diaspore_spmm_lane1_trial.png \
+	    IMAGE_WIDTH=1200 $(VIEWER) flow/image.tcl > $(LANE1)/picture.log 2>&1 || { tail $(LANE1)/picture.log; exit 1; }
+
+flow/lane1/pin_order.txt: rtl/diaspore_pkg.sv scripts/write_pin_order.py
+	$(PYTHON) scripts/write_pin_order.py $@ --design "diaspore_spmm (one-lane derivative)"
+
 
 # Releases
 # Each release is a final layout with its own views, own checks, IR drop

@@ -133,6 +133,31 @@ def check_floorplan(design, sizes, target):
         fail(f"core aspect {aspect:.3f} is not 2:1 with the long edge south")
 
 
+def read_outline(path):
+    """Die and core of a floorplan script that fixes them as numbers."""
+    numbers = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(margin|core_width|core_height)\s+([\d.]+)\s*$", line)
+        if match:
+            numbers[match.group(1)] = float(match.group(2))
+    missing = {"margin", "core_width", "core_height"} - set(numbers)
+    if missing:
+        raise InputError(f"{path} does not fix {', '.join(sorted(missing))} as numbers")
+    margin = numbers["margin"]
+    return ([0.0, 0.0, numbers["core_width"] + 2 * margin, numbers["core_height"] + 2 * margin],
+            [margin, margin, margin + numbers["core_width"], margin + numbers["core_height"]])
+
+
+def check_outline(design, outline, path):
+    die, core = outline
+    for what, want, have in (("die", die, design.die), ("core", core, design.core)):
+        if any(abs(a - b) > 0.0005 for a, b in zip(want, have)):
+            fail(f"the {what} is {have[2] - have[0]:.3f} x {have[3] - have[1]:.3f} um, "
+                 f"{path} fixes it at {want[2] - want[0]:.3f} x {want[3] - want[1]:.3f} um")
+    print(f"outline: die {design.die[2] - design.die[0]:.3f} x {design.die[3] - design.die[1]:.3f} um, "
+          f"{(design.die[2] - design.die[0]) * (design.die[3] - design.die[1]):.1f} um2")
+
+
 def check_placed_area(design, sizes, ceiling):
     # Every placed standard cell counts, taps, repair and hold buffers and
     # spares included. Only fillers are left out.
@@ -422,12 +447,22 @@ def main():
     parser.add_argument("--utilization", type=float, default=UTILIZATION,
                         help="floorplan utilization target of the synthesized cells and macros")
     parser.add_argument("--max-cell-area", type=float, help="ceiling of the placed standard-cell area in um2")
+    parser.add_argument("--outline", help="floorplan script whose fixed die and core both DEFs must have")
     args = parser.parse_args()
 
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lef_paths = sorted(glob.glob(os.path.join(lef_dir, "*.lef")))
     sizes, pin_side = read_lef_sizes(lef_paths)
     pin_order = [line.strip() for line in open(args.pin_order) if line.strip() and not line.startswith("#")]
+
+    outline = None
+    if args.outline:
+        try:
+            outline = read_outline(args.outline)
+        except InputError as error:
+            print(f"FAIL: {error}")
+            print("check_floorplan: 1 violations")
+            return 1
 
     leave_out = None
     if args.spare_map or args.unscanned:
@@ -440,8 +475,12 @@ def main():
             print("check_floorplan: 1 violations")
             return 1
 
-    check_floorplan(Design(args.floorplan, sizes), sizes, args.utilization)
+    floorplan = Design(args.floorplan, sizes)
+    check_floorplan(floorplan, sizes, args.utilization)
     placed = Design(args.placed, sizes)
+    if outline:
+        check_outline(floorplan, outline, args.outline)
+        check_outline(placed, outline, args.outline)
     if args.max_cell_area:
         check_placed_area(placed, sizes, args.max_cell_area)
     boxes = check_macros(placed, sizes, pin_side, pin_order)

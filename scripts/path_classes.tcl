@@ -1,8 +1,9 @@
-# Worst setup path into every endpoint of a grade stage, sorted into classes
-# GRADE_BUILD and STAGE name the database. PARASITICS is placement,
+# Worst setup path into every endpoint of a layout stage, sorted into classes
+# FLOW_SETUP names the flow's setup script (that of the grade unless given),
+# its build variable and STAGE the database. PARASITICS is placement,
 # global_route or an extracted SPEF file, CLOCKS is ideal or propagated, and
 # OUT is the report.
-source flow/grade/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/grade/setup.tcl"}]
 
 set stage $::env(STAGE)
 set propagated [expr {$::env(CLOCKS) eq "propagated"}]
@@ -151,7 +152,7 @@ foreach path_end $ends {
 
 set out [open $::env(OUT) w]
 puts $out [format "# %s, stage %s, %s clocks, %s parasitics, core_clk %.0f ps" \
-    $::env(GRADE_BUILD) $stage $::env(CLOCKS) $::env(PARASITICS) $period]
+    [file dirname $::pd] $stage $::env(CLOCKS) $::env(PARASITICS) $period]
 puts $out "# class\tendpoints\tfailing\twithin_5pct\tworst_ps\tlaunch_ps\tlogic_ps\twire_ps\tworst_start\tworst_end"
 foreach class [lsort -command {apply {{a b} {
         expr {[dict get $::classes $a worst] < [dict get $::classes $b worst] ? -1 : 1}}}} [dict keys $classes]] {

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the south-edge pin order of diaspore_spmm from the bus widths in the package."""
 
+import argparse
 import re
 import sys
 from pathlib import Path
@@ -24,10 +25,14 @@ buses = [
     ("res_data", width("RES_BITS"), ["res_valid", "res_ready"]),
 ]
 
-lines = ["# diaspore_spmm south edge on M5, west to east (scripts/write_pin_order.py)"]
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("output", nargs="?", default=root / "flow" / "pin_order.txt")
+parser.add_argument("--design", default="diaspore_spmm", help="design named in the heading")
+args = parser.parse_args()
+
+lines = [f"# {args.design} south edge on M5, west to east (scripts/write_pin_order.py)"]
 for bus, bits, handshake in buses:
     lines += [f"{bus}[{bit}]" for bit in range(bits)]
     lines += handshake
 
-output = Path(sys.argv[1]) if len(sys.argv) > 1 else root / "flow" / "pin_order.txt"
-output.write_text("\n".join(lines) + "\n")
+Path(args.output).write_text("\n".join(lines) + "\n")

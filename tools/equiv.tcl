@@ -71,8 +71,9 @@ foreach vt {LVT RVT SLVT} {
         $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-set x_macro [expr {$lanes == 2 ? "fakeram_256x64" : "fakeram7_256x32"}]
-lappend libraries $lib_dir/fakeregfile_128x64.lib $lib_dir/$x_macro.lib
+# Both x macros are given, so that a netlist built at the other LANES is
+# compared and found unequal rather than refused.
+lappend libraries $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_256x32.lib $lib_dir/fakeram_256x64.lib
 
 # Reference from the RTL
 # The SRAM macros and the clock gate cells stay instances of their
@@ -95,7 +96,7 @@ if {[catch {exec gatesyn ref --top $top {*}$lib_words -D DIASPORE_LANES=$lanes \
 set file [open $netlist]
 set text [read $file]
 close $file
-if {![regexp -indices "module $top \\((\[^)\]*)\\);" $text -> port_range]} {
+if {![regexp -indices "module $top\\s*\\((\[^)\]*)\\);" $text -> port_range]} {
     fail "no module $top in $netlist"
 }
 set ports {}
@@ -164,7 +165,7 @@ switch -- $code {
         exit 0
     }
     1 { set reason "not equivalent" }
-    2 { set reason "no answer within the budget" }
+    2 { set reason "no answer (inconclusive, or over the budget)" }
     3 { set reason "the netlist was refused" }
     4 { set reason "the job, a library or the reference was refused" }
     124 { set reason "stopped after the outer time limit" }

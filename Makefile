@@ -675,6 +675,49 @@ lane1_trial_picture: $(LANE1)/pd/place/diaspore_spmm.odb
 	QT_QPA_PLATFORM=offscreen STAGE=place DEF=$(LANE1)/pd/place/diaspore_spmm.def IMAGE_OUT=doc/images/diaspore_spmm_lane1_trial.png \
 	    IMAGE_WIDTH=1200 $(VIEWER) flow/image.tcl > $(LANE1)/picture.log 2>&1 || { tail $(LANE1)/picture.log; exit 1; }
 
+# Checks of the derivative's placed design: constraints of both modes,
+# floorplan and scan targets held to the outline of the floorplan script,
+# the same check on bad inputs, equivalence with the LANES = 1 RTL, and
+# the early sign-off
+LANE1_FLOORPLAN_ARGS := --outline flow/lane1/floorplan.tcl --flow flow/lane1 --pin-order flow/lane1/pin_order.txt
+LANE1_CHECK_PLACED = $(PYTHON) scripts/check_floorplan.py --floorplan $(LANE1)/pd/floorplan/diaspore_spmm.def $(LANE1_FLOORPLAN_ARGS) --placed
+
+.PHONY: lane1_check_sdc lane1_check_floorplan lane1_check_floorplan_bad lane1_equiv lane1_equiv_bad lane1_early
+lane1_check_sdc: $(LANE1)/pd/place/diaspore_spmm.odb
+	@for mode in func shift; do \
+	    LANE1_BUILD=$(LANE1) MODE=$$mode $(PNR) flow/lane1/check_sdc.tcl > $(LANE1)/pd/place/check_sdc_$$mode.log 2>&1 \
+	        || { tail -5 $(LANE1)/pd/place/check_sdc_$$mode.log; exit 1; }; \
+	    if grep -E 'STA-[0-9]+\] .* not found' $(LANE1)/pd/place/check_sdc_$$mode.log; then echo "check_sdc: $$mode names nothing"; exit 1; fi; \
+	    grep '^check_sdc:' $(LANE1)/pd/place/check_sdc_$$mode.log; \
+	done
+
+lane1_check_floorplan: $(LANE1)/pd/place/diaspore_spmm.odb
+	$(LANE1_CHECK_PLACED) $(LANE1)/pd/place/diaspore_spmm.def
+
+# The outline check must fail on the die of 1.0 (a copy of the floorplan
+# with 1.0's die area), on the 53% target and on two swapped south pins.
+LANE1_BAD := build/checks/lane1
+
+lane1_check_floorplan_bad: $(LANE1)/pd/place/diaspore_spmm.odb
+	@mkdir -p $(LANE1_BAD)
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 215460 110430 ) ;/' $(LANE1)/pd/floorplan/diaspore_spmm.def > $(LANE1_BAD)/die_of_1.0.def
+	$(call must_fail,lane1_outline_1.0,the die is 215.460 x 110.430 um$(comma) flow/lane1/floorplan.tcl fixes it at 165.240 x 85.320 um,$(PYTHON) scripts/check_floorplan.py --floorplan $(LANE1_BAD)/die_of_1.0.def $(LANE1_FLOORPLAN_ARGS) --placed $(LANE1)/pd/place/diaspore_spmm.def)
+	$(call must_fail,lane1_floorplan_target,is not within 1 point of 53.0%,$(LANE1_CHECK_PLACED) $(LANE1)/pd/place/diaspore_spmm.def --utilization 0.53)
+	awk '!/^#/ && ++n == 1 { first = $$0; next } !/^#/ && n == 2 { print; print first; next } { print }' flow/lane1/pin_order.txt > $(LANE1_BAD)/pin_order_swapped.txt
+	$(call must_fail,lane1_floorplan_swapped,the pin-order file says,$(PYTHON) scripts/check_floorplan.py --floorplan $(LANE1)/pd/floorplan/diaspore_spmm.def --outline flow/lane1/floorplan.tcl --flow flow/lane1 --pin-order $(LANE1_BAD)/pin_order_swapped.txt --placed $(LANE1)/pd/place/diaspore_spmm.def)
+
+# Equivalence runs against the LANES = 1 elaboration, and must fail on the
+# netlist of 1.3, which is synthesized at LANES = 2.
+lane1_equiv: $(LANE1)/pd/place/diaspore_spmm.odb | $(LANE1_SRC)/applied
+	LANES=1 $(EQUIV_CHECK) -netlist $(LANE1)/pd/place/diaspore_spmm.v -synth $(LANE1)/synth -rtl $(LANE1_SRC)/rtl -out build/equiv/lane1_place
+
+lane1_equiv_bad: $(ECO2_NETLIST) $(LANE1)/synth/diaspore_spmm.v | $(LANE1_SRC)/applied
+	@mkdir -p build/checks
+	$(call must_fail,lane1_equiv_lanes2,u_xtile.g_copy.0..u_ram.g_one_lane.u_macro of type cell:fakeram7_256x32 has no partner,LANES=1 $(EQUIV_CHECK) -netlist $(ECO2_NETLIST) -synth $(LANE1)/synth -rtl $(LANE1_SRC)/rtl -out build/equiv/lane1_lanes2)
+
+lane1_early: $(LANE1)/pd/place/diaspore_spmm.odb
+	signoff run signoff/diaspore_spmm_lane1.toml --early $(LANE1)/pd/place/diaspore_spmm.def --out build/signoff/ci-lane1-early
+
 flow/lane1/pin_order.txt: rtl/diaspore_pkg.sv scripts/write_pin_order.py
 	$(PYTHON) scripts/write_pin_order.py $@ --design "diaspore_spmm (one-lane derivative)"
 
@@ -685,7 +728,7 @@ flow/lane1/pin_order.txt: rtl/diaspore_pkg.sv scripts/write_pin_order.py
 # rules that follow are made for each release in RELEASES, as views-1.1,
 # read_views-1.1, views_match-1.1, final_checks-1.1, crossing_slack-1.1,
 # ir_drop-1.1 and picture-1.1.
-RELEASES := 1.0 1.1 1.2 1.3 2.0
+RELEASES := 1.0 1.1 1.2 1.3 2.0 3.0
 
 # Release 1.0, built from the RTL
 # Its views' stamp leaves out the SDC script, as it did when 1.0 was signed
@@ -779,6 +822,31 @@ CHECK_ARGS_2.0 := --spare-map $(FINAL_2.0)/spare_map.tsv
 FLOORPLAN_ARGS_2.0 = --utilization $(GRADE_UTILIZATION) --max-cell-area $(GRADE_CELL_AREA_MAX) --flow flow/grade
 EXTRA_CHECKS_2.0 := $(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_2.0)/diaspore_spmm.def MAP=$(FINAL_2.0)/spare_map.tsv || status=1;
 
+# Release 3.0, the one-lane derivative, laid out from RTL in an outline of
+# its own
+FINAL_3.0 := $(LANE1_FINAL)
+DATABASE_3.0 := $(LANE1)/pd/finish/diaspore_spmm.odb
+LANES_3.0 := 1
+VIEWS_3.0 := $(LANE1)/views
+VIEW_SCRIPTS_3.0 := flow/views.tcl flow/lane1/views_sdc.tcl
+VIEW_SDC_SCRIPT_3.0 := flow/lane1/views_sdc.tcl
+VIEW_COPIES_3.0 := spare_map.tsv
+PIN_ORDER_3.0 := flow/lane1/pin_order.txt
+SDC_DIR_3.0 := constraints/lane1
+CHECKS_3.0 := $(LANE1)/checks
+IR_3.0 := $(LANE1)/ir
+CHAINS_3.0 := $(LANE1)/pd/scan_stitch/chains.txt
+TESTBENCH_3.0 := $(LANE1_SRC)/tb/diaspore_spmm_tb.sv
+SIGNOFF_CONFIG_3.0 := signoff/diaspore_spmm_lane1.toml
+PICTURE_3.0 := doc/images/diaspore_spmm_lane1.png
+CROSSING_CHECK_3.0 := yes
+FLOORPLAN_3.0 := $(LANE1)/pd/floorplan/diaspore_spmm.def
+IR_SIM_ARGS_3.0 := +case_root=tests/cases/lane1
+MACRO_MW_3.0 := fakeregfile_128x64 2.0 fakeram7_256x32 2.0
+CHECK_ARGS_3.0 := --spare-map $(FINAL_3.0)/spare_map.tsv
+FLOORPLAN_ARGS_3.0 := $(LANE1_FLOORPLAN_ARGS)
+EXTRA_CHECKS_3.0 := $(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_3.0)/diaspore_spmm.def MAP=$(FINAL_3.0)/spare_map.tsv || status=1;
+
 # The grade's floorplan targets: the synthesized cells and macros of the
 # trial over the fixed core (8,410.8 + 3,651.6 um2 over 22,062.6 um2), and
 # the ceiling of placed standard cells at 65% of the core left free by the
@@ -798,12 +866,14 @@ GRADE_CELL_AREA_MAX := 11900
 #   FLOORPLAN_ARGS   more arguments to the floorplan check alone
 #   IR_SIM_ARGS      more arguments to the workload runs of the IR check
 #   MACRO_MW         the macros' power of the IR check, where the limits change it
+#   LANES            the lanes of the release's RTL (2)
+#   PIN_ORDER        the release's pin-order file (flow/pin_order.txt)
 
 # Hand-off views and the workload's activity
 # Liberty is written in one session for each corner and the LEF at ss.
 # Each mode's SDC is written in a session of its own. The models are made
 # from a copy of the constraints without set_driving_cell.
-view_env = LAYOUT=$(DATABASE_$(1)) FINAL=$(FINAL_$(1)) VIEWS=$(VIEWS_$(1))
+view_env = LAYOUT=$(DATABASE_$(1)) FINAL=$(FINAL_$(1)) VIEWS=$(VIEWS_$(1)) $(if $(LANES_$(1)),LANES=$(LANES_$(1)))
 
 # $(call release_files,RELEASE)
 define release_files
@@ -827,7 +897,7 @@ $(VIEWS_$(1))/diaspore_spmm_%.sdc: $(or $(SDC_DIR_$(1)),constraints)/%.sdc $(or 
 $(addprefix $(VIEWS_$(1))/,diaspore_spmm.gds diaspore_spmm.v diaspore_spmm_ss.spef diaspore_spmm_ff.spef $(VIEW_COPIES_$(1))): $(VIEWS_$(1))/%: $(FINAL_$(1))/% $(VIEWS_$(1))/inputs.sha
 	cp $$< $$@
 
-$(VIEWS_$(1))/pin_order.txt: flow/pin_order.txt
+$(VIEWS_$(1))/pin_order.txt: $(or $(PIN_ORDER_$(1)),flow/pin_order.txt)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -879,7 +949,7 @@ read_views-%: views-% $$(addprefix views-,$$(REFERENCE_$$*))
 	@mkdir -p $(VIEWS_$*)/read
 	@$(if $(REFERENCE_$*),+)status=0; \
 	for step in abstract func shift; do \
-	    STEP=$$step VIEWS=$(VIEWS_$*) DEF=$(FINAL_$*)/diaspore_spmm.def REPORT_DIR=$(VIEWS_$*)/read \
+	    STEP=$$step VIEWS=$(VIEWS_$*) DEF=$(FINAL_$*)/diaspore_spmm.def REPORT_DIR=$(VIEWS_$*)/read $(if $(LANES_$*),LANES=$(LANES_$*)) \
 	        $(PNR) scripts/read_views.tcl > $(VIEWS_$*)/read/$$step.log 2>&1 || status=1; \
 	    grep -E '^read_views' $(VIEWS_$*)/read/$$step.log || status=1; \
 	    if grep -E 'STA-[0-9]+\] .* not found|ERROR' $(VIEWS_$*)/read/$$step.log; then status=1; fi; \
@@ -924,7 +994,7 @@ views_match-%:
 # $(call crossing_slack_corner,RELEASE): the crossing check at the corner
 # and parasitics of the loop around it
 define crossing_slack_corner
-CORNER=$$corner ODB=$(DATABASE_$(1)) SPEF=$$spef SDC=$(or $(SDC_DIR_$(1)),constraints)/func.sdc \
+CORNER=$$corner ODB=$(DATABASE_$(1)) SPEF=$$spef SDC=$(or $(SDC_DIR_$(1)),constraints)/func.sdc $(if $(LANES_$(1)),LANES=$(LANES_$(1))) \
 	        $(PNR) scripts/crossing_slack.tcl > $(CHECKS_$(1))/crossing_slack_$$corner.log 2>&1 || status=1; \
 	    grep -E '^crossing_slack' $(CHECKS_$(1))/crossing_slack_$$corner.log || status=1;
 endef

@@ -718,6 +718,21 @@ lane1_equiv_bad: $(ECO2_NETLIST) $(LANE1)/synth/diaspore_spmm.v | $(LANE1_SRC)/a
 lane1_early: $(LANE1)/pd/place/diaspore_spmm.odb
 	signoff run signoff/diaspore_spmm_lane1.toml --early $(LANE1)/pd/place/diaspore_spmm.def --out build/signoff/ci-lane1-early
 
+# Overflow of the placement's first global routes, marked in red on a
+# picture of the placement
+LANE1_PICTURE_AREA := -2 -2 167.24 87.32
+
+.PHONY: lane1_congestion
+lane1_congestion: $(LANE1)/pd/place/diaspore_spmm.odb
+	LANE1_BUILD=$(LANE1) $(PNR) flow/lane1/congestion.tcl > $(LANE1)/congestion_place.log 2>&1 || { tail -20 $(LANE1)/congestion_place.log; exit 1; }
+	@grep -E 'GRT-90(10|38)' $(LANE1)/congestion_place.log
+	QT_QPA_PLATFORM=offscreen STAGE=place DEF=$(LANE1)/pd/place/diaspore_spmm.def IMAGE_OUT=doc/images/diaspore_spmm_lane1_congestion.png \
+	    IMAGE_AREA="$(LANE1_PICTURE_AREA)" IMAGE_RESOLUTION=0.17 $(VIEWER) flow/image.tcl > $(LANE1)/congestion_picture.log 2>&1 \
+	    || { tail $(LANE1)/congestion_picture.log; exit 1; }
+	convert doc/images/diaspore_spmm_lane1_congestion.png -fill none -stroke '#ff2020' -strokewidth 2 \
+	    -draw "$$($(PYTHON) flow/mark_congestion.py --report $(LANE1)/congestion_place.rpt --area '$(LANE1_PICTURE_AREA)' --resolution 0.17)" \
+	    doc/images/diaspore_spmm_lane1_congestion.png
+
 flow/lane1/pin_order.txt: rtl/diaspore_pkg.sv scripts/write_pin_order.py
 	$(PYTHON) scripts/write_pin_order.py $@ --design "diaspore_spmm (one-lane derivative)"
 

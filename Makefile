@@ -1108,6 +1108,7 @@ signoff: $(foreach release,$(RELEASES),$(FINAL_$(release))/diaspore_spmm.gds vie
 	    $(MAKE) --no-print-directory read_views-$(release) || status=1; \
 	    $(MAKE) --no-print-directory final_checks-$(release) || status=1;) \
 	$(MAKE) --no-print-directory loop_add_proof loop_add_proof_bad || status=1; \
+	$(MAKE) --no-print-directory moved_checks || status=1; \
 	exit $$status
 
 # Views on bad inputs
@@ -1135,12 +1136,20 @@ eco1_views_match_bad: views-1.1 views-1.0
 	$(call must_fail,eco1_views_port,ss Liberty ports differ,$(MAKE) --no-print-directory views_match-1.1 MATCH_VIEWS=$(ECO1_BAD)/lib)
 
 # Continuous integration
-# Function checks on the RTL, the flow through placement with its own
-# checks, equivalence of the placed netlist, and the early sign-off on the
-# placed DEF. Each own check is also run on a bad input and must fail there.
-ci: model_tests check_scripts check_mask_diff ci_function ci_grade_function grade_ports grade_ports_bad \
-    grade_place grade_check_sdc grade_check_floorplan grade_check_floorplan_bad grade_equiv ci_grade_early
+# Function checks of both released RTL configurations (1.3 at LANES = 2
+# and the derivative at LANES = 1), the derivative's flow through
+# placement with its own checks, equivalence of its placed netlist, and the
+# early sign-off on its placed DEF. Each own check is also run on a bad
+# input and must fail there.
+ci: model_tests check_scripts check_mask_diff ci_eco2_function lane1_function lane1_bench_checks \
+    lane1_place lane1_check_sdc lane1_check_floorplan lane1_check_floorplan_bad lane1_equiv lane1_equiv_bad lane1_early
 	@echo "ci: all steps passed"
+
+# Checks that left CI for make signoff as newer releases came in: the
+# grade's per-cycle port comparison with its failing case, its placed
+# constraints, floorplan check on bad inputs and equivalence
+.PHONY: moved_checks
+moved_checks: grade_ports grade_ports_bad grade_check_sdc grade_check_floorplan_bad grade_equiv
 
 model_tests:
 	$(PYTHON) model/test_model.py

@@ -36,7 +36,7 @@ reason = "flops are swapped to scan flops after the floorplan and stitched into 
 
 [power]
 mode = "func"
-workload = "test=workload,case=workload"
+workload = "test=workload,case=workload,case_root=lane1"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 

@@ -736,6 +736,67 @@ lane1_congestion: $(LANE1)/pd/place/diaspore_spmm.odb
 flow/lane1/pin_order.txt: rtl/diaspore_pkg.sv scripts/write_pin_order.py
 	$(PYTHON) scripts/write_pin_order.py $@ --design "diaspore_spmm (one-lane derivative)"
 
+# Function of the derivative
+# The sign-off command's function checks run the derivative's bench on the
+# RTL of 1.3 at LANES = 1 (design.json of lane1). The bench runs below use
+# the same RTL copy, at the LANES of their define.
+BENCH_RUNS = $(PYTHON) scripts/bench_runs.py --rtl $(LANE1_SRC)/rtl --jobs 4
+LANE1_TB := $(LANE1_SRC)/tb/diaspore_spmm_tb.sv
+RELEASED_TB := $(ECO2_SRC)/tb/diaspore_spmm_tb.sv
+
+.PHONY: lane1_function lane1_bench lane1_bench_1.3 lane1_bench_match lane1_bench_match_bad lane1_root_2 lane1_rtl_2 lane1_benches
+lane1_function: lane1_src
+	signoff run signoff/diaspore_spmm_lane1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-lane1-function
+
+lane1_bench: lane1_src
+	$(BENCH_RUNS) --tb $(LANE1_TB) --design lane1/design.json --lanes 1 --work $(LANE1)/bench/lane1
+
+# The bench of 1.3 reads every case from tests/cases, so it runs in a folder
+# whose tests/cases is the LANES = 1 root. It must fail in exactly the runs
+# that check split chunks, and pass the rest.
+lane1_bench_1.3: lane1_src eco2_src
+	@mkdir -p build/checks
+	$(call must_fail,lane1_bench_1.3,FAIL: 5 of 12 runs failed: 05_flags_flags 06_passes_passes 07_random_random_1 08_random_random_2 12_axi_short$$,$(BENCH_RUNS) --tb $(RELEASED_TB) --design lane1/design.json --lanes 1 --case-root tests/cases/lane1 --fixed-root --work build/checks/lane1_bench_1.3_work)
+	@if grep 'ERROR' build/checks/lane1_bench_1.3.log | grep -v split; then echo "lane1_bench_1.3: an error above is not about split chunks"; exit 1; fi
+	@grep -E '^bench_runs: [0-9]+_.*FAIL|ERROR' build/checks/lane1_bench_1.3.log
+
+# At LANES = 2 and the default root, the derivative's bench must print the
+# same lines as the bench of 1.3 and drive the same port values in every
+# run. The bad input is a copy that skips the split report where the case
+# plans splits, the guard turned the wrong way.
+LANE1_MATCH = $(BENCH_RUNS) --ref-tb $(RELEASED_TB) --design eco/eco2/design.json --lanes 2
+
+lane1_bench_match: lane1_src eco2_src
+	$(LANE1_MATCH) --tb $(LANE1_TB) --work $(LANE1)/bench/match
+
+lane1_bench_match_bad: lane1_src eco2_src
+	@mkdir -p build/checks/lane1_inverted_guard
+	sed '/task automatic report_splits/a\    if (n_splits > 0) return;' $(LANE1_TB) > build/checks/lane1_inverted_guard/diaspore_spmm_tb.sv
+	$(call must_fail,lane1_inverted_guard,05_flags_flags .*first difference at bench line,$(LANE1_MATCH) --tb build/checks/lane1_inverted_guard/diaspore_spmm_tb.sv --work build/checks/lane1_inverted_guard_work)
+	@grep -E '^bench_runs: .*FAIL' build/checks/lane1_inverted_guard.log | cut -c1-240
+
+# The derivative's bench at LANES = 1 given the LANES = 2 root, and on the
+# RTL at LANES = 2, must stop at the ID register in every run.
+lane1_root_2: lane1_src
+	@mkdir -p build/checks
+	$(call must_fail,lane1_root_2,ID reports LANES = 1$(comma) case .* was written for LANES = 2,$(BENCH_RUNS) --tb $(LANE1_TB) --design lane1/design.json --lanes 1 --case-root tests/cases --work build/checks/lane1_root_2_work)
+	@$(call every_run_at_id,lane1_root_2)
+
+lane1_rtl_2: lane1_src
+	@mkdir -p build/checks
+	$(call must_fail,lane1_rtl_2,ID reports LANES = 2$(comma) case .* was written for LANES = 1,$(BENCH_RUNS) --tb $(LANE1_TB) --design lane1/design.json --lanes 2 --work build/checks/lane1_rtl_2_work)
+	@$(call every_run_at_id,lane1_rtl_2)
+
+# $(call every_run_at_id,NAME): every run failed, each with the ID check as its first error
+define every_run_at_id
+grep -q 'FAIL: 12 of 12 runs failed' build/checks/$(1).log || { echo "$(1): not every run failed"; exit 1; }; \
+test "$$(grep -A1 -E '^bench_runs: [0-9]+_.*FAIL' build/checks/$(1).log | grep -c 'ERROR .*: ID reports LANES')" = 12 \
+    || { echo "$(1): a run failed first on something other than the ID check"; exit 1; }; \
+grep -m 2 'ERROR' build/checks/$(1).log
+endef
+
+lane1_benches: lane1_bench lane1_bench_1.3 lane1_bench_match lane1_bench_match_bad lane1_root_2 lane1_rtl_2
+	@echo "lane1_benches: all steps passed"
 
 # Releases
 # Each release is a final layout with its own views, own checks, IR drop
@@ -1141,7 +1202,7 @@ eco1_views_match_bad: views-1.1 views-1.0
 # placement with its own checks, equivalence of its placed netlist, and the
 # early sign-off on its placed DEF. Each own check is also run on a bad
 # input and must fail there.
-ci: model_tests check_scripts check_mask_diff ci_eco2_function lane1_function lane1_bench_checks \
+ci: model_tests check_scripts check_mask_diff ci_eco2_function lane1_function lane1_benches \
     lane1_place lane1_check_sdc lane1_check_floorplan lane1_check_floorplan_bad lane1_equiv lane1_equiv_bad lane1_early
 	@echo "ci: all steps passed"
 

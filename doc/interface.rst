@@ -785,3 +785,47 @@ be accepted. A read of CTRL then returns 0x7 (0 before release 1.3), and a read
 of IRQ_STATUS or a staging register returns 0. With CTRL at 0x7, a load done,
 pass done or non-finite event after the reset raises irq even if software has
 not written CTRL.
+
+
+One lane (release 3.0)
+======================
+
+Release 3.0 is built with LANES = 1. Its ports, register map, handshakes,
+resets and cycle timing are those above. Inside, each of the four x copies
+is one fakeram7_256x32 macro of 256 rows of 32 bits, and a chunk is four
+multiply-adds, one per slot. What a streamer or software sees differently
+is listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - At LANES = 1
+   * - fill_data
+     - Bits [31:0] carry the x row. Bits [127:32] are not read, and the
+       streamer may drive them with anything.
+   * - res_data
+     - The lane field [60i+33:60i+32] is 0 in every slot, and the
+       reserved bit [60i+59] is low, so res_data[32], [33], [59], [92],
+       [93], [119], [152], [153], [179], [212], [213] and [239] are
+       constant 0. A beat carries up to four rows, one result each.
+   * - Beats per chunk
+     - One at most. A chunk closes at most four results, so there are no
+       split chunks and no split hold.
+   * - ID
+     - Reads 0x53504101.
+   * - RESULT_STALL_CYCLES
+     - Counts the cycles after res_ready was low, since the result term
+       has no split hold.
+   * - NONFINITE_ROW
+     - The row of the beat's lowest non-finite slot, as at LANES = 2. Each
+       chunk's results come in one beat.
+
+Besides fill_data[127:32], the inputs axi_awaddr[1:0], axi_araddr[1:0],
+axi_wdata[31:24] and axi_wstrb[3] are not read, as at LANES = 2, because
+registers are word aligned and no writable field reaches byte 3.
+
+Vectors written for one LANES do not suit a block built at the other. The
+testbench reads ID at the start of every run and fails the run when its
+LANES differs from that of the vectors.

@@ -919,3 +919,109 @@ runs, and fails on a copy with one register stage added before the result
 register (``make grade_ports_bad``). Coverage and mutants run on the
 grade's RTL in its sign-off. A mutant that survives there gets a test in an
 extra bench of the grade or a proof, never a change to the locked bench.
+
+
+The one-lane derivative (release 3.0)
+=====================================
+
+Release 3.0 is the RTL of 1.3 elaborated with ``DIASPORE_LANES`` set to 1.
+No source file changes. The package sets LANES = 1, the generate blocks
+that test LANES pick the one-lane macro and drop the split hold, and every
+port keeps its width. The pipeline and every cycle count of this
+specification hold as they stand, so a row still leaves 35 or 36
+cycles after its beat and a full tile load still stalls for 256 cycles.
+
+Function at LANES = 1
+---------------------
+
+Each slot reads one 32-bit x value, so a chunk is four multiply-adds. The
+four multipliers and the scan of lane 0 are the whole datapath, and the
+accumulator keeps one set of four partial sums. A chunk closes at most four
+rows, which is at most four results, so every chunk that closes something
+leaves in exactly one beat. The split hold is tied off, the result term of
+the stall is res_ready alone, and RESULT_STALL_CYCLES counts only the
+cycles after res_ready was low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - LANES = 2 (releases 1.0 to 2.0)
+     - LANES = 1 (release 3.0)
+   * - x copy macro, four copies
+     - fakeram_256x64, 16.72 x 42.0 um
+     - fakeram7_256x32, 8.36 x 42.0 um
+   * - Fill data read
+     - fill_data[63:0]
+     - fill_data[31:0]
+   * - Multiply-adds per chunk
+     - 8
+     - 4
+   * - Results per chunk
+     - up to 8, in two beats when more than four
+     - up to 4, always one beat
+   * - Lane field of a result slot
+     - 0 in slots 0 and 2, 1 in a valid slot 1 or 3
+     - 0 in every slot
+   * - ID register
+     - 0x53504102
+     - 0x53504101
+
+For example, a chunk with a flag in every slot behind a carried row closes
+four rows. At LANES = 2 that is eight results, and the chunk takes a
+second beat and one stalled cycle. At LANES = 1 it is four results in one
+beat with no stall.
+
+Constant outputs and unread inputs
+----------------------------------
+
+The one-lane build leaves some port bits without a function. Sign-off
+lists each of them in ``signoff/diaspore_spmm_lane1.toml`` with the reason
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Bits
+     - Reason
+   * - res_data[32], [33], [92], [93], [152], [153], [212], [213] (constant 0)
+     - Every result is in lane 0, so both bits of the lane field of each
+       slot are driven low.
+   * - res_data[59], [119], [179], [239] (constant 0)
+     - The reserved bit of each slot is driven low, as at LANES = 2.
+   * - fill_data[127:32] (not read)
+     - The fill port keeps its 128 bits at every LANES, and one lane takes
+       only bits 31 to 0.
+   * - axi_awaddr[1:0], axi_araddr[1:0] (not read)
+     - Registers are word aligned, as at LANES = 2.
+   * - axi_wdata[31:24], axi_wstrb[3] (not read)
+     - No writable register field reaches byte 3, as at LANES = 2.
+
+Verification
+------------
+
+The released bench of 1.3 cannot run at one lane as it is. Several of its
+checks require split chunks, which LANES = 1 never makes, and it reads every
+case from ``tests/cases``, where the LANES = 2 vectors live. The patch
+``lane1/tb.patch`` applies after the two ECO patches and changes exactly two
+things. The split checks, and the check that non-finite beats were seen as
+first and second beats of split chunks, run only when the loaded case plans
+split chunks, which every LANES = 2 case that reaches them does. The
+plusarg ``+case_root`` names the folder that holds the case folders, by
+default ``tests/cases``, and every case is read under it, including those
+that the bench loads by name. The one-lane vectors are written by ``python3
+model/gen_cases.py --lanes 1`` into ``tests/cases/lane1``, and
+``lane1/design.json`` passes ``+case_root=tests/cases/lane1`` in each run.
+In the nonfinite and interrupts cases an x row that is non-finite in lane 1
+alone has that value in lane 0 at one lane, so that every probe, burst and
+event of those cases still closes a non-finite row. The one-lane flags case
+also ends with carried rows whose only nonzero term has a biased exponent
+with one bit set or clear, in each partial and in the closing segment, for
+the zero and infinity tests of the accumulator's adders. The released
+LANES = 2 cases stay as they were.
+
+At LANES = 2 with the default root the patched bench prints the same lines
+and drives the same port values as the bench of 1.3 in all twelve runs
+(``make lane1_bench_match``). The run record is ``runs/lane1.rst``.

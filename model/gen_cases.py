@@ -5,7 +5,7 @@ import argparse
 import random
 from pathlib import Path
 
-from fp32 import INF, QNAN, SIGN
+from fp32 import INF, QNAN, SIGN, nonfinite
 from spmm import SLOTS, Descriptor, Nonzero, expected, nonfinite_rows, pack_nonfinite, run
 
 GENERATOR = 'model/gen_cases.py'
@@ -63,6 +63,16 @@ def fill_word(rng, lanes, lane_values):
     for lane, bits in enumerate(lane_values):
         word |= bits << (32 * lane)
     return word
+
+
+def tile_lanes(lane_values, lanes):
+    """The lanes of an x row that a build of the given LANES holds."""
+    # A row that is non-finite in lane 1 alone would give finite results at one lane, and the
+    # testbench takes every probe and burst of the nonfinite and interrupts cases as an event.
+    # At one lane that value moves to lane 0.
+    if lanes == 1 and not nonfinite(lane_values[0]) and nonfinite(lane_values[1]):
+        return [lane_values[1]]
+    return list(lane_values[:lanes])
 
 
 def random_tile(rng, rows, lanes, special_rows=0):
@@ -332,6 +342,10 @@ def case_flags(rng, lanes):
         chunks += build_pass(length, make_row, merge_safe=True)
 
     descriptors, chunks, fill = operand_pass(rng, lanes, descriptors, chunks, fill)
+
+    # The released cases stay as they were written, so only the one-lane case carries this pass.
+    if lanes == 1:
+        descriptors, chunks, fill = partial_pass(rng, lanes, descriptors, chunks, fill)
     return descriptors, chunks, fill
 
 
@@ -386,6 +400,36 @@ def operand_pass(rng, lanes, descriptors, chunks, fill):
     section = chunked(nonzeros)
     descriptors = descriptors + [Descriptor(len(section), 0x6000, len(rows))]
     fill = fill + [fill_word(rng, lanes, x_lanes) for x_lanes in rows]
+    return descriptors, chunks + section, fill
+
+
+# biased exponents with one bit set or one bit clear
+ONE_BIT_EXPONENTS = [1 << bit for bit in range(8)] + [0xFF ^ (1 << bit) for bit in range(8)]
+
+
+def partial_pass(rng, lanes, descriptors, chunks, fill):
+    """Carried rows whose only nonzero term has a one-bit exponent, in each partial and in the closing segment."""
+    # Against zeros everywhere else, the value passes alone through the loop adder, one input of a
+    # reduce adder, the total and the close adder. An adder whose zero or infinity test misses one
+    # exponent bit then gives another sum.
+    one = integer(1)
+    zero = Nonzero(0, 0, 0)
+
+    def one_bit_value(biased):
+        return with_exponent(biased, rng.getrandbits(23), rng.getrandbits(1))
+
+    section = []
+    for biased in ONE_BIT_EXPONENTS:
+        for partial in range(4):
+            for position in range(4):
+                bits = one_bit_value(biased) if position == partial else 0
+                section.append((Nonzero(bits, 0, int(position == 0)), zero, zero, zero))
+
+        # a row of zeros closed at slot 1, so that its sum is the value in slot 0
+        section.append((Nonzero(0, 0, 1), zero, zero, zero))
+        section.append((Nonzero(one_bit_value(biased), 0, 0), Nonzero(one, 0, 1), zero, zero))
+    descriptors = descriptors + [Descriptor(len(section), 0x7800, 1)]
+    fill = fill + [fill_word(rng, lanes, [one] * lanes)]
     return descriptors, chunks + section, fill
 
 
@@ -584,7 +628,7 @@ def case_nonfinite(rng, lanes):
     # bursts of non-finite rows that close one per chunk, and a finite pass.
     tile = list(NONFINITE_TILE) + [(normal(rng, -3, 3), normal(rng, -3, 3))
                                    for _ in range(NONFINITE_ROWS - len(NONFINITE_TILE))]
-    fill = [fill_word(rng, lanes, lane_values[:lanes]) for lane_values in tile]
+    fill = [fill_word(rng, lanes, tile_lanes(lane_values, lanes)) for lane_values in tile]
     one = integer(1)
 
     def finite_pass(count):
@@ -722,7 +766,7 @@ def case_interrupts(rng, lanes):
     one = integer(1)
     tile = list(INTERRUPT_TILE) + [(normal(rng, -3, 3), normal(rng, -3, 3))
                                    for _ in range(INTERRUPT_ROWS - len(INTERRUPT_TILE))]
-    fill = [fill_word(rng, lanes, lane_values[:lanes]) for lane_values in tile]
+    fill = [fill_word(rng, lanes, tile_lanes(lane_values, lanes)) for lane_values in tile]
 
     def finite(increment=0):
         return Nonzero(normal(rng), rng.randrange(len(INTERRUPT_TILE), INTERRUPT_ROWS), increment)
@@ -742,7 +786,8 @@ def case_interrupts(rng, lanes):
     for number, unit in enumerate(units):
         if unit == 'L':
             descriptors.append(Descriptor(0, 0, INTERRUPT_LOAD_ROWS))
-            fill += [fill_word(rng, lanes, lane_values[:lanes]) for lane_values in tile[:INTERRUPT_LOAD_ROWS]]
+            fill += [fill_word(rng, lanes, tile_lanes(lane_values, lanes))
+                     for lane_values in tile[:INTERRUPT_LOAD_ROWS]]
         elif unit == 'F':
             descriptors.append(Descriptor(1, rng.randrange(1 << 24), 0))
             chunks.append(plain())
@@ -878,11 +923,21 @@ def kinds(name):
     return DIGITS
 
 
+def case_root(lanes):
+    """Folder of the case folders for a build at the given LANES."""
+    return CASES_DIR if lanes == LANES else CASES_DIR / f'lane{lanes}'
+
+
+def command(lanes):
+    """The generator as the first line of every vector file names it."""
+    return GENERATOR if lanes == LANES else f'{GENERATOR} --lanes {lanes}'
+
+
 def write_case(name, folder, lanes):
     vectors = generate(name, lanes)
     folder.mkdir(parents=True, exist_ok=True)
     for kind, digits in kinds(name).items():
-        lines = [f'// generated by {GENERATOR}, case {name}']
+        lines = [f'// generated by {command(lanes)}, case {name}']
         lines += [f'{word:0{digits}x}' for word in vectors[kind]]
         (folder / f'{kind}.hex').write_text('\n'.join(lines) + '\n')
     return vectors
@@ -907,14 +962,16 @@ def read_case(folder):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('cases', nargs='*', help='cases to write (default all)')
-    parser.add_argument('--out', type=Path, default=CASES_DIR, help='folder that holds the case folders')
+    parser.add_argument('--out', type=Path, help='folder that holds the case folders (default tests/cases, '
+                        'and tests/cases/lane1 at one lane)')
     parser.add_argument('--lanes', type=int, choices=(1, 2), default=LANES, help='RHS lanes of the block')
     arguments = parser.parse_args()
+    out = arguments.out or case_root(arguments.lanes)
     unknown = sorted(set(arguments.cases) - set(CASES))
     if unknown:
         parser.error(f'unknown case {", ".join(unknown)}; known: {", ".join(CASES)}')
     for name in arguments.cases or CASES:
-        vectors = write_case(name, arguments.out / name, arguments.lanes)
+        vectors = write_case(name, out / name, arguments.lanes)
         chunks, fill, descriptors, beats, lanes = vectors['counts']
         print(f'{name}: LANES {lanes}, {chunks} chunks, {fill} fill rows, {descriptors} descriptors, '
               f'{beats} beats, {vectors["splits"]} split chunks')

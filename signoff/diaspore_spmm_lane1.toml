@@ -56,7 +56,7 @@ load_ff = 10
 [[allow]]
 what = "constant_output"
 names = ["res_data[32]", "res_data[33]", "res_data[59]", "res_data[92]", "res_data[93]", "res_data[119]", "res_data[152]", "res_data[153]", "res_data[179]", "res_data[212]", "res_data[213]", "res_data[239]"]
-reason = "at LANES = 1 the lane field of every slot is 0, and the reserved bit of each slot is driven low, as the result field layout specifies"
+reason = "at LANES = 1 every result is in lane 0, so both lane bits of each slot are driven low, and the reserved bit of each slot is driven low as the result field layout specifies"
 
 [[allow]]
 what = "unread_input"

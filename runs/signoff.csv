@@ -79,6 +79,26 @@ diaspore_spmm_eco2,setup_slack_ns,0.041981
 diaspore_spmm_eco2,synth_cells,56379
 diaspore_spmm_eco2,timed_endpoints,56708
 diaspore_spmm_eco2,wire_length_um,300056
+diaspore_spmm_lane1,bench_chunks_per_kcycle,1000
+diaspore_spmm_lane1,bench_close_latency_max,35
+diaspore_spmm_lane1,bench_cycles,3010
+diaspore_spmm_lane1,bench_load_stall_max,256
+diaspore_spmm_lane1,bench_pass_end_latency_max,36
+diaspore_spmm_lane1,bench_row_latency_max,36
+diaspore_spmm_lane1,bench_stream_end_ns,2813
+diaspore_spmm_lane1,bench_stream_start_ns,311
+diaspore_spmm_lane1,cell_area_um2,5812.9
+diaspore_spmm_lane1,core_area_um2,12774.4
+diaspore_spmm_lane1,die_area_um2,14098.3
+diaspore_spmm_lane1,excepted_endpoints,0
+diaspore_spmm_lane1,exceptions,2
+diaspore_spmm_lane1,hold_slack_ns,0.007096
+diaspore_spmm_lane1,period_ns,1
+diaspore_spmm_lane1,power_mw,67.5085
+diaspore_spmm_lane1,setup_slack_ns,0.055288
+diaspore_spmm_lane1,synth_cells,31804
+diaspore_spmm_lane1,timed_endpoints,34706
+diaspore_spmm_lane1,wire_length_um,156018
 diaspore_spmm_spares,bench_chunks_per_kcycle,1000
 diaspore_spmm_spares,bench_close_latency_max,35
 diaspore_spmm_spares,bench_cycles,3004

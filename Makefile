@@ -1135,6 +1135,11 @@ PICTURE_RESOLUTION_2.0 := $(PICTURE_RESOLUTION)
 PICTURE_MARKS_2.0 = -fill none -stroke '\#ff2020' -strokewidth 2 \
     -draw "$$($(PYTHON) flow/mark_spares.py --map $(FINAL_2.0)/spare_map.tsv --area '$(PICTURE_AREA_2.0)' --resolution $(PICTURE_RESOLUTION_2.0))"
 
+PICTURE_AREA_3.0 := $(LANE1_PICTURE_AREA)
+PICTURE_RESOLUTION_3.0 := 0.17
+PICTURE_MARKS_3.0 = -fill none -stroke '\#ff2020' -strokewidth 2 \
+    -draw "$$($(PYTHON) flow/mark_spares.py --map $(FINAL_3.0)/spare_map.tsv --area '$(PICTURE_AREA_3.0)' --resolution $(PICTURE_RESOLUTION_3.0))"
+
 picture-%: $$(FINAL_$$*)/diaspore_spmm.def
 	QT_QPA_PLATFORM=offscreen STAGE=final DEF=$< IMAGE_OUT=$(PICTURE_$*) \
 	    $(if $(PICTURE_AREA_$*),IMAGE_AREA="$(PICTURE_AREA_$*)" IMAGE_RESOLUTION=$(PICTURE_RESOLUTION_$*),IMAGE_WIDTH=640) \

@@ -10,7 +10,8 @@ specified in the interface document (interface.rst), and what follows is what
 the chip needs to get right around them. Figures come from the sign-off run
 and the view reads of the commit that the README names.
 
-Release 2.0, the 1.2 GHz grade, has its own section below. The rest of
+Release 2.0, the 1.2 GHz grade, and release 3.0, the one-lane derivative
+for a smaller solver chip, have their own sections below. The rest of
 these notes describe release 1.2, which is release 1.1 with spare cells
 for later metal-only fixes. Release 1.1 added the non-finite result flag
 (IRQ_STATUS[2], CTRL[2] and NONFINITE_ROW) to 1.0 by an ECO on the routed
@@ -333,6 +334,134 @@ Spare capacity left after 1.3:
 
 Spare flops and clock gates are untouched, so the clock rules above have
 not yet been tried on a real fix.
+
+Release 3.0, the one-lane derivative
+====================================
+
+Release 3.0 is the engine with one right-hand-side lane, for the engine
+array of a smaller solver chip. Its function is that of 1.3 at LANES = 1
+(see the one-lane section of the interface document), at 1.0 GHz, with
+the clocks, resets, port budgets and crossing rules of the sections above.
+It is laid out anew in an outline of its own and shares no layout with 1.0
+to 2.0, so it needs its own slot in the chip floorplan.
+
+* Outline. The die is 165.24 x 85.32 um (14,098 um2), around a core of
+  159.84 x 79.92 um at the same 2.7 um margin as 1.0. The outline is
+  fixed in the derivative's floorplan script, so a later build keeps the
+  LEF and pin order.
+* Pins. The 566 south pins keep the streamer's order of 1.0 on M5, at a
+  pitch of 0.282 um, and the control, clock, reset, scan and interrupt pins
+  stay on the west edge on M4. The LEF (``diaspore_spmm.lef``) and the
+  pin-order file (``pin_order.txt``) among the views of 3.0 are its own,
+  and the read-back shows the placed south pins in the order of that file.
+  The supply pins are on M8 and M9, as in 1.0.
+* Inputs and outputs. fill_data[127:32] is not read. res_data bits 32, 33,
+  59, 92, 93, 119, 152, 153, 179, 212, 213 and 239 (the lane field and the
+  reserved bit of each slot) are constant 0.
+* Clocks. The chip delivers core_clk at 1.0 GHz and cfg_clk at 500 MHz as
+  for 1.0, phase aligned and within 20 ps at the pins. The crossing paths
+  have 102.3 ps of hold slack at SS and 40.5 ps at FF beyond the 8 ps of
+  uncertainty, and 217 ps and more of setup slack at SS.
+* Clock insertion. On the final layout the mean arrival at the registers
+  is 228.6 ps for core_clk and 248.4 ps for cfg_clk at SS, and 128.3 ps
+  and 143.2 ps at FF (``scripts/clock_skew.tcl``, flow extraction). The
+  skew of core_clk is 19.5 ps at SS and 12.9 ps at FF. At the tree stage
+  the x copies were clocked 33 to 37 ps and the FIFO macros 2 to 3 ps
+  before the registers' mean (placement parasitics).
+* Power. The workload draws 67.5 mW at TT, 41.9 mW of it in the macros at
+  2 mW each on top of their Liberty power. Leakage is 0.92 mW.
+* IR drop. The block's own static drop is 1.63% on VDD and 1.09% on VSS at
+  that power, fed over 15 M9 pin shapes a rail. The chip's drop to the
+  pins comes on top.
+* Spares. 58 groups of the kinds of 1.2, 1,160 cells, with its own spare
+  map among the views. The unused spares of each kind reach every row
+  site within 19.28 um.
+* Scan. 16 chains of 134 to 546 flops, shifting at 5 ns. The test patterns
+  are the derivative's own.
+
+Port timing of 3.0 from its models (``make read_views-3.0``), with the
+mean arrival taken off as in the table of 1.0 below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Corner
+     - Setup at pin (ps)
+     - Hold at pin (ps)
+     - Clock to out at pin (ps)
+     - Inside the block, in / out (ps)
+     - Budget inside the block (ps)
+   * - Streamer nonzeros
+     - SS
+     - 53
+     - 122
+     - 327 to 426
+     - 282 / 197
+     - 570 / 520
+   * - Streamer fill
+     - SS
+     - 158
+     - 94
+     - 372 to 442
+     - 387 / 213
+     - 570 / 520
+   * - Result
+     - SS
+     - 90
+     - 126
+     - 304 to 494
+     - 319 / 265
+     - 570 / 520
+   * - AXI4-Lite
+     - SS
+     - 338
+     - 176
+     - 353 to 547
+     - 586 / 299
+     - 970 / 970
+   * - Interrupt
+     - SS
+     -
+     -
+     - 368 to 388
+     - \\- / 140
+     - \\- / 970
+   * - Streamer nonzeros
+     - FF
+     - 13
+     - 82
+     - 180 to 235
+     - 141 / 107
+     - 570 / 520
+   * - Streamer fill
+     - FF
+     - 60
+     - 74
+     - 199 to 240
+     - 188 / 112
+     - 570 / 520
+   * - Result
+     - FF
+     - 30
+     - 78
+     - 168 to 265
+     - 158 / 137
+     - 570 / 520
+   * - AXI4-Lite
+     - FF
+     - 151
+     - 107
+     - 194 to 286
+     - 294 / 143
+     - 970 / 970
+
+The sign-off of 3.0 measured the port budgets from the mean arrival and
+passed, with +206.1 ps on the worst output (res_valid) at SS. Every hold
+figure stays below the mean clock arrival, so the block asks for no hold
+time beyond the clock edge at its registers. The reset inputs need -53 ps
+of setup and 170 ps of hold at SS.
+
 
 Release 2.0, the 1.2 GHz grade
 ==============================

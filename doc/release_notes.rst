@@ -2,6 +2,53 @@
 Diaspore-SpMM release notes
 ===========================
 
+Release 3.0
+===========
+
+Release 3.0 is a one-lane derivative of the engine for a smaller solver
+chip: the function of 1.3 with one right-hand-side lane (LANES = 1), at
+1.0 GHz, in an outline of its own. It is a new set of base layers, laid
+out from the RTL of 1.3 elaborated at LANES = 1 through the package
+define, with no source change. Each x copy is one 256x32 macro, a chunk is
+four multiply-adds, and a chunk's results always leave in one beat, so
+there are no split chunks. Throughput (one chunk a cycle), row latency
+(36 cycles at most) and the tile-load stall (256 cycles) are those of 1.3,
+and the register map is unchanged except that ID reads LANES = 1.
+
+The layout closed at its first run: placement at +52.0 ps under ideal
+clocks, 0 router violations, and sign-off at +55.3 ps of setup and +7.10
+ps of hold slack. Every figure is in ``runs/lane1.rst``.
+
+What 3.0 changes for the chip
+-----------------------------
+
+* Outline. The die is 165.24 x 85.32 um (14,098 um2, 59% of 1.0's), a 2:1
+  rectangle with the long edge south. The LEF and the pin-order file are
+  the derivative's own views.
+* Pins. The same 566 south pins in the streamer's order on M5, 0.28 um
+  apart, and the same west pins on M4. fill_data[127:32] is not read, and
+  the lane field and reserved bit of each result slot are constant 0.
+* Power at the workload falls from 95.5 to 67.5 mW. The static IR drop is
+  1.63% on VDD and 1.09% on VSS.
+* Clocks and ports keep 1.0's budgets. The crossing paths have 40.5 ps of
+  hold slack at FF beyond the 8 ps of uncertainty, so the 20 ps pin skew
+  budget holds.
+* The spare map is the derivative's own: 58 groups of the kinds of 1.2.
+* The scan chains and test patterns are the derivative's own.
+* Software must expect ID = 0x53504101 and results in lane 0 only. Vectors
+  written for LANES = 2 do not apply.
+
+Sign-off verdict of 3.0
+-----------------------
+
+The configuration ``signoff/diaspore_spmm_lane1.toml`` includes the
+locked limits of the derivative (``signoff/diaspore_spmm_lane1.limits.toml``),
+names the design description ``lane1/design.json`` (the RTL of 1.3 at
+LANES = 1 and the bench of 1.3 with ``lane1/tb.patch`` on the cases of
+``tests/cases/lane1``), the synthesized netlist, final DEF and GDS, and the
+derivative's constraints by mode. Its verdict and figures are in
+``runs/lane1.rst`` and ``runs/release.rst``.
+
 Release 2.0
 ===========
 

@@ -331,3 +331,24 @@ in the files named in the last column.
      - 0
      - 10,251 (2.0, placed cells)
      - release.rst
+   * - 3.0 trial, RTL of 1.3 at LANES = 1, derivative's flow through
+       placement
+     - b6ccae9
+     - placement, ideal clocks
+     - +52.0
+     - 0
+     - not timed
+     - 58 gcell edges by 60 tracks at the first routes (edf4fb2)
+     - not routed
+     - 5,505 (placed cells)
+     - lane1.rst
+   * - 3.0 layout, the same flow to GDS, signed off at 1dc29f7
+     - b6ccae9
+     - routed, filled, GDS
+     - +55.3 (sign-off)
+     - 0
+     - +7.10 (sign-off)
+     - 0 at global route after three extra passes
+     - 0
+     - 5,882 (placed cells)
+     - lane1.rst

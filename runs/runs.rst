@@ -342,7 +342,7 @@ in the files named in the last column.
      - not routed
      - 5,505 (placed cells)
      - lane1.rst
-   * - 3.0 layout, the same flow to GDS, signed off at 1dc29f7
+   * - 3.0 layout, the same flow to GDS, signed off at 9c59aa7
      - b6ccae9
      - routed, filled, GDS
      - +55.3 (sign-off)

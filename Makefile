@@ -746,7 +746,7 @@ RELEASED_TB := $(ECO2_SRC)/tb/diaspore_spmm_tb.sv
 
 .PHONY: lane1_function lane1_bench lane1_bench_1.3 lane1_bench_match lane1_bench_match_bad lane1_root_2 lane1_rtl_2 lane1_benches
 lane1_function: lane1_src
-	signoff run signoff/diaspore_spmm_lane1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-lane1-function
+	signoff run signoff/diaspore_spmm_lane1.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/ci-lane1-function
 
 lane1_bench: lane1_src
 	$(BENCH_RUNS) --tb $(LANE1_TB) --design lane1/design.json --lanes 1 --work $(LANE1)/bench/lane1
@@ -1207,9 +1207,17 @@ eco1_views_match_bad: views-1.1 views-1.0
 # placement with its own checks, equivalence of its placed netlist, and the
 # early sign-off on its placed DEF. Each own check is also run on a bad
 # input and must fail there.
-ci: model_tests check_scripts check_mask_diff ci_eco2_function lane1_function lane1_benches \
+ci: model_tests check_scripts check_mask_diff ci_functions lane1_benches \
     lane1_place lane1_check_sdc lane1_check_floorplan lane1_check_floorplan_bad lane1_equiv lane1_equiv_bad lane1_early
 	@echo "ci: all steps passed"
+
+# The function checks of both configurations run side by side, seven jobs
+# each.
+FUNCTION_JOBS ?= 8
+
+.PHONY: ci_functions
+ci_functions: eco2_src lane1_src
+	+$(MAKE) --no-print-directory -j 2 ci_eco2_function lane1_function FUNCTION_JOBS=7
 
 # Checks that left CI for make signoff as newer releases came in: the
 # grade's per-cycle port comparison with its failing case, its placed
@@ -1232,7 +1240,7 @@ ci_eco1_function: eco1_src
 	signoff run signoff/diaspore_spmm_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-eco1-function
 
 ci_eco2_function: eco2_src
-	signoff run signoff/diaspore_spmm_eco2.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-eco2-function
+	signoff run signoff/diaspore_spmm_eco2.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/ci-eco2-function
 
 ci_grade_function: grade_src
 	signoff run signoff/diaspore_spmm_1200.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-grade-function

@@ -973,6 +973,35 @@ four rows. At LANES = 2 that is eight results, and the chunk takes a
 second beat and one stalled cycle. At LANES = 1 it is four results in one
 beat with no stall.
 
+Outline and floorplan
+---------------------
+
+The derivative has an outline of its own, sized from its trial synthesis at
+1.0 ns: 4,679.8 um2 of cells and 2,247.2 um2 of macros at 54% give a 2:1
+core of 296 rows, 159.84 x 79.92 um (54.2%), and the 2.7 um margin of 1.0
+makes a die of 165.24 x 85.32 um (14,098 um2, under the goal of
+14,800 um2). These numbers are fixed in ``flow/lane1/floorplan.tcl``, and
+the floorplan check holds the layout to them, so that no later synthesis
+moves the LEF or the pin order that the chip's engine array is built to.
+
+The south edge carries the 566 streamer pins in the order of 1.0 on M5, at
+a pitch of 0.282 um, and the west edge the control, clock, reset, scan and
+interrupt pins on M4. The seven macros stand along the north edge in the
+orientation of 1.0: the FIFO words centred over the nonzero pins, the x
+copies over the fill pins, back to back in pairs with 12 um channels in
+front of their pin edges, and a 12 um channel between the two groups. The
+row ends at 106 um, so the east third of the core, next to the result
+pins, holds the accumulator and the result register. The x macros stand
+42 um tall in a core of 79.92 um, which leaves a band of 38 um below them
+for the datapath.
+
+The clocks, port budgets, uncertainty, OCV, skew, IR and SLVT limits are
+those of 1.0, and the macro power is 2 mW for each macro. The flow is that
+of 2.0: spares placed before the clock trees, setup repair on failing
+paths only, the macro clocks led 30 ps before the registers' mean,
+crossing hold repaired against the 20 ps pin skew, and no SLVT before the
+trees. Spare groups follow the rule of 1.2 on the smaller core.
+
 Constant outputs and unread inputs
 ----------------------------------
 

@@ -581,6 +581,10 @@ $(LANE1_SRC)/applied: $(LANE1_SRC)/inputs.sha
 	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES) $(LANE1_PATCHES); do patch -s -d $(LANE1_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	@echo $(ECO1_PATCHES) $(ECO2_PATCHES) $(LANE1_PATCHES) > $@
 
+# The patched testbench, for the gate-level runs of the derivative
+$(LANE1_SRC)/tb/diaspore_spmm_tb.sv: $(LANE1_SRC)/applied
+	@test -s $@
+
 .PHONY: lane1_src lane1_synth
 lane1_src: $(LANE1_SRC)/applied
 
@@ -913,6 +917,7 @@ CHECKS_3.0 := $(LANE1)/checks
 IR_3.0 := $(LANE1)/ir
 CHAINS_3.0 := $(LANE1)/pd/scan_stitch/chains.txt
 TESTBENCH_3.0 := $(LANE1_SRC)/tb/diaspore_spmm_tb.sv
+SOURCES_3.0 := $(LANE1_SRC)/applied
 SIGNOFF_CONFIG_3.0 := signoff/diaspore_spmm_lane1.toml
 PICTURE_3.0 := doc/images/diaspore_spmm_lane1.png
 CROSSING_CHECK_3.0 := yes
@@ -944,6 +949,7 @@ GRADE_CELL_AREA_MAX := 11900
 #   MACRO_MW         the macros' power of the IR check, where the limits change it
 #   LANES            the lanes of the release's RTL (2)
 #   PIN_ORDER        the release's pin-order file (flow/pin_order.txt)
+#   SOURCES          a patched copy that its sign-off reads and no build step makes
 
 # Hand-off views and the workload's activity
 # Liberty is written in one session for each corner and the LEF at ss.
@@ -1167,14 +1173,22 @@ eco1_final_checks: final_checks-1.1
 # SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
 
-signoff: $(foreach release,$(RELEASES),$(FINAL_$(release))/diaspore_spmm.gds views-$(release))
+signoff: $(foreach release,$(RELEASES),$(FINAL_$(release))/diaspore_spmm.gds views-$(release) $(SOURCES_$(release)))
 	@status=0; \
-	$(foreach release,$(RELEASES), \
-	    signoff run $(SIGNOFF_CONFIG_$(release)) $(SIGNOFF_ARGS) || status=1; \
-	    $(MAKE) --no-print-directory read_views-$(release) || status=1; \
-	    $(MAKE) --no-print-directory final_checks-$(release) || status=1;) \
+	$(foreach release,$(RELEASES),$(MAKE) --no-print-directory signoff-$(release) || status=1;) \
 	$(MAKE) --no-print-directory loop_add_proof loop_add_proof_bad || status=1; \
 	$(MAKE) --no-print-directory moved_checks || status=1; \
+	exit $$status
+
+# The sign-off steps of one release: the whole run of its configuration,
+# the read-back of its views and its own checks. SOURCES names the patched
+# copy of the RTL and bench that its design description reads, where make
+# builds it for no other step.
+signoff-%: $$(FINAL_$$*)/diaspore_spmm.gds views-% $$(SOURCES_$$*)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG_$*) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory read_views-$* || status=1; \
+	$(MAKE) --no-print-directory final_checks-$* || status=1; \
 	exit $$status
 
 # Views on bad inputs

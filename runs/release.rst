@@ -1,6 +1,105 @@
 Release sign-off from a clean checkout
 ======================================
 
+Release 3.0
+-----------
+
+We removed the clone folders of earlier runs, cloned commit 167ac99 into
+a fresh folder beside a copy of the locked limits (those of the
+derivative included), and ran ``make signoff SIGNOFF_ARGS=--release``
+there. It rebuilt the 1.0 layout from its RTL, ECO 1 on it, the spares of
+1.2 on that, ECO 2 on the 1.2 layout, the 1.2 GHz grade and the one-lane
+derivative from their own synthesis, and then ran each release's sign-off
+steps in turn, the proof of the loop adder's mutant and its failing case,
+and the checks that had left CI. It took 144.4 minutes and ended with
+exit 2:
+
+* 1.0 to 1.3 and 2.0 gave SIGNOFF PASS with the release bars (29, 31, 31,
+  30 and 29 checks), each with its record check passing, and every own
+  check of their final layouts, the proof and the moved checks (the
+  grade's port comparison and its failing case, its placed constraints,
+  floorplan check on bad inputs and equivalence) passed.
+* 3.0 failed. Its configuration reads the RTL and bench from the patched
+  copy under ``build/lane1/src``, which no build step of 3.0 makes (its
+  synthesis reads the copy of 1.3), and ``make signoff`` did not make it
+  either. The run's design, bench, coverage, mutants, gatesim, rtl, power,
+  ir, goals and record checks stopped on the missing files, its
+  layout and timing checks passed (18 checks), and the IR step of its own
+  checks stopped on the missing testbench copy. The working build had the
+  copy from ``make lane1_src``, so the earlier runs did not show it.
+
+The routed DEF files of all six releases and the spare maps of 1.2, 1.3,
+2.0 and 3.0 were byte-identical to those of the working build.
+
+Commit 26afce2 makes ``make signoff`` build that copy (``SOURCES`` of a
+release) and gives each release's steps a target of its own
+(``signoff-3.0``), which ``make signoff`` runs in turn. In the same clone,
+moved to 26afce2, ``make signoff-3.0 SIGNOFF_ARGS=--release`` built the
+copy and ran the three steps of 3.0 again in 20.8 minutes, ending with
+exit 0: SIGNOFF PASS with the release bars (29 checks, the record check
+comparing 22 figures), the read-back of its views and every own check of
+its final layout passed.
+
+The whole ``make signoff`` was not run again on 26afce2 from a clean
+clone: at 144 minutes it would have ended after this session. The fix
+changes no step of 1.0 to 2.0, whose results above stand.
+
+Sign-off command, configuration of the derivative, from the second run::
+
+    PASS  lock         3 of 3 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        4 of 4 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  record       22 of 22 items passed
+    figures: ... synth_cells=31804 die_area_um2=14098 cell_area_um2=5812.9
+             wire_length_um=1.5602e+05 power_mw=67.508 period_ns=1
+             setup_slack_ns=0.055288 hold_slack_ns=0.007096
+    SIGNOFF PASS diaspore_spmm_lane1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Own checks of the 3.0 layout, from the second run::
+
+    read_views abstract: PASS
+    read_views func: PASS
+    read_views shift: PASS
+    liberty_table: PASS
+    floorplan: core 159.84 x 79.92 um, cells 4679.8 um2, macros 2247.2 um2, utilization 54.2%
+    outline: die 165.240 x 85.320 um, 14098.3 um2
+    check_floorplan: floorplan, pins, macros and scan chains as planned
+    vt_mix: slvt_pct 0.09 limit 32.00
+    scan_flush: PASS
+    reset_xcheck: PASS
+    clock_skew SS: PASS: skew 19.5 ps within 80 ps
+    crossing_slack SS: PASS: worst crossing slack 102.3 ps covers the pin skew budget of 20 ps
+    clock_skew FF: PASS: skew 12.9 ps within 80 ps
+    crossing_slack FF: PASS: worst crossing slack 40.5 ps covers the pin skew budget of 20 ps
+    spare_coverage: PASS: 58 groups, 1160 cells, worst site distance 19.28 um (kind AO22x1)
+    spares_no_group: failed as it should
+    spares_no_nand2: failed as it should
+    ir_drop: PASS: worst drop 1.63% within 3%
+
+``.ci/run`` in a fresh clone of commit 167ac99, with an empty HOME and a
+copy of the locked limits beside it, installed its packages and passed
+``make ci`` in 13.9 minutes (834.7 s), with the clean run going on
+beside it. It ran the function checks of 1.3 and of the derivative side
+by side, the derivative's bench targets, its flow through placement with
+its constraint and floorplan checks and their bad inputs, the equivalence
+check of its placed netlist and its failing case, and its early sign-off.
+An earlier CI run of commit 1dc29f7, with the function checks one after
+the other and other runs beside it, took 24.5 minutes.
+
 Release 2.0
 -----------
 

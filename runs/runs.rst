@@ -352,3 +352,14 @@ in the files named in the last column.
      - 0
      - 5,882 (placed cells)
      - lane1.rst
+   * - Clean checkout of 167ac99, make signoff with the release bars, 1.0
+       to 1.3, 2.0 and 3.0; then make signoff-3.0 at 26afce2 in that clone
+     - 167ac99, 26afce2
+     - routed, filled, GDS, views, six releases
+     - +55.3 (3.0, sign-off)
+     - 0
+     - +7.10 (3.0, sign-off)
+     - 0 (3.0)
+     - 0
+     - 5,882 (3.0, placed cells)
+     - release.rst

@@ -802,6 +802,63 @@ endef
 lane1_benches: lane1_bench lane1_bench_1.3 lane1_bench_match lane1_bench_match_bad lane1_root_2 lane1_rtl_2
 	@echo "lane1_benches: all steps passed"
 
+# The power-recovery release (4.0)
+# The RTL of 1.3 with the patches in lowpower/, applied to a copy after the
+# two locked patches: a register head in the nonzero FIFO, whose macros
+# then take only the overflow, and a clock gate on every macro clock pin.
+LOWPOWER := build/lowpower
+LOWPOWER_SRC := $(LOWPOWER)/src
+LOWPOWER_PATCHES := $(sort $(wildcard lowpower/*.patch))
+
+$(LOWPOWER_SRC)/inputs.sha: $(RTL) tb/diaspore_spmm_tb.sv $(ECO1_PATCHES) $(ECO2_PATCHES) $(LOWPOWER_PATCHES) FORCE
+	$(update_stamp)
+
+$(LOWPOWER_SRC)/applied: $(LOWPOWER_SRC)/inputs.sha
+	rm -rf $(LOWPOWER_SRC)/rtl $(LOWPOWER_SRC)/tb
+	cp -r rtl tb $(LOWPOWER_SRC)/
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES) $(LOWPOWER_PATCHES); do patch -s -d $(LOWPOWER_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	@echo $(ECO1_PATCHES) $(ECO2_PATCHES) $(LOWPOWER_PATCHES) > $@
+
+$(LOWPOWER_SRC)/tb/diaspore_spmm_tb.sv: $(LOWPOWER_SRC)/applied
+	@test -s $@
+
+.PHONY: lowpower_src lowpower_bench lowpower_ports lowpower_ports_bad lowpower_macro_models lowpower_macro_models_bad
+lowpower_src: $(LOWPOWER_SRC)/applied
+
+# The bench of 1.3, unchanged, over the runs of 1.3 on the RTL of 4.0
+lowpower_bench: lowpower_src eco2_src
+	$(PYTHON) scripts/bench_runs.py --rtl $(LOWPOWER_SRC)/rtl --tb $(RELEASED_TB) --design eco/eco2/design.json --lanes 2 \
+	    --jobs 4 --work $(LOWPOWER)/bench/released
+
+# Every output port of 4.0's RTL, cycle by cycle, against that of 1.3 over
+# the runs of the bench of 1.3. The comparison must fail on a copy of 4.0's
+# RTL with one register stage added before the result register.
+LOWPOWER_PORTS = $(PYTHON) scripts/port_compare.py --tb $(RELEASED_TB) --design eco/eco2/design.json --jobs 4 --ref $(ECO2_SRC)/rtl
+
+lowpower_ports: lowpower_src eco2_src
+	$(LOWPOWER_PORTS) --new $(LOWPOWER_SRC)/rtl --work build/ports/lowpower
+
+lowpower_ports_bad: lowpower_src eco2_src
+	@mkdir -p build/checks
+	rm -rf build/checks/lowpower_added_stage
+	$(PYTHON) $(CHECKS)/add_stage.py --rtl $(LOWPOWER_SRC)/rtl --out build/checks/lowpower_added_stage
+	$(call must_fail,lowpower_added_stage,01_workload_workload .*first difference at cycle 353: res_data,$(LOWPOWER_PORTS) --new build/checks/lowpower_added_stage --work build/checks/lowpower_added_stage_work)
+
+# The macro models behind their clock gates: a port with no clock edge
+# keeps its read word through a stall, and a clocked cycle without a read
+# still gives X. The bench must fail on a copy of the wrappers whose gates
+# are always open.
+MACRO_GATING = $(PYTHON) tests/unit/macro_gating.py --models sim --work
+
+lowpower_macro_models: lowpower_src
+	$(MACRO_GATING) $(LOWPOWER)/macro_gating --rtl $(LOWPOWER_SRC)/rtl
+
+lowpower_macro_models_bad: lowpower_src
+	@mkdir -p build/checks/gates_open
+	for name in fifo_ram x_ram; do \
+	    sed 's/\.enable *(\(write_enable\|read_enable\|enable\)),/.enable      (1'"'"'b1),/' $(LOWPOWER_SRC)/rtl/$$name.sv > build/checks/gates_open/$$name.sv; done
+	$(call must_fail,lowpower_gates_open,kept word .* is X,$(MACRO_GATING) build/checks/gates_open_work --rtl $(LOWPOWER_SRC)/rtl --wrappers build/checks/gates_open)
+
 # Releases
 # Each release is a final layout with its own views, own checks, IR drop
 # and picture. The settings below name its folders and inputs, and the

@@ -10,10 +10,10 @@ specified in the interface document (interface.rst), and what follows is what
 the chip needs to get right around them. Figures come from the sign-off run
 and the view reads of the commit that the README names.
 
-Release 2.0, the 1.2 GHz grade, and release 3.0, the one-lane derivative
-for a smaller solver chip, have their own sections below. The rest of
-these notes describe release 1.2, which is release 1.1 with spare cells
-for later metal-only fixes. Release 1.1 added the non-finite result flag
+Release 1.3, release 2.0 (the 1.2 GHz grade) and release 3.0 (the
+one-lane derivative for a smaller solver chip) have their own sections
+below. The sections before them describe release 1.2, which is release
+1.1 with spare cells for later metal-only fixes. Release 1.1 added the non-finite result flag
 (IRQ_STATUS[2], CTRL[2] and NONFINITE_ROW) to 1.0 by an ECO on the routed
 1.0 database. Pins, outline, LEF and pin order are those of 1.0 in every
 release, so a chip floorplan made for 1.0 takes 1.1 and 1.2 as they are.
@@ -370,9 +370,9 @@ to 2.0, so it needs its own slot in the chip floorplan.
   before the registers' mean (placement parasitics).
 * Power. The workload draws 67.5 mW at TT, 41.9 mW of it in the macros at
   2 mW each on top of their Liberty power. Leakage is 0.92 mW.
-* IR drop. The block's own static drop is 1.63% on VDD and 1.09% on VSS at
-  that power, fed over 15 M9 pin shapes a rail. The chip's drop to the
-  pins comes on top.
+* IR drop. The block's own static drop is 1.63% on VDD (11.4 mV) and
+  1.09% on VSS (7.6 mV) at that power, fed over 15 M9 pin shapes a rail.
+  The chip's drop to the pins comes on top.
 * Spares. 58 groups of the kinds of 1.2, 1,160 cells, with its own spare
   map among the views. The unused spares of each kind reach every row
   site within 19.28 um.
@@ -493,9 +493,10 @@ the chip:
   mW of it in the macros at their scaled power (2.4 mW for each 128x64
   macro and each 256x32 half of an x copy). Leakage is 0.93 mW. The grid
   and the supply pins are those of 1.0.
-* IR drop. The block's own static drop is 1.56% on VDD and 1.38% on VSS
-  at that power, at the FIFO macro of the third word. The chip's drop to
-  the pins comes on top, as for 1.3, and the block takes 21% more current.
+* IR drop. The block's own static drop is 1.56% on VDD (10.9 mV) and
+  1.38% on VSS (9.7 mV) at that power, at the FIFO macro of the third
+  word. The chip's drop to the pins comes on top, as for 1.3, and the
+  block takes 21% more current.
 * Spares. The grade has its own 60 spare groups, placed by the rule of
   1.2, and its own spare map (``spare_map.tsv`` among the views) with the
   grade's leaf nets and arrivals. The unused spares of each kind reach
@@ -730,7 +731,11 @@ the sets of 1.1 and 1.2 into ``build/eco1/views`` and ``build/spares/views``,
 the 1.2 set with the spare map, and ``make read_views-1.1`` and ``make
 read_views-1.2`` read them back the same way and check that their LEF and
 pin order equal 1.0's and that their Liberty models have exactly 1.0's
-ports. The
+ports. ``make views-1.3`` writes the set of 1.3 into ``build/eco2/views``,
+with the spare map that marks the used spares and the mask list
+``masks.tsv``, and ``make read_views-1.3`` holds it to 1.0's in the same
+way. ``make views-3.0`` writes the set of 3.0, with its spare map
+and its own pin order, into ``build/lane1/views``. The
 Liberty models are written from the functional constraints without their
 driving cells, so that no port driver's delay is counted into the arcs.
 

@@ -1054,3 +1054,95 @@ LANES = 2 cases stay as they were.
 At LANES = 2 with the default root the patched bench prints the same lines
 and drives the same port values as the bench of 1.3 in all twelve runs
 (``make lane1_bench_match``). The run record is ``runs/lane1.rst``.
+
+
+Power recovery (release 4.0)
+============================
+
+Release 4.0 is the function of 1.3 at 1.0 GHz with less power at the
+sustained workload, laid out anew from RTL in the outline, pins and LEF of
+1.0, so that it drops into the slot of 1.0. It is cycle for cycle identical
+to 1.3 at every port, so the interface document holds as it stands. Two
+things change inside, both in a patch on the RTL of 1.3
+(``lowpower/rtl.patch``): the nonzero FIFO keeps its oldest entries in
+registers, and every macro clock pin has a clock gate.
+
+Where the power went
+--------------------
+
+In 1.3 every macro clock is core_clk, ungated, and the SRAM views charge
+each clock edge whether the macro is accessed or not. During the
+sustained stream every chunk is written into the three FIFO macros and
+read back two cycles later, although the FIFO then holds only two chunks.
+The three FIFO macros alone took 16.6 mW of the 95.47 mW that 1.3 draws
+at the workload (sign-off power check, TT).
+
+FIFO register head
+------------------
+
+The FIFO keeps its capacity of 128 chunks, its pointers, its level and
+its ready rule. What changes is where an entry is stored. The oldest
+FIFO_HEAD entries, the head that the read and capture stages present to
+the issue stage, are registers, and the three macros take only the
+overflow.
+
+* An entry in the input register is written into the next head register
+  when fewer than FIFO_HEAD entries are waiting and none waits in the
+  macros. Otherwise it is written into the macros at its pointer, as in
+  1.3.
+* While entries wait in the macros, the oldest of them is read as soon as
+  the head has room, and lands in its head register one cycle later.
+  The head registers are filled and emptied in turn, so the entries stay
+  in order without ever moving.
+* The read stage of 1.3 becomes a select: the capture register takes the
+  head register of the read pointer. An entry never moves while a stall
+  holds it, and it is freed when the capture register takes it.
+
+A refill is decided from the registered read pointer, so it is read one
+cycle after the capture that made room and reaches the head a cycle
+later. The read pointer needs FIFO_HEAD - 1 captures to reach that entry,
+which is why FIFO_HEAD must be at least 3. An elaboration check stops any
+smaller value.
+
+FIFO_HEAD is 3. The level of 1.3's FIFO in the workload window (312 to
+2,814 ns of the workload run) is 2 in 2,499 of its 2,502 cycles and never
+more, because every chunk spends one cycle in the macro read and one in
+the capture stage. One entry more keeps every chunk of the sustained stream
+out of the macros, so their clocks stay stopped there. A backlog builds
+only where the issue stage stops taking chunks, such as during a stall or
+a tile load, and once the ports keep up again it never shrinks, so with a
+smaller head every later chunk of that stream would pass through the
+macros.
+
+For example, with five entries waiting at pointers 10 to 14, entries 10
+to 12 are in the three head registers and 13 and 14 wait in the macros.
+When the capture register takes entry 10, entry 13 is read from the
+macros in the next cycle and written into the register that entry 10 left
+in the cycle after, while the read pointer is still at 11 or 12.
+
+Macro clock gates
+-----------------
+
+Each macro clock pin has a ``clock_gate`` in its wrapper, with scan_en as
+its test enable. ``fifo_ram`` gates its write clock with the write enable
+and its read clock with the read enable, and ``x_ram`` gates the x copy's
+clock with its enable. A macro is therefore clocked only in a cycle with
+an access.
+
+The x copies are no longer read again while a stall holds the read stage.
+A stalled copy gets no clock edge, so its read data stays the word of the
+held column, which is what the re-read of 1.3 gave. The behavioural models
+need no change for this: a cycle with no edge keeps the read data, and a
+clocked cycle without a read still gives X (``make
+lowpower_macro_models``, which fails on a copy of the wrappers with the
+gates held open). A tile load writes only while the read stage is empty,
+as before, so no write lands under a held word.
+
+Verification
+------------
+
+The bench of 1.3 runs on 4.0 unchanged and passes all twelve runs (``make
+lowpower_bench``). Every output port equals 1.3's in every cycle of the
+twelve runs (``make lowpower_ports``, 159,214 cycles), and the comparison
+fails on a copy of 4.0's RTL with one register stage added (``make
+lowpower_ports_bad``).

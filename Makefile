@@ -1507,3 +1507,59 @@ equiv: $(PD)/place/diaspore_spmm.odb
 .PHONY: grade_equiv
 grade_equiv: $(GRADE)/pd/place/diaspore_spmm.odb | $(GRADE_SRC)/applied
 	$(EQUIV_CHECK) -netlist $(GRADE)/pd/place/diaspore_spmm.v -synth $(GRADE)/synth -rtl $(GRADE_SRC)/rtl -out build/equiv/grade_place
+
+# Power by window and the nonzero FIFO's level
+# The level trace binds scripts/fifo_level_trace.sv into the bench of 1.3
+# and runs all twelve runs on the patched RTL. It must fail on a bench
+# that prints no window.
+FIFO_TRACE = $(PYTHON) scripts/fifo_level_trace.py --design eco/eco2/design.json --jobs 4
+
+.PHONY: fifo_level_trace fifo_level_trace_bad
+fifo_level_trace: | $(ECO2_SRC)/applied
+	$(FIFO_TRACE) --rtl $(ECO2_SRC)/rtl --tb $(ECO2_SRC)/tb/diaspore_spmm_tb.sv --work build/fifo_level/1.3
+
+fifo_level_trace_bad: | $(ECO2_SRC)/applied
+	@mkdir -p build/checks/fifo_no_window
+	grep -v 'FIGURE stream_' $(ECO2_SRC)/tb/diaspore_spmm_tb.sv > build/checks/fifo_no_window/diaspore_spmm_tb.sv
+	$(call must_fail,fifo_no_window,01_workload_workload .*printed no FIGURE stream_start_ns,$(FIFO_TRACE) --rtl $(ECO2_SRC)/rtl --tb build/checks/fifo_no_window/diaspore_spmm_tb.sv --work build/checks/fifo_no_window_work)
+
+# The table of a release's sign-off run by group and unit, for example
+# power_table-1.3 from build/signoff/diaspore_spmm_eco2
+power_table-%:
+	@mkdir -p build/power
+	$(PYTHON) scripts/power_table.py --run build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG_$*))) --config $(SIGNOFF_CONFIG_$*) \
+	    --title "Release $*, workload window of its sign-off" --out build/power/workload-$*.txt
+
+# The table must fail on a line that it cannot read and on a run without
+# its report.
+POWER_TABLE_BAD := build/checks/power_table_bad
+POWER_TABLE_RUN ?= build/signoff/diaspore_spmm_eco2
+
+.PHONY: power_table_bad
+power_table_bad:
+	@rm -rf $(POWER_TABLE_BAD) && mkdir -p $(POWER_TABLE_BAD)/line/power $(POWER_TABLE_BAD)/report/power
+	awk -F '\t' -v OFS='\t' 'NR == 500 { $$6 = "n/a" } { print }' $(POWER_TABLE_RUN)/power/instances.tsv > $(POWER_TABLE_BAD)/line/power/instances.tsv
+	cp $(POWER_TABLE_RUN)/report.json $(POWER_TABLE_BAD)/line/
+	cp $(POWER_TABLE_RUN)/power/instances.tsv $(POWER_TABLE_BAD)/report/power/
+	$(call must_fail,power_table_line,instances.tsv line 500 cannot be read,$(PYTHON) scripts/power_table.py --run $(POWER_TABLE_BAD)/line --config $(SIGNOFF_CONFIG_1.3))
+	$(call must_fail,power_table_report,report.json: No such file,$(PYTHON) scripts/power_table.py --run $(POWER_TABLE_BAD)/report --config $(SIGNOFF_CONFIG_1.3))
+
+# Power records: the power check alone, on a release's final layout, over
+# another run or window of its bench, with the table of each run. They
+# judge nothing. The layout must exist, and make builds only the patched
+# sources that the design description names.
+POWER_RELEASES := 1.3
+POWER_CONFIG_stalls-1.3 := signoff/diaspore_spmm_eco2_stalls.toml
+POWER_CONFIG_idle-1.3 := signoff/diaspore_spmm_eco2_idle.toml
+POWER_SOURCES_1.3 := $(ECO2_SRC)/applied
+POWER_JOBS ?= 4
+POWER_RECORDS := $(foreach release,$(POWER_RELEASES),power_stalls-$(release) power_idle-$(release))
+
+.PHONY: $(POWER_RECORDS)
+$(POWER_RECORDS): power_%: $$(POWER_SOURCES_$$(lastword $$(subst -, ,$$*)))
+	@test -n '$(POWER_CONFIG_$*)' || { echo 'power_$*: POWER_CONFIG_$* is not set'; exit 1; }
+	@mkdir -p build/power
+	signoff run $(POWER_CONFIG_$*) --only power -j $(POWER_JOBS) --out $(abspath build/power/$*) > build/power/$*.log 2>&1 \
+	    || { tail -20 build/power/$*.log; exit 1; }
+	@tail -2 build/power/$*.log
+	$(PYTHON) scripts/power_table.py --run build/power/$* --config $(POWER_CONFIG_$*) --title "$*" --out build/power/$*.txt

@@ -1548,10 +1548,13 @@ power_table_bad:
 # another run or window of its bench, with the table of each run. They
 # judge nothing. The layout must exist, and make builds only the patched
 # sources that the design description names.
-POWER_RELEASES := 1.3
+POWER_RELEASES := 1.3 4.0
 POWER_CONFIG_stalls-1.3 := signoff/diaspore_spmm_eco2_stalls.toml
 POWER_CONFIG_idle-1.3 := signoff/diaspore_spmm_eco2_idle.toml
 POWER_SOURCES_1.3 := $(ECO2_SRC)/applied
+POWER_CONFIG_stalls-4.0 := signoff/diaspore_spmm_low_power_stalls.toml
+POWER_CONFIG_idle-4.0 := signoff/diaspore_spmm_low_power_idle.toml
+POWER_SOURCES_4.0 := $(LOWPOWER_SRC)/applied $(ECO2_SRC)/applied
 POWER_JOBS ?= 4
 POWER_RECORDS := $(foreach release,$(POWER_RELEASES),power_stalls-$(release) power_idle-$(release))
 

@@ -1,39 +1,4 @@
-include = ["signoff/diaspore_spmm_low_power.limits.toml"]
-design = "lowpower/design.json"
-related_clocks = [["core_clk", "cfg_clk"]]
-
-# Release 4.0: the function of 1.3 at 1.0 GHz with a register head in the
-# nonzero FIFO and gated macro clocks, laid out from RTL in the outline and
-# pins of 1.0
-[files]
-synth = "build/lowpower/synth/diaspore_spmm.v"
-def = "build/lowpower/final/diaspore_spmm.def"
-gds = "build/lowpower/final/diaspore_spmm.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/lowpower/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lowpower/shift.sdc"]
-
-# SRAM macros with the project's own simulation models
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.v"]
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped to scan flops after the floorplan and stitched into 16 chains after global placement"
+include = ["signoff/diaspore_spmm_low_power.limits.toml", "signoff/diaspore_spmm_low_power.common.toml"]
 
 [power]
 mode = "func"
@@ -41,19 +6,9 @@ workload = "test=workload,case=workload"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
-# Scan ports in functional use
-# The specification budgets them only for shift. In func mode they still
-# reach the first and leave the last flop of each chain, so they get about
-# half a core cycle on each side to keep those ends timed.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
 # Structure
+# The exceptions stay in this file, because the read-back of the views
+# (scripts/liberty_table.py) takes the constant outputs from it.
 [[allow]]
 what = "constant_output"
 names = ["res_data[32]", "res_data[33]", "res_data[59]", "res_data[93]", "res_data[119]", "res_data[152]", "res_data[153]", "res_data[179]", "res_data[213]", "res_data[239]"]

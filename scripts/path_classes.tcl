@@ -33,10 +33,15 @@ set rules {
     {"port out: ready"                       *               {nz_ready fill_ready}}
     {"port out: AXI and irq"                 *               {axi_* irq}}
     {"port out: scan"                        *               {scan_out*}}
+    {"x copies' clock gate enables"          *               {u_xtile.g_copy*.u_ram.u_gate*}}
+    {"FIFO macros' clock gate enables"       *               {u_nz_fifo.g_word*.u_ram.u_gate*}}
+    {"FIFO head slots' clock gate enables"   *               {u_nz_fifo.g_head*.u_gate_slot*}}
     {"clock gate enables"                    *               ICG}
     {"SRAM and FIFO macro inputs"            *               MACRO}
     {"SRAM read into x data register"        MACRO           {u_xtile.*}}
     {"FIFO read"                             MACRO           *}
+    {"FIFO head multiplexer into the capture register" {u_nz_fifo.read_slot_q* u_nz_fifo.head_data_q*} {u_nz_fifo.capture_data_q*}}
+    {"FIFO head register inputs"             *               {u_nz_fifo.head_data_q*}}
     {"multiplier stage 1"                    *               {*u_mul.s1_*}}
     {"multiplier stages 2 to 4"              *               {*u_mul.*}}
     {"result register inputs (row, mask, data)" *            {u_datapath.u_result.*}}

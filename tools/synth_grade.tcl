@@ -49,7 +49,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff constraints/grade/func.sdc
+# The clock period comes from the constraints that SYNTH_SDC names, those
+# of the grade unless a release built with this script gives its own.
+set sdc [expr {[info exists env(SYNTH_SDC)] ? $env(SYNTH_SDC) : "constraints/grade/func.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc
 
 # The clock gates are wrapper instances and stay as written, also one
 # whose enable synthesis finds constant.

@@ -859,6 +859,209 @@ lowpower_macro_models_bad: lowpower_src
 	    sed 's/\.enable *(\(write_enable\|read_enable\|enable\)),/.enable      (1'"'"'b1),/' $(LOWPOWER_SRC)/rtl/$$name.sv > build/checks/gates_open/$$name.sv; done
 	$(call must_fail,lowpower_gates_open,kept word .* is X,$(MACRO_GATING) build/checks/gates_open_work --rtl $(LOWPOWER_SRC)/rtl --wrappers build/checks/gates_open)
 
+# Layout of the power-recovery release
+# 4.0 is laid out from its RTL in the outline and pins of 1.0 by its own
+# flow (flow/lowpower/) and constraints (constraints/lowpower/), with the
+# grade's synthesis script at the period of those constraints. The trial
+# runs the RTL of 1.3 unchanged through the same synthesis and flow, to
+# the final layout.
+LOWPOWER_TRIAL := build/lowpower_trial
+LOWPOWER_LAYOUT_COMMON := flow/lowpower/setup.tcl constraints/lowpower/func.sdc $(PNR_HOOKS)
+
+# $(call lowpower_synth,BUILD,SOURCE_FOLDER,INPUTS): synthesis at the
+# period of constraints/lowpower/func.sdc of the RTL in SOURCE_FOLDER
+define lowpower_synth
+$(1)/synth/inputs.sha: $(3) tools/synth_grade.tcl constraints/lowpower/func.sdc FORCE
+	$$(update_stamp)
+
+$(1)/synth/diaspore_spmm.v: $(1)/synth/inputs.sha | $(2)/applied
+	SYNTH_DIR=$(1)/synth SYNTH_SDC=constraints/lowpower/func.sdc $$(SYNTH) tools/synth_grade.tcl \
+	    $(2)/rtl/diaspore_pkg.sv $$$$(ls $(2)/rtl/*.sv | grep -v /diaspore_pkg.sv) \
+	    > $(1)/synth/synth.log 2>&1 || { tail -20 $(1)/synth/synth.log; exit 1; }
+	@cat $(1)/synth/report.txt
+endef
+
+$(eval $(call lowpower_synth,$(LOWPOWER_TRIAL),$(ECO2_SRC),$(RTL) $(ECO1_PATCHES) $(ECO2_PATCHES)))
+$(eval $(call lowpower_synth,$(LOWPOWER),$(LOWPOWER_SRC),$(RTL) $(ECO1_PATCHES) $(ECO2_PATCHES) $(LOWPOWER_PATCHES)))
+
+# $(call lowpower_stage,BUILD,STAGE,PREVIOUS,EXTRA_INPUTS)
+define lowpower_stage
+$(1)/pd/$(2)/inputs.sha: flow/lowpower/$(2).tcl $(LOWPOWER_LAYOUT_COMMON) $(4) $(if $(3),$(1)/pd/$(3)/inputs.sha) FORCE
+	$$(update_stamp)
+
+$(1)/pd/$(2)/diaspore_spmm.odb: $(1)/pd/$(2)/inputs.sha | $(if $(3),$(1)/pd/$(3)/diaspore_spmm.odb)
+	LOWPOWER_BUILD=$(1) $$(PNR) flow/lowpower/$(2).tcl > $(1)/pd/$(2)/$(2).log 2>&1 || { tail -20 $(1)/pd/$(2)/$(2).log; exit 1; }
+	@if grep -E 'STA-[0-9]+\] .* not found' $(1)/pd/$(2)/$(2).log; then echo "$(2): a constraint names nothing"; exit 1; fi
+	@grep -E '^(floorplan|macros|macro_gates|scan_swap|scan_stitch|place|spares|cts|finish):|^(wns|tns|worst slack) ' $(1)/pd/$(2)/$(2).log || true
+endef
+
+# $(call lowpower_layout,BUILD,NAME): every stage from the floorplan to the
+# final files, spare map and GDS of one build. The spare groups are planned
+# on free sites of the legal placement by the planner of 1.2 and placed
+# ahead of the clock trees.
+define lowpower_layout
+$(call lowpower_stage,$(1),floorplan,,$(1)/synth/diaspore_spmm.v)
+$(call lowpower_stage,$(1),macros,floorplan,flow/pin_order.txt)
+$(call lowpower_stage,$(1),pins,macros,flow/pin_order.txt)
+$(call lowpower_stage,$(1),pdn,pins)
+$(call lowpower_stage,$(1),macro_gates,pdn)
+$(call lowpower_stage,$(1),scan_swap,macro_gates)
+$(call lowpower_stage,$(1),global_place,scan_swap)
+$(call lowpower_stage,$(1),scan_stitch,global_place)
+$(call lowpower_stage,$(1),place,scan_stitch)
+
+$(1)/pd/spares/spares.tsv: $(1)/pd/place/inputs.sha flow/spare_plan.py | $(1)/pd/place/diaspore_spmm.odb
+	@mkdir -p $$(@D)
+	$$(GRADE_SPARE_PLAN) --def $(1)/pd/place/diaspore_spmm.def --out $$@.new > $$(@D)/plan.log 2>&1 || { cat $$(@D)/plan.log; exit 1; }
+	sed -i '1s/.*/# Spare cells of $(2), written by flow\/spare_plan.py/' $$@.new
+	@mv $$@.new $$@
+	@cat $$(@D)/plan.log
+
+$(call lowpower_stage,$(1),spares,place,$(1)/pd/spares/spares.tsv)
+$(call lowpower_stage,$(1),cts,spares)
+$(call lowpower_stage,$(1),global_route,cts)
+$(call lowpower_stage,$(1),route,global_route)
+$(call lowpower_stage,$(1),finish,route)
+
+$(addprefix $(1)/final/diaspore_spmm,.def .v _ss.spef _ff.spef): $(1)/pd/finish/diaspore_spmm.odb
+	@test -s $$@
+
+$(1)/final/spare_map.tsv: $(1)/pd/finish/inputs.sha flow/lowpower/spare_map.tcl | $(1)/pd/finish/diaspore_spmm.odb
+	@for corner in SS FF; do \
+	    LOWPOWER_BUILD=$(1) CORNER=$$$$corner $$(PNR) flow/lowpower/spare_map.tcl > $(1)/pd/finish/spare_map_$$$$corner.log 2>&1 \
+	        || { tail -20 $(1)/pd/finish/spare_map_$$$$corner.log; exit 1; }; \
+	    grep '^spare_map' $(1)/pd/finish/spare_map_$$$$corner.log; \
+	done
+
+$(1)/final/gds_inputs.sha: flow/merge_gds.py $(1)/pd/finish/inputs.sha FORCE
+	$$(update_stamp)
+
+$(1)/final/diaspore_spmm.gds: $(1)/final/gds_inputs.sha | $(1)/final/diaspore_spmm.def
+	$$(call merge_gds,$(1)/final)
+endef
+
+$(eval $(call lowpower_layout,$(LOWPOWER_TRIAL),the trial of release 4.0))
+$(eval $(call lowpower_layout,$(LOWPOWER),release 4.0))
+
+.PHONY: lowpower lowpower_synth lowpower_place lowpower_trial lowpower_trial_synth lowpower_trial_place
+lowpower: $(LOWPOWER)/final/diaspore_spmm.gds $(LOWPOWER)/final/spare_map.tsv
+lowpower_synth: $(LOWPOWER)/synth/diaspore_spmm.v
+lowpower_place: $(LOWPOWER)/pd/place/diaspore_spmm.odb
+lowpower_trial: $(LOWPOWER_TRIAL)/final/diaspore_spmm.gds $(LOWPOWER_TRIAL)/final/spare_map.tsv
+lowpower_trial_synth: $(LOWPOWER_TRIAL)/synth/diaspore_spmm.v
+lowpower_trial_place: $(LOWPOWER_TRIAL)/pd/place/diaspore_spmm.odb
+
+# Path classes at placement, global route and sign-off's corner of the
+# flow's extraction
+LOWPOWER_CLASSES = FLOW_SETUP=flow/lowpower/setup.tcl LOWPOWER_BUILD=$(1) STAGE=$(2) PARASITICS=$(3) CLOCKS=$(4) OUT=$(1)/classes_$(2).tsv \
+    $(PNR) scripts/path_classes.tcl > $(1)/classes_$(2).log 2>&1 || { tail -5 $(1)/classes_$(2).log; exit 1; }; \
+    column -t -s "$$(printf '\t')" $(1)/classes_$(2).tsv | cut -c1-150
+
+.PHONY: lowpower_trial_classes lowpower_trial_route_classes lowpower_place_classes lowpower_classes
+lowpower_trial_classes: $(LOWPOWER_TRIAL)/pd/place/diaspore_spmm.odb
+	@$(call LOWPOWER_CLASSES,$(LOWPOWER_TRIAL),place,placement,ideal)
+
+lowpower_place_classes: $(LOWPOWER)/pd/place/diaspore_spmm.odb
+	@$(call LOWPOWER_CLASSES,$(LOWPOWER),place,placement,ideal)
+
+lowpower_trial_route_classes: $(LOWPOWER_TRIAL)/final/diaspore_spmm_ss.spef
+	@$(call LOWPOWER_CLASSES,$(LOWPOWER_TRIAL),global_route,global_route,propagated)
+	@$(call LOWPOWER_CLASSES,$(LOWPOWER_TRIAL),finish,$(LOWPOWER_TRIAL)/final/diaspore_spmm_ss.spef,propagated)
+
+lowpower_classes: $(LOWPOWER)/final/diaspore_spmm_ss.spef
+	@$(call LOWPOWER_CLASSES,$(LOWPOWER),place,placement,ideal)
+	@$(call LOWPOWER_CLASSES,$(LOWPOWER),global_route,global_route,propagated)
+	@$(call LOWPOWER_CLASSES,$(LOWPOWER),finish,$(LOWPOWER)/final/diaspore_spmm_ss.spef,propagated)
+
+# Power at the workload, by the sign-off's power check, of the routed
+# trial and of the layout of 4.0
+.PHONY: lowpower_trial_power lowpower_power
+lowpower_trial_power: $(LOWPOWER_TRIAL)/final/diaspore_spmm.gds | $(ECO2_SRC)/applied
+	signoff run signoff/diaspore_spmm_low_power_trial.toml --only power -j 4 --out build/signoff/lowpower-trial-power
+
+lowpower_power: $(LOWPOWER)/final/diaspore_spmm.gds | $(LOWPOWER_SRC)/applied
+	signoff run signoff/diaspore_spmm_low_power.toml --only power -j 4 --out build/signoff/lowpower-power
+
+# Checks of the placed design: constraints of both modes, floorplan and
+# scan targets held to the outline of 1.0 in the floorplan script, the
+# same check on bad inputs, equivalence with the RTL, and the early
+# sign-off
+# The floorplan target is the synthesized cells and macros of 4.0 over the
+# fixed core (8,487.6 + 3,651.6 um2 over 22,062.6 um2), and the ceiling of
+# placed standard cells is the grade's, 65% of the core left free by the
+# macros.
+LOWPOWER_UTILIZATION := 0.550
+LOWPOWER_CELL_AREA_MAX := 11900
+LOWPOWER_FLOORPLAN_ARGS := --outline flow/lowpower/floorplan.tcl --flow flow/lowpower --utilization $(LOWPOWER_UTILIZATION) --max-cell-area $(LOWPOWER_CELL_AREA_MAX)
+LOWPOWER_CHECK_PLACED = $(PYTHON) scripts/check_floorplan.py --floorplan $(LOWPOWER)/pd/floorplan/diaspore_spmm.def $(LOWPOWER_FLOORPLAN_ARGS) --placed
+
+.PHONY: lowpower_check_sdc lowpower_check_floorplan lowpower_check_floorplan_bad lowpower_equiv lowpower_early
+lowpower_check_sdc: $(LOWPOWER)/pd/place/diaspore_spmm.odb
+	@for mode in func shift; do \
+	    LOWPOWER_BUILD=$(LOWPOWER) MODE=$$mode $(PNR) flow/lowpower/check_sdc.tcl > $(LOWPOWER)/pd/place/check_sdc_$$mode.log 2>&1 \
+	        || { tail -5 $(LOWPOWER)/pd/place/check_sdc_$$mode.log; exit 1; }; \
+	    if grep -E 'STA-[0-9]+\] .* not found' $(LOWPOWER)/pd/place/check_sdc_$$mode.log; then echo "check_sdc: $$mode names nothing"; exit 1; fi; \
+	    grep '^check_sdc:' $(LOWPOWER)/pd/place/check_sdc_$$mode.log; \
+	done
+
+lowpower_check_floorplan: $(LOWPOWER)/pd/place/diaspore_spmm.odb
+	$(LOWPOWER_CHECK_PLACED) $(LOWPOWER)/pd/place/diaspore_spmm.def
+
+# The outline check must fail on the die of 3.0 (a copy of the floorplan
+# with the derivative's die area), on a target of 60% and on two swapped
+# south pins.
+LOWPOWER_BAD := build/checks/lowpower
+
+lowpower_check_floorplan_bad: $(LOWPOWER)/pd/place/diaspore_spmm.odb
+	@mkdir -p $(LOWPOWER_BAD)
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 165240 85320 ) ;/' $(LOWPOWER)/pd/floorplan/diaspore_spmm.def > $(LOWPOWER_BAD)/die_of_3.0.def
+	$(call must_fail,lowpower_outline_3.0,the die is 165.240 x 85.320 um$(comma) flow/lowpower/floorplan.tcl fixes it at 215.460 x 110.430 um,$(PYTHON) scripts/check_floorplan.py --floorplan $(LOWPOWER_BAD)/die_of_3.0.def $(LOWPOWER_FLOORPLAN_ARGS) --placed $(LOWPOWER)/pd/place/diaspore_spmm.def)
+	$(call must_fail,lowpower_floorplan_target,is not within 1 point of 60.0%,$(LOWPOWER_CHECK_PLACED) $(LOWPOWER)/pd/place/diaspore_spmm.def --utilization 0.60)
+	awk '!/^#/ && ++n == 1 { first = $$0; next } !/^#/ && n == 2 { print; print first; next } { print }' flow/pin_order.txt > $(LOWPOWER_BAD)/pin_order_swapped.txt
+	$(call must_fail,lowpower_floorplan_swapped,the pin-order file says,$(LOWPOWER_CHECK_PLACED) $(LOWPOWER)/pd/place/diaspore_spmm.def --pin-order $(LOWPOWER_BAD)/pin_order_swapped.txt)
+
+lowpower_equiv: $(LOWPOWER)/pd/place/diaspore_spmm.odb | $(LOWPOWER_SRC)/applied
+	$(EQUIV_CHECK) -netlist $(LOWPOWER)/pd/place/diaspore_spmm.v -synth $(LOWPOWER)/synth -rtl $(LOWPOWER_SRC)/rtl -out build/equiv/lowpower_place
+
+lowpower_early: $(LOWPOWER)/pd/place/diaspore_spmm.odb
+	signoff run signoff/diaspore_spmm_low_power.toml --early $(LOWPOWER)/pd/place/diaspore_spmm.def --out build/signoff/ci-lowpower-early
+
+# Macro clock gates of the final layout: every macro clock pin on a gate
+# that a clock buffer drives, with nothing after the gate but the macro,
+# within 5 um of the pin. The check must fail on a copy with one gate
+# moved 20 um west and on the trial's layout, whose macros have no gates.
+.PHONY: lowpower_macro_gates lowpower_macro_gates_bad
+lowpower_macro_gates: $(LOWPOWER)/final/diaspore_spmm.def
+	$(PYTHON) scripts/check_macro_gates.py $<
+
+lowpower_macro_gates_bad: $(LOWPOWER)/final/diaspore_spmm.def $(LOWPOWER_TRIAL)/final/diaspore_spmm.def
+	@mkdir -p $(LOWPOWER_BAD)
+	awk 'index($$0, "u_xtile.g_copy\\[0\\].u_ram.u_gate.u_icg ICG") { $$7 -= 20000 } { print }' \
+	    $(LOWPOWER)/final/diaspore_spmm.def > $(LOWPOWER_BAD)/gate_moved.def
+	$(call must_fail,lowpower_gate_moved,u_gate.u_icg stands [0-9.]* um from,$(PYTHON) scripts/check_macro_gates.py $(LOWPOWER_BAD)/gate_moved.def)
+	$(call must_fail,lowpower_gates_missing,is not driven by a clock gate,$(PYTHON) scripts/check_macro_gates.py $(LOWPOWER_TRIAL)/final/diaspore_spmm.def)
+
+# The tree stage must stop when the macros are clocked late: a copy of
+# 4.0's layout from the power grid on, whose macro gates keep the ICGx1 of
+# the RTL, too weak for the macro clock pins.
+LOWPOWER_WEAK := build/checks/lowpower_weak_gates
+
+.PHONY: lowpower_cts_bad
+lowpower_cts_bad: $(LOWPOWER)/pd/pdn/diaspore_spmm.odb
+	@rm -rf $(LOWPOWER_WEAK) && mkdir -p $(LOWPOWER_WEAK)/pd/spares build/checks
+	cp -r $(LOWPOWER)/pd/pdn $(LOWPOWER_WEAK)/pd/
+	@for stage in macro_gates scan_swap global_place scan_stitch place; do \
+	    mkdir -p $(LOWPOWER_WEAK)/pd/$$stage; \
+	    MACRO_GATE_CELL=ICGx1_ASAP7_75t_R LOWPOWER_BUILD=$(LOWPOWER_WEAK) $(PNR) flow/lowpower/$$stage.tcl \
+	        > $(LOWPOWER_WEAK)/pd/$$stage/$$stage.log 2>&1 || { tail -20 $(LOWPOWER_WEAK)/pd/$$stage/$$stage.log; exit 1; }; \
+	done
+	$(GRADE_SPARE_PLAN) --def $(LOWPOWER_WEAK)/pd/place/diaspore_spmm.def --out $(LOWPOWER_WEAK)/pd/spares/spares.tsv \
+	    > $(LOWPOWER_WEAK)/pd/spares/plan.log 2>&1 || { cat $(LOWPOWER_WEAK)/pd/spares/plan.log; exit 1; }
+	LOWPOWER_BUILD=$(LOWPOWER_WEAK) $(PNR) flow/lowpower/spares.tcl > $(LOWPOWER_WEAK)/pd/spares/spares.log 2>&1 \
+	    || { tail -20 $(LOWPOWER_WEAK)/pd/spares/spares.log; exit 1; }
+	$(call must_fail,lowpower_weak_gates,cts: the macros are clocked at .* less than 15 ps ahead,LOWPOWER_BUILD=$(LOWPOWER_WEAK) $(PNR) flow/lowpower/cts.tcl)
+	@grep '^cts: ' build/checks/lowpower_weak_gates.log | sed -n '4,5p'
+
 # Releases
 # Each release is a final layout with its own views, own checks, IR drop
 # and picture. The settings below name its folders and inputs, and the

@@ -4,12 +4,11 @@
 # Synthesis: a Tcl script with its source files as words
 SYNTH ?= gatesyn
 
-# Place and route: runs an OpenROAD Tcl script and exits. The stages of
-# the grade and of the one-lane derivative take the tool's own options
-# from the hook files.
+# Place and route: runs an OpenROAD Tcl script and exits. The stages that
+# need the tool's own options (clock trees, the setup repair of the grade
+# and of the derivative) take them from the hook file.
 PNR ?= laypnr -no_init -exit
 export PNR_HOOKS ?= tools/pnr_hooks.tcl
-export PNR_HOOKS_LANE1 ?= tools/pnr_hooks_lane1.tcl
 
 # Simulation and equivalence
 SIM ?= poppy

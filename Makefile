@@ -87,7 +87,7 @@ image: $(PD)/place/diaspore_spmm.odb
 	QT_QPA_PLATFORM=offscreen STAGE=place $(VIEWER) flow/image.tcl > $(PD)/place/image.log 2>&1 || { tail $(PD)/place/image.log; exit 1; }
 
 # Clock trees, routing and fill
-$(eval $(call layout_stage,cts,place))
+$(eval $(call layout_stage,cts,place,$(PNR_HOOKS)))
 $(eval $(call layout_stage,global_route,cts))
 $(eval $(call layout_stage,route,global_route))
 $(eval $(call layout_stage,finish,route))
@@ -371,6 +371,10 @@ $(ECO2_FINAL)/spare_map.tsv: $(SPARES_FINAL)/spare_map.tsv eco/eco2/connections.
 $(ECO2_FINAL)/masks.tsv: $(ECO2_FINAL)/diaspore_spmm.gds $(SPARES_FINAL)/diaspore_spmm.gds scripts/mask_diff.py
 	$(MASK_REAL_DIFF) $(SPARES_FINAL)/diaspore_spmm.gds $(ECO2_FINAL)/diaspore_spmm.gds --list $@
 
+.PHONY: show_masks
+show_masks: $(ECO2_FINAL)/masks.tsv
+	@cat $<
+
 $(ECO2_FINAL)/gds_inputs.sha: flow/merge_gds.py $(ECO2)/finish/inputs.sha FORCE
 	$(update_stamp)
 
@@ -417,6 +421,10 @@ $(GRADE_SRC)/applied: $(GRADE_SRC)/inputs.sha
 
 .PHONY: grade_src grade_trial grade_trial_synth
 grade_src: $(GRADE_SRC)/applied
+
+# The patched testbench, for the gate-level runs of the grade
+$(GRADE_SRC)/tb/diaspore_spmm_tb.sv: $(GRADE_SRC)/applied
+	@test -s $@
 
 # $(call grade_synth,BUILD,SOURCE_FOLDER,INPUTS): synthesis at 0.833 ns of
 # the RTL in SOURCE_FOLDER into BUILD/synth
@@ -570,7 +578,7 @@ LANE1 := build/lane1
 LANE1_TRIAL := build/lane1_trial
 LANE1_SRC := $(LANE1)/src
 LANE1_PATCHES := $(sort $(wildcard lane1/*.patch))
-LANE1_LAYOUT_COMMON := flow/lane1/setup.tcl constraints/lane1/func.sdc $(PNR_HOOKS) $(PNR_HOOKS_LANE1)
+LANE1_LAYOUT_COMMON := flow/lane1/setup.tcl constraints/lane1/func.sdc $(PNR_HOOKS)
 
 $(LANE1_SRC)/inputs.sha: $(RTL) tb/diaspore_spmm_tb.sv $(ECO1_PATCHES) $(ECO2_PATCHES) $(LANE1_PATCHES) FORCE
 	$(update_stamp)
@@ -1062,6 +1070,21 @@ lowpower_cts_bad: $(LOWPOWER)/pd/pdn/diaspore_spmm.odb
 	$(call must_fail,lowpower_weak_gates,cts: the macros are clocked at .* less than 15 ps ahead,LOWPOWER_BUILD=$(LOWPOWER_WEAK) $(PNR) flow/lowpower/cts.tcl)
 	@grep '^cts: ' build/checks/lowpower_weak_gates.log | sed -n '4,5p'
 
+# Steps that all run
+# A recipe whose steps must all run, even after one of them fails, starts
+# with $(clear_failures), ends each step with $(call record,STEP) and
+# fails at its last line, $(check_failures), if any step failed. make -n
+# runs every line that calls make, so such a line holds the make call
+# alone, and the tools of the other steps sit on lines of their own,
+# which it only prints. make finds $(MAKE) only in a rule's own text, so
+# a make call in a setting of recipe lines starts with +. Under make -n
+# every later line of that setting runs as well, so such calls go into
+# settings of their own (EXTRA_MAKES).
+FAILURES = build/failures/$@
+clear_failures = @mkdir -p build/failures && rm -f $(FAILURES)
+record = || echo "$(1)" >> $(FAILURES)
+check_failures = @if test -e $(FAILURES); then echo "$@: failed: $$(awk '!seen[$$0]++' $(FAILURES) | paste -sd ' ')"; exit 1; fi
+
 # Releases
 # Each release is a final layout with its own views, own checks, IR drop
 # and picture. The settings below name its folders and inputs, and the
@@ -1114,7 +1137,7 @@ PICTURE_1.2 := doc/images/diaspore_spmm_spares.png
 REFERENCE_1.2 := 1.0
 CROSSING_CHECK_1.2 := yes
 CHECK_ARGS_1.2 := --spare-map $(FINAL_1.2)/spare_map.tsv
-EXTRA_CHECKS_1.2 := $(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_1.2)/diaspore_spmm.def MAP=$(FINAL_1.2)/spare_map.tsv || status=1;
+EXTRA_MAKES_1.2 = +@$(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_1.2)/diaspore_spmm.def MAP=$(FINAL_1.2)/spare_map.tsv $(call record,spare_checks_bad)
 
 # Release 1.3, ECO 2 in metal only on the final layout of 1.2
 FINAL_1.3 := $(ECO2_FINAL)
@@ -1131,13 +1154,17 @@ PICTURE_1.3 := doc/images/diaspore_spmm_eco2.png
 REFERENCE_1.3 := 1.0
 CROSSING_CHECK_1.3 := yes
 CHECK_ARGS_1.3 := --spare-map $(FINAL_1.3)/spare_map.tsv
-EXTRA_CHECKS_1.3 := $(PYTHON) scripts/netlist_diff.py --old $(FINAL_1.2)/diaspore_spmm.v --new $(FINAL_1.3)/diaspore_spmm.v \
-        --expect $(ECO2)/route/changed_nets.txt || status=1; \
-    $(PYTHON) scripts/spare_coverage.py --def $(FINAL_1.3)/diaspore_spmm.def --map $(FINAL_1.3)/spare_map.tsv \
-        --connections eco/eco2/connections.tsv || status=1; \
-    $(MAKE) --no-print-directory $(FINAL_1.3)/masks.tsv && cat $(FINAL_1.3)/masks.tsv || status=1; \
-    $(MAKE) --no-print-directory mask_checks_bad OLD=$(FINAL_1.2)/diaspore_spmm.gds NEW=$(FINAL_1.3)/diaspore_spmm.gds || status=1; \
-    $(MAKE) --no-print-directory eco2_checks_bad || status=1;
+define EXTRA_CHECKS_1.3
+@$(PYTHON) scripts/netlist_diff.py --old $(FINAL_1.2)/diaspore_spmm.v --new $(FINAL_1.3)/diaspore_spmm.v \
+    --expect $(ECO2)/route/changed_nets.txt $(call record,netlist_diff)
+@$(PYTHON) scripts/spare_coverage.py --def $(FINAL_1.3)/diaspore_spmm.def --map $(FINAL_1.3)/spare_map.tsv \
+    --connections eco/eco2/connections.tsv $(call record,spare_coverage)
+endef
+define EXTRA_MAKES_1.3
++@$(MAKE) --no-print-directory $(FINAL_1.3)/masks.tsv show_masks $(call record,masks)
++@$(MAKE) --no-print-directory mask_checks_bad OLD=$(FINAL_1.2)/diaspore_spmm.gds NEW=$(FINAL_1.3)/diaspore_spmm.gds $(call record,mask_checks_bad)
++@$(MAKE) --no-print-directory eco2_checks_bad $(call record,eco2_checks_bad)
+endef
 
 # Release 2.0, the 1.2 GHz grade, laid out from RTL in the outline of 1.0
 FINAL_2.0 := $(GRADE_FINAL)
@@ -1160,7 +1187,7 @@ IR_SIM_ARGS_2.0 := +period_ns=0.833
 MACRO_MW_2.0 := fakeregfile_128x64 2.4 fakeram_256x64 4.8
 CHECK_ARGS_2.0 := --spare-map $(FINAL_2.0)/spare_map.tsv
 FLOORPLAN_ARGS_2.0 = --utilization $(GRADE_UTILIZATION) --max-cell-area $(GRADE_CELL_AREA_MAX) --flow flow/grade
-EXTRA_CHECKS_2.0 := $(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_2.0)/diaspore_spmm.def MAP=$(FINAL_2.0)/spare_map.tsv || status=1;
+EXTRA_MAKES_2.0 = +@$(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_2.0)/diaspore_spmm.def MAP=$(FINAL_2.0)/spare_map.tsv $(call record,spare_checks_bad)
 
 # Release 3.0, the one-lane derivative, laid out from RTL in an outline of
 # its own
@@ -1186,7 +1213,7 @@ IR_SIM_ARGS_3.0 := +case_root=tests/cases/lane1
 MACRO_MW_3.0 := fakeregfile_128x64 2.0 fakeram7_256x32 2.0
 CHECK_ARGS_3.0 := --spare-map $(FINAL_3.0)/spare_map.tsv
 FLOORPLAN_ARGS_3.0 := $(LANE1_FLOORPLAN_ARGS)
-EXTRA_CHECKS_3.0 := $(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_3.0)/diaspore_spmm.def MAP=$(FINAL_3.0)/spare_map.tsv || status=1;
+EXTRA_MAKES_3.0 = +@$(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_3.0)/diaspore_spmm.def MAP=$(FINAL_3.0)/spare_map.tsv $(call record,spare_checks_bad)
 
 # The grade's floorplan targets: the synthesized cells and macros of the
 # trial over the fixed core (8,410.8 + 3,651.6 um2 over 22,062.6 um2), and
@@ -1200,7 +1227,9 @@ GRADE_CELL_AREA_MAX := 11900
 #   REFERENCE        the release whose LEF, pin order and ports the views keep
 #   CROSSING_CHECK   the own checks include the crossing slack
 #   CHECK_ARGS       more arguments to the floorplan and scan flush checks
-#   EXTRA_CHECKS     more own checks, each ending in "|| status=1;"
+#   EXTRA_CHECKS     more own checks, recipe lines that end in $(call record,NAME)
+#   EXTRA_MAKES      more own checks run by make, recipe lines as above that
+#                    start with + and hold nothing but the make call
 #   SDC_DIR          the folder of the release's constraints (constraints)
 #   VIEW_SDC_SCRIPT  the script that writes each mode's SDC (flow/views_sdc.tcl)
 #   FLOORPLAN        the floorplan DEF of the floorplan check (that of 1.0)
@@ -1282,25 +1311,20 @@ $(foreach release,$(RELEASES),$(eval $(call release_files,$(release))))
 # DEF, then the netlist with both models and each mode's SDC, then the
 # models' port timing by interface, and for a release with a reference
 # the match with it in a sub-make.
-# Only those releases mark the recipe recursive with +. The make call sits
-# in views_match_step, where make does not look for it, so that make -n
-# prints the read-back of 1.0 instead of running it.
-views_match_step = $(if $(REFERENCE_$(1)),$(MAKE) --no-print-directory views_match-$(1) || status=1;)
-
 read_views-%: views-% $$(addprefix views-,$$(REFERENCE_$$*))
 	@mkdir -p $(VIEWS_$*)/read
-	@$(if $(REFERENCE_$*),+)status=0; \
-	for step in abstract func shift; do \
+	$(clear_failures)
+	@for step in abstract func shift; do \
 	    STEP=$$step VIEWS=$(VIEWS_$*) DEF=$(FINAL_$*)/diaspore_spmm.def REPORT_DIR=$(VIEWS_$*)/read $(if $(LANES_$*),LANES=$(LANES_$*)) \
-	        $(PNR) scripts/read_views.tcl > $(VIEWS_$*)/read/$$step.log 2>&1 || status=1; \
-	    grep -E '^read_views' $(VIEWS_$*)/read/$$step.log || status=1; \
-	    if grep -E 'STA-[0-9]+\] .* not found|ERROR' $(VIEWS_$*)/read/$$step.log; then status=1; fi; \
-	done; \
-	$(PYTHON) scripts/liberty_table.py --lib ss=$(VIEWS_$*)/diaspore_spmm_ss.lib --lib ff=$(VIEWS_$*)/diaspore_spmm_ff.lib \
-	    --sdc $(or $(SDC_DIR_$*),constraints)/func.sdc --config $(SIGNOFF_CONFIG_$*) > $(VIEWS_$*)/read/liberty_table.txt 2>&1 || status=1; \
-	cat $(VIEWS_$*)/read/liberty_table.txt; \
-	$(call views_match_step,$*) \
-	exit $$status
+	        $(PNR) scripts/read_views.tcl > $(VIEWS_$*)/read/$$step.log 2>&1 $(call record,read_views_$$step); \
+	    grep -E '^read_views' $(VIEWS_$*)/read/$$step.log $(call record,read_views_$$step); \
+	    ! grep -E 'STA-[0-9]+\] .* not found|ERROR' $(VIEWS_$*)/read/$$step.log $(call record,read_views_$$step); \
+	done
+	@$(PYTHON) scripts/liberty_table.py --lib ss=$(VIEWS_$*)/diaspore_spmm_ss.lib --lib ff=$(VIEWS_$*)/diaspore_spmm_ff.lib \
+	    --sdc $(or $(SDC_DIR_$*),constraints)/func.sdc --config $(SIGNOFF_CONFIG_$*) > $(VIEWS_$*)/read/liberty_table.txt 2>&1 $(call record,liberty_table); \
+	cat $(VIEWS_$*)/read/liberty_table.txt
+	@$(if $(REFERENCE_$*),$(MAKE) --no-print-directory views_match-$* $(call record,views_match))
+	$(check_failures)
 
 # The release's LEF and pin order equal its reference's, and its Liberty
 # models have the reference's ports. MATCH_VIEWS names other views to hold
@@ -1337,39 +1361,40 @@ views_match-%:
 # and parasitics of the loop around it
 define crossing_slack_corner
 CORNER=$$corner ODB=$(DATABASE_$(1)) SPEF=$$spef SDC=$(or $(SDC_DIR_$(1)),constraints)/func.sdc $(if $(LANES_$(1)),LANES=$(LANES_$(1))) \
-	        $(PNR) scripts/crossing_slack.tcl > $(CHECKS_$(1))/crossing_slack_$$corner.log 2>&1 || status=1; \
-	    grep -E '^crossing_slack' $(CHECKS_$(1))/crossing_slack_$$corner.log || status=1;
+	        $(PNR) scripts/crossing_slack.tcl > $(CHECKS_$(1))/crossing_slack_$$corner.log 2>&1 $(call record,crossing_slack_$$corner); \
+	    grep -E '^crossing_slack' $(CHECKS_$(1))/crossing_slack_$$corner.log $(call record,crossing_slack_$$corner);
 endef
 
 final_checks-%: $$(FINAL_$$*)/diaspore_spmm.gds
 	@mkdir -p $(CHECKS_$*)
-	@status=0; \
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(or $(FLOORPLAN_$*),$(PD)/floorplan/diaspore_spmm.def) --placed $(FINAL_$*)/diaspore_spmm.def \
-	    $(CHECK_ARGS_$*) $(FLOORPLAN_ARGS_$*) || status=1; \
-	$(PYTHON) scripts/vt_mix.py $(FINAL_$*)/diaspore_spmm.def || status=1; \
-	$(PYTHON) scripts/scan_flush.py --netlist $(FINAL_$*)/diaspore_spmm.v --chains $(CHAINS_$*) --work $(CHECKS_$*)/scan_flush $(CHECK_ARGS_$*) || status=1; \
-	$(PYTHON) scripts/reset_xcheck.py --netlist $(FINAL_$*)/diaspore_spmm.v --work $(CHECKS_$*)/reset_xcheck || status=1; \
-	for corner in SS FF; do \
+	$(clear_failures)
+	@$(PYTHON) scripts/check_floorplan.py --floorplan $(or $(FLOORPLAN_$*),$(PD)/floorplan/diaspore_spmm.def) --placed $(FINAL_$*)/diaspore_spmm.def \
+	    $(CHECK_ARGS_$*) $(FLOORPLAN_ARGS_$*) $(call record,check_floorplan)
+	@$(PYTHON) scripts/vt_mix.py $(FINAL_$*)/diaspore_spmm.def $(call record,vt_mix)
+	@$(PYTHON) scripts/scan_flush.py --netlist $(FINAL_$*)/diaspore_spmm.v --chains $(CHAINS_$*) --work $(CHECKS_$*)/scan_flush $(CHECK_ARGS_$*) $(call record,scan_flush)
+	@$(PYTHON) scripts/reset_xcheck.py --netlist $(FINAL_$*)/diaspore_spmm.v --work $(CHECKS_$*)/reset_xcheck $(call record,reset_xcheck)
+	@for corner in SS FF; do \
 	    spef=$(FINAL_$*)/diaspore_spmm_$$(echo $$corner | tr A-Z a-z).spef; \
 	    CORNER=$$corner DEF=$(FINAL_$*)/diaspore_spmm.def SPEF=$$spef SDC=$(or $(SDC_DIR_$*),constraints)/func.sdc \
-	        $(VIEWER) scripts/clock_skew.tcl > $(CHECKS_$*)/clock_skew_$$corner.log 2>&1 || status=1; \
-	    grep -E '^clock_skew' $(CHECKS_$*)/clock_skew_$$corner.log || status=1; \
+	        $(VIEWER) scripts/clock_skew.tcl > $(CHECKS_$*)/clock_skew_$$corner.log 2>&1 $(call record,clock_skew_$$corner); \
+	    grep -E '^clock_skew' $(CHECKS_$*)/clock_skew_$$corner.log $(call record,clock_skew_$$corner); \
 	    $(if $(CROSSING_CHECK_$*),$(call crossing_slack_corner,$*)) \
-	done; \
-	$(EXTRA_CHECKS_$*) \
-	$(MAKE) --no-print-directory ir_drop-$* || status=1; \
-	exit $$status
+	done
+	$(EXTRA_CHECKS_$*)
+	$(EXTRA_MAKES_$*)
+	@$(MAKE) --no-print-directory ir_drop-$* $(call record,ir_drop)
+	$(check_failures)
 
 # Crossing slack against the pin skew budget of the integration notes,
 # one corner per session
 crossing_slack-%: $$(FINAL_$$*)/diaspore_spmm.gds
 	@mkdir -p $(CHECKS_$*)
-	@status=0; \
-	for corner in SS FF; do \
+	$(clear_failures)
+	@for corner in SS FF; do \
 	    spef=$(FINAL_$*)/diaspore_spmm_$$(echo $$corner | tr A-Z a-z).spef; \
 	    $(call crossing_slack_corner,$*) \
-	done; \
-	exit $$status
+	done
+	$(check_failures)
 
 # Static IR drop at the workload's activity
 ir_drop-%: $$(IR_$$*)/workload.vcd $$(FINAL_$$*)/diaspore_spmm.def $$(FINAL_$$*)/diaspore_spmm_ss.spef
@@ -1434,22 +1459,66 @@ eco1_final_checks: final_checks-1.1
 SIGNOFF_ARGS ?=
 
 signoff: $(foreach release,$(RELEASES),$(FINAL_$(release))/diaspore_spmm.gds views-$(release) $(SOURCES_$(release)))
-	@status=0; \
-	$(foreach release,$(RELEASES),$(MAKE) --no-print-directory signoff-$(release) || status=1;) \
-	$(MAKE) --no-print-directory loop_add_proof loop_add_proof_bad || status=1; \
-	$(MAKE) --no-print-directory moved_checks || status=1; \
-	exit $$status
+	$(clear_failures)
+	@$(foreach release,$(RELEASES),$(MAKE) --no-print-directory signoff-$(release) $(call record,signoff-$(release));)
+	@$(MAKE) --no-print-directory loop_add_proof loop_add_proof_bad $(call record,loop_add_proof)
+	@$(MAKE) --no-print-directory moved_checks $(call record,moved_checks)
+	$(check_failures)
 
 # The sign-off steps of one release: the whole run of its configuration,
 # the read-back of its views and its own checks. SOURCES names the patched
 # copy of the RTL and bench that its design description reads, where make
 # builds it for no other step.
 signoff-%: $$(FINAL_$$*)/diaspore_spmm.gds views-% $$(SOURCES_$$*)
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG_$*) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory read_views-$* || status=1; \
-	$(MAKE) --no-print-directory final_checks-$* || status=1; \
-	exit $$status
+	$(clear_failures)
+	@signoff run $(SIGNOFF_CONFIG_$*) $(SIGNOFF_ARGS) $(call record,signoff_run)
+	@$(MAKE) --no-print-directory read_views-$* $(call record,read_views-$*)
+	@$(MAKE) --no-print-directory final_checks-$* $(call record,final_checks-$*)
+	$(check_failures)
+
+# Dry run of the sign-off
+# make -n signoff must print the tools' commands and run none of them.
+# The check puts a stub of each tool that a sign-off step calls first on
+# PATH, which only logs its call, and fails if make -n of any goal below
+# calls a stub or reports an error. The read-back of 1.1 and the own
+# checks of 1.3 run as goals of their own too, because the sub-makes read
+# ./Makefile and a copy given by DRY_RUN_MAKEFILE is held to this only in
+# the goals' own recipes. On the Makefile of 994df5b, whose recipes ran
+# the sign-off command and the own checks on the lines of their sub-makes,
+# the check fails (dry_run_check_bad).
+DRY_RUN ?= build/dry_run
+DRY_RUN_MAKEFILE ?= Makefile
+DRY_RUN_GOALS := signoff signoff-3.0 read_views-1.1 final_checks-1.3
+DRY_RUN_STUBS := $(sort signoff yosys klayout convert \
+    $(foreach tool,SYNTH PNR SIM EQUIV STA VIEWER EQUIV_CHECK SIM_GATES PYTHON,$(notdir $(firstword $($(tool))))))
+DRY_RUN_PATH = PATH=$(abspath $(DRY_RUN))/stubs:$$PATH
+
+.PHONY: dry_run_check dry_run_check_bad
+dry_run_check:
+	$(clear_failures)
+	@rm -rf $(DRY_RUN) && mkdir -p $(DRY_RUN)/stubs
+	@for command in $(DRY_RUN_STUBS); do \
+	    printf '#!/bin/sh\necho "%s $$*" >> %s\n' $$command $(abspath $(DRY_RUN))/calls.log > $(DRY_RUN)/stubs/$$command || exit 1; \
+	    chmod +x $(DRY_RUN)/stubs/$$command || exit 1; \
+	done
+	@test -x $(DRY_RUN)/stubs/signoff && for goal in $(DRY_RUN_GOALS); do \
+	    $(DRY_RUN_PATH) $(MAKE) -n -f $(DRY_RUN_MAKEFILE) $$goal SIGNOFF_ARGS=--release > $(DRY_RUN)/$$goal.txt 2>&1 $(call record,make_n_$$goal); \
+	done
+	@! grep -H '\*\*\*' $(addprefix $(DRY_RUN)/,$(addsuffix .txt,$(DRY_RUN_GOALS))) $(call record,make_error)
+	@if test -e $(DRY_RUN)/calls.log; then \
+	    echo "dry_run_check: make -n called tools, $$(wc -l < $(DRY_RUN)/calls.log) times in all:"; sort $(DRY_RUN)/calls.log | uniq -c | head -20; \
+	    echo tool_calls >> $(FAILURES); \
+	fi
+	$(check_failures)
+	@for goal in $(DRY_RUN_GOALS); do echo "dry_run_check: make -n $$goal printed $$(wc -l < $(DRY_RUN)/$$goal.txt) lines"; done
+	@echo "dry_run_check: none of $(DRY_RUN_STUBS) was called"
+
+DRY_RUN_BAD := build/checks/dry_run_bad
+
+dry_run_check_bad:
+	@mkdir -p $(DRY_RUN_BAD)
+	git show 994df5b:Makefile > $(DRY_RUN_BAD)/Makefile
+	$(call must_fail,dry_run_old_makefile,make -n called tools,$(MAKE) --no-print-directory dry_run_check DRY_RUN=$(DRY_RUN_BAD)/run DRY_RUN_MAKEFILE=$(DRY_RUN_BAD)/Makefile)
 
 # Views on bad inputs
 # The read-back of damaged copies of the 1.0 views, each of which must fail

@@ -2,6 +2,9 @@
 source flow/setup.tcl
 set_thread_count 8
 
+# Clock-tree step that needs options of the tool's own
+source $::env(PNR_HOOKS)
+
 # Fast corner
 read_cell_libraries FF
 
@@ -37,16 +40,13 @@ foreach port {core_clk cfg_clk} {
 }
 
 # Trees
-# LVT buffers, the largest at the root and on the trunks. The slew aim of
-# 60 ps at SS keeps the clock pins under the 60 ps that sign-off allows
-# at TT, and the skew bound stops the builder from trading skew for
-# slack. OpenROAD's own builder has neither option and aims at zero skew,
-# so with it both are left out.
-clock_tree_synthesis \
+# LVT buffers, the largest at the root and on the trunks. The hook bounds
+# slew and skew where the tool can, to keep the clock pins under the 60 ps
+# that sign-off allows at TT and to stop the builder from trading skew for
+# slack.
+build_clock_trees \
     -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
-    -max_slew 60 \
-    -max_skew 50
+    -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

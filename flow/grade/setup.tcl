@@ -7,7 +7,7 @@ set_thread_count 4
 set pd $::env(GRADE_BUILD)/pd
 set final $::env(GRADE_BUILD)/final
 
-# Repair steps that need options of the tool's own
+# Clock-tree and repair steps that need options of the tool's own
 source $::env(PNR_HOOKS)
 
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -7,8 +7,8 @@ set_thread_count 4
 set pd $::env(LANE1_BUILD)/pd
 set final $::env(LANE1_BUILD)/final
 
-# Repair steps that need options of the tool's own
-source $::env(PNR_HOOKS_LANE1)
+# Clock-tree and repair steps that need options of the tool's own
+source $::env(PNR_HOOKS)
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lanes 1

@@ -757,6 +757,9 @@ LANE1_TB := $(LANE1_SRC)/tb/diaspore_spmm_tb.sv
 RELEASED_TB := $(ECO2_SRC)/tb/diaspore_spmm_tb.sv
 
 .PHONY: lane1_function lane1_bench lane1_bench_1.3 lane1_bench_match lane1_bench_match_bad lane1_root_2 lane1_rtl_2 lane1_benches
+lowpower_function: lowpower_src
+	signoff run signoff/diaspore_spmm_low_power.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/ci-lowpower-function
+
 lane1_function: lane1_src
 	signoff run signoff/diaspore_spmm_lane1.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/ci-lane1-function
 
@@ -851,6 +854,12 @@ lowpower_ports_bad: lowpower_src eco2_src
 	rm -rf build/checks/lowpower_added_stage
 	$(PYTHON) $(CHECKS)/add_stage.py --rtl $(LOWPOWER_SRC)/rtl --out build/checks/lowpower_added_stage
 	$(call must_fail,lowpower_added_stage,01_workload_workload .*first difference at cycle 353: res_data,$(LOWPOWER_PORTS) --new build/checks/lowpower_added_stage --work build/checks/lowpower_added_stage_work)
+
+# Bench targets of 4.0, each with its failing case
+.PHONY: lowpower_benches lowpower_function
+lowpower_benches: lowpower_bench lowpower_ports lowpower_ports_bad lowpower_macro_models lowpower_macro_models_bad \
+    fifo_level_trace fifo_level_trace_bad
+	@echo "lowpower_benches: all steps passed"
 
 # The macro models behind their clock gates: a port with no clock edge
 # keeps its read word through a stall, and a clocked cycle without a read
@@ -1091,7 +1100,7 @@ check_failures = @if test -e $(FAILURES); then echo "$@: failed: $$(awk '!seen[$
 # rules that follow are made for each release in RELEASES, as views-1.1,
 # read_views-1.1, views_match-1.1, final_checks-1.1, crossing_slack-1.1,
 # ir_drop-1.1 and picture-1.1.
-RELEASES := 1.0 1.1 1.2 1.3 2.0 3.0
+RELEASES := 1.0 1.1 1.2 1.3 2.0 3.0 4.0
 
 # Release 1.0, built from the RTL
 # Its views' stamp leaves out the SDC script, as it did when 1.0 was signed
@@ -1214,6 +1223,32 @@ MACRO_MW_3.0 := fakeregfile_128x64 2.0 fakeram7_256x32 2.0
 CHECK_ARGS_3.0 := --spare-map $(FINAL_3.0)/spare_map.tsv
 FLOORPLAN_ARGS_3.0 := $(LANE1_FLOORPLAN_ARGS)
 EXTRA_MAKES_3.0 = +@$(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_3.0)/diaspore_spmm.def MAP=$(FINAL_3.0)/spare_map.tsv $(call record,spare_checks_bad)
+
+# Release 4.0, the power-recovery release, laid out from RTL in the
+# outline of 1.0
+FINAL_4.0 := $(LOWPOWER)/final
+DATABASE_4.0 := $(LOWPOWER)/pd/finish/diaspore_spmm.odb
+VIEWS_4.0 := $(LOWPOWER)/views
+VIEW_SCRIPTS_4.0 := flow/views.tcl flow/lowpower/views_sdc.tcl
+VIEW_SDC_SCRIPT_4.0 := flow/lowpower/views_sdc.tcl
+VIEW_COPIES_4.0 := spare_map.tsv
+SDC_DIR_4.0 := constraints/lowpower
+CHECKS_4.0 := $(LOWPOWER)/checks
+IR_4.0 := $(LOWPOWER)/ir
+CHAINS_4.0 := $(LOWPOWER)/pd/scan_stitch/chains.txt
+TESTBENCH_4.0 := $(LOWPOWER_SRC)/tb/diaspore_spmm_tb.sv
+SOURCES_4.0 := $(LOWPOWER_SRC)/applied
+SIGNOFF_CONFIG_4.0 := signoff/diaspore_spmm_low_power.toml
+PICTURE_4.0 := doc/images/diaspore_spmm_low_power.png
+REFERENCE_4.0 := 1.0
+CROSSING_CHECK_4.0 := yes
+FLOORPLAN_4.0 := $(LOWPOWER)/pd/floorplan/diaspore_spmm.def
+CHECK_ARGS_4.0 := --spare-map $(FINAL_4.0)/spare_map.tsv
+FLOORPLAN_ARGS_4.0 = $(LOWPOWER_FLOORPLAN_ARGS)
+define EXTRA_MAKES_4.0
++@$(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_4.0)/diaspore_spmm.def MAP=$(FINAL_4.0)/spare_map.tsv $(call record,spare_checks_bad)
++@$(MAKE) --no-print-directory lowpower_macro_gates lowpower_macro_gates_bad $(call record,macro_gates)
+endef
 
 # The grade's floorplan targets: the synthesized cells and macros of the
 # trial over the fixed core (8,410.8 + 3,651.6 um2 over 22,062.6 um2), and
@@ -1426,6 +1461,11 @@ PICTURE_RESOLUTION_2.0 := $(PICTURE_RESOLUTION)
 PICTURE_MARKS_2.0 = -fill none -stroke '\#ff2020' -strokewidth 2 \
     -draw "$$($(PYTHON) flow/mark_spares.py --map $(FINAL_2.0)/spare_map.tsv --area '$(PICTURE_AREA_2.0)' --resolution $(PICTURE_RESOLUTION_2.0))"
 
+PICTURE_AREA_4.0 := $(PICTURE_AREA)
+PICTURE_RESOLUTION_4.0 := $(PICTURE_RESOLUTION)
+PICTURE_MARKS_4.0 = -fill none -stroke '\#ff2020' -strokewidth 2 \
+    -draw "$$($(PYTHON) flow/mark_spares.py --map $(FINAL_4.0)/spare_map.tsv --area '$(PICTURE_AREA_4.0)' --resolution $(PICTURE_RESOLUTION_4.0))"
+
 PICTURE_AREA_3.0 := $(LANE1_PICTURE_AREA)
 PICTURE_RESOLUTION_3.0 := 0.17
 PICTURE_MARKS_3.0 = -fill none -stroke '\#ff2020' -strokewidth 2 \
@@ -1546,27 +1586,31 @@ eco1_views_match_bad: views-1.1 views-1.0
 
 # Continuous integration
 # Function checks of both released RTL configurations (1.3 at LANES = 2
-# and the derivative at LANES = 1), the derivative's flow through
-# placement with its own checks, equivalence of its placed netlist, and the
-# early sign-off on its placed DEF. Each own check is also run on a bad
-# input and must fail there.
-ci: model_tests check_scripts check_mask_diff ci_functions lane1_benches \
-    lane1_place lane1_check_sdc lane1_check_floorplan lane1_check_floorplan_bad lane1_equiv lane1_equiv_bad lane1_early
+# and the derivative at LANES = 1) and of 4.0, the bench targets of the
+# derivative and of 4.0, the flow of 4.0 through placement with its own
+# checks, equivalence of its placed netlist, and the early sign-off on its
+# placed DEF. Each own check is also run on a bad input and must fail
+# there.
+ci: model_tests check_scripts check_mask_diff ci_functions lane1_benches lowpower_benches \
+    lowpower_place lowpower_check_sdc lowpower_check_floorplan lowpower_check_floorplan_bad lowpower_equiv lowpower_early
 	@echo "ci: all steps passed"
 
-# The function checks of both configurations run side by side, seven jobs
+# The function checks of the three configurations run side by side, five
 # each.
 FUNCTION_JOBS ?= 8
 
 .PHONY: ci_functions
-ci_functions: eco2_src lane1_src
-	+$(MAKE) --no-print-directory -j 2 ci_eco2_function lane1_function FUNCTION_JOBS=7
+ci_functions: eco2_src lane1_src lowpower_src
+	+$(MAKE) --no-print-directory -j 3 ci_eco2_function lane1_function lowpower_function FUNCTION_JOBS=5
 
 # Checks that left CI for make signoff as newer releases came in: the
 # grade's per-cycle port comparison with its failing case, its placed
-# constraints, floorplan check on bad inputs and equivalence
+# constraints, floorplan check on bad inputs and equivalence, and the
+# derivative's placed constraints, floorplan check on bad inputs and
+# equivalence with its failing case
 .PHONY: moved_checks
-moved_checks: grade_ports grade_ports_bad grade_check_sdc grade_check_floorplan_bad grade_equiv
+moved_checks: grade_ports grade_ports_bad grade_check_sdc grade_check_floorplan_bad grade_equiv \
+    lane1_check_sdc lane1_check_floorplan_bad lane1_equiv lane1_equiv_bad
 
 model_tests:
 	$(PYTHON) model/test_model.py

@@ -858,7 +858,8 @@ lowpower_ports_bad: lowpower_src eco2_src
 # Bench targets of 4.0, each with its failing case
 .PHONY: lowpower_benches lowpower_function
 lowpower_benches: lowpower_bench lowpower_ports lowpower_ports_bad lowpower_macro_models lowpower_macro_models_bad \
-    fifo_level_trace fifo_level_trace_bad
+    lowpower_own_bench lowpower_own_bench_bad lowpower_head_cases lowpower_head_cases_bad \
+    lowpower_head_mutants lowpower_head_mutants_bad fifo_level_trace fifo_level_trace_bad
 	@echo "lowpower_benches: all steps passed"
 
 # The macro models behind their clock gates: a port with no clock edge
@@ -1093,6 +1094,73 @@ FAILURES = build/failures/$@
 clear_failures = @mkdir -p build/failures && rm -f $(FAILURES)
 record = || echo "$(1)" >> $(FAILURES)
 check_failures = @if test -e $(FAILURES); then echo "$@: failed: $$(awk '!seen[$$0]++' $(FAILURES) | paste -sd ' ')"; exit 1; fi
+
+# The bench of 4.0 is that of 1.3 with lowpower/tb.patch, which only adds
+# stimulus and checks. It must pass on the RTL of 1.3 as on that of 4.0,
+# and every output port of 4.0 must equal that of 1.3 over its runs.
+LOWPOWER_TB := $(LOWPOWER_SRC)/tb/diaspore_spmm_tb.sv
+LOWPOWER_OWN_RUNS = $(PYTHON) scripts/bench_runs.py --tb $(LOWPOWER_TB) --design lowpower/design.json --lanes 2 --jobs 4
+
+.PHONY: lowpower_own_bench lowpower_own_bench_bad lowpower_head_cases lowpower_head_cases_bad
+lowpower_own_bench: lowpower_src eco2_src
+	$(LOWPOWER_OWN_RUNS) --rtl $(ECO2_SRC)/rtl --work $(LOWPOWER)/bench/own_on_1.3
+	$(LOWPOWER_OWN_RUNS) --rtl $(LOWPOWER_SRC)/rtl --work $(LOWPOWER)/bench/own
+	$(PYTHON) scripts/port_compare.py --tb $(LOWPOWER_TB) --design lowpower/design.json --jobs 4 --ref $(ECO2_SRC)/rtl \
+	    --new $(LOWPOWER_SRC)/rtl --work build/ports/lowpower_own
+
+# Round D of the passes test must fail on 1.3's RTL with a bench copy that
+# expects one chunk more in the FIFO, or a sweep longer than the passes of
+# the merges case allow.
+OWN_BAD := build/checks/lowpower_own_bench
+
+lowpower_own_bench_bad: lowpower_src eco2_src
+	@mkdir -p $(OWN_BAD)
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = [p for p in d["bench"]["plusargs"] if "+test=passes" in p.split()]; json.dump(d, open(sys.argv[2], "w"), indent=2)' \
+	    lowpower/design.json $(OWN_BAD)/passes_only.json
+	sed 's/level = desc_chunks(k - 1) - 1 + waiting\[k\];/level = desc_chunks(k - 1) + waiting[k];/' $(LOWPOWER_TB) > $(OWN_BAD)/level_tb.sv
+	sed 's/localparam int TOKEN_WAIT_MAX = 12;/localparam int TOKEN_WAIT_MAX = 16;/' $(LOWPOWER_TB) > $(OWN_BAD)/sweep_tb.sv
+	! cmp -s $(OWN_BAD)/level_tb.sv $(LOWPOWER_TB)
+	! cmp -s $(OWN_BAD)/sweep_tb.sv $(LOWPOWER_TB)
+	$(call must_fail,lowpower_own_level,passes round D: FIFO level [0-9]*$(comma) expected,$(PYTHON) scripts/bench_runs.py --tb $(OWN_BAD)/level_tb.sv --design $(OWN_BAD)/passes_only.json --lanes 2 --rtl $(ECO2_SRC)/rtl --work $(OWN_BAD)/level_work)
+	$(call must_fail,lowpower_own_sweep,passes round D: chunks waiting behind a token .* expected 1 to 16,$(PYTHON) scripts/bench_runs.py --tb $(OWN_BAD)/sweep_tb.sv --design $(OWN_BAD)/passes_only.json --lanes 2 --rtl $(ECO2_SRC)/rtl --work $(OWN_BAD)/sweep_work)
+
+# Cases of the register head reached by the runs of 4.0's bench, from
+# scripts/head_monitor.sv, which also checks every slot load and capture.
+# The count must fail over the runs without that of the passes test, the
+# only one with a pass-end token at a FIFO level of FIFO_HEAD, and the slot
+# check on a copy of 4.0's RTL whose room test lets one entry too many in.
+HEAD_CASES = $(PYTHON) scripts/head_cases.py --lanes 2 --jobs 4
+HEAD_ROOM_BAD := build/checks/lowpower_head_room
+
+lowpower_head_cases: lowpower_src
+	$(HEAD_CASES) --rtl $(LOWPOWER_SRC)/rtl --tb $(LOWPOWER_TB) --design lowpower/design.json --work $(LOWPOWER)/head_cases
+
+lowpower_head_cases_bad: lowpower_src
+	@mkdir -p build/checks
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = [p for p in d["bench"]["plusargs"] if "+test=passes" not in p.split()]; json.dump(d, open(sys.argv[2], "w"), indent=2)' \
+	    lowpower/design.json build/checks/lowpower_head_no_passes.json
+	$(call must_fail,lowpower_head_no_passes,not reached: token_at_r,$(HEAD_CASES) --rtl $(LOWPOWER_SRC)/rtl --tb $(LOWPOWER_TB) --design build/checks/lowpower_head_no_passes.json --work build/checks/lowpower_head_no_passes_work)
+	rm -rf $(HEAD_ROOM_BAD)
+	cp -r $(LOWPOWER_SRC)/rtl $(HEAD_ROOM_BAD)
+	sed -i "s/^\( *assign head_room = .*\) < \(PTR_BITS'(FIFO_HEAD);\)/\1 <= \2/" $(HEAD_ROOM_BAD)/nz_fifo.sv
+	grep -q "assign head_room = .* <= PTR_BITS'(FIFO_HEAD);" $(HEAD_ROOM_BAD)/nz_fifo.sv
+	$(call must_fail,lowpower_head_room,slot [0-9]* reloaded from the .* not yet captured,$(HEAD_CASES) --rtl $(HEAD_ROOM_BAD) --tb $(LOWPOWER_TB) --design lowpower/design.json --work build/checks/lowpower_head_room_work)
+
+# Hand-made mutants of the register head and the gated macro clocks, run
+# without the RTL's assertions over the runs of 4.0's bench. Each must be
+# killed, or survive where the list argues that no output can differ. The
+# check must fail on a list that calls an equivalent mutant killed.
+HEAD_MUTANTS = $(PYTHON) tests/unit/head_mutants.py --tb $(LOWPOWER_TB) --design lowpower/design.json --jobs 4
+
+.PHONY: lowpower_head_mutants lowpower_head_mutants_bad
+lowpower_head_mutants: lowpower_src
+	$(HEAD_MUTANTS) --rtl $(LOWPOWER_SRC)/rtl --list tests/unit/head_mutants.tsv --work $(LOWPOWER)/head_mutants
+
+lowpower_head_mutants_bad: lowpower_src
+	@mkdir -p build/checks
+	awk -F'\t' -v OFS='\t' '$$1 == "slot_source_order" { $$3 = "killed"; print }' tests/unit/head_mutants.tsv > build/checks/head_mutants_wrong.tsv
+	test -s build/checks/head_mutants_wrong.tsv
+	$(call must_fail,lowpower_head_mutants_wrong,went against the list: slot_source_order,$(HEAD_MUTANTS) --rtl $(LOWPOWER_SRC)/rtl --list build/checks/head_mutants_wrong.tsv --work build/checks/head_mutants_wrong_work)
 
 # Releases
 # Each release is a final layout with its own views, own checks, IR drop

@@ -37,6 +37,9 @@ Findings D1 to D4 are faults found in the plan of the one-lane derivative
 (release 3.0) and its limits, before its bench patch, cases, trial and flow
 were written.
 
+Findings L1 and L2 are faults found in the plan of the power-recovery
+release (4.0), before its RTL patch, bench patch and flow were written.
+
 The last column names the testbench run (``+test=NAME``) or flow run that
 covers each case. Their results are kept in the run table, not here.
 
@@ -525,3 +528,41 @@ covers each case. Their results are kept in the run table, not here.
      - ``make final_checks-3.0`` on the final layout, ``make
        lane1_check_floorplan_bad`` (fails on 1.0's die, on a 53% target and
        on swapped pins), and the outline in ``runs/lane1.rst``.
+   * - L1
+     - Keeping the newest FIFO entries in registers moves the held head
+       into a macro. With two register entries, a one-cycle stall lets
+       chunk k+2 be written while chunk k is held at the read stage, so k
+       goes to a macro word written at that edge, and the next unstalled
+       edge gives an older word or X, or a read cycle is added and every
+       later beat leaves a cycle late. With the newest entries in
+       registers, every chunk after the first overflow is also written
+       twice.
+     - high
+     - The head holds the oldest entries, which never move while a stall
+       holds them. The macros take only the overflow and are read back
+       into the head in order, one cycle after the capture that makes
+       room, which needs a head of three or more (an elaboration check).
+       The head has three entries: the FIFO of 1.3 holds two in the
+       workload window.
+     - ``make fifo_level_trace`` (the level of 1.3), ``make
+       lowpower_head_cases`` (stalls of R-1 and R cycles with nz_valid
+       high, a pass end with the level at R, a backlog that crosses R and
+       drains, a tile load while the next pass streams, each located in
+       the twelve runs, with every slot load and capture checked), ``make
+       lowpower_ports`` and ``make lowpower_own_bench`` (every port equal
+       to 1.3's in every cycle).
+   * - L2
+     - A survivor answered by an extra bench does not count at a release.
+       The sign-off counts an extra bench for coverage and mutants, but
+       not with --release.
+     - medium
+     - Coverage and mutants are drawn with the main bench of 4.0, which
+       is the bench of 1.3 with ``lowpower/tb.patch``. The patch only adds
+       stimulus and checks (a sweep of pass ends with 0 to 11 chunks of
+       the next pass waiting), because the released runs reach a pass end
+       with the head full only where a stall falls on it. It passes on
+       the RTL of 1.3 as on that of 4.0.
+     - The coverage and mutants of ``signoff/diaspore_spmm_low_power.toml``
+       with --release, ``make lowpower_own_bench`` (the patched bench on
+       both RTLs) and ``make lowpower_head_mutants`` (hand-made head
+       mutants, three argued equivalent in ``runs/lowpower_function.rst``).

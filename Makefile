@@ -900,7 +900,7 @@ $(1)/synth/diaspore_spmm.v: $(1)/synth/inputs.sha | $(2)/applied
 endef
 
 $(eval $(call lowpower_synth,$(LOWPOWER_TRIAL),$(ECO2_SRC),$(RTL) $(ECO1_PATCHES) $(ECO2_PATCHES)))
-$(eval $(call lowpower_synth,$(LOWPOWER),$(LOWPOWER_SRC),$(RTL) $(ECO1_PATCHES) $(ECO2_PATCHES) $(LOWPOWER_PATCHES)))
+$(eval $(call lowpower_synth,$(LOWPOWER),$(LOWPOWER_SRC),$(RTL) $(ECO1_PATCHES) $(ECO2_PATCHES) lowpower/rtl.patch))
 
 # $(call lowpower_stage,BUILD,STAGE,PREVIOUS,EXTRA_INPUTS)
 define lowpower_stage

@@ -748,3 +748,108 @@ that involves a macro pin is an estimate, in the block's Liberty views too. The
 macros' power is their Liberty power plus the stated figures, so the power and
 IR drop above are estimates as well. Power and IR drop come from the workload
 run of the testbench at the typical corner.
+
+
+Release 4.0, the power-recovery release
+=======================================
+
+Release 4.0 runs at 1.0 GHz with the function of 1.3, cycle for cycle the
+same at every port, so the interface document, the register map and the
+software of 1.3 hold as they are. It is laid out anew from RTL in the
+outline of 1.0. The pin shapes, pin layers, pin order and LEF are those
+of 1.0 byte for byte, and its Liberty models have 1.0's 722 pins and
+buses, so a chip floorplan made for 1.0 takes 4.0 in the same slot. The
+views are written by ``make views-4.0`` into ``build/lowpower/views`` and
+read back by ``make read_views-4.0``. What changes for the chip:
+
+* Power. The workload draws 80.1 mW at TT against 95.5 mW for 1.3, of
+  which 33.8 mW is in the macros (22 mW of it the stated figure of the
+  limits). The stalls run draws 77.5 mW (83.3 mW for 1.3) and an idle
+  window with both clocks running and no traffic 24.4 mW (51.2 mW), so
+  the array's idle engines cost half as much. Leakage is 0.93 mW. The
+  grid and the supply pins are those of 1.0.
+* IR drop. The block's own static drop at the workload is 0.76% on VDD
+  (5.3 mV) and 0.85% on VSS (5.9 mV) at the sign-off, beside the macro
+  clock branch at the north edge. The chip's drop to the pins comes on
+  top, as for 1.3, and the block takes 16% less current.
+* Clocks. The same two clocks and the same 20 ps pin skew rule as 1.3.
+  The crossing paths have 64.5 ps of hold slack at SS and 28.5 ps at FF
+  beyond the 8 ps of uncertainty, and 206.5 ps of setup slack and more
+  at SS.
+* Clock insertion. On the final layout the mean arrival at the core_clk
+  registers is 275.6 ps at SS and 165.5 ps at FF (``scripts/clock_skew.tcl``,
+  flow extraction), with a skew of 21.6 ps at SS and 17.8 ps at FF. The
+  SRAM macros are clocked about 20 ps before the registers' mean, through
+  a clock gate beside each macro clock pin.
+* Liberty. Use the models of 4.0 in any chip timing of a 4.0 slot. The
+  port timing is in the table below.
+* Spares. The release has its own 60 spare groups, placed by the rule of
+  1.2, and its own spare map (``spare_map.tsv`` among the views). The
+  unused spares of each kind reach every row site within 20.06 um.
+  Metal-only fixes of 1.3 do not carry over, since the cells and wires
+  are all new.
+* Scan. 16 chains of 134 to 946 flops, shifting at 5 ns. The gates on the
+  macro clocks are open while scan_en is high. Chain order follows the
+  new placement, so the test patterns of 1.3 do not apply to 4.0.
+
+Port timing of 4.0 from its models (``make read_views-4.0``), at the pin,
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Corner
+     - Setup
+     - Hold
+     - Clock to out (max / min)
+   * - Streamer nonzeros
+     - SS
+     - 30
+     - 173
+     - 619 / 495
+   * - Streamer fill
+     - SS
+     - 109
+     - 175
+     - 577 / 530
+   * - Result
+     - SS
+     - 81
+     - 190
+     - 542 / 364
+   * - AXI4-Lite
+     - SS
+     - 293
+     - 220
+     - 607 / 404
+   * - Interrupt
+     - SS
+     -
+     -
+     - 455 / 434
+   * - Streamer nonzeros
+     - FF
+     - -9
+     - 115
+     - 345 / 277
+   * - Streamer fill
+     - FF
+     - 30
+     - 119
+     - 313 / 292
+   * - Result
+     - FF
+     - 27
+     - 120
+     - 311 / 205
+   * - AXI4-Lite
+     - FF
+     - 117
+     - 134
+     - 316 / 224
+   * - Interrupt
+     - FF
+     -
+     -
+     - 245 / 238

@@ -2,6 +2,106 @@
 Diaspore-SpMM release notes
 ===========================
 
+Release 4.0
+===========
+
+Release 4.0 is the function of 1.3 at 1.0 GHz with less power, for the
+power budget of the 32-engine array, dropped into the slot of 1.0. At the
+sustained workload it draws 80.11 mW at TT against 95.47 mW for 1.3, 16.1%
+less (goal at most 85.9 mW). It is a new set of base layers, laid out from
+the RTL of 1.3 with one patch, in the outline, pins, pin layers, pin order
+and LEF of 1.0. At every port it is cycle for cycle the same as 1.3, so
+the interface document, the register map and the software of 1.3 hold as
+they are.
+
+Two things change inside (``doc/spec.rst``). The nonzero FIFO keeps its
+three oldest entries in registers, so that during a sustained stream no
+chunk is written into the FIFO macros and read back, which in 1.3 cost
+16.6 mW. Every macro clock pin has a clock gate, enabled only in a cycle
+with an access, so an idle or stalled macro gets no clock edge. The head's
+depth comes from a trace of 1.3's FIFO level, which is 2 in the workload
+window (``runs/power_1.3.rst``).
+
+The layout closed at its first full run with 0 router violations. The
+sign-off gave +35.5 ps of setup and +7.15 ps of hold slack. Every figure
+is in ``runs/lowpower.rst``, the function of the head in
+``runs/lowpower_function.rst``, and the picture of the final layout with
+its spare groups is ``doc/images/diaspore_spmm_low_power.png`` (``make
+picture-4.0``).
+
+Sources and build of 4.0
+------------------------
+
+Release 4.0 has its own RTL and bench patches, design description
+(``lowpower/``), constraints (``constraints/lowpower/``, those of 1.0),
+flow (``flow/lowpower/``, that of 2.0 at 1.0 ns with a stage that places
+the macro clock gates) and configuration
+(``signoff/diaspore_spmm_low_power.toml``, over the locked limits).
+``make lowpower_src`` applies the two locked patches and then those of
+``lowpower/`` to a copy under ``build/lowpower/src``, and ``make
+lowpower`` builds the layout under ``build/lowpower``. ``make
+lowpower_trial`` lays out 1.3's RTL by the same flow, for comparison.
+
+The bench of 1.3 runs on 4.0 unchanged and passes all twelve runs (``make
+lowpower_bench``), and every output port of 4.0 equals that of 1.3 in all
+159,214 cycles of those runs (``make lowpower_ports``, which fails on a
+copy with one stage added). The main bench of 4.0 is the bench of 1.3
+with ``lowpower/tb.patch``, which only adds a sweep of pass ends with 0 to
+11 chunks of the next pass waiting, so that a pass end meets a full head
+in a run of its own. It passes on the RTL of 1.3 as on that of 4.0
+(``make lowpower_own_bench``). ``make lowpower_head_cases`` locates each
+state of the head that the design review names in the twelve runs and
+checks every slot load and capture.
+
+What 4.0 changes for the chip
+-----------------------------
+
+* Nothing at the edge. The outline, pins, pin layers, LEF and pin order
+  are those of 1.0 byte for byte, and the Liberty models have 1.0's 722
+  pins and buses.
+* Power at the workload falls from 95.5 to 80.1 mW, in the stalls run
+  from 83.3 to 77.5 mW and idle with both clocks running from 51.2 to
+  24.4 mW. The 22 mW that the limits state for the macros is in each
+  figure.
+* The block has its own Liberty models, spare map and scan chains. The
+  metal-only fixes and test patterns of 1.3 do not carry over.
+
+Sign-off verdict of 4.0
+-----------------------
+
+The configuration ``signoff/diaspore_spmm_low_power.toml`` includes the
+locked limits (``signoff/diaspore_spmm_low_power.limits.toml``: every bar
+of 1.0 and the power goal) and a common part that the stalls and idle
+records share (``signoff/diaspore_spmm_low_power.common.toml``). It names
+the design description ``lowpower/design.json``, the synthesized netlist,
+final DEF and GDS, and the constraints by mode. Coverage (571 of 571
+lines, 214 of 214 branches) and mutants (30 of 30, 20 of 20) are drawn
+with the main bench of 4.0.
+
+The sign-off of 4.0 in the working build (commit 81fbd63) passed every
+check but the record, whose rows it then gave. The release run is
+described under "Release run of 4.0" below.
+
+Known weaknesses of 4.0
+-----------------------
+
+* The weaknesses of 1.0 that concern the method (SRAM views, equivalence
+  rule, idle term, IR figure, DRC windows) hold for 4.0 as well. Power
+  rests on the macros' typical-only views, which charge only their clock
+  pins, and on activity from a run without cell delays.
+* Its thinnest margin is hold at FF (+7.15 ps at sign-off). Setup has
+  +35.5 ps, on the first multiplier stage.
+* The macros are clocked about 20 ps before the registers' mean, against
+  30 ps in 2.0, because the gates' delay comes on top of the macro branch,
+  which cannot be made earlier.
+* No power recovery was run after routing. The goal is met with 5.8 mW to
+  spare and leakage is 0.93 mW in all.
+* The sign-off's own mutant draw reaches the head only a few times, so the
+  head has hand-made mutants as well. Three of them survive and are argued
+  equivalent in ``runs/lowpower_function.rst``.
+* The stalls window of the power records (29 to 3,439 ns) was read from a
+  run of the bench by hand. No target derives it.
+
 Release 3.0
 ===========
 

@@ -363,3 +363,34 @@ in the files named in the last column.
      - 0
      - 5,882 (3.0, placed cells)
      - release.rst
+   * - 1.3 power by window and FIFO level trace (records, no layout)
+     - 994df5b
+     - power check alone, on 1.3's layout
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 95.47, 83.32 and 51.24 mW (workload, stalls, idle)
+     - power_1.3.rst
+   * - 4.0 trial, RTL of 1.3 in the flow of 4.0, to GDS
+     - 81fbd63
+     - routed, filled, GDS
+     - +31.8 (flow)
+     - 0
+     - +7.9 (flow)
+     - 0 at global route
+     - 0
+     - 95.49 mW at the workload (power check of its first build, flow of b1c7982)
+     - lowpower.rst
+   * - 4.0 layout, register head of three and gated macro clocks, signed
+       off but for the record
+     - 81fbd63
+     - routed, filled, GDS, views
+     - +35.5 (sign-off)
+     - 0
+     - +7.15 (sign-off)
+     - 0 at global route after one extra pass
+     - 0
+     - 10,312 (placed cells), 80.11 mW
+     - lowpower.rst

@@ -119,3 +119,23 @@ diaspore_spmm_spares,setup_slack_ns,0.041981
 diaspore_spmm_spares,synth_cells,56300
 diaspore_spmm_spares,timed_endpoints,56708
 diaspore_spmm_spares,wire_length_um,299901
+diaspore_spmm_low_power,bench_chunks_per_kcycle,1000
+diaspore_spmm_low_power,bench_close_latency_max,35
+diaspore_spmm_low_power,bench_cycles,3010
+diaspore_spmm_low_power,bench_load_stall_max,256
+diaspore_spmm_low_power,bench_pass_end_latency_max,37
+diaspore_spmm_low_power,bench_row_latency_max,36
+diaspore_spmm_low_power,bench_stream_end_ns,2813
+diaspore_spmm_low_power,bench_stream_start_ns,311
+diaspore_spmm_low_power,cell_area_um2,10312.2
+diaspore_spmm_low_power,core_area_um2,22062.6
+diaspore_spmm_low_power,die_area_um2,23793.2
+diaspore_spmm_low_power,excepted_endpoints,0
+diaspore_spmm_low_power,exceptions,2
+diaspore_spmm_low_power,hold_slack_ns,0.007152
+diaspore_spmm_low_power,period_ns,1
+diaspore_spmm_low_power,power_mw,80.113
+diaspore_spmm_low_power,setup_slack_ns,0.035465
+diaspore_spmm_low_power,synth_cells,57617
+diaspore_spmm_low_power,timed_endpoints,58972
+diaspore_spmm_low_power,wire_length_um,295545

@@ -62,57 +62,76 @@ failing-path repair after the trees clears it.
 The new paths have wide margins. The classes below are those of the final
 layout (``make lowpower_classes``: placement with ideal clocks, global
 route and the routed layout on the flow's SS extraction, worst slack in
-ps):
+ps), with the trial of 1.3's RTL at placement (``make
+lowpower_trial_classes``) beside them:
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Endpoints
+     - Endpoints of 4.0
+     - 1.3's RTL, placement
      - Placement
      - Global route
      - Routed
    * - multiplier stage 1
      - 1,688
+     - -9.1
      - -5.5
      - +25.4
      - +28.8
    * - segmented scan
      - 6,310
+     - +20.8
      - +15.1
      - +27.8
      - +29.6
+   * - SRAM and FIFO macro inputs
+     - 536
+     - +226.7
+     - +264.3
+     - +187.4
+     - +222.4
    * - FIFO head slots' clock gate enables
      - 3
+     - new
      - +357.8
      - +187.4
      - +198.0
    * - FIFO macros' clock gate enables
      - 6
+     - new
      - +351.0
      - +236.6
      - +257.9
    * - FIFO head register inputs
      - 1,152
+     - new
      - +274.6
      - +239.7
      - +246.5
    * - stall fan-out
      - 192
+     - +70.5
      - +262.4
      - +251.0
      - +262.6
    * - FIFO head multiplexer into the capture register
      - 227
+     - new
      - +348.5
      - +321.1
      - +340.5
    * - x copies' clock gate enables (stall and issue terms)
      - 4
+     - new
      - +421.7
      - +359.6
      - +410.3
 
+The classes go by cell names. In the trial the stall's worst path ends in
+the issue stage's row register, which the report of 4.0 counts under the
+issue stage (+55.8 ps at placement), so the two stall rows do not compare.
 The FIFO decisions come from registers (pointers and the backlog), and the
 stall is a register, so none of the gate enables is near the period. The
 macros keep their row and places: no class that touches them is within

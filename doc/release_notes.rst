@@ -82,6 +82,41 @@ The sign-off of 4.0 in the working build (commit 81fbd63) passed every
 check but the record, whose rows it then gave. The release run is
 described under "Release run of 4.0" below.
 
+Checks in CI and in make signoff from 4.0 on
+--------------------------------------------
+
+``make ci`` runs the sign-off command's function checks on three RTL
+configurations side by side, five jobs each: 1.3's and the derivative's,
+as released, and 4.0's. It runs the bench targets of the derivative and
+of 4.0 (``make lowpower_benches``: the bench of 1.3 on 4.0, the per-cycle
+port comparison with 1.3 and its failing copy, the macro models behind
+their gates and a copy with the gates open, the patched bench on both
+RTLs and its failing copies, the head's states with a run list and an RTL
+copy that must fail, the hand-made head mutants, and the FIFO level trace
+with a bench that prints no window), and 4.0's synthesis and flow through
+placement with its constraint, floorplan, equivalence and early checks
+and the floorplan check's bad inputs (3.0's die, a 60% target, swapped
+pins). CI passed on commit 2392aa2 in a fresh clone with an empty HOME in
+18.0 minutes.
+
+To stay near 20 minutes, the derivative's placed constraint check, its
+floorplan check on bad inputs and its equivalence check with its failing
+case moved to ``make moved_checks``, the last step of ``make signoff``.
+The derivative's function checks and bench targets stay in CI.
+
+Other changes to the project with 4.0:
+
+* The clock tree builder's slew aim and skew bound, options of the layout
+  tool, moved out of ``flow/cts.tcl`` and ``flow/grade/cts.tcl`` into the
+  hook file in ``tools/``, which every flow now calls. The routed DEFs of
+  1.0 to 3.0 came out byte for byte as before (``tools/README.rst``).
+* The recipes of ``make signoff`` keep every make call on a line of its
+  own, so ``make -n signoff`` starts no tool (``make dry_run_check``,
+  which fails on the Makefile of 994df5b). Every step still runs after a
+  failure, and the target fails at the end, naming the failed steps.
+* The README was cut to a block's README. The history of each release and
+  the known weaknesses are in these notes and the integration notes.
+
 Known weaknesses of 4.0
 -----------------------
 

@@ -136,6 +136,10 @@ Known weaknesses of 4.0
   equivalent in ``runs/lowpower_function.rst``.
 * The stalls window of the power records (29 to 3,439 ns) was read from a
   run of the bench by hand. No target derives it.
+* The ECO stage of 1.1 (``flow/eco1.tcl``) still gives its setup repair
+  two options of the layout tool beyond OpenROAD's, outside ``tools/``.
+  Moving them into the hook file would rebuild 1.1 to 1.3 and was not
+  done with 4.0.
 
 Release 3.0
 ===========

@@ -79,8 +79,16 @@ lines, 214 of 214 branches) and mutants (30 of 30, 20 of 20) are drawn
 with the main bench of 4.0.
 
 The sign-off of 4.0 in the working build (commit 81fbd63) passed every
-check but the record, whose rows it then gave. The release run is
-described under "Release run of 4.0" below.
+check but the record, whose rows it then gave. The release run was ``make
+signoff SIGNOFF_ARGS=--release`` in a clean clone of commit 2669890. That
+one command rebuilt all seven releases (1.0 from its RTL, the ECOs and
+spares on it, and 2.0, 3.0 and 4.0 from their own synthesis) in 175.7
+minutes, with every routed DEF and spare map byte-identical to the working
+build's. It gave SIGNOFF PASS with the release bars on all seven
+configurations (29, 31, 31, 30, 29, 29 and 29 checks), and every read-back
+and own check, the proof of the loop adder's mutant and the moved checks
+passed (``runs/release.rst``). CI passed on commit 2392aa2 in 18.0
+minutes.
 
 Checks in CI and in make signoff from 4.0 on
 --------------------------------------------

@@ -1,6 +1,74 @@
 Release sign-off from a clean checkout
 ======================================
 
+Release 4.0
+-----------
+
+We removed the clone folders and scratch builds of earlier runs, cloned
+commit 2669890 into a fresh folder beside a copy of the locked limits (those
+of 4.0 included), and ran ``make signoff SIGNOFF_ARGS=--release`` there. It
+rebuilt the 1.0 layout from its RTL, ECO 1 on it, the spares of 1.2 on
+that, ECO 2 on the 1.2 layout, the 1.2 GHz grade, the one-lane derivative
+and the power-recovery release from their own synthesis, and then ran each
+release's sign-off steps in turn (the whole run of its configuration, the
+read-back of its views and its own checks), the proof of the loop adder's
+mutant and its failing case, and the checks that had left CI. It took
+175.7 minutes and ended with exit 0:
+
+* All seven releases gave SIGNOFF PASS with the release bars: 1.0 29
+  checks, 1.1 31, 1.2 31, 1.3 30, 2.0 29, 3.0 29 and 4.0 29, each with its
+  record check passing (22 figures).
+* Every read-back and own check of the seven final layouts passed, among
+  them 4.0's LEF and pin order equal to 1.0's, its macro gate placement
+  check with its two failing cases, and its IR drop (0.84%).
+* The proof of the loop adder's mutant passed and its bound of 2 failed as
+  it should. The moved checks passed: the grade's port comparison and its
+  failing copy, its placed constraints, floorplan check on bad inputs and
+  equivalence, and the derivative's placed constraints, floorplan check on
+  bad inputs and equivalence with its failing case. 24 checks on bad
+  inputs failed as they should.
+
+The routed DEF files of all seven releases and the spare maps of 1.2, 1.3,
+2.0, 3.0 and 4.0 were byte-identical to those of the working build. Later
+commits change only documents and ``tools/README.rst``.
+
+CI (``.ci/run``, which runs ``make ci``) passed in a fresh clone of
+2392aa2, whose files differ from 2669890 only in ``tools/README.rst``,
+with an empty HOME in 18.0 minutes, beside the release run.
+
+Sign-off command, configuration of 4.0::
+
+    PASS  lock         3 of 3 items passed
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS diaspore_spmm_low_power: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Release 3.0
 -----------
 

@@ -394,3 +394,14 @@ in the files named in the last column.
      - 0
      - 10,312 (placed cells), 80.11 mW
      - lowpower.rst
+   * - Clean checkout of 2669890, make signoff with the release bars, all
+       seven releases
+     - 2669890
+     - routed, filled, GDS, views, seven releases
+     - +35.5 (4.0, sign-off)
+     - 0
+     - +7.15 (4.0, sign-off)
+     - 0 (4.0)
+     - 0
+     - 10,312 (4.0, placed cells)
+     - release.rst

@@ -220,7 +220,7 @@ $(ECO1)/cones/edits.tsv: $(ECO1)/cones/inputs.sha | $(ECO1_NETLIST) $(FINAL)/dia
 	@mv $@.new $@
 	@grep -v ': changed ' $(ECO1)/cones/cones.log
 
-$(ECO1)/route/inputs.sha: flow/eco1.tcl $(LAYOUT_COMMON) $(ECO1)/cones/inputs.sha FORCE
+$(ECO1)/route/inputs.sha: flow/eco1.tcl $(LAYOUT_COMMON) $(PNR_HOOKS) $(ECO1)/cones/inputs.sha FORCE
 	$(update_stamp)
 
 $(ECO1)/route/diaspore_spmm.odb: $(ECO1)/route/inputs.sha | $(ECO1)/cones/edits.tsv $(PD)/finish/diaspore_spmm.odb
@@ -398,17 +398,36 @@ eco2_paths: $(ECO2)/finish/diaspore_spmm.odb
 	    sed "s/^/$$release /" $(ECO2)/checks/paths_$${release}_$$corner.txt; \
 	done; done
 
+# Layout flow of releases 2.0 on
+# Every release from 2.0 on runs the stage files of flow/stages/ with the
+# settings file of its own folder (flow/grade/settings.tcl and so on). A
+# stage that only one release needs would stand in that release's folder.
+FLOW_COMMON := flow/stages/setup.tcl $(PNR_HOOKS)
+
+# $(call stage_file,RELEASE_FOLDER,STAGE)
+stage_file = $(firstword $(wildcard $(1)/$(2).tcl) flow/stages/$(2).tcl)
+
+# $(call flow_env,RELEASE_FOLDER,BUILD): the environment of a stage
+flow_env = FLOW_SETTINGS=$(1)/settings.tcl FLOW_BUILD=$(2)
+
+# $(call setting,RELEASE_FOLDER,NAME): one word that the release's
+# settings file sets, for the steps outside the layout tool
+setting = $(or $(shell sed -n 's/^set $(2) \([^ ]*\)$$/\1/p' $(1)/settings.tcl),$(error $(1)/settings.tcl sets no $(2)))
+
+# Options of the spare planner by the release's rule
+spare_rule = --pitch $(call setting,$(1),spare_pitch) --bound $(call setting,$(1),spare_bound)
+
 # The 1.2 GHz grade (release 2.0)
-# The grade is built from RTL in a flow of its own (flow/grade/), with its
-# own constraints (constraints/grade/) and synthesis script, so that the
-# files that rebuild 1.0 to 1.3 stay as they are. The trial runs the RTL of
+# The grade is built from RTL with its own settings (flow/grade/), its own
+# constraints (constraints/grade/) and synthesis script, so that the files
+# that rebuild 1.0 to 1.3 stay as they are. The trial runs the RTL of
 # 1.3 unchanged through synthesis and placement at 0.833 ns. The grade's
 # RTL is that of 1.3 with the patches in grade/, applied to a copy.
 GRADE := build/grade
 GRADE_TRIAL := build/grade_trial
 GRADE_SRC := $(GRADE)/src
 GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
-GRADE_LAYOUT_COMMON := flow/grade/setup.tcl constraints/grade/func.sdc $(PNR_HOOKS)
+GRADE_LAYOUT_COMMON := $(FLOW_COMMON) flow/grade/settings.tcl constraints/grade/func.sdc
 
 $(GRADE_SRC)/inputs.sha: $(RTL) tb/diaspore_spmm_tb.sv $(ECO1_PATCHES) $(ECO2_PATCHES) $(GRADE_PATCHES) FORCE
 	$(update_stamp)
@@ -443,11 +462,11 @@ $(eval $(call grade_synth,$(GRADE),$(GRADE_SRC),$(RTL) $(ECO1_PATCHES) $(ECO2_PA
 
 # $(call grade_stage,BUILD,STAGE,PREVIOUS,EXTRA_INPUTS)
 define grade_stage
-$(1)/pd/$(2)/inputs.sha: flow/grade/$(2).tcl $(GRADE_LAYOUT_COMMON) $(4) $(if $(3),$(1)/pd/$(3)/inputs.sha) FORCE
+$(1)/pd/$(2)/inputs.sha: $(call stage_file,flow/grade,$(2)) $(GRADE_LAYOUT_COMMON) $(4) $(if $(3),$(1)/pd/$(3)/inputs.sha) FORCE
 	$$(update_stamp)
 
 $(1)/pd/$(2)/diaspore_spmm.odb: $(1)/pd/$(2)/inputs.sha | $(if $(3),$(1)/pd/$(3)/diaspore_spmm.odb)
-	GRADE_BUILD=$(1) GRADE_PREVIOUS=$(3) $$(PNR) flow/grade/$(2).tcl > $(1)/pd/$(2)/$(2).log 2>&1 || { tail -20 $(1)/pd/$(2)/$(2).log; exit 1; }
+	$(call flow_env,flow/grade,$(1)) FLOW_PREVIOUS=$(3) $$(PNR) $(call stage_file,flow/grade,$(2)) > $(1)/pd/$(2)/$(2).log 2>&1 || { tail -20 $(1)/pd/$(2)/$(2).log; exit 1; }
 	@if grep -E 'STA-[0-9]+\] .* not found' $(1)/pd/$(2)/$(2).log; then echo "$(2): a constraint names nothing"; exit 1; fi
 	@grep -E '^(floorplan|macros|scan_swap|scan_stitch|place|spares|cts|finish):|^(wns|tns|worst slack) ' $(1)/pd/$(2)/$(2).log || true
 endef
@@ -496,7 +515,7 @@ GRADE_SPARE_PLAN = $(PYTHON) flow/spare_plan.py $(addprefix --lef ,$(SPARE_LEFS)
 
 $(GRADE)/pd/spares/spares.tsv: $(GRADE)/pd/place/inputs.sha flow/spare_plan.py | $(GRADE)/pd/place/diaspore_spmm.odb
 	@mkdir -p $(@D)
-	$(GRADE_SPARE_PLAN) --def $(GRADE)/pd/place/diaspore_spmm.def --out $@.new > $(@D)/plan.log 2>&1 || { cat $(@D)/plan.log; exit 1; }
+	$(GRADE_SPARE_PLAN) $(call spare_rule,flow/grade) --def $(GRADE)/pd/place/diaspore_spmm.def --out $@.new > $(@D)/plan.log 2>&1 || { cat $(@D)/plan.log; exit 1; }
 	sed -i '1s/.*/# Spare cells of release 2.0, written by flow\/spare_plan.py/' $@.new
 	@mv $@.new $@
 	@cat $(@D)/plan.log
@@ -511,9 +530,9 @@ $(addprefix $(GRADE_FINAL)/diaspore_spmm,.def .v _ss.spef _ff.spef): $(GRADE)/pd
 
 # The spare map takes the leaf arrivals of the final layout, at SS and then
 # at FF.
-$(GRADE_FINAL)/spare_map.tsv: $(GRADE)/pd/finish/inputs.sha flow/grade/spare_map.tcl | $(GRADE)/pd/finish/diaspore_spmm.odb
+$(GRADE_FINAL)/spare_map.tsv: $(GRADE)/pd/finish/inputs.sha flow/stages/spare_map.tcl | $(GRADE)/pd/finish/diaspore_spmm.odb
 	@for corner in SS FF; do \
-	    GRADE_BUILD=$(GRADE) CORNER=$$corner $(PNR) flow/grade/spare_map.tcl > $(GRADE)/pd/finish/spare_map_$$corner.log 2>&1 \
+	    $(call flow_env,flow/grade,$(GRADE)) CORNER=$$corner $(PNR) flow/stages/spare_map.tcl > $(GRADE)/pd/finish/spare_map_$$corner.log 2>&1 \
 	        || { tail -20 $(GRADE)/pd/finish/spare_map_$$corner.log; exit 1; }; \
 	    grep '^spare_map' $(GRADE)/pd/finish/spare_map_$$corner.log; \
 	done
@@ -550,7 +569,7 @@ grade_ports_bad: | $(ECO2_SRC)/applied $(GRADE_SRC)/applied
 # under ideal clocks, and the global routes under the built trees
 # $(call path_classes,BUILD,STAGE,PARASITICS,CLOCKS)
 define path_classes
-	GRADE_BUILD=$(1) STAGE=$(2) PARASITICS=$(3) CLOCKS=$(4) OUT=$(1)/classes_$(2).tsv \
+	$(call flow_env,flow/grade,$(1)) STAGE=$(2) PARASITICS=$(3) CLOCKS=$(4) OUT=$(1)/classes_$(2).tsv \
 	    $(PNR) scripts/path_classes.tcl > $(1)/classes_$(2).log 2>&1 || { tail -5 $(1)/classes_$(2).log; exit 1; }
 	@column -t -s "$$(printf '\t')" $(1)/classes_$(2).tsv | cut -c1-150
 endef
@@ -571,14 +590,14 @@ grade_trial_picture: $(GRADE_TRIAL)/pd/place/diaspore_spmm.odb
 # The one-lane derivative (release 3.0)
 # The RTL of 1.3 (the locked RTL with both locked patches) elaborated at
 # LANES = 1 through the package define, with no source change, laid out at
-# 1.0 GHz in an outline of its own by its own flow (flow/lane1/) and
+# 1.0 GHz in an outline of its own with its own settings (flow/lane1/) and
 # constraints (constraints/lane1/). Its bench is the 1.3 bench with the
 # patches in lane1/, applied to a copy after the two locked patches.
 LANE1 := build/lane1
 LANE1_TRIAL := build/lane1_trial
 LANE1_SRC := $(LANE1)/src
 LANE1_PATCHES := $(sort $(wildcard lane1/*.patch))
-LANE1_LAYOUT_COMMON := flow/lane1/setup.tcl constraints/lane1/func.sdc $(PNR_HOOKS)
+LANE1_LAYOUT_COMMON := $(FLOW_COMMON) flow/lane1/settings.tcl constraints/lane1/func.sdc
 
 $(LANE1_SRC)/inputs.sha: $(RTL) tb/diaspore_spmm_tb.sv $(ECO1_PATCHES) $(ECO2_PATCHES) $(LANE1_PATCHES) FORCE
 	$(update_stamp)
@@ -611,11 +630,11 @@ lane1_synth: $(LANE1)/synth/diaspore_spmm.v
 # build/lane1/pd/STAGE/
 # $(call lane1_stage,STAGE,PREVIOUS,EXTRA_INPUTS)
 define lane1_stage
-$(LANE1)/pd/$(1)/inputs.sha: flow/lane1/$(1).tcl $(LANE1_LAYOUT_COMMON) $(3) $(if $(2),$(LANE1)/pd/$(2)/inputs.sha) FORCE
+$(LANE1)/pd/$(1)/inputs.sha: $(call stage_file,flow/lane1,$(1)) $(LANE1_LAYOUT_COMMON) $(3) $(if $(2),$(LANE1)/pd/$(2)/inputs.sha) FORCE
 	$$(update_stamp)
 
 $(LANE1)/pd/$(1)/diaspore_spmm.odb: $(LANE1)/pd/$(1)/inputs.sha | $(if $(2),$(LANE1)/pd/$(2)/diaspore_spmm.odb)
-	LANE1_BUILD=$(LANE1) LANE1_PREVIOUS=$(2) $$(PNR) flow/lane1/$(1).tcl > $(LANE1)/pd/$(1)/$(1).log 2>&1 || { tail -20 $(LANE1)/pd/$(1)/$(1).log; exit 1; }
+	$(call flow_env,flow/lane1,$(LANE1)) FLOW_PREVIOUS=$(2) $$(PNR) $(call stage_file,flow/lane1,$(1)) > $(LANE1)/pd/$(1)/$(1).log 2>&1 || { tail -20 $(LANE1)/pd/$(1)/$(1).log; exit 1; }
 	@if grep -E 'STA-[0-9]+\] .* not found' $(LANE1)/pd/$(1)/$(1).log; then echo "$(1): a constraint names nothing"; exit 1; fi
 	@grep -E '^(floorplan|macros|scan_swap|scan_stitch|place|spares|cts|finish):|^(wns|tns|worst slack) ' $(LANE1)/pd/$(1)/$(1).log || true
 endef
@@ -635,7 +654,7 @@ LANE1_SPARE_PLAN = $(PYTHON) flow/spare_plan.py $(addprefix --lef ,$(filter-out 
 
 $(LANE1)/pd/spares/spares.tsv: $(LANE1)/pd/place/inputs.sha flow/spare_plan.py | $(LANE1)/pd/place/diaspore_spmm.odb
 	@mkdir -p $(@D)
-	$(LANE1_SPARE_PLAN) --def $(LANE1)/pd/place/diaspore_spmm.def --out $@.new > $(@D)/plan.log 2>&1 || { cat $(@D)/plan.log; exit 1; }
+	$(LANE1_SPARE_PLAN) $(call spare_rule,flow/lane1) --def $(LANE1)/pd/place/diaspore_spmm.def --out $@.new > $(@D)/plan.log 2>&1 || { cat $(@D)/plan.log; exit 1; }
 	sed -i '1s/.*/# Spare cells of release 3.0, written by flow\/spare_plan.py/' $@.new
 	@mv $@.new $@
 	@cat $(@D)/plan.log
@@ -651,9 +670,9 @@ LANE1_FINAL := $(LANE1)/final
 $(addprefix $(LANE1_FINAL)/diaspore_spmm,.def .v _ss.spef _ff.spef): $(LANE1)/pd/finish/diaspore_spmm.odb
 	@test -s $@
 
-$(LANE1_FINAL)/spare_map.tsv: $(LANE1)/pd/finish/inputs.sha flow/lane1/spare_map.tcl | $(LANE1)/pd/finish/diaspore_spmm.odb
+$(LANE1_FINAL)/spare_map.tsv: $(LANE1)/pd/finish/inputs.sha flow/stages/spare_map.tcl | $(LANE1)/pd/finish/diaspore_spmm.odb
 	@for corner in SS FF; do \
-	    LANE1_BUILD=$(LANE1) CORNER=$$corner $(PNR) flow/lane1/spare_map.tcl > $(LANE1)/pd/finish/spare_map_$$corner.log 2>&1 \
+	    $(call flow_env,flow/lane1,$(LANE1)) CORNER=$$corner $(PNR) flow/stages/spare_map.tcl > $(LANE1)/pd/finish/spare_map_$$corner.log 2>&1 \
 	        || { tail -20 $(LANE1)/pd/finish/spare_map_$$corner.log; exit 1; }; \
 	    grep '^spare_map' $(LANE1)/pd/finish/spare_map_$$corner.log; \
 	done
@@ -671,7 +690,7 @@ lane1_route: $(LANE1)/pd/global_route/diaspore_spmm.odb
 
 # Path classes of the derivative at placement, global route and sign-off's
 # corner of the flow's extraction
-LANE1_CLASSES = FLOW_SETUP=flow/lane1/setup.tcl LANE1_BUILD=$(LANE1) STAGE=$(1) PARASITICS=$(2) CLOCKS=$(3) OUT=$(LANE1)/classes_$(1).tsv \
+LANE1_CLASSES = $(call flow_env,flow/lane1,$(LANE1)) STAGE=$(1) PARASITICS=$(2) CLOCKS=$(3) OUT=$(LANE1)/classes_$(1).tsv \
     $(PNR) scripts/path_classes.tcl > $(LANE1)/classes_$(1).log 2>&1 || { tail -5 $(LANE1)/classes_$(1).log; exit 1; }; \
     column -t -s "$$(printf '\t')" $(LANE1)/classes_$(1).tsv | cut -c1-150
 
@@ -691,13 +710,13 @@ lane1_trial_picture: $(LANE1)/pd/place/diaspore_spmm.odb
 # floorplan and scan targets held to the outline of the floorplan script,
 # the same check on bad inputs, equivalence with the LANES = 1 RTL, and
 # the early sign-off
-LANE1_FLOORPLAN_ARGS := --outline flow/lane1/floorplan.tcl --flow flow/lane1 --pin-order flow/lane1/pin_order.txt
+LANE1_FLOORPLAN_ARGS := --settings flow/lane1/settings.tcl --pin-order flow/lane1/pin_order.txt
 LANE1_CHECK_PLACED = $(PYTHON) scripts/check_floorplan.py --floorplan $(LANE1)/pd/floorplan/diaspore_spmm.def $(LANE1_FLOORPLAN_ARGS) --placed
 
 .PHONY: lane1_check_sdc lane1_check_floorplan lane1_check_floorplan_bad lane1_equiv lane1_equiv_bad lane1_early
 lane1_check_sdc: $(LANE1)/pd/place/diaspore_spmm.odb
 	@for mode in func shift; do \
-	    LANE1_BUILD=$(LANE1) MODE=$$mode $(PNR) flow/lane1/check_sdc.tcl > $(LANE1)/pd/place/check_sdc_$$mode.log 2>&1 \
+	    $(call flow_env,flow/lane1,$(LANE1)) MODE=$$mode $(PNR) flow/stages/check_sdc.tcl > $(LANE1)/pd/place/check_sdc_$$mode.log 2>&1 \
 	        || { tail -5 $(LANE1)/pd/place/check_sdc_$$mode.log; exit 1; }; \
 	    if grep -E 'STA-[0-9]+\] .* not found' $(LANE1)/pd/place/check_sdc_$$mode.log; then echo "check_sdc: $$mode names nothing"; exit 1; fi; \
 	    grep '^check_sdc:' $(LANE1)/pd/place/check_sdc_$$mode.log; \
@@ -713,10 +732,10 @@ LANE1_BAD := build/checks/lane1
 lane1_check_floorplan_bad: $(LANE1)/pd/place/diaspore_spmm.odb
 	@mkdir -p $(LANE1_BAD)
 	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 215460 110430 ) ;/' $(LANE1)/pd/floorplan/diaspore_spmm.def > $(LANE1_BAD)/die_of_1.0.def
-	$(call must_fail,lane1_outline_1.0,the die is 215.460 x 110.430 um$(comma) flow/lane1/floorplan.tcl fixes it at 165.240 x 85.320 um,$(PYTHON) scripts/check_floorplan.py --floorplan $(LANE1_BAD)/die_of_1.0.def $(LANE1_FLOORPLAN_ARGS) --placed $(LANE1)/pd/place/diaspore_spmm.def)
+	$(call must_fail,lane1_outline_1.0,the die is 215.460 x 110.430 um$(comma) flow/lane1/settings.tcl fixes it at 165.240 x 85.320 um,$(PYTHON) scripts/check_floorplan.py --floorplan $(LANE1_BAD)/die_of_1.0.def $(LANE1_FLOORPLAN_ARGS) --placed $(LANE1)/pd/place/diaspore_spmm.def)
 	$(call must_fail,lane1_floorplan_target,is not within 1 point of 53.0%,$(LANE1_CHECK_PLACED) $(LANE1)/pd/place/diaspore_spmm.def --utilization 0.53)
 	awk '!/^#/ && ++n == 1 { first = $$0; next } !/^#/ && n == 2 { print; print first; next } { print }' flow/lane1/pin_order.txt > $(LANE1_BAD)/pin_order_swapped.txt
-	$(call must_fail,lane1_floorplan_swapped,the pin-order file says,$(PYTHON) scripts/check_floorplan.py --floorplan $(LANE1)/pd/floorplan/diaspore_spmm.def --outline flow/lane1/floorplan.tcl --flow flow/lane1 --pin-order $(LANE1_BAD)/pin_order_swapped.txt --placed $(LANE1)/pd/place/diaspore_spmm.def)
+	$(call must_fail,lane1_floorplan_swapped,the pin-order file says,$(PYTHON) scripts/check_floorplan.py --floorplan $(LANE1)/pd/floorplan/diaspore_spmm.def --settings flow/lane1/settings.tcl --pin-order $(LANE1_BAD)/pin_order_swapped.txt --placed $(LANE1)/pd/place/diaspore_spmm.def)
 
 # Equivalence runs against the LANES = 1 elaboration, and must fail on the
 # netlist of 1.3, which is synthesized at LANES = 2.
@@ -736,7 +755,7 @@ LANE1_PICTURE_AREA := -2 -2 167.24 87.32
 
 .PHONY: lane1_congestion
 lane1_congestion: $(LANE1)/pd/place/diaspore_spmm.odb
-	LANE1_BUILD=$(LANE1) $(PNR) flow/lane1/congestion.tcl > $(LANE1)/congestion_place.log 2>&1 || { tail -20 $(LANE1)/congestion_place.log; exit 1; }
+	$(call flow_env,flow/lane1,$(LANE1)) $(PNR) flow/stages/congestion.tcl > $(LANE1)/congestion_place.log 2>&1 || { tail -20 $(LANE1)/congestion_place.log; exit 1; }
 	@grep -E 'GRT-90(10|38)' $(LANE1)/congestion_place.log
 	QT_QPA_PLATFORM=offscreen STAGE=place DEF=$(LANE1)/pd/place/diaspore_spmm.def IMAGE_OUT=doc/images/diaspore_spmm_lane1_congestion.png \
 	    IMAGE_AREA="$(LANE1_PICTURE_AREA)" IMAGE_RESOLUTION=0.17 $(VIEWER) flow/image.tcl > $(LANE1)/congestion_picture.log 2>&1 \
@@ -879,12 +898,11 @@ lowpower_macro_models_bad: lowpower_src
 
 # Layout of the power-recovery release
 # 4.0 is laid out from its RTL in the outline and pins of 1.0 by its own
-# flow (flow/lowpower/) and constraints (constraints/lowpower/), with the
+# settings (flow/lowpower/) and constraints (constraints/lowpower/), with the
 # grade's synthesis script at the period of those constraints. The trial
 # runs the RTL of 1.3 unchanged through the same synthesis and flow, to
 # the final layout.
 LOWPOWER_TRIAL := build/lowpower_trial
-LOWPOWER_LAYOUT_COMMON := flow/lowpower/setup.tcl constraints/lowpower/func.sdc $(PNR_HOOKS)
 
 # $(call lowpower_synth,BUILD,SOURCE_FOLDER,INPUTS): synthesis at the
 # period of constraints/lowpower/func.sdc of the RTL in SOURCE_FOLDER
@@ -902,51 +920,51 @@ endef
 $(eval $(call lowpower_synth,$(LOWPOWER_TRIAL),$(ECO2_SRC),$(RTL) $(ECO1_PATCHES) $(ECO2_PATCHES)))
 $(eval $(call lowpower_synth,$(LOWPOWER),$(LOWPOWER_SRC),$(RTL) $(ECO1_PATCHES) $(ECO2_PATCHES) lowpower/rtl.patch))
 
-# $(call lowpower_stage,BUILD,STAGE,PREVIOUS,EXTRA_INPUTS)
-define lowpower_stage
-$(1)/pd/$(2)/inputs.sha: flow/lowpower/$(2).tcl $(LOWPOWER_LAYOUT_COMMON) $(4) $(if $(3),$(1)/pd/$(3)/inputs.sha) FORCE
+# $(call release_stage,BUILD,STAGE,PREVIOUS,EXTRA_INPUTS,RELEASE_FOLDER)
+define release_stage
+$(1)/pd/$(2)/inputs.sha: $(call stage_file,$(5),$(2)) $(FLOW_COMMON) $(5)/settings.tcl $(call setting,$(5),constraints)/func.sdc $(4) $(if $(3),$(1)/pd/$(3)/inputs.sha) FORCE
 	$$(update_stamp)
 
 $(1)/pd/$(2)/diaspore_spmm.odb: $(1)/pd/$(2)/inputs.sha | $(if $(3),$(1)/pd/$(3)/diaspore_spmm.odb)
-	LOWPOWER_BUILD=$(1) $$(PNR) flow/lowpower/$(2).tcl > $(1)/pd/$(2)/$(2).log 2>&1 || { tail -20 $(1)/pd/$(2)/$(2).log; exit 1; }
+	$(call flow_env,$(5),$(1)) FLOW_PREVIOUS=$(3) $$(PNR) $(call stage_file,$(5),$(2)) > $(1)/pd/$(2)/$(2).log 2>&1 || { tail -20 $(1)/pd/$(2)/$(2).log; exit 1; }
 	@if grep -E 'STA-[0-9]+\] .* not found' $(1)/pd/$(2)/$(2).log; then echo "$(2): a constraint names nothing"; exit 1; fi
 	@grep -E '^(floorplan|macros|macro_gates|scan_swap|scan_stitch|place|spares|cts|finish):|^(wns|tns|worst slack) ' $(1)/pd/$(2)/$(2).log || true
 endef
 
-# $(call lowpower_layout,BUILD,NAME): every stage from the floorplan to the
-# final files, spare map and GDS of one build. The spare groups are planned
-# on free sites of the legal placement by the planner of 1.2 and placed
-# ahead of the clock trees.
-define lowpower_layout
-$(call lowpower_stage,$(1),floorplan,,$(1)/synth/diaspore_spmm.v)
-$(call lowpower_stage,$(1),macros,floorplan,flow/pin_order.txt)
-$(call lowpower_stage,$(1),pins,macros,flow/pin_order.txt)
-$(call lowpower_stage,$(1),pdn,pins)
-$(call lowpower_stage,$(1),macro_gates,pdn)
-$(call lowpower_stage,$(1),scan_swap,macro_gates)
-$(call lowpower_stage,$(1),global_place,scan_swap)
-$(call lowpower_stage,$(1),scan_stitch,global_place)
-$(call lowpower_stage,$(1),place,scan_stitch)
+# $(call release_layout,BUILD,NAME,RELEASE_FOLDER): every stage from the
+# floorplan to the final files, spare map and GDS of one build of 4.0 or
+# a later release. The spare groups are planned on free sites of the legal
+# placement by the planner of 1.2 and placed ahead of the clock trees.
+define release_layout
+$(call release_stage,$(1),floorplan,,$(1)/synth/diaspore_spmm.v,$(3))
+$(call release_stage,$(1),macros,floorplan,$(call setting,$(3),pin_order),$(3))
+$(call release_stage,$(1),pins,macros,$(call setting,$(3),pin_order),$(3))
+$(call release_stage,$(1),pdn,pins,,$(3))
+$(call release_stage,$(1),macro_gates,pdn,,$(3))
+$(call release_stage,$(1),scan_swap,macro_gates,,$(3))
+$(call release_stage,$(1),global_place,scan_swap,,$(3))
+$(call release_stage,$(1),scan_stitch,global_place,,$(3))
+$(call release_stage,$(1),place,scan_stitch,,$(3))
 
 $(1)/pd/spares/spares.tsv: $(1)/pd/place/inputs.sha flow/spare_plan.py | $(1)/pd/place/diaspore_spmm.odb
 	@mkdir -p $$(@D)
-	$$(GRADE_SPARE_PLAN) --def $(1)/pd/place/diaspore_spmm.def --out $$@.new > $$(@D)/plan.log 2>&1 || { cat $$(@D)/plan.log; exit 1; }
+	$$(GRADE_SPARE_PLAN) $$(call spare_rule,$(3)) --def $(1)/pd/place/diaspore_spmm.def --out $$@.new > $$(@D)/plan.log 2>&1 || { cat $$(@D)/plan.log; exit 1; }
 	sed -i '1s/.*/# Spare cells of $(2), written by flow\/spare_plan.py/' $$@.new
 	@mv $$@.new $$@
 	@cat $$(@D)/plan.log
 
-$(call lowpower_stage,$(1),spares,place,$(1)/pd/spares/spares.tsv)
-$(call lowpower_stage,$(1),cts,spares)
-$(call lowpower_stage,$(1),global_route,cts)
-$(call lowpower_stage,$(1),route,global_route)
-$(call lowpower_stage,$(1),finish,route)
+$(call release_stage,$(1),spares,place,$(1)/pd/spares/spares.tsv,$(3))
+$(call release_stage,$(1),cts,spares,,$(3))
+$(call release_stage,$(1),global_route,cts,,$(3))
+$(call release_stage,$(1),route,global_route,,$(3))
+$(call release_stage,$(1),finish,route,,$(3))
 
 $(addprefix $(1)/final/diaspore_spmm,.def .v _ss.spef _ff.spef): $(1)/pd/finish/diaspore_spmm.odb
 	@test -s $$@
 
-$(1)/final/spare_map.tsv: $(1)/pd/finish/inputs.sha flow/lowpower/spare_map.tcl | $(1)/pd/finish/diaspore_spmm.odb
+$(1)/final/spare_map.tsv: $(1)/pd/finish/inputs.sha flow/stages/spare_map.tcl | $(1)/pd/finish/diaspore_spmm.odb
 	@for corner in SS FF; do \
-	    LOWPOWER_BUILD=$(1) CORNER=$$$$corner $$(PNR) flow/lowpower/spare_map.tcl > $(1)/pd/finish/spare_map_$$$$corner.log 2>&1 \
+	    $(call flow_env,$(3),$(1)) CORNER=$$$$corner $$(PNR) flow/stages/spare_map.tcl > $(1)/pd/finish/spare_map_$$$$corner.log 2>&1 \
 	        || { tail -20 $(1)/pd/finish/spare_map_$$$$corner.log; exit 1; }; \
 	    grep '^spare_map' $(1)/pd/finish/spare_map_$$$$corner.log; \
 	done
@@ -958,8 +976,8 @@ $(1)/final/diaspore_spmm.gds: $(1)/final/gds_inputs.sha | $(1)/final/diaspore_sp
 	$$(call merge_gds,$(1)/final)
 endef
 
-$(eval $(call lowpower_layout,$(LOWPOWER_TRIAL),the trial of release 4.0))
-$(eval $(call lowpower_layout,$(LOWPOWER),release 4.0))
+$(eval $(call release_layout,$(LOWPOWER_TRIAL),the trial of release 4.0,flow/lowpower))
+$(eval $(call release_layout,$(LOWPOWER),release 4.0,flow/lowpower))
 
 .PHONY: lowpower lowpower_synth lowpower_place lowpower_trial lowpower_trial_synth lowpower_trial_place
 lowpower: $(LOWPOWER)/final/diaspore_spmm.gds $(LOWPOWER)/final/spare_map.tsv
@@ -971,7 +989,7 @@ lowpower_trial_place: $(LOWPOWER_TRIAL)/pd/place/diaspore_spmm.odb
 
 # Path classes at placement, global route and sign-off's corner of the
 # flow's extraction
-LOWPOWER_CLASSES = FLOW_SETUP=flow/lowpower/setup.tcl LOWPOWER_BUILD=$(1) STAGE=$(2) PARASITICS=$(3) CLOCKS=$(4) OUT=$(1)/classes_$(2).tsv \
+LOWPOWER_CLASSES = $(call flow_env,flow/lowpower,$(1)) STAGE=$(2) PARASITICS=$(3) CLOCKS=$(4) OUT=$(1)/classes_$(2).tsv \
     $(PNR) scripts/path_classes.tcl > $(1)/classes_$(2).log 2>&1 || { tail -5 $(1)/classes_$(2).log; exit 1; }; \
     column -t -s "$$(printf '\t')" $(1)/classes_$(2).tsv | cut -c1-150
 
@@ -1010,13 +1028,13 @@ lowpower_power: $(LOWPOWER)/final/diaspore_spmm.gds | $(LOWPOWER_SRC)/applied
 # macros.
 LOWPOWER_UTILIZATION := 0.550
 LOWPOWER_CELL_AREA_MAX := 11900
-LOWPOWER_FLOORPLAN_ARGS := --outline flow/lowpower/floorplan.tcl --flow flow/lowpower --utilization $(LOWPOWER_UTILIZATION) --max-cell-area $(LOWPOWER_CELL_AREA_MAX)
+LOWPOWER_FLOORPLAN_ARGS := --settings flow/lowpower/settings.tcl --utilization $(LOWPOWER_UTILIZATION) --max-cell-area $(LOWPOWER_CELL_AREA_MAX)
 LOWPOWER_CHECK_PLACED = $(PYTHON) scripts/check_floorplan.py --floorplan $(LOWPOWER)/pd/floorplan/diaspore_spmm.def $(LOWPOWER_FLOORPLAN_ARGS) --placed
 
 .PHONY: lowpower_check_sdc lowpower_check_floorplan lowpower_check_floorplan_bad lowpower_equiv lowpower_early
 lowpower_check_sdc: $(LOWPOWER)/pd/place/diaspore_spmm.odb
 	@for mode in func shift; do \
-	    LOWPOWER_BUILD=$(LOWPOWER) MODE=$$mode $(PNR) flow/lowpower/check_sdc.tcl > $(LOWPOWER)/pd/place/check_sdc_$$mode.log 2>&1 \
+	    $(call flow_env,flow/lowpower,$(LOWPOWER)) MODE=$$mode $(PNR) flow/stages/check_sdc.tcl > $(LOWPOWER)/pd/place/check_sdc_$$mode.log 2>&1 \
 	        || { tail -5 $(LOWPOWER)/pd/place/check_sdc_$$mode.log; exit 1; }; \
 	    if grep -E 'STA-[0-9]+\] .* not found' $(LOWPOWER)/pd/place/check_sdc_$$mode.log; then echo "check_sdc: $$mode names nothing"; exit 1; fi; \
 	    grep '^check_sdc:' $(LOWPOWER)/pd/place/check_sdc_$$mode.log; \
@@ -1033,7 +1051,7 @@ LOWPOWER_BAD := build/checks/lowpower
 lowpower_check_floorplan_bad: $(LOWPOWER)/pd/place/diaspore_spmm.odb
 	@mkdir -p $(LOWPOWER_BAD)
 	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 165240 85320 ) ;/' $(LOWPOWER)/pd/floorplan/diaspore_spmm.def > $(LOWPOWER_BAD)/die_of_3.0.def
-	$(call must_fail,lowpower_outline_3.0,the die is 165.240 x 85.320 um$(comma) flow/lowpower/floorplan.tcl fixes it at 215.460 x 110.430 um,$(PYTHON) scripts/check_floorplan.py --floorplan $(LOWPOWER_BAD)/die_of_3.0.def $(LOWPOWER_FLOORPLAN_ARGS) --placed $(LOWPOWER)/pd/place/diaspore_spmm.def)
+	$(call must_fail,lowpower_outline_3.0,the die is 165.240 x 85.320 um$(comma) flow/lowpower/settings.tcl fixes it at 215.460 x 110.430 um,$(PYTHON) scripts/check_floorplan.py --floorplan $(LOWPOWER_BAD)/die_of_3.0.def $(LOWPOWER_FLOORPLAN_ARGS) --placed $(LOWPOWER)/pd/place/diaspore_spmm.def)
 	$(call must_fail,lowpower_floorplan_target,is not within 1 point of 60.0%,$(LOWPOWER_CHECK_PLACED) $(LOWPOWER)/pd/place/diaspore_spmm.def --utilization 0.60)
 	awk '!/^#/ && ++n == 1 { first = $$0; next } !/^#/ && n == 2 { print; print first; next } { print }' flow/pin_order.txt > $(LOWPOWER_BAD)/pin_order_swapped.txt
 	$(call must_fail,lowpower_floorplan_swapped,the pin-order file says,$(LOWPOWER_CHECK_PLACED) $(LOWPOWER)/pd/place/diaspore_spmm.def --pin-order $(LOWPOWER_BAD)/pin_order_swapped.txt)
@@ -1068,16 +1086,18 @@ LOWPOWER_WEAK := build/checks/lowpower_weak_gates
 lowpower_cts_bad: $(LOWPOWER)/pd/pdn/diaspore_spmm.odb
 	@rm -rf $(LOWPOWER_WEAK) && mkdir -p $(LOWPOWER_WEAK)/pd/spares build/checks
 	cp -r $(LOWPOWER)/pd/pdn $(LOWPOWER_WEAK)/pd/
-	@for stage in macro_gates scan_swap global_place scan_stitch place; do \
+	@previous=pdn; for stage in macro_gates scan_swap global_place scan_stitch place; do \
 	    mkdir -p $(LOWPOWER_WEAK)/pd/$$stage; \
-	    MACRO_GATE_CELL=ICGx1_ASAP7_75t_R LOWPOWER_BUILD=$(LOWPOWER_WEAK) $(PNR) flow/lowpower/$$stage.tcl \
+	    MACRO_GATE_CELL=ICGx1_ASAP7_75t_R $(call flow_env,flow/lowpower,$(LOWPOWER_WEAK)) FLOW_PREVIOUS=$$previous \
+	        $(PNR) flow/stages/$$stage.tcl \
 	        > $(LOWPOWER_WEAK)/pd/$$stage/$$stage.log 2>&1 || { tail -20 $(LOWPOWER_WEAK)/pd/$$stage/$$stage.log; exit 1; }; \
+	    previous=$$stage; \
 	done
-	$(GRADE_SPARE_PLAN) --def $(LOWPOWER_WEAK)/pd/place/diaspore_spmm.def --out $(LOWPOWER_WEAK)/pd/spares/spares.tsv \
+	$(GRADE_SPARE_PLAN) $(call spare_rule,flow/lowpower) --def $(LOWPOWER_WEAK)/pd/place/diaspore_spmm.def --out $(LOWPOWER_WEAK)/pd/spares/spares.tsv \
 	    > $(LOWPOWER_WEAK)/pd/spares/plan.log 2>&1 || { cat $(LOWPOWER_WEAK)/pd/spares/plan.log; exit 1; }
-	LOWPOWER_BUILD=$(LOWPOWER_WEAK) $(PNR) flow/lowpower/spares.tcl > $(LOWPOWER_WEAK)/pd/spares/spares.log 2>&1 \
+	$(call flow_env,flow/lowpower,$(LOWPOWER_WEAK)) $(PNR) flow/stages/spares.tcl > $(LOWPOWER_WEAK)/pd/spares/spares.log 2>&1 \
 	    || { tail -20 $(LOWPOWER_WEAK)/pd/spares/spares.log; exit 1; }
-	$(call must_fail,lowpower_weak_gates,cts: the macros are clocked at .* less than 15 ps ahead,LOWPOWER_BUILD=$(LOWPOWER_WEAK) $(PNR) flow/lowpower/cts.tcl)
+	$(call must_fail,lowpower_weak_gates,cts: the macros are clocked at .* less than 15 ps ahead,$(call flow_env,flow/lowpower,$(LOWPOWER_WEAK)) FLOW_PREVIOUS=spares $(PNR) flow/stages/cts.tcl)
 	@grep '^cts: ' build/checks/lowpower_weak_gates.log | sed -n '4,5p'
 
 # Steps that all run
@@ -1247,8 +1267,8 @@ endef
 FINAL_2.0 := $(GRADE_FINAL)
 DATABASE_2.0 := $(GRADE)/pd/finish/diaspore_spmm.odb
 VIEWS_2.0 := $(GRADE)/views
-VIEW_SCRIPTS_2.0 := flow/views.tcl flow/grade/views_sdc.tcl
-VIEW_SDC_SCRIPT_2.0 := flow/grade/views_sdc.tcl
+VIEW_SCRIPTS_2.0 := flow/views.tcl flow/stages/views_sdc.tcl
+VIEW_SDC_SCRIPT_2.0 := flow/stages/views_sdc.tcl
 VIEW_COPIES_2.0 := spare_map.tsv
 SDC_DIR_2.0 := constraints/grade
 CHECKS_2.0 := $(GRADE)/checks
@@ -1263,7 +1283,7 @@ FLOORPLAN_2.0 := $(GRADE)/pd/floorplan/diaspore_spmm.def
 IR_SIM_ARGS_2.0 := +period_ns=0.833
 MACRO_MW_2.0 := fakeregfile_128x64 2.4 fakeram_256x64 4.8
 CHECK_ARGS_2.0 := --spare-map $(FINAL_2.0)/spare_map.tsv
-FLOORPLAN_ARGS_2.0 = --utilization $(GRADE_UTILIZATION) --max-cell-area $(GRADE_CELL_AREA_MAX) --flow flow/grade
+FLOORPLAN_ARGS_2.0 = --utilization $(GRADE_UTILIZATION) --max-cell-area $(GRADE_CELL_AREA_MAX) --settings flow/grade/settings.tcl
 EXTRA_MAKES_2.0 = +@$(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_2.0)/diaspore_spmm.def MAP=$(FINAL_2.0)/spare_map.tsv $(call record,spare_checks_bad)
 
 # Release 3.0, the one-lane derivative, laid out from RTL in an outline of
@@ -1272,8 +1292,8 @@ FINAL_3.0 := $(LANE1_FINAL)
 DATABASE_3.0 := $(LANE1)/pd/finish/diaspore_spmm.odb
 LANES_3.0 := 1
 VIEWS_3.0 := $(LANE1)/views
-VIEW_SCRIPTS_3.0 := flow/views.tcl flow/lane1/views_sdc.tcl
-VIEW_SDC_SCRIPT_3.0 := flow/lane1/views_sdc.tcl
+VIEW_SCRIPTS_3.0 := flow/views.tcl flow/stages/views_sdc.tcl
+VIEW_SDC_SCRIPT_3.0 := flow/stages/views_sdc.tcl
 VIEW_COPIES_3.0 := spare_map.tsv
 PIN_ORDER_3.0 := flow/lane1/pin_order.txt
 SDC_DIR_3.0 := constraints/lane1
@@ -1297,8 +1317,8 @@ EXTRA_MAKES_3.0 = +@$(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_3.
 FINAL_4.0 := $(LOWPOWER)/final
 DATABASE_4.0 := $(LOWPOWER)/pd/finish/diaspore_spmm.odb
 VIEWS_4.0 := $(LOWPOWER)/views
-VIEW_SCRIPTS_4.0 := flow/views.tcl flow/lowpower/views_sdc.tcl
-VIEW_SDC_SCRIPT_4.0 := flow/lowpower/views_sdc.tcl
+VIEW_SCRIPTS_4.0 := flow/views.tcl flow/stages/views_sdc.tcl
+VIEW_SDC_SCRIPT_4.0 := flow/stages/views_sdc.tcl
 VIEW_COPIES_4.0 := spare_map.tsv
 SDC_DIR_4.0 := constraints/lowpower
 CHECKS_4.0 := $(LOWPOWER)/checks
@@ -1347,7 +1367,7 @@ GRADE_CELL_AREA_MAX := 11900
 # Liberty is written in one session for each corner and the LEF at ss.
 # Each mode's SDC is written in a session of its own. The models are made
 # from a copy of the constraints without set_driving_cell.
-view_env = LAYOUT=$(DATABASE_$(1)) FINAL=$(FINAL_$(1)) VIEWS=$(VIEWS_$(1)) $(if $(LANES_$(1)),LANES=$(LANES_$(1)))
+view_env = LAYOUT=$(DATABASE_$(1)) FINAL=$(FINAL_$(1)) VIEWS=$(VIEWS_$(1)) $(if $(LANES_$(1)),LANES=$(LANES_$(1))) $(if $(SDC_DIR_$(1)),SDC_DIR=$(SDC_DIR_$(1)))
 
 # $(call release_files,RELEASE)
 define release_files
@@ -1704,12 +1724,12 @@ ci_grade_function: grade_src
 # scan targets with the grade's own utilization and area ceiling, the
 # floorplan check on bad inputs, and the early sign-off
 GRADE_CHECK_PLACED = $(PYTHON) scripts/check_floorplan.py --floorplan $(GRADE)/pd/floorplan/diaspore_spmm.def \
-    --utilization $(GRADE_UTILIZATION) --max-cell-area $(GRADE_CELL_AREA_MAX) --flow flow/grade --placed
+    --utilization $(GRADE_UTILIZATION) --max-cell-area $(GRADE_CELL_AREA_MAX) --settings flow/grade/settings.tcl --placed
 
 .PHONY: ci_grade_function grade_check_sdc grade_check_floorplan grade_check_floorplan_bad ci_grade_early
 grade_check_sdc: $(GRADE)/pd/place/diaspore_spmm.odb
 	@for mode in func shift; do \
-	    GRADE_BUILD=$(GRADE) MODE=$$mode $(PNR) flow/grade/check_sdc.tcl > $(GRADE)/pd/place/check_sdc_$$mode.log 2>&1 \
+	    $(call flow_env,flow/grade,$(GRADE)) MODE=$$mode $(PNR) flow/stages/check_sdc.tcl > $(GRADE)/pd/place/check_sdc_$$mode.log 2>&1 \
 	        || { tail -5 $(GRADE)/pd/place/check_sdc_$$mode.log; exit 1; }; \
 	    if grep -E 'STA-[0-9]+\] .* not found' $(GRADE)/pd/place/check_sdc_$$mode.log; then echo "check_sdc: $$mode names nothing"; exit 1; fi; \
 	    grep '^check_sdc:' $(GRADE)/pd/place/check_sdc_$$mode.log; \
@@ -1723,8 +1743,8 @@ grade_check_floorplan: $(GRADE)/pd/place/diaspore_spmm.odb
 # cells.
 grade_check_floorplan_bad: $(GRADE)/pd/place/diaspore_spmm.odb
 	@mkdir -p build/checks
-	$(call must_fail,grade_floorplan_target,is not within 1 point of 53.0%,$(PYTHON) scripts/check_floorplan.py --floorplan $(GRADE)/pd/floorplan/diaspore_spmm.def --utilization 0.53 --flow flow/grade --placed $(GRADE)/pd/place/diaspore_spmm.def)
-	$(call must_fail,grade_cell_area,is not below the ceiling of 9000.0 um2,$(PYTHON) scripts/check_floorplan.py --floorplan $(GRADE)/pd/floorplan/diaspore_spmm.def --utilization $(GRADE_UTILIZATION) --max-cell-area 9000 --flow flow/grade --placed $(GRADE)/pd/place/diaspore_spmm.def)
+	$(call must_fail,grade_floorplan_target,is not within 1 point of 53.0%,$(PYTHON) scripts/check_floorplan.py --floorplan $(GRADE)/pd/floorplan/diaspore_spmm.def --utilization 0.53 --settings flow/grade/settings.tcl --placed $(GRADE)/pd/place/diaspore_spmm.def)
+	$(call must_fail,grade_cell_area,is not below the ceiling of 9000.0 um2,$(PYTHON) scripts/check_floorplan.py --floorplan $(GRADE)/pd/floorplan/diaspore_spmm.def --utilization $(GRADE_UTILIZATION) --max-cell-area 9000 --settings flow/grade/settings.tcl --placed $(GRADE)/pd/place/diaspore_spmm.def)
 	awk '!/^#/ && ++n == 1 { first = $$0; next } !/^#/ && n == 2 { print; print first; next } { print }' flow/pin_order.txt > build/checks/pin_order_swapped.txt
 	$(call must_fail,grade_floorplan_swapped,the pin-order file says,$(GRADE_CHECK_PLACED) $(GRADE)/pd/place/diaspore_spmm.def --pin-order build/checks/pin_order_swapped.txt)
 

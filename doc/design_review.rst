@@ -424,8 +424,8 @@ covers each case. Their results are kept in the run table, not here.
        another die, and every change made for 0.833 ns must fit within 3%
        of the area of 1.0.
      - high
-     - The die and core of 1.0 are numbers in the grade's floorplan script
-       (``flow/grade/floorplan.tcl``). The grade's floorplan and scan check
+     - The die and core of 1.0 are numbers in the grade's settings
+       (``flow/grade/settings.tcl``). The grade's floorplan and scan check
        takes the trial's own target, 54.7% (8,410.8 um2 of cells and
        3,651.6 um2 of macros in a core of 22,062.6 um2), and a ceiling of
        11,900 um2 of placed standard cells, hold buffers and spares
@@ -522,8 +522,8 @@ covers each case. Their results are kept in the run table, not here.
        engine array is built to.
      - medium
      - The goal is a ceiling of 14,800 um2. The outline is fixed at the
-       trial as numbers in ``flow/lane1/floorplan.tcl``, and the floorplan
-       check (``--outline``) holds both DEFs to those numbers and to 54%
+       trial as numbers in ``flow/lane1/settings.tcl``, and the floorplan
+       check (``--settings``) holds both DEFs to those numbers and to 54%
        plus or minus one point.
      - ``make final_checks-3.0`` on the final layout, ``make
        lane1_check_floorplan_bad`` (fails on 1.0's die, on a 53% target and

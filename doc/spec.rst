@@ -980,7 +980,7 @@ The derivative has an outline of its own, sized from its trial synthesis at
 1.0 ns: 4,679.8 um2 of cells and 2,247.2 um2 of macros at 54% give a 2:1
 core of 296 rows, 159.84 x 79.92 um (54.2%), and the 2.7 um margin of 1.0
 makes a die of 165.24 x 85.32 um (14,098 um2, under the goal of
-14,800 um2). These numbers are fixed in ``flow/lane1/floorplan.tcl``, and
+14,800 um2). These numbers are fixed in ``flow/lane1/settings.tcl``, and
 the floorplan check holds the layout to them, so that no later synthesis
 moves the LEF or the pin order that the chip's engine array is built to.
 

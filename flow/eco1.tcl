@@ -7,6 +7,7 @@
 # cell held. New flops become scan flops in the chains nearest to them,
 # and only the nets whose pins changed are routed again.
 source flow/setup.tcl
+source $::env(PNR_HOOKS)
 set_thread_count 8
 
 set out build/eco1/route
@@ -665,7 +666,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-repair_timing -setup -skip_last_gasp -skip_cell_moves -skip_placing_again -setup_margin 10
+repair_setup_in_place -skip_last_gasp -setup_margin 10
 
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 

@@ -255,6 +255,9 @@ def main():
     parser.add_argument("--avoid", help="boxes in um where no spare may stand, one 'x0 y0 x1 y1' a line")
     parser.add_argument("--out", required=True)
     parser.add_argument("--failed", help="router log and marker report of the last round; their spares' sites are added to --avoid")
+    parser.add_argument("--pitch", type=float, default=PITCH_UM, help="lattice pitch in um")
+    parser.add_argument("--bound", type=float, default=SITE_BOUND_UM,
+                        help="largest distance in um from a site to its nearest grid point")
     parser.add_argument("--keep", action="store_true",
                         help="keep every spare of the plan in --out that --avoid does not name, and move only those")
     args = parser.parse_args()
@@ -338,8 +341,8 @@ def main():
     right = max(x + count * step for _, x, count, step, _ in segments)
     bottom = min(y for y, *_ in segments)
     top = max(y for y, *_ in segments) + row_height
-    columns = math.ceil((right - left) / (PITCH_UM * dbu))
-    lines = math.ceil((top - bottom) / (PITCH_UM * dbu))
+    columns = math.ceil((right - left) / (args.pitch * dbu))
+    lines = math.ceil((top - bottom) / (args.pitch * dbu))
     pitch_x = (right - left) / columns
     pitch_y = (top - bottom) / lines
 
@@ -386,7 +389,7 @@ def main():
     added = 0
     while True:
         distance, site = worst_sample()
-        if distance <= SITE_BOUND_UM * dbu:
+        if distance <= args.bound * dbu:
             break
         points.append(site)
         added += 1

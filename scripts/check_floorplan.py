@@ -134,7 +134,7 @@ def check_floorplan(design, sizes, target):
 
 
 def read_outline(path):
-    """Die and core of a floorplan script that fixes them as numbers."""
+    """Die and core of a settings file that fixes them as numbers."""
     numbers = {}
     for line in open(path):
         match = re.match(r"\s*set\s+(margin|core_width|core_height)\s+([\d.]+)\s*$", line)
@@ -418,17 +418,30 @@ def excuse_unchained(design, flops, stitched, clock_of_net, spares, unscanned, p
     return excused
 
 
-def check_layers(design, flow_dir):
+def check_layers(design, flow_dir, settings_file):
+    # A release's settings file names its layers. The flow of 1.0 names
+    # them in its stage files.
     settings = []
-    for path in sorted(glob.glob(os.path.join(flow_dir, "*.tcl"))):
-        for line in open(path):
-            match = re.match(r"\s*set_routing_layers\s+(.*)", line)
+    if settings_file:
+        for line in open(settings_file):
+            match = re.match(r"\s*set\s+(signal_layers|clock_layers)\s+(\S+)\s*$", line)
             if match:
-                settings.append((path, match.group(1)))
-    if not settings:
-        fail(f"no set_routing_layers in {flow_dir}")
+                settings.append((settings_file, match.group(2)))
+        if len(settings) != 2:
+            fail(f"{settings_file} does not set both signal_layers and clock_layers")
+    else:
+        for path in sorted(glob.glob(os.path.join(flow_dir, "*.tcl"))):
+            for line in open(path):
+                match = re.match(r"\s*set_routing_layers\s+(.*)", line)
+                if match:
+                    settings.append((path, match.group(1)))
+        if not settings:
+            fail(f"no set_routing_layers in {flow_dir}")
     for path, words in settings:
-        for low, high in re.findall(r"M(\d+)-M(\d+)", words):
+        ranges = re.findall(r"M(\d+)-M(\d+)", words)
+        if not ranges:
+            fail(f"{path}: no layer range in '{words}'")
+        for low, high in ranges:
             if int(low) < 1 or int(high) > TOP_SIGNAL_LAYER:
                 fail(f"{path}: routing layers M{low}-M{high} go past M1 to M{TOP_SIGNAL_LAYER}")
     for layer, count in design.routed_layers.items():
@@ -447,7 +460,7 @@ def main():
     parser.add_argument("--utilization", type=float, default=UTILIZATION,
                         help="floorplan utilization target of the synthesized cells and macros")
     parser.add_argument("--max-cell-area", type=float, help="ceiling of the placed standard-cell area in um2")
-    parser.add_argument("--outline", help="floorplan script whose fixed die and core both DEFs must have")
+    parser.add_argument("--settings", help="the release's settings file, whose die, core and layers the layout must have")
     args = parser.parse_args()
 
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -456,9 +469,9 @@ def main():
     pin_order = [line.strip() for line in open(args.pin_order) if line.strip() and not line.startswith("#")]
 
     outline = None
-    if args.outline:
+    if args.settings:
         try:
-            outline = read_outline(args.outline)
+            outline = read_outline(args.settings)
         except InputError as error:
             print(f"FAIL: {error}")
             print("check_floorplan: 1 violations")
@@ -479,15 +492,15 @@ def main():
     check_floorplan(floorplan, sizes, args.utilization)
     placed = Design(args.placed, sizes)
     if outline:
-        check_outline(floorplan, outline, args.outline)
-        check_outline(placed, outline, args.outline)
+        check_outline(floorplan, outline, args.settings)
+        check_outline(placed, outline, args.settings)
     if args.max_cell_area:
         check_placed_area(placed, sizes, args.max_cell_area)
     boxes = check_macros(placed, sizes, pin_side, pin_order)
     check_keepouts(placed, sizes, boxes)
     check_pins(placed, pin_order)
     check_chains(placed, leave_out)
-    check_layers(placed, args.flow)
+    check_layers(placed, args.flow, args.settings)
 
     for message in failures:
         print(f"FAIL: {message}")

@@ -1,9 +1,9 @@
 # Worst setup path into every endpoint of a layout stage, sorted into classes
-# FLOW_SETUP names the flow's setup script (that of the grade unless given),
-# its build variable and STAGE the database. PARASITICS is placement,
-# global_route or an extracted SPEF file, CLOCKS is ideal or propagated, and
-# OUT is the report.
-source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/grade/setup.tcl"}]
+# FLOW_SETTINGS and FLOW_BUILD name the release and the run as for a
+# stage, and STAGE the database. PARASITICS is placement, global_route or
+# an extracted SPEF file, CLOCKS is ideal or propagated, and OUT is the
+# report.
+source flow/stages/setup.tcl
 
 set stage $::env(STAGE)
 set propagated [expr {$::env(CLOCKS) eq "propagated"}]

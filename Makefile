@@ -707,7 +707,7 @@ lane1_trial_picture: $(LANE1)/pd/place/diaspore_spmm.odb
 	    IMAGE_WIDTH=1200 $(VIEWER) flow/image.tcl > $(LANE1)/picture.log 2>&1 || { tail $(LANE1)/picture.log; exit 1; }
 
 # Checks of the derivative's placed design: constraints of both modes,
-# floorplan and scan targets held to the outline of the floorplan script,
+# floorplan and scan targets held to the outline of the settings file,
 # the same check on bad inputs, equivalence with the LANES = 1 RTL, and
 # the early sign-off
 LANE1_FLOORPLAN_ARGS := --settings flow/lane1/settings.tcl --pin-order flow/lane1/pin_order.txt
@@ -1019,7 +1019,7 @@ lowpower_power: $(LOWPOWER)/final/diaspore_spmm.gds | $(LOWPOWER_SRC)/applied
 	signoff run signoff/diaspore_spmm_low_power.toml --only power -j 4 --out build/signoff/lowpower-power
 
 # Checks of the placed design: constraints of both modes, floorplan and
-# scan targets held to the outline of 1.0 in the floorplan script, the
+# scan targets held to the outline of 1.0 in the settings file, the
 # same check on bad inputs, equivalence with the RTL, and the early
 # sign-off
 # The floorplan target is the synthesized cells and macros of 4.0 over the
@@ -1099,6 +1099,136 @@ lowpower_cts_bad: $(LOWPOWER)/pd/pdn/diaspore_spmm.odb
 	    || { tail -20 $(LOWPOWER_WEAK)/pd/spares/spares.log; exit 1; }
 	$(call must_fail,lowpower_weak_gates,cts: the macros are clocked at .* less than 15 ps ahead,$(call flow_env,flow/lowpower,$(LOWPOWER_WEAK)) FLOW_PREVIOUS=spares $(PNR) flow/stages/cts.tcl)
 	@grep '^cts: ' build/checks/lowpower_weak_gates.log | sed -n '4,5p'
+
+# Layout of the area-recovery release
+# 5.0 is the RTL and constraints of 4.0 laid out at 1.0 GHz in an outline
+# of its own (flow/compact/settings.tcl), with the pin order of 1.0. Its
+# netlist comes from the synthesis of 4.0's RTL by the same script. The
+# trial places and globally routes 4.0's netlist in the goal's outline
+# with 4.0's macro row (flow/compact_trial/settings.tcl).
+COMPACT := build/compact
+COMPACT_TRIAL := build/compact_trial
+
+$(eval $(call lowpower_synth,$(COMPACT),$(LOWPOWER_SRC),$(RTL) $(ECO1_PATCHES) $(ECO2_PATCHES) lowpower/rtl.patch))
+
+$(COMPACT_TRIAL)/synth/diaspore_spmm.v: $(LOWPOWER)/synth/diaspore_spmm.v
+	@mkdir -p $(@D)
+	cp $< $@
+	cp $(LOWPOWER)/synth/report.txt $(@D)/report.txt
+
+$(eval $(call release_layout,$(COMPACT_TRIAL),the trial of release 5.0,flow/compact_trial))
+$(eval $(call release_layout,$(COMPACT),release 5.0,flow/compact))
+
+.PHONY: compact compact_synth compact_place compact_route compact_trial
+compact: $(COMPACT)/final/diaspore_spmm.gds $(COMPACT)/final/spare_map.tsv
+compact_synth: $(COMPACT)/synth/diaspore_spmm.v
+compact_place: $(COMPACT)/pd/place/diaspore_spmm.odb
+compact_route: $(COMPACT)/pd/global_route/diaspore_spmm.odb
+compact_trial: $(COMPACT_TRIAL)/pd/global_route/diaspore_spmm.odb
+
+# Path classes at placement, global route and sign-off's corner of the
+# flow's extraction
+COMPACT_CLASSES = $(call flow_env,$(5),$(1)) STAGE=$(2) PARASITICS=$(3) CLOCKS=$(4) OUT=$(1)/classes_$(2).tsv \
+    $(PNR) scripts/path_classes.tcl > $(1)/classes_$(2).log 2>&1 || { tail -5 $(1)/classes_$(2).log; exit 1; }; \
+    column -t -s "$$(printf '\t')" $(1)/classes_$(2).tsv | cut -c1-150
+
+# Standard cells by stage of the trial and of 5.0, beside those of 4.0
+.PHONY: compact_area
+compact_area: $(COMPACT_TRIAL)/pd/global_route/diaspore_spmm.odb $(COMPACT)/final/diaspore_spmm.def
+	$(PYTHON) scripts/area_by_stage.py 4.0=$(LOWPOWER) trial=$(COMPACT_TRIAL) 5.0=$(COMPACT)
+
+.PHONY: compact_trial_classes compact_place_classes compact_classes
+compact_trial_classes: $(COMPACT_TRIAL)/pd/global_route/diaspore_spmm.odb
+	@$(call COMPACT_CLASSES,$(COMPACT_TRIAL),place,placement,ideal,flow/compact_trial)
+	@$(call COMPACT_CLASSES,$(COMPACT_TRIAL),global_route,global_route,propagated,flow/compact_trial)
+
+compact_place_classes: $(COMPACT)/pd/place/diaspore_spmm.odb
+	@$(call COMPACT_CLASSES,$(COMPACT),place,placement,ideal,flow/compact)
+
+compact_classes: $(COMPACT)/final/diaspore_spmm_ss.spef
+	@$(call COMPACT_CLASSES,$(COMPACT),place,placement,ideal,flow/compact)
+	@$(call COMPACT_CLASSES,$(COMPACT),global_route,global_route,propagated,flow/compact)
+	@$(call COMPACT_CLASSES,$(COMPACT),finish,$(COMPACT)/final/diaspore_spmm_ss.spef,propagated,flow/compact)
+
+# Overflow of the placement's first global routes, marked in red on a
+# picture of the placement, for the trial and for 5.0
+# $(call congestion_picture,BUILD,RELEASE_FOLDER,PICTURE)
+COMPACT_PICTURE_AREA := -2 -2 206.12 106.76
+define congestion_picture
+	$(call flow_env,$(2),$(1)) $(PNR) flow/stages/congestion.tcl > $(1)/congestion_place.log 2>&1 || { tail -20 $(1)/congestion_place.log; exit 1; }
+	@test -s $(1)/congestion_place.rpt || { echo "congestion: no report in $(1)"; exit 1; }
+	@echo "congestion: $$(grep -c '^violation type' $(1)/congestion_place.rpt) overflowing gcell edges in $(1)/congestion_place.rpt"
+	QT_QPA_PLATFORM=offscreen STAGE=place DEF=$(1)/pd/place/diaspore_spmm.def IMAGE_OUT=$(3) \
+	    IMAGE_AREA="$(COMPACT_PICTURE_AREA)" IMAGE_RESOLUTION=0.17 $(VIEWER) flow/image.tcl > $(1)/congestion_picture.log 2>&1 \
+	    || { tail $(1)/congestion_picture.log; exit 1; }
+	convert $(3) -fill none -stroke '#ff2020' -strokewidth 2 \
+	    -draw "$$($(PYTHON) flow/mark_congestion.py --report $(1)/congestion_place.rpt --area '$(COMPACT_PICTURE_AREA)' --resolution 0.17)" $(3)
+endef
+
+.PHONY: compact_trial_congestion compact_congestion
+compact_trial_congestion: $(COMPACT_TRIAL)/pd/place/diaspore_spmm.odb
+	$(call congestion_picture,$(COMPACT_TRIAL),flow/compact_trial,doc/images/diaspore_spmm_compact_trial_congestion.png)
+
+compact_congestion: $(COMPACT)/pd/place/diaspore_spmm.odb
+	$(call congestion_picture,$(COMPACT),flow/compact,doc/images/diaspore_spmm_compact_congestion.png)
+
+# Checks of the placed design: constraints of both modes, floorplan and
+# scan targets held to the outline of the settings file, the same check
+# on bad inputs, equivalence with the RTL, and the early sign-off
+# The floorplan target is the synthesized cells and macros of 5.0 over
+# its core, and the ceiling of placed standard cells comes from the
+# trial's placed area and the planned additions (flow/compact/settings.tcl).
+COMPACT_UTILIZATION = $(call setting,flow/compact,floorplan_utilization)
+COMPACT_CELL_AREA_MAX = $(call setting,flow/compact,placed_area_ceiling)
+COMPACT_FLOORPLAN_ARGS = --settings flow/compact/settings.tcl --utilization $(COMPACT_UTILIZATION) --max-cell-area $(COMPACT_CELL_AREA_MAX)
+COMPACT_CHECK_PLACED = $(PYTHON) scripts/check_floorplan.py --floorplan $(COMPACT)/pd/floorplan/diaspore_spmm.def $(COMPACT_FLOORPLAN_ARGS) --placed
+COMPACT_BAD := build/checks/compact
+
+.PHONY: compact_check_sdc compact_check_floorplan compact_check_floorplan_bad compact_equiv compact_early
+compact_check_sdc: $(COMPACT)/pd/place/diaspore_spmm.odb
+	@for mode in func shift; do \
+	    $(call flow_env,flow/compact,$(COMPACT)) MODE=$$mode $(PNR) flow/stages/check_sdc.tcl > $(COMPACT)/pd/place/check_sdc_$$mode.log 2>&1 \
+	        || { tail -5 $(COMPACT)/pd/place/check_sdc_$$mode.log; exit 1; }; \
+	    if grep -E 'STA-[0-9]+\] .* not found' $(COMPACT)/pd/place/check_sdc_$$mode.log; then echo "check_sdc: $$mode names nothing"; exit 1; fi; \
+	    grep '^check_sdc:' $(COMPACT)/pd/place/check_sdc_$$mode.log; \
+	done
+
+compact_check_floorplan: $(COMPACT)/pd/place/diaspore_spmm.odb
+	$(COMPACT_CHECK_PLACED) $(COMPACT)/pd/place/diaspore_spmm.def
+
+# The outline check must fail on the die of 1.0 (a copy of the floorplan
+# with 1.0's die area), on a target 5 points off and on two swapped south
+# pins, the area ceiling on a figure under the placed cells, and the
+# layer check on settings with M8 for signals or no clock layers.
+compact_check_floorplan_bad: $(COMPACT)/pd/place/diaspore_spmm.odb $(LOWPOWER)/pd/place/diaspore_spmm.odb
+	@mkdir -p $(COMPACT_BAD)
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 215460 110430 ) ;/' $(COMPACT)/pd/floorplan/diaspore_spmm.def > $(COMPACT_BAD)/die_of_1.0.def
+	$(call must_fail,compact_outline_1.0,the die is 215.460 x 110.430 um$(comma) flow/compact/settings.tcl fixes it at,$(PYTHON) scripts/check_floorplan.py --floorplan $(COMPACT_BAD)/die_of_1.0.def $(COMPACT_FLOORPLAN_ARGS) --placed $(COMPACT)/pd/place/diaspore_spmm.def)
+	$(call must_fail,compact_floorplan_target,is not within 1 point of,$(COMPACT_CHECK_PLACED) $(COMPACT)/pd/place/diaspore_spmm.def --utilization $$(awk 'BEGIN { print $(COMPACT_UTILIZATION) + 0.05 }'))
+	awk '!/^#/ && ++n == 1 { first = $$0; next } !/^#/ && n == 2 { print; print first; next } { print }' flow/pin_order.txt > $(COMPACT_BAD)/pin_order_swapped.txt
+	$(call must_fail,compact_floorplan_swapped,the pin-order file says,$(COMPACT_CHECK_PLACED) $(COMPACT)/pd/place/diaspore_spmm.def --pin-order $(COMPACT_BAD)/pin_order_swapped.txt)
+	$(call must_fail,compact_cell_area,is not below the ceiling of,$(COMPACT_CHECK_PLACED) $(COMPACT)/pd/place/diaspore_spmm.def --max-cell-area 9000)
+	sed 's/^set signal_layers .*/set signal_layers M2-M8/' flow/compact/settings.tcl > $(COMPACT_BAD)/settings_m8.tcl
+	$(call must_fail,compact_layers_m8,routing layers M2-M8 go past,$(COMPACT_CHECK_PLACED) $(COMPACT)/pd/place/diaspore_spmm.def --settings $(COMPACT_BAD)/settings_m8.tcl)
+	grep -v '^set clock_layers' flow/compact/settings.tcl > $(COMPACT_BAD)/settings_no_clock_layers.tcl
+	$(call must_fail,compact_layers_missing,does not set both signal_layers and clock_layers,$(COMPACT_CHECK_PLACED) $(COMPACT)/pd/place/diaspore_spmm.def --settings $(COMPACT_BAD)/settings_no_clock_layers.tcl)
+
+compact_equiv: $(COMPACT)/pd/place/diaspore_spmm.odb | $(LOWPOWER_SRC)/applied
+	$(EQUIV_CHECK) -netlist $(COMPACT)/pd/place/diaspore_spmm.v -synth $(COMPACT)/synth -rtl $(LOWPOWER_SRC)/rtl -out build/equiv/compact_place
+
+compact_early: $(COMPACT)/pd/place/diaspore_spmm.odb
+	signoff run signoff/diaspore_spmm_compact.toml --early $(COMPACT)/pd/place/diaspore_spmm.def --out build/signoff/ci-compact-early
+
+# Macro clock gates of the final layout, as for 4.0
+.PHONY: compact_macro_gates compact_macro_gates_bad
+compact_macro_gates: $(COMPACT)/final/diaspore_spmm.def
+	$(PYTHON) scripts/check_macro_gates.py $<
+
+compact_macro_gates_bad: $(COMPACT)/final/diaspore_spmm.def
+	@mkdir -p $(COMPACT_BAD)
+	awk 'index($$0, "u_xtile.g_copy\\[0\\].u_ram.u_gate.u_icg ICG") { $$7 -= 20000 } { print }' \
+	    $(COMPACT)/final/diaspore_spmm.def > $(COMPACT_BAD)/gate_moved.def
+	$(call must_fail,compact_gate_moved,u_gate.u_icg stands [0-9.]* um from,$(PYTHON) scripts/check_macro_gates.py $(COMPACT_BAD)/gate_moved.def)
 
 # Steps that all run
 # A recipe whose steps must all run, even after one of them fails, starts
@@ -1188,7 +1318,7 @@ lowpower_head_mutants_bad: lowpower_src
 # rules that follow are made for each release in RELEASES, as views-1.1,
 # read_views-1.1, views_match-1.1, final_checks-1.1, crossing_slack-1.1,
 # ir_drop-1.1 and picture-1.1.
-RELEASES := 1.0 1.1 1.2 1.3 2.0 3.0 4.0
+RELEASES := 1.0 1.1 1.2 1.3 2.0 3.0 4.0 5.0
 
 # Release 1.0, built from the RTL
 # Its views' stamp leaves out the SDC script, as it did when 1.0 was signed
@@ -1338,6 +1468,33 @@ define EXTRA_MAKES_4.0
 +@$(MAKE) --no-print-directory lowpower_macro_gates lowpower_macro_gates_bad $(call record,macro_gates)
 endef
 
+# Release 5.0, the area-recovery release, laid out from the RTL of 4.0 in
+# an outline of its own, with the pin order of 1.0 and its own LEF
+FINAL_5.0 := $(COMPACT)/final
+DATABASE_5.0 := $(COMPACT)/pd/finish/diaspore_spmm.odb
+VIEWS_5.0 := $(COMPACT)/views
+VIEW_SCRIPTS_5.0 := flow/views.tcl flow/stages/views_sdc.tcl
+VIEW_SDC_SCRIPT_5.0 := flow/stages/views_sdc.tcl
+VIEW_COPIES_5.0 := spare_map.tsv
+SDC_DIR_5.0 := constraints/lowpower
+CHECKS_5.0 := $(COMPACT)/checks
+IR_5.0 := $(COMPACT)/ir
+CHAINS_5.0 := $(COMPACT)/pd/scan_stitch/chains.txt
+TESTBENCH_5.0 := $(LOWPOWER_SRC)/tb/diaspore_spmm_tb.sv
+SOURCES_5.0 := $(LOWPOWER_SRC)/applied
+SIGNOFF_CONFIG_5.0 := signoff/diaspore_spmm_compact.toml
+PICTURE_5.0 := doc/images/diaspore_spmm_compact.png
+REFERENCE_5.0 := 1.0
+OWN_LEF_5.0 := yes
+CROSSING_CHECK_5.0 := yes
+FLOORPLAN_5.0 := $(COMPACT)/pd/floorplan/diaspore_spmm.def
+CHECK_ARGS_5.0 := --spare-map $(FINAL_5.0)/spare_map.tsv
+FLOORPLAN_ARGS_5.0 = $(COMPACT_FLOORPLAN_ARGS)
+define EXTRA_MAKES_5.0
++@$(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_5.0)/diaspore_spmm.def MAP=$(FINAL_5.0)/spare_map.tsv $(call record,spare_checks_bad)
++@$(MAKE) --no-print-directory compact_macro_gates compact_macro_gates_bad $(call record,macro_gates)
+endef
+
 # The grade's floorplan targets: the synthesized cells and macros of the
 # trial over the fixed core (8,410.8 + 3,651.6 um2 over 22,062.6 um2), and
 # the ceiling of placed standard cells at 65% of the core left free by the
@@ -1348,6 +1505,8 @@ GRADE_CELL_AREA_MAX := 11900
 # Settings that a release may leave unset:
 #   VIEW_COPIES      files of the final folder handed off with the views
 #   REFERENCE        the release whose LEF, pin order and ports the views keep
+#   OWN_LEF          the views keep the reference's pin order and ports, and
+#                    the LEF is the release's own
 #   CROSSING_CHECK   the own checks include the crossing slack
 #   CHECK_ARGS       more arguments to the floorplan and scan flush checks
 #   EXTRA_CHECKS     more own checks, recipe lines that end in $(call record,NAME)
@@ -1464,7 +1623,8 @@ views_match-%:
 	$(if $(REFERENCE_$*),,$(error views_match-$*: release $* has no reference release))
 	@status=0; \
 	mkdir -p $(HELD_VIEWS)/read; \
-	if cmp -s $(REFERENCE_VIEWS)/diaspore_spmm.lef $(HELD_VIEWS)/diaspore_spmm.lef; then echo "views $*: LEF equals $(REFERENCE_$*)'s"; \
+	if test -n '$(OWN_LEF_$*)'; then echo "views $*: LEF is the release's own"; \
+	elif cmp -s $(REFERENCE_VIEWS)/diaspore_spmm.lef $(HELD_VIEWS)/diaspore_spmm.lef; then echo "views $*: LEF equals $(REFERENCE_$*)'s"; \
 	else echo "views $*: FAIL: LEF differs from $(REFERENCE_$*)'s"; status=1; fi; \
 	if cmp -s $(REFERENCE_VIEWS)/pin_order.txt $(HELD_VIEWS)/pin_order.txt; then echo "views $*: pin order equals $(REFERENCE_$*)'s"; \
 	else echo "views $*: FAIL: pin order differs from $(REFERENCE_$*)'s"; status=1; fi; \
@@ -1680,7 +1840,7 @@ eco1_views_match_bad: views-1.1 views-1.0
 # placed DEF. Each own check is also run on a bad input and must fail
 # there.
 ci: model_tests check_scripts check_mask_diff ci_functions lane1_benches lowpower_benches \
-    lowpower_place lowpower_check_sdc lowpower_check_floorplan lowpower_check_floorplan_bad lowpower_equiv lowpower_early
+    compact_place compact_check_sdc compact_check_floorplan compact_check_floorplan_bad compact_equiv compact_early
 	@echo "ci: all steps passed"
 
 # The function checks of the three configurations run side by side, five
@@ -1693,12 +1853,14 @@ ci_functions: eco2_src lane1_src lowpower_src
 
 # Checks that left CI for make signoff as newer releases came in: the
 # grade's per-cycle port comparison with its failing case, its placed
-# constraints, floorplan check on bad inputs and equivalence, and the
+# constraints, floorplan check on bad inputs and equivalence, the
 # derivative's placed constraints, floorplan check on bad inputs and
-# equivalence with its failing case
+# equivalence with its failing case, and the same placed checks of 4.0
+# with its early sign-off
 .PHONY: moved_checks
 moved_checks: grade_ports grade_ports_bad grade_check_sdc grade_check_floorplan_bad grade_equiv \
-    lane1_check_sdc lane1_check_floorplan_bad lane1_equiv lane1_equiv_bad
+    lane1_check_sdc lane1_check_floorplan_bad lane1_equiv lane1_equiv_bad \
+    lowpower_check_sdc lowpower_check_floorplan lowpower_check_floorplan_bad lowpower_equiv lowpower_early
 
 model_tests:
 	$(PYTHON) model/test_model.py
@@ -1952,13 +2114,31 @@ power_table_bad:
 # another run or window of its bench, with the table of each run. They
 # judge nothing. The layout must exist, and make builds only the patched
 # sources that the design description names.
-POWER_RELEASES := 1.3 4.0
+# The bench of the records of 4.0 and 5.0 is that of 4.0 with
+# power/stalls_window.patch, which has the stalls run print its whole
+# stream as the window, as the workload run prints its own
+# (power/design.json).
+POWER_SRC := build/power/src
+
+$(POWER_SRC)/inputs.sha: $(LOWPOWER_SRC)/inputs.sha power/stalls_window.patch FORCE
+	$(update_stamp)
+
+$(POWER_SRC)/applied: $(POWER_SRC)/inputs.sha | $(LOWPOWER_SRC)/applied
+	rm -rf $(POWER_SRC)/tb
+	cp -r $(LOWPOWER_SRC)/tb $(POWER_SRC)/
+	patch -s -d $(POWER_SRC) -p1 --no-backup-if-mismatch < power/stalls_window.patch
+	@echo power/stalls_window.patch > $@
+
+POWER_RELEASES := 1.3 4.0 5.0
 POWER_CONFIG_stalls-1.3 := signoff/diaspore_spmm_eco2_stalls.toml
 POWER_CONFIG_idle-1.3 := signoff/diaspore_spmm_eco2_idle.toml
 POWER_SOURCES_1.3 := $(ECO2_SRC)/applied
 POWER_CONFIG_stalls-4.0 := signoff/diaspore_spmm_low_power_stalls.toml
 POWER_CONFIG_idle-4.0 := signoff/diaspore_spmm_low_power_idle.toml
-POWER_SOURCES_4.0 := $(LOWPOWER_SRC)/applied $(ECO2_SRC)/applied
+POWER_SOURCES_4.0 := $(LOWPOWER_SRC)/applied $(ECO2_SRC)/applied $(POWER_SRC)/applied
+POWER_CONFIG_stalls-5.0 := signoff/diaspore_spmm_compact_stalls.toml
+POWER_CONFIG_idle-5.0 := signoff/diaspore_spmm_compact_idle.toml
+POWER_SOURCES_5.0 := $(LOWPOWER_SRC)/applied $(ECO2_SRC)/applied $(POWER_SRC)/applied
 POWER_JOBS ?= 4
 POWER_RECORDS := $(foreach release,$(POWER_RELEASES),power_stalls-$(release) power_idle-$(release))
 

@@ -1,5 +1,5 @@
-# Release 4.0 less the power check's workload and the structure's exceptions
-design = "lowpower/design.json"
+# Release 4.0 less its design description, the power check's workload and the
+# structure's exceptions
 related_clocks = [["core_clk", "cfg_clk"]]
 
 # Release 4.0: the function of 1.3 at 1.0 GHz with a register head in the

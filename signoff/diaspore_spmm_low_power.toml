@@ -1,4 +1,5 @@
 include = ["signoff/diaspore_spmm_low_power.limits.toml", "signoff/diaspore_spmm_low_power.common.toml"]
+design = "lowpower/design.json"
 
 [power]
 mode = "func"

@@ -1,4 +1,5 @@
 include = ["signoff/diaspore_spmm_low_power.limits.toml", "signoff/diaspore_spmm_low_power.common.toml"]
+design = "lowpower/design.json"
 
 # Power of 4.0 with both clocks running and no traffic, a record for the
 # power release and no sign-off: it runs only with --only power.

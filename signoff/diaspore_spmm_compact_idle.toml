@@ -1,0 +1,17 @@
+include = ["signoff/diaspore_spmm_compact.limits.toml", "signoff/diaspore_spmm_compact.common.toml"]
+design = "lowpower/design.json"
+
+# Power of 5.0 with both clocks running and no traffic, a record for the
+# area-recovery release and no sign-off: it runs only with --only power.
+# The window lies in the workload run's quiet stretch after its stream
+# (make fifo_level_trace), between the last result beat at the edge of
+# 2849.5 ns and the first register read at 2950.5 ns. It starts 20 cycles
+# after that beat, so that the events into cfg_clk have settled, and ends
+# 10 cycles before the read.
+# The window is that of the records of 1.3 and 4.0, because 5.0 drives
+# every port as 1.3 does in every cycle, so the bench makes the same draws.
+[power]
+mode = "func"
+workload = "test=workload,case=workload"
+from_ns = 2870
+to_ns = 2940

@@ -405,3 +405,58 @@ in the files named in the last column.
      - 0
      - 10,312 (4.0, placed cells)
      - release.rst
+   * - Flow merge (flow/stages with a settings file per release) and the
+       ECO stage of 1.1 on the hook file: 1.0 to 4.0 rebuilt in the
+       working build
+     - 2c7d9ed
+     - routed, filled, GDS, seven releases
+     - as before
+     - 0
+     - as before
+     - as before
+     - 0
+     - routed DEFs of 1.0 to 4.0 and spare maps of 1.2 to 4.0 byte-identical
+       to those before the merge; final checks of 2.0 to 4.0 and moved
+       checks passed
+     - release_notes (5.0)
+   * - 4.0 stalls power record, window from the run's own figures
+     - 874ce73
+     - power check alone, on 4.0's layout
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 77.46 mW over 29 to 3,439 ns, as with the window read by hand
+     - compact.rst
+   * - 5.0 trial, 4.0's netlist in the goal's outline with 4.0's macro row,
+       density 0.72
+     - 874ce73
+     - global route
+     - +25.5 (flow)
+     - 0
+     - +9.4 (flow)
+     - 0 after three extra passes
+     - not routed
+     - 10,453.7 (cells and taps at global route)
+     - compact.rst
+   * - 5.0 first layout, 10.0 um channels
+     - uncommitted settings
+     - routed, filled, GDS
+     - +25.5 (flow)
+     - 0
+     - +7.9 (flow)
+     - 0 after two extra passes
+     - 0
+     - failed the floorplan check: channels of 9.89 um
+     - compact.rst
+   * - 5.0 layout, 10.2 um channel setting, density 0.71
+     - 874ce73
+     - routed, filled, GDS, views
+     - +42.4 (sign-off)
+     - 0
+     - +7.91 (sign-off)
+     - 0 after two extra passes
+     - 0
+     - 10,377.6 (placed cells), 80.14 mW, die 21,383.6 um2
+     - compact.rst

@@ -39,6 +39,26 @@ diaspore_spmm_1200,setup_slack_ns,0.029484
 diaspore_spmm_1200,synth_cells,58560
 diaspore_spmm_1200,timed_endpoints,56708
 diaspore_spmm_1200,wire_length_um,293655
+diaspore_spmm_compact,bench_chunks_per_kcycle,1000
+diaspore_spmm_compact,bench_close_latency_max,35
+diaspore_spmm_compact,bench_cycles,3010
+diaspore_spmm_compact,bench_load_stall_max,256
+diaspore_spmm_compact,bench_pass_end_latency_max,37
+diaspore_spmm_compact,bench_row_latency_max,36
+diaspore_spmm_compact,bench_stream_end_ns,2813
+diaspore_spmm_compact,bench_stream_start_ns,311
+diaspore_spmm_compact,cell_area_um2,10377.6
+diaspore_spmm_compact,core_area_um2,19744.8
+diaspore_spmm_compact,die_area_um2,21383.6
+diaspore_spmm_compact,excepted_endpoints,0
+diaspore_spmm_compact,exceptions,2
+diaspore_spmm_compact,hold_slack_ns,0.007905
+diaspore_spmm_compact,period_ns,1
+diaspore_spmm_compact,power_mw,80.1382
+diaspore_spmm_compact,setup_slack_ns,0.042414
+diaspore_spmm_compact,synth_cells,57617
+diaspore_spmm_compact,timed_endpoints,58972
+diaspore_spmm_compact,wire_length_um,291281
 diaspore_spmm_eco1,bench_chunks_per_kcycle,1000
 diaspore_spmm_eco1,bench_close_latency_max,35
 diaspore_spmm_eco1,bench_cycles,3004
@@ -99,26 +119,6 @@ diaspore_spmm_lane1,setup_slack_ns,0.055288
 diaspore_spmm_lane1,synth_cells,31804
 diaspore_spmm_lane1,timed_endpoints,34706
 diaspore_spmm_lane1,wire_length_um,156018
-diaspore_spmm_spares,bench_chunks_per_kcycle,1000
-diaspore_spmm_spares,bench_close_latency_max,35
-diaspore_spmm_spares,bench_cycles,3004
-diaspore_spmm_spares,bench_load_stall_max,256
-diaspore_spmm_spares,bench_pass_end_latency_max,37
-diaspore_spmm_spares,bench_row_latency_max,36
-diaspore_spmm_spares,bench_stream_end_ns,2806
-diaspore_spmm_spares,bench_stream_start_ns,304
-diaspore_spmm_spares,cell_area_um2,10019.7
-diaspore_spmm_spares,core_area_um2,22062.6
-diaspore_spmm_spares,die_area_um2,23793.2
-diaspore_spmm_spares,excepted_endpoints,0
-diaspore_spmm_spares,exceptions,2
-diaspore_spmm_spares,hold_slack_ns,0.003809
-diaspore_spmm_spares,period_ns,1
-diaspore_spmm_spares,power_mw,95.4685
-diaspore_spmm_spares,setup_slack_ns,0.041981
-diaspore_spmm_spares,synth_cells,56300
-diaspore_spmm_spares,timed_endpoints,56708
-diaspore_spmm_spares,wire_length_um,299901
 diaspore_spmm_low_power,bench_chunks_per_kcycle,1000
 diaspore_spmm_low_power,bench_close_latency_max,35
 diaspore_spmm_low_power,bench_cycles,3010
@@ -139,3 +139,23 @@ diaspore_spmm_low_power,setup_slack_ns,0.035465
 diaspore_spmm_low_power,synth_cells,57617
 diaspore_spmm_low_power,timed_endpoints,58972
 diaspore_spmm_low_power,wire_length_um,295545
+diaspore_spmm_spares,bench_chunks_per_kcycle,1000
+diaspore_spmm_spares,bench_close_latency_max,35
+diaspore_spmm_spares,bench_cycles,3004
+diaspore_spmm_spares,bench_load_stall_max,256
+diaspore_spmm_spares,bench_pass_end_latency_max,37
+diaspore_spmm_spares,bench_row_latency_max,36
+diaspore_spmm_spares,bench_stream_end_ns,2806
+diaspore_spmm_spares,bench_stream_start_ns,304
+diaspore_spmm_spares,cell_area_um2,10019.7
+diaspore_spmm_spares,core_area_um2,22062.6
+diaspore_spmm_spares,die_area_um2,23793.2
+diaspore_spmm_spares,excepted_endpoints,0
+diaspore_spmm_spares,exceptions,2
+diaspore_spmm_spares,hold_slack_ns,0.003809
+diaspore_spmm_spares,period_ns,1
+diaspore_spmm_spares,power_mw,95.4685
+diaspore_spmm_spares,setup_slack_ns,0.041981
+diaspore_spmm_spares,synth_cells,56300
+diaspore_spmm_spares,timed_endpoints,56708
+diaspore_spmm_spares,wire_length_um,299901

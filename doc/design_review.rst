@@ -40,6 +40,9 @@ were written.
 Findings L1 and L2 are faults found in the plan of the power-recovery
 release (4.0), before its RTL patch, bench patch and flow were written.
 
+Findings A1 to A5 are faults found in the plan of the area-recovery
+release (5.0), before its flow settings, trial and layout were made.
+
 The last column names the testbench run (``+test=NAME``) or flow run that
 covers each case. Their results are kept in the run table, not here.
 
@@ -566,3 +569,65 @@ covers each case. Their results are kept in the run table, not here.
        with --release, ``make lowpower_own_bench`` (the patched bench on
        both RTLs) and ``make lowpower_head_mutants`` (hand-made head
        mutants, three argued equivalent in ``runs/lowpower_function.rst``).
+   * - A1
+     - The first global placement stops in the new outline. At 4.0's
+       target density of 0.65 the placer counts the channels' soft
+       blockages as blocked, and 9,530 um2 of movable cells over 14,230 um2
+       of free area give 0.67.
+     - high
+     - The density of 5.0 is a setting of its own, from the utilization
+       that the placer reports in the trial plus a margin. 2.0 to 4.0 keep
+       0.65. In the trial the placer did not stop: it reported 66.9%,
+       warned that 0.65 was too low and raised the target to 0.67 by
+       itself. The trial takes 0.72 and 5.0, with 10.2 um channels, 0.71
+       over its reported 65.9%.
+     - The trial's placement log and the chosen density in
+       ``runs/compact.rst`` (``make compact_trial``, ``make compact``).
+   * - A2
+     - The planned core fails the floorplan check. A 2:1 die of 21,400 um2
+       less the 2.7 um margin gives a core of aspect 2.056, outside 2:1
+       within 2%.
+     - medium
+     - The core is exactly 2:1, 368 rows of 198.72 x 99.36 um, and the
+       margin is added around it: a die of 204.12 x 104.76 um
+       (21,383.6 um2), fixed in ``flow/compact/settings.tcl``.
+     - ``make final_checks-5.0`` (the floorplan check holds both DEFs to
+       the settings' outline), ``make compact_check_floorplan_bad`` (fails
+       on 1.0's die), and die_area_um2 in the sign-off of 5.0.
+   * - A3
+     - The placed-area ceiling and the spare count are carried over
+       wrongly. The grade's ceiling of 11,900 um2 would limit nothing in
+       the smaller core, and the spare lattice rounds on a 368-row core as
+       on 3.0's, so the count may rise.
+     - medium
+     - The floorplan check of 5.0 states its own ceiling of 10,600 um2,
+       from the trial's 10,454 um2 at global route and 150 um2 for repair
+       at detailed routing and an ECO. The spare plan on the trial's rows
+       gives 90 groups (46 added for coverage) against 60, and no saving
+       is booked from spares.
+     - The area table by stage in ``runs/compact.rst`` (``make
+       compact_area``), ``make compact_check_floorplan_bad`` (fails on a
+       ceiling under the placed cells), and the spare coverage of ``make
+       final_checks-5.0``.
+   * - A4
+     - Merging the flows breaks the project's own checks that read the flow
+       scripts: the floorplan check's outline and layers, the bad-input
+       targets that search its log, and the spare map's header.
+     - medium
+     - The floorplan check reads the outline and layers from the release's
+       settings file (``--settings``), the bad-input targets expect that
+       file's name, and the spare map's header is a setting. The merge was
+       accepted on routed DEFs and spare maps of 1.0 to 4.0 equal byte for
+       byte to those before it.
+     - The rebuild after the merge in ``runs/runs.rst``, ``make
+       final_checks-2.0`` to ``-4.0``, ``make moved_checks`` and CI.
+   * - A5
+     - The values that 5.0 tunes sit in stages that 2.0 to 4.0 share, so
+       the first edit for 5.0 would change their DEFs unseen by CI.
+     - medium
+     - The density, the hold and setup margins of the tree and
+       global-route stages, the port buffer and placement repair options,
+       the macro channel and halo, and the spare grid are settings, with
+       the values of 2.0 to 4.0 written out. A change to a shared stage is
+       landed only after 2.0 to 4.0 are rebuilt and compared.
+     - The rebuilds of 2.0 to 4.0 recorded in ``runs/runs.rst``.

@@ -853,3 +853,110 @@ in ps:
      -
      -
      - 245 / 238
+
+Release 5.0, the area-recovery release
+======================================
+
+Release 5.0 runs at 1.0 GHz with the function of 4.0, cycle for cycle the
+same as 1.3 at every port, so the interface document, the register map
+and the software of 1.3 hold as they are. It is laid out anew in a smaller
+outline and needs a slot of its own. The views are written by ``make
+views-5.0`` into ``build/compact/views`` and read back by ``make
+read_views-5.0``, which shows the pin order equal to 1.0's, Liberty models
+with 1.0's 722 pins and buses, and the placed south pins in the order of
+the pin-order file.
+
+* Outline. The die is 204.12 x 104.76 um (21,383.6 um2) around a core of
+  198.72 x 99.36 um at 1.0's margin of 2.7 um. The numbers are fixed in
+  ``flow/compact/settings.tcl``, so a later build keeps the LEF.
+* Pins. The 566 south pins keep 1.0's order on M5, spread over the core's
+  width at a pitch of 0.351 um: pin k of the pin-order file (from 0) sits
+  at x = 2.7 + (k + 0.5) x 198.72 / 566 um, rounded to the M5 track. The
+  control, clock, reset, scan and interrupt pins keep their order on the
+  west edge on M4, spread over the core's height. The supply pins are on
+  M8 and M9. The LEF (``diaspore_spmm.lef``) among the views of 5.0 gives
+  every shape.
+* Clocks. The same two clocks and the same 20 ps pin skew rule as 1.3.
+  The crossing paths have 95.4 ps of hold slack at SS and 38.2 ps at FF
+  beyond the 8 ps of uncertainty, and 208 ps and more of setup slack at
+  SS.
+* Clock insertion. On the final layout the mean arrival at the core_clk
+  registers is 270.0 ps at SS and 162.1 ps at FF (``scripts/clock_skew.tcl``,
+  flow extraction), with a skew of 17.5 ps at SS and 19.3 ps at FF. The
+  macros are clocked about 20 ps before the registers' mean, through a
+  gate beside each macro clock pin, as in 4.0.
+* Power and IR drop. The workload draws 80.1 mW at TT, 33.9 mW of it in
+  the macros. The block's own static drop is 0.88% on VDD and 0.62% on VSS
+  (own check, 0.88% at the sign-off).
+* Spares. 90 groups of the kinds of 1.2, 1,800 cells, with the release's
+  own spare map. The unused spares of each kind reach every row site
+  within 20.49 um.
+* Scan. 16 chains of 134 to 946 flops, shifting at 5 ns, with the gates on
+  the macro clocks open while scan_en is high. The test patterns are the
+  release's own.
+
+Port timing of 5.0 from its models (``make read_views-5.0``), at the pin,
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Corner
+     - Setup
+     - Hold
+     - Clock to out (max / min)
+   * - Streamer nonzeros
+     - SS
+     - 5
+     - 157
+     - 617 / 509
+   * - Streamer fill
+     - SS
+     - 91
+     - 177
+     - 558 / 495
+   * - Result
+     - SS
+     - 115
+     - 158
+     - 602 / 365
+   * - AXI4-Lite
+     - SS
+     - 304
+     - 216
+     - 614 / 406
+   * - Interrupt
+     - SS
+     -
+     -
+     - 452 / 436
+   * - Streamer nonzeros
+     - FF
+     - -12
+     - 110
+     - 348 / 283
+   * - Streamer fill
+     - FF
+     - 24
+     - 116
+     - 301 / 276
+   * - Result
+     - FF
+     - 42
+     - 108
+     - 332 / 206
+   * - AXI4-Lite
+     - FF
+     - 123
+     - 133
+     - 317 / 225
+   * - Interrupt
+     - FF
+     -
+     -
+     - 244 / 237
+
+The streamer's budgets of the limits (400 ps into the block and 450 ps out
+of it, each from the clock at the pin) hold, and the sign-off times them
+with the block's own paths.

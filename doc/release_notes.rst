@@ -2,6 +2,106 @@
 Diaspore-SpMM release notes
 ===========================
 
+Release 5.0
+===========
+
+Release 5.0 is the function of 4.0 at 1.0 GHz in a smaller die, for a
+chip whose streamers are laid out to its pins. The die is 204.12 x
+104.76 um (21,383.6 um2), 10.1% under the 23,793 um2 of 1.0 (goal at most
+21,400 um2). It is a new set of base layers, laid out from the RTL of 4.0
+as it stands, so at every port it is cycle for cycle the same as 1.3 and
+4.0, and the interface document, register map and software hold as they
+are. It is not a drop-in for the slot of 1.0: the LEF is its own, and the
+south pins keep 1.0's order at a pitch of 0.351 um.
+
+The recovery comes from the floorplan alone. The core keeps 1.0's 2:1
+shape and margin at 368 rows, the macro channels go from 12 to 10 um, and
+the placement density is the release's own (0.71). The cells are 4.0's
+with 30 more spare groups, which the spare rule of 1.2 gives on this core.
+The layout closed at its first full run with no overflow at global route
+and 0 router violations. The sign-off gave +42.4 ps of setup and +7.91 ps
+of hold slack and 80.14 mW at the workload (goal at most 85.9 mW). Every
+figure is in ``runs/compact.rst``, and the picture of the final layout is
+``doc/images/diaspore_spmm_compact.png`` (``make picture-5.0``).
+
+Sources and build of 5.0
+------------------------
+
+Release 5.0 shares its RTL, bench and design description with 4.0
+(``lowpower/``), and its constraints (``constraints/lowpower/``, those of
+1.0). Its layout settings are ``flow/compact/settings.tcl`` and its
+configuration ``signoff/diaspore_spmm_compact.toml``, over the locked
+limits. ``make compact`` synthesizes the RTL of 4.0 by the same script and
+lays it out under ``build/compact``. ``make compact_trial`` places and
+globally routes 4.0's netlist in the same outline with 4.0's macro row.
+The function checks of the sign-off run the bench of 4.0 on 5.0's
+netlists.
+
+From 5.0 on, every release from 2.0 runs the same stage files
+(``flow/stages/``), each with a settings file of its own
+(``flow/grade``, ``flow/lane1``, ``flow/lowpower``, ``flow/compact``).
+The settings hold the outline, routing layers, macro channel and halo,
+placement density, port buffer, repair options, spare grid, the hold and
+setup margins of the tree and global-route stages, and the spare map's
+header. The routed DEFs of 1.0 to 4.0 and the spare maps of 1.2 to 4.0
+came out byte for byte as before the merge. The ECO stage of 1.1 now
+takes its in-place setup repair from the hook file in ``tools/``, with
+the same result.
+
+What 5.0 changes for the chip
+-----------------------------
+
+* The outline and the pin positions. The die is 204.12 x 104.76 um, the
+  566 south pins sit at 0.351 um on M5 in 1.0's order, and the west pins
+  in their order on M4. The streamers and the chip's pin map must be
+  laid out to the LEF of 5.0 (``doc/integration.rst``).
+* The Liberty models have 1.0's 722 pins and buses, and the port timing
+  of 5.0's own models is in the integration notes.
+* Power at the workload is 80.1 mW, as for 4.0. The block has its own
+  spare map (90 groups) and scan chains.
+
+Sign-off verdict of 5.0
+-----------------------
+
+The configuration ``signoff/diaspore_spmm_compact.toml`` includes the
+locked limits (``signoff/diaspore_spmm_compact.limits.toml``: every bar
+of 1.0, 4.0's power goal and the die goal) and a common part that its
+stalls and idle records share. The first sign-off in the working build
+(commit 874ce73) passed 28 checks and failed the record, which had no
+rows for the new configuration. A run with ``--record`` wrote them.
+
+Checks in CI and in make signoff from 5.0 on
+--------------------------------------------
+
+``make ci`` places 5.0 in place of 4.0: its synthesis and flow through
+placement, the constraint, floorplan, equivalence and early checks, and
+the floorplan check's bad inputs (1.0's die, a target 5 points off,
+swapped pins, an area ceiling under the placed cells, settings with M8
+for signals or without clock layers). The function checks still cover
+every released RTL configuration (1.3, 3.0, 4.0). The placed checks of
+4.0 moved to ``make moved_checks``.
+
+The power records of 4.0 and 5.0 take the stalls run's window from the
+run's own output, as the workload's window is taken: a patch for the
+records (``power/stalls_window.patch``) has the bench print the stalls
+run's first and last accepted chunk, and the configurations name those
+figures. For 4.0 it gives 29 to 3,439 ns, the window read by hand before,
+and the same 77.46 mW.
+
+Known weaknesses of 5.0
+-----------------------
+
+* Those of 4.0 that concern the method and the power (typical-only SRAM
+  views, activity without cell delays) hold for 5.0.
+* Hold at FF is the thinnest margin (+7.91 ps at sign-off).
+* The die is 16.4 um2 under its goal. A 369th row does not fit, so any
+  growth must come out of the rows.
+* The spare rule of 1.2 gives 90 groups on this core against 60 on 1.0's,
+  74 um2 more.
+* The trial runs that led to the density and channel (density 0.65 and
+  0.68, delay cells in hold repair) were made in a scratch copy of the
+  flow and are not kept.
+
 Release 4.0
 ===========
 
@@ -143,11 +243,10 @@ Known weaknesses of 4.0
   head has hand-made mutants as well. Three of them survive and are argued
   equivalent in ``runs/lowpower_function.rst``.
 * The stalls window of the power records (29 to 3,439 ns) was read from a
-  run of the bench by hand. No target derives it.
-* The ECO stage of 1.1 (``flow/eco1.tcl``) still gives its setup repair
+  run of the bench by hand. Since 5.0 the run prints it.
+* The ECO stage of 1.1 (``flow/eco1.tcl``) still gave its setup repair
   two options of the layout tool beyond OpenROAD's, outside ``tools/``.
-  Moving them into the hook file would rebuild 1.1 to 1.3 and was not
-  done with 4.0.
+  They moved into the hook file with 5.0.
 
 Release 3.0
 ===========

@@ -1146,3 +1146,44 @@ lowpower_bench``). Every output port equals 1.3's in every cycle of the
 twelve runs (``make lowpower_ports``, 159,214 cycles), and the comparison
 fails on a copy of 4.0's RTL with one register stage added (``make
 lowpower_ports_bad``).
+
+Area recovery (release 5.0)
+===========================
+
+Release 5.0 is the RTL of 4.0 at 1.0 GHz in a die of at most 21,400 um2,
+at least 10% under the 23,793 um2 of 1.0. The function, ports, registers,
+clocks, port budgets and power goal are those of 4.0, so the sections
+above hold as they stand. Only the outline and the pin positions change.
+
+Outline
+-------
+
+The floorplan check holds the core to 2:1 within 2%, and the south and
+west pins need the 2.7 um margin of 1.0 (ten rows). A die of exactly
+21,400 um2 at 2:1 less that margin would give a core of aspect 2.056, so
+the core is sized first and the margin added around it. The largest 2:1
+core under the goal has 368 rows of 0.27 um:
+
+* core 198.72 x 99.36 um (19,744.8 um2), 3,680 sites of 0.054 um a row,
+* die 204.12 x 104.76 um (21,383.6 um2), 16.4 um2 under the goal.
+
+A 369th row gives 21,495 um2. In this core the synthesized cells and
+macros of 4.0 fill 61.5% (8,481.7 + 3,651.6 um2), against 55.0% in 1.0's.
+
+Pins
+----
+
+The 566 south pins keep 1.0's order on M5 and are spread over the core's
+width, at 0.351 um (0.371 um in 1.0, 0.282 um in 3.0). The west pins keep
+their order on M4 over the core's height.
+
+Macros
+------
+
+The seven macros keep the row of 4.0 along the north edge, in the same
+order and orientation, with their groups centred over the south pins that
+they serve. The channels in front of the pin edges are 10.09 um wide,
+against 12 um in 4.0, and the halos stay at 2 um. One micron on all three
+channels takes about 118 um2 of the free area that placement sees, and in
+4.0's layout the wires leaving the pins used about half of a channel's
+vertical tracks at its mouth.

@@ -1137,6 +1137,14 @@ COMPACT_CLASSES = $(call flow_env,$(5),$(1)) STAGE=$(2) PARASITICS=$(3) CLOCKS=$
 compact_area: $(COMPACT_TRIAL)/pd/global_route/diaspore_spmm.odb $(COMPACT)/final/diaspore_spmm.def
 	$(PYTHON) scripts/area_by_stage.py 4.0=$(LOWPOWER) trial=$(COMPACT_TRIAL) 5.0=$(COMPACT)
 
+# Placed density by region of 4.0, the trial and 5.0, in bins of about
+# 20 um
+.PHONY: compact_density
+compact_density: $(LOWPOWER)/pd/place/diaspore_spmm.odb $(COMPACT_TRIAL)/pd/place/diaspore_spmm.odb $(COMPACT)/pd/place/diaspore_spmm.odb
+	@for build in $(LOWPOWER) $(COMPACT_TRIAL) $(COMPACT); do \
+	    $(PYTHON) scripts/placed_density.py $$build/pd/place/diaspore_spmm.def || exit 1; \
+	done
+
 .PHONY: compact_trial_classes compact_place_classes compact_classes
 compact_trial_classes: $(COMPACT_TRIAL)/pd/global_route/diaspore_spmm.odb
 	@$(call COMPACT_CLASSES,$(COMPACT_TRIAL),place,placement,ideal,flow/compact_trial)

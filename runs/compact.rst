@@ -56,6 +56,23 @@ extra passes leave no overflow.
    :alt: The trial's placement with the overflowing gcells of its first
          global routes marked in red
 
+Cell area over free site area at legal placement, in bins of about
+20 um with north at the top (``make compact_density``, soft channel
+blockages left out of the sites, '-' for a bin mostly under macros),
+shows the trial evenly filled, from 0.60 to 0.73 by bin and 0.69 over the
+core, against 0.37 to 0.66 and 0.59 for 4.0 in 1.0's core::
+
+    y \ x    12.6   32.5   52.4   72.3   92.1  112.0  131.9  151.7  171.6  191.5
+      92.1   0.60      -      -      -      -      -      -   0.65   0.71   0.64
+      72.3   0.71      -      -      -      -      -      -   0.71   0.67   0.69
+      52.4   0.70   0.72   0.69   0.64   0.71   0.68   0.69   0.73   0.70   0.65
+      32.5   0.69   0.71   0.67   0.64   0.70   0.71   0.63   0.64   0.69   0.68
+      12.6   0.65   0.72   0.70   0.70   0.73   0.68   0.73   0.72   0.70   0.68
+
+No region stands out, so the floorplan has no crowded corner to relieve.
+5.0's grid runs from 0.60 to 0.72 by bin and 0.68 over the core, within
+0.09 of the trial's in every bin.
+
 Vertical guides across the channels, counted in the scratch copy, filled
 0.30 to 0.52 of the tracks at the busiest mouth and under 0.2 further up,
 so the channels of 4.0 are wider than the wires leaving the pins need.

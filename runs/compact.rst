@@ -247,6 +247,69 @@ the 20 ps budget, IR drop of 0.88% on VDD and 0.62% on VSS, spare coverage
 of 20.49 um (ICGx1) and the macro gate placement. The views read back with
 1.0's pin order and 722 Liberty pins and buses, and a LEF of their own.
 
+Power
+-----
+
+The power check of the sign-off and the records of the stalls run and the
+idle window (``make power_table-5.0 power_stalls-5.0 power_idle-5.0``,
+beside the same targets of 4.0) give the same power as 4.0 within 0.05
+mW, since the cells and their activity are 4.0's and the wires are
+slightly shorter. The stalls window is now printed by the run (29 to
+3,439 ns), the same as the window read by hand for 4.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW at TT
+     - Workload, 4.0
+     - Workload, 5.0
+     - Stalls, 4.0
+     - Stalls, 5.0
+     - Idle, 4.0
+     - Idle, 5.0
+   * - Total
+     - 80.11
+     - 80.14
+     - 77.46
+     - 77.46
+     - 24.39
+     - 24.34
+   * - Macros by Liberty and stated
+     - 33.85
+     - 33.87
+     - 43.29
+     - 43.31
+     - 22.90
+     - 22.90
+   * - Flops and latches
+     - 24.58
+     - 24.58
+     - 17.99
+     - 17.98
+     - 0.15
+     - 0.15
+   * - Clock-tree buffers and gates
+     - 7.13
+     - 7.13
+     - 5.47
+     - 5.45
+     - 0.82
+     - 0.76
+   * - Other combinational
+     - 14.55
+     - 14.56
+     - 10.71
+     - 10.71
+     - 0.52
+     - 0.54
+   * - By unit: u_datapath, u_xtile, u_nz_fifo
+     - 35.47, 29.18, 8.88
+     - 35.57, 29.15, 8.86
+     - 25.71, 26.50, 20.23
+     - 25.78, 26.47, 20.22
+     - 0.07, 16.65, 6.82
+     - 0.08, 16.64, 6.84
+
 Failed attempts
 ---------------
 

@@ -235,6 +235,13 @@ violations.
      - 0, 0
      - 0, 0
 
+.. image:: ../doc/images/diaspore_spmm_compact.png
+   :alt: The routed layout of 5.0
+
+The routed layout of 5.0 (``make picture-5.0``). Its first global routes
+overflow on 82 gcell edges after the maze passes, again none in a channel
+(``make compact_congestion``, ``doc/images/diaspore_spmm_compact_congestion.png``).
+
 The first sign-off of 5.0 (``make signoff-5.0 SIGNOFF_ARGS=--release``)
 passed 28 checks and failed only the record, because
 ``runs/signoff.csv`` had no rows for the new configuration yet. A run with

@@ -26,7 +26,7 @@ set macro_channel 10.2
 set macro_halo 2.0
 
 # Placement
-# The placer reports a utilization of 65.8% with these channels, and the
+# The placer reports a utilization of 65.9% with these channels, and the
 # target keeps the margin of the trial's.
 set place_density 0.71
 set port_buffer_cell BUFx3_ASAP7_75t_L

@@ -438,8 +438,10 @@ def check_layers(design, flow_dir, settings_file):
         if not settings:
             fail(f"no set_routing_layers in {flow_dir}")
     for path, words in settings:
+        # A stage file of 1.0 may name its layers by a variable, which
+        # is left out. A settings file must give the range itself.
         ranges = re.findall(r"M(\d+)-M(\d+)", words)
-        if not ranges:
+        if not ranges and settings_file:
             fail(f"{path}: no layer range in '{words}'")
         for low, high in ranges:
             if int(low) < 1 or int(high) > TOP_SIGNAL_LAYER:

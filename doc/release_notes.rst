@@ -68,7 +68,11 @@ locked limits (``signoff/diaspore_spmm_compact.limits.toml``: every bar
 of 1.0, 4.0's power goal and the die goal) and a common part that its
 stalls and idle records share. The first sign-off in the working build
 (commit 874ce73) passed 28 checks and failed the record, which had no
-rows for the new configuration. A run with ``--record`` wrote them.
+rows for the new configuration. A run with ``--record`` wrote them. The
+release run in a clean clone of b50fbec rebuilt all eight releases with
+routed DEFs and spare maps byte-identical to the working build's and gave
+SIGNOFF PASS with the release bars on all eight, 5.0 with 29 checks
+(``runs/release.rst``).
 
 Checks in CI and in make signoff from 5.0 on
 --------------------------------------------

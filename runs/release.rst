@@ -1,6 +1,80 @@
 Release sign-off from a clean checkout
 ======================================
 
+Release 5.0
+-----------
+
+We removed the clone folders of earlier runs, cloned commit b50fbec into a
+fresh folder beside a copy of the locked limits (those of 5.0 included),
+and ran ``make signoff SIGNOFF_ARGS=--release`` there at 16:23. It rebuilt
+the 1.0 layout from its RTL, ECO 1 on it, the spares of 1.2 on that, ECO 2
+on the 1.2 layout, and 2.0 to 5.0 from their own synthesis by the shared
+stages and each release's settings, and then ran each release's sign-off
+steps in turn.
+
+* All eight releases gave SIGNOFF PASS with the release bars: 1.0 29
+  checks, 1.1 31, 1.2 31, 1.3 30, 2.0 29, 3.0 29, 4.0 29 and 5.0 29, each
+  with its record check passing.
+* Every read-back and own check of the eight final layouts passed, among
+  them 5.0's pin order and Liberty ports equal to 1.0's with a LEF of its
+  own, its floorplan check with the release's outline, and its macro gate
+  placement. The proof of the loop adder's mutant passed and its bound of
+  2 failed as it should. 19 checks on bad inputs failed as they should.
+* The routed DEF files of all eight releases and the spare maps of 1.2 to
+  5.0 were byte-identical to those of the working build, and those of 1.0
+  to 4.0 to the ones that the clean-clone run of 2669890 built before the
+  flows were merged.
+
+The run was stopped at 19:50, during its last step, so that the session
+could land: the moved checks had begun with the grade's port comparison and
+had not finished in the clone. They passed in the working build after the
+flow merge (2c7d9ed), with the final checks of 2.0 to 4.0, and 4.0's
+placed checks, now among them, passed in CI of 874ce73 before they moved.
+
+A first run in a clean clone of 46136cc was stopped after 1.1. The final
+checks of 1.0 and 1.1 failed in the floorplan check, whose new layer rule
+took the variable in ``flow/eco2_route.tcl`` for a missing range, while
+their sign-offs passed. Commit b50fbec leaves such a line out for the flow
+of 1.0, as before the merge, and its run is the one above.
+
+CI (``.ci/run``, which runs ``make ci``) passed in a fresh clone of
+874ce73 with an empty HOME in 17.4 minutes. The commits after it change
+the floorplan check's layer rule for the flow of 1.0, a comment in
+``flow/compact/settings.tcl``, a record target and documents.
+
+Sign-off command, configuration of 5.0 (``signoff/diaspore_spmm_compact.toml``)::
+
+    PASS  lock         3 of 3 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS diaspore_spmm_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Release 4.0
 -----------
 

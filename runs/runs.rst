@@ -460,3 +460,26 @@ in the files named in the last column.
      - 0
      - 10,377.6 (placed cells), 80.14 mW, die 21,383.6 um2
      - compact.rst
+   * - Clean checkout of 46136cc, make signoff with the release bars, all
+       eight releases (stopped)
+     - 46136cc
+     - 1.0 and 1.1 signed off
+     - as before
+     - 0
+     - as before
+     - as before
+     - 0
+     - final checks of 1.0 and 1.1 failed on the new layer rule; stopped
+     - release.rst
+   * - Clean checkout of b50fbec, make signoff with the release bars, all
+       eight releases
+     - b50fbec
+     - routed, filled, GDS, views, eight releases
+     - +42.4 (5.0, sign-off)
+     - 0
+     - +7.91 (5.0, sign-off)
+     - 0 (5.0)
+     - 0
+     - SIGNOFF PASS on all eight, DEFs byte-identical; stopped in its last
+       steps
+     - release.rst

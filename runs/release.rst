@@ -27,9 +27,12 @@ steps in turn.
 
 The run was stopped at 19:50, during its last step, so that the session
 could land: the moved checks had begun with the grade's port comparison and
-had not finished in the clone. They passed in the working build after the
-flow merge (2c7d9ed), with the final checks of 2.0 to 4.0, and 4.0's
-placed checks, now among them, passed in CI of 874ce73 before they moved.
+had not finished in the clone. The grade's and the derivative's moved
+checks passed in the working build after the flow merge (2c7d9ed), with
+the final checks of 2.0 to 4.0, and so did 4.0's floorplan check and its
+bad inputs. 4.0's placed constraint, equivalence and early checks, which
+joined the moved checks with 5.0, were not run this time. They last passed
+in CI of 2392aa2, and 4.0's placed database is unchanged since.
 
 A first run in a clean clone of 46136cc was stopped after 1.1. The final
 checks of 1.0 and 1.1 failed in the floorplan check, whose new layer rule

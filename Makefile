@@ -2137,10 +2137,23 @@ $(POWER_SRC)/applied: $(POWER_SRC)/inputs.sha | $(LOWPOWER_SRC)/applied
 	patch -s -d $(POWER_SRC) -p1 --no-backup-if-mismatch < power/stalls_window.patch
 	@echo power/stalls_window.patch > $@
 
+# The records of 1.3 take its own bench with the same patch
+# (power/eco2_design.json).
+POWER_ECO2_SRC := build/power/eco2_src
+
+$(POWER_ECO2_SRC)/inputs.sha: $(ECO2_SRC)/inputs.sha power/stalls_window.patch FORCE
+	$(update_stamp)
+
+$(POWER_ECO2_SRC)/applied: $(POWER_ECO2_SRC)/inputs.sha | $(ECO2_SRC)/applied
+	rm -rf $(POWER_ECO2_SRC)/tb
+	cp -r $(ECO2_SRC)/tb $(POWER_ECO2_SRC)/
+	patch -s -d $(POWER_ECO2_SRC) -p1 --no-backup-if-mismatch < power/stalls_window.patch
+	@echo power/stalls_window.patch > $@
+
 POWER_RELEASES := 1.3 4.0 5.0
 POWER_CONFIG_stalls-1.3 := signoff/diaspore_spmm_eco2_stalls.toml
 POWER_CONFIG_idle-1.3 := signoff/diaspore_spmm_eco2_idle.toml
-POWER_SOURCES_1.3 := $(ECO2_SRC)/applied
+POWER_SOURCES_1.3 := $(ECO2_SRC)/applied $(POWER_ECO2_SRC)/applied
 POWER_CONFIG_stalls-4.0 := signoff/diaspore_spmm_low_power_stalls.toml
 POWER_CONFIG_idle-4.0 := signoff/diaspore_spmm_low_power_idle.toml
 POWER_SOURCES_4.0 := $(LOWPOWER_SRC)/applied $(ECO2_SRC)/applied $(POWER_SRC)/applied

@@ -95,7 +95,12 @@ with ``--only power`` side by side with ``-j 4`` each in 9 minutes (``make
 power_stalls-1.3 power_idle-1.3``):
 
 * Stalls: the whole stream of ``+test=stalls +case=workload``, 29 to
-  3,439 ns, since that run prints no window.
+  3,439 ns. The released bench prints no window for that run, so the
+  record runs a copy of the 1.3 bench with ``power/stalls_window.patch``
+  (``build/power/eco2_src``, named by ``power/eco2_design.json``), which
+  prints the first and last accepted chunk's edges as the workload run
+  does. The window was read by hand from a trace before, and the printed
+  one is the same, so the figures did not move.
 * Idle: 2,870 to 2,940 ns of the workload run, inside the quiet stretch
   after its last result beat, with both clocks running and nothing moving
   at the ports.
@@ -152,7 +157,10 @@ and an included file may not be overridden. The body of
 ``scripts/liberty_table.py`` reads them from there. The sign-off's own
 loader gives the same configuration of 1.3 before and after the move, the
 Liberty table of the 1.3 views prints the same lines, and the lock check
-passes on all three files.
+passes on all three files. Later the ``design`` key moved out of the
+common file into each of the three, because the stalls record names a
+design description of its own (``power/eco2_design.json``), as those of
+4.0 and 5.0 do. ``signoff validate`` accepts all three files.
 
 Not checked
 -----------
@@ -160,10 +168,12 @@ Not checked
 * Activity comes from a zero-delay run, so glitch power is left out, and
   the macros' power rests on their typical-only Liberty views and the
   stated figures.
-* The stalls window was read off a Verilator run of the RTL bench with the
-  trace module bound in, made by hand outside the Makefile. In that run the
-  FIFO peaks at 128, and the window holds 3,410 edges with 2,501 writes,
-  3,408 reads and 3,384 x-tile enables. No target repeats it, because the
-  trace target runs the four-state simulator.
+* The stalls window was first read off a Verilator run of the RTL bench
+  with the trace module bound in, made by hand outside the Makefile. In
+  that run the FIFO peaks at 128, and the window holds 3,410 edges with
+  2,501 writes, 3,408 reads and 3,384 x-tile enables. No target repeats
+  those counts, because the trace target runs the four-state simulator.
+  The window itself now comes from the stalls run of the sign-off's own
+  bench (see above).
 * The unit of a cell with a made-up name is an estimate from its
   connections. Such cells carry 14.1 mW at the workload.

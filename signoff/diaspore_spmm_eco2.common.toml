@@ -1,5 +1,4 @@
-# Release 1.3 less the power check's workload and the structure's exceptions
-design = "eco/eco2/design.json"
+# Release 1.3 less its design description, the power check's workload and the structure's exceptions
 related_clocks = [["core_clk", "cfg_clk"]]
 
 # Release 1.3: ECO 2 in metal only on the final layout of 1.2

@@ -1,4 +1,5 @@
 include = ["signoff/diaspore_spmm.limits.toml", "signoff/diaspore_spmm_eco2.common.toml"]
+design = "eco/eco2/design.json"
 
 [power]
 mode = "func"

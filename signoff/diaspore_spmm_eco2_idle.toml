@@ -1,4 +1,5 @@
 include = ["signoff/diaspore_spmm.limits.toml", "signoff/diaspore_spmm_eco2.common.toml"]
+design = "eco/eco2/design.json"
 
 # Power of 1.3 with both clocks running and no traffic, a record for the
 # power release and no sign-off: it runs only with --only power.

@@ -1749,8 +1749,9 @@ eco1_final_checks: final_checks-1.1
 # Sign-off
 # Each release in turn gets the whole run of its configuration, the
 # read-back of its views and its own checks, which cover what the run does
-# not measure, and then the proof of the loop adder's mutant runs. Every
-# step runs even after a failure.
+# not measure. Then the proofs of the loop adder's mutant and of the three
+# FIFO head mutants run, and the checks that moved with later releases.
+# Every step runs even after a failure.
 # SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
 
@@ -1758,6 +1759,7 @@ signoff: $(foreach release,$(RELEASES),$(FINAL_$(release))/diaspore_spmm.gds vie
 	$(clear_failures)
 	@$(foreach release,$(RELEASES),$(MAKE) --no-print-directory signoff-$(release) $(call record,signoff-$(release));)
 	@$(MAKE) --no-print-directory loop_add_proof loop_add_proof_bad $(call record,loop_add_proof)
+	@$(MAKE) --no-print-directory -j 4 -O head_proofs head_proofs_bad $(call record,head_proofs)
 	@$(MAKE) --no-print-directory moved_checks $(call record,moved_checks)
 	$(check_failures)
 
@@ -1785,7 +1787,7 @@ signoff-%: $$(FINAL_$$*)/diaspore_spmm.gds views-% $$(SOURCES_$$*)
 DRY_RUN ?= build/dry_run
 DRY_RUN_MAKEFILE ?= Makefile
 DRY_RUN_GOALS := signoff signoff-3.0 read_views-1.1 final_checks-1.3
-DRY_RUN_STUBS := $(sort signoff yosys klayout convert \
+DRY_RUN_STUBS := $(sort signoff yosys sby klayout convert \
     $(foreach tool,SYNTH PNR SIM EQUIV STA VIEWER EQUIV_CHECK SIM_GATES PYTHON,$(notdir $(firstword $($(tool))))))
 DRY_RUN_PATH = PATH=$(abspath $(DRY_RUN))/stubs:$$PATH
 
@@ -2068,6 +2070,25 @@ loop_add_proof: eco1_src
 loop_add_proof_bad: eco1_src
 	@mkdir -p build/checks
 	$(call must_fail,loop_add_bound_2,relation is not kept,tests/formal/loop_add_proof.sh --rtl build/eco1/src/rtl --bound 2 --work build/formal/loop_add_bad)
+
+# The three mutants of 4.0's FIFO head that the bench cannot kill, each
+# proved equal to 4.0's nz_fifo at its outputs (tests/formal/head_proof.sh).
+# The proof runs at a FIFO depth of HEAD_PROOF_DEPTH entries, with the head
+# of three registers and the 192-bit entries as released. A mutant that the
+# bench kills must fail the same proof.
+HEAD_PROOF_MUTANTS := slot_source_order macro_takes_every_write fifo_read_gate_open
+HEAD_PROOF_DEPTH ?= 8
+HEAD_PROOF = tests/formal/head_proof.sh --rtl $(LOWPOWER_SRC)/rtl --depth $(HEAD_PROOF_DEPTH)
+
+.PHONY: head_proofs head_proofs_bad $(addprefix head_proof-,$(HEAD_PROOF_MUTANTS))
+head_proofs: $(addprefix head_proof-,$(HEAD_PROOF_MUTANTS))
+
+$(addprefix head_proof-,$(HEAD_PROOF_MUTANTS)): head_proof-%: lowpower_src
+	$(HEAD_PROOF) --mutant $* --work build/formal/head_$*
+
+head_proofs_bad: lowpower_src
+	@mkdir -p build/checks
+	$(call must_fail,head_proof_killed,the relation is not inductive,$(HEAD_PROOF) --mutant head_end_misses_refill --work build/formal/head_killed)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PD)

@@ -39,6 +39,9 @@ were written.
 
 Findings L1 and L2 are faults found in the plan of the power-recovery
 release (4.0), before its RTL patch, bench patch and flow were written.
+Finding L3 came after 5.0 was signed off, from the three hand-made
+mutants of 4.0's FIFO head that the bench does not kill. It is a gap in
+verification, and no RTL change followed.
 
 Findings A1 to A5 are faults found in the plan of the area-recovery
 release (5.0), before its flow settings, trial and layout were made.
@@ -569,6 +572,21 @@ covers each case. Their results are kept in the run table, not here.
        with --release, ``make lowpower_own_bench`` (the patched bench on
        both RTLs) and ``make lowpower_head_mutants`` (hand-made head
        mutants, three argued equivalent in ``runs/lowpower_function.rst``).
+   * - L3
+     - Three mutants of the head survive the bench and stood as
+       equivalent on an argument in writing only. An argument can miss a
+       state that the bench never reaches, such as a refill landing in the
+       slot that the input writes, so a real fault could pass as a
+       survivor.
+     - medium
+     - Each survivor is proved equal to 4.0's ``nz_fifo`` at all of its
+       outputs by induction over a miter of the two, with the invariants
+       that the proof needs proved on 4.0's registers in the same run and
+       assumptions only on the inputs. A mutant that the bench kills must
+       fail the same proof. The proof runs at a FIFO depth of 8; the
+       released depth of 128 did not finish and is a miss.
+     - ``make head_proofs`` and ``make head_proofs_bad`` in ``make
+       signoff`` (``runs/head_proofs.rst``).
    * - A1
      - The first global placement stops in the new outline. At 4.0's
        target density of 0.65 the placer counts the channels' soft

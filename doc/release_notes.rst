@@ -92,6 +92,32 @@ run's first and last accepted chunk, and the configurations name those
 figures. For 4.0 it gives 29 to 3,439 ns, the window read by hand before,
 and the same 77.46 mW.
 
+Checks added after the sign-off of 5.0
+--------------------------------------
+
+These change no RTL, layout or locked file, and no figure of a release.
+
+* The three hand-made mutants of 4.0's FIFO head that the bench does not
+  kill (``slot_source_order``, ``macro_takes_every_write``,
+  ``fifo_read_gate_open``) are proved equal to 4.0's ``nz_fifo`` at all
+  of its outputs, by induction over a miter of the two on the solver
+  (``make head_proofs``, record ``runs/head_proofs.rst``). The same proof
+  on ``head_end_misses_refill``, which the bench kills, fails as it should
+  (``make head_proofs_bad``). Both run in ``make signoff`` after the loop
+  adder's proof. The proof holds at a FIFO depth of 8 entries, with the
+  head, the entry width and the logic as released. At the released depth
+  of 128 it did not finish, and that proof is a miss. The equivalence
+  checker proves none of the three (``tools/README.rst``).
+* The stalls power record of 1.3 takes its window from the stalls run's
+  own output, as those of 4.0 and 5.0 do, through a copy of 1.3's bench
+  with ``power/stalls_window.patch``. The window (29 to 3,439 ns) and the
+  power (83.32 mW) are as before.
+* The spare maps of 2.0, 3.0 and 4.0 name in their header the stage file
+  that wrote them at release (``flow/grade/spare_map.tcl``, and the same
+  under ``flow/lane1`` and ``flow/lowpower``). The flow merge of 5.0
+  removed those files. The header is kept as a setting of each release, so
+  that the released maps rebuild byte for byte.
+
 Known weaknesses of 5.0
 -----------------------
 
@@ -244,10 +270,13 @@ Known weaknesses of 4.0
 * No power recovery was run after routing. The goal is met with 5.8 mW to
   spare and leakage is 0.93 mW in all.
 * The sign-off's own mutant draw reaches the head only a few times, so the
-  head has hand-made mutants as well. Three of them survive and are argued
-  equivalent in ``runs/lowpower_function.rst``.
+  head has hand-made mutants as well. Three of them survive. They were
+  argued equivalent in ``runs/lowpower_function.rst``, and since the
+  sign-off of 5.0 they are proved equal at a FIFO depth of 8, not at the
+  released 128 (``runs/head_proofs.rst``).
 * The stalls window of the power records (29 to 3,439 ns) was read from a
-  run of the bench by hand. Since 5.0 the run prints it.
+  run of the bench by hand. Since 5.0 the run prints it, for the records of
+  1.3 as well.
 * The ECO stage of 1.1 (``flow/eco1.tcl``) still gave its setup repair
   two options of the layout tool beyond OpenROAD's, outside ``tools/``.
   They moved into the hook file with 5.0.

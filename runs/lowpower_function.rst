@@ -221,9 +221,9 @@ refill_reads_read_ptr            killed      stalls/workload, cycle 356, res_val
 head_end_misses_refill           killed      stalls/workload, cycle 549, wrong sum
 x_copy_clocked_in_stall          killed      stalls/workload, cycle 367, wrong sum
 x_gate_open                      killed      stalls/workload, cycle 367, X in the sum
-slot_source_order                equivalent  survives
-macro_takes_every_write          equivalent  survives
-fifo_read_gate_open              equivalent  survives
+slot_source_order                equivalent  survives, proved equal
+macro_takes_every_write          equivalent  survives, proved equal
+fifo_read_gate_open              equivalent  survives, proved equal
 ================================ =========== =================================================
 
 No output can tell the three survivors from 4.0:
@@ -249,6 +249,14 @@ No output can tell the three survivors from 4.0:
 ``make lowpower_head_mutants_bad`` must fail on a list that calls
 ``slot_source_order`` killed (``went against the list: slot_source_order``),
 and does.
+
+The three survivors are now proved equal to 4.0's ``nz_fifo`` at all of its
+outputs by induction over a miter of the two (``make head_proofs``, part of
+``make signoff``, record ``runs/head_proofs.rst``). The proof runs at a FIFO
+depth of 8 entries with the head, the entry width and the logic as released,
+and the same proof on ``head_end_misses_refill`` fails as it should (``make
+head_proofs_bad``). A proof at the released depth of 128 did not finish and
+is listed as a miss there.
 
 Other values of R
 -----------------

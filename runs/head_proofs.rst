@@ -106,14 +106,16 @@ the depth (``FIFO_DEPTH - 2``), as in the RTL.
 What this leaves out: the address and pointer widths of the released depth
 (7 and 8 bits), the wrap of the pointers at 256 and of the macro address at
 128, and the ready threshold at 126 entries. The relation and invariants
-are written for any depth. The full-size proof is a miss.
+are written for any depth, and the three proofs pass at 16 entries as
+well. The full-size proof is a miss.
 
 Results
 -------
 
 The runs at depth 8 come from ``make -j4 -O head_proofs head_proofs_bad``
 on the files of the commit that added the proofs, four jobs side by side,
-and the full-size run from the script by hand. Times are wall times, with
+and those at 16 and 128 entries from the script by hand
+(``--depth``). Times are wall times, with
 other runs on the machine.
 
 ============================ ===== ======================================= ======
@@ -124,6 +126,9 @@ Mutant                       Depth Result                                  Time
 ``fifo_read_gate_open``      8     proved                                  445 s
 ``head_end_misses_refill``   8     fails at the induction step, as it      544 s
                                    should
+``slot_source_order``        16    proved                                  980 s
+``macro_takes_every_write``  16    proved                                  1015 s
+``fifo_read_gate_open``      16    proved                                  1351 s
 ``slot_source_order``        128   stopped unfinished: the base case was   24 min
                                    still at its second step and the
                                    induction at its third try
@@ -156,7 +161,19 @@ and does::
 
 The base case of four steps holds, because no refill can happen that soon
 after reset, and the induction step finds related states that one step
-takes to different head ends.
+takes to different head ends. A bounded search from reset on the same
+model (``head_proof.sh --mutant head_end_misses_refill --bmc 24``, by hand,
+1,526 s) found a real trace, which breaks the same two assertions at step
+18: after reset five entries are accepted back to back, the fifth goes to
+the macros, a capture makes room, and at the next edge the refill moves
+4.0's head end to 4 while the mutant's stays at 3::
+
+    head_proof: FAIL: a trace from reset breaks an assertion
+    head_proof: line 150: assert (gold.head_end_q == mutant.head_end_q);
+    head_proof: line 151: assert (gold.head_slot_q == mutant.head_slot_q);
+
+A search of 16 steps (654 s) found none, because the first refill comes
+nine cycles after reset at the earliest.
 
 Not checked
 -----------

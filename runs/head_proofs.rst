@@ -172,8 +172,8 @@ the macros, a capture makes room, and at the next edge the refill moves
     head_proof: line 150: assert (gold.head_end_q == mutant.head_end_q);
     head_proof: line 151: assert (gold.head_slot_q == mutant.head_slot_q);
 
-A search of 16 steps (654 s) found none, because the first refill comes
-nine cycles after reset at the earliest.
+A search of 16 steps (654 s) found none, and the search of 24 steps found
+no failing step before 18.
 
 Not checked
 -----------

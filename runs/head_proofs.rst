@@ -96,7 +96,9 @@ Depth of the FIFO
 -----------------
 
 At the released depth of 128 entries the macros alone are 49,152 bits of
-state in the two copies, and the proof did not finish. ``make head_proofs``
+state in the two copies, and the proof did not finish. The time grows
+quickly with the depth: about 7 minutes at 8 entries, 16 to 23 at 16, and
+at 32 the induction step was still undecided after 50 minutes. ``make head_proofs``
 therefore proves a smaller configuration of the same RTL: the script sets
 ``FIFO_DEPTH`` to 8 and ``FIFO_ADDR_BITS`` to 3 in the copy of the
 package, and keeps the head of three registers, the 192-bit entries, the
@@ -114,7 +116,7 @@ Results
 
 The runs at depth 8 come from ``make -j4 -O head_proofs head_proofs_bad``
 on the files of the commit that added the proofs, four jobs side by side,
-and those at 16 and 128 entries from the script by hand
+and those at 16, 32 and 128 entries from the script by hand
 (``--depth``). Times are wall times, with
 other runs on the machine.
 
@@ -129,6 +131,8 @@ Mutant                       Depth Result                                  Time
 ``slot_source_order``        16    proved                                  980 s
 ``macro_takes_every_write``  16    proved                                  1015 s
 ``fifo_read_gate_open``      16    proved                                  1351 s
+``macro_takes_every_write``  32    base case held, induction undecided at  50 min
+                                   the script's limit of 3,000 s
 ``slot_source_order``        128   stopped unfinished: the base case was   24 min
                                    still at its second step and the
                                    induction at its third try

@@ -104,14 +104,22 @@ These change no RTL, layout or locked file, and no figure of a release.
   (``make head_proofs``, record ``runs/head_proofs.rst``). The same proof
   on ``head_end_misses_refill``, which the bench kills, fails as it should
   (``make head_proofs_bad``). Both run in ``make signoff`` after the loop
-  adder's proof. The proof holds at a FIFO depth of 8 entries, with the
-  head, the entry width and the logic as released. At the released depth
+  adder's proof. The proof holds at a FIFO depth of 8 entries (in ``make
+  signoff``) and of 16 (by hand), with the head, the entry width and the
+  logic as released. At the released depth
   of 128 it did not finish, and that proof is a miss. The equivalence
   checker proves none of the three (``tools/README.rst``).
 * The stalls power record of 1.3 takes its window from the stalls run's
   own output, as those of 4.0 and 5.0 do, through a copy of 1.3's bench
   with ``power/stalls_window.patch``. The window (29 to 3,439 ns) and the
   power (83.32 mW) are as before.
+* ``make signoff SIGNOFF_ARGS=--release`` ran to its end in a clean clone
+  of 4f09f77, which adds the head proofs, with exit 0 in 229.2 minutes. It
+  rebuilt all eight releases with routed DEFs and spare maps byte-identical
+  to the working build's, gave SIGNOFF PASS with the release bars on all
+  eight, and every read-back, own check, proof and moved check passed,
+  4.0's placed constraint, equivalence and early checks among them
+  (``runs/release.rst``). CI passed on f153c0d in 18.6 minutes.
 * The spare maps of 2.0, 3.0 and 4.0 name in their header the stage file
   that wrote them at release (``flow/grade/spare_map.tcl``, and the same
   under ``flow/lane1`` and ``flow/lowpower``). The flow merge of 5.0
@@ -272,8 +280,8 @@ Known weaknesses of 4.0
 * The sign-off's own mutant draw reaches the head only a few times, so the
   head has hand-made mutants as well. Three of them survive. They were
   argued equivalent in ``runs/lowpower_function.rst``, and since the
-  sign-off of 5.0 they are proved equal at a FIFO depth of 8, not at the
-  released 128 (``runs/head_proofs.rst``).
+  sign-off of 5.0 they are proved equal at FIFO depths of 8 and 16, not
+  at the released 128 (``runs/head_proofs.rst``).
 * The stalls window of the power records (29 to 3,439 ns) was read from a
   run of the bench by hand. Since 5.0 the run prints it, for the records of
   1.3 as well.

@@ -1,6 +1,80 @@
 Release sign-off from a clean checkout
 ======================================
 
+Complete run of 4f09f77
+-----------------------
+
+After 5.0 was signed off, no run of ``make signoff SIGNOFF_ARGS=--release``
+had yet ended. We removed the clone folders of earlier runs, cloned commit
+4f09f77, which adds the FIFO head proofs to ``make signoff``, into a fresh
+folder beside a copy of the locked limits, and started the run there at
+21:07. It rebuilt all eight releases, ran each release's sign-off steps in
+turn, then the proofs of the loop adder's mutant and of the three FIFO head
+mutants with their failing cases, and the moved checks. It ended at 00:56
+with exit 0, after 229.2 minutes (13,753 s):
+
+* All eight releases gave SIGNOFF PASS with the release bars: 1.0 29
+  checks, 1.1 31, 1.2 31, 1.3 30, 2.0 29, 3.0 29, 4.0 29 and 5.0 29, each
+  with its record check passing (22 of 22 figures). The figures in the
+  README's table are this run's, equal to those recorded before.
+* Every read-back and own check of the eight final layouts passed.
+* The loop adder's proof passed, and its bound of 2 failed as it should.
+  The three head proofs passed at a FIFO depth of 8 (467, 683 and 527 s,
+  side by side), and ``head_end_misses_refill`` failed the same proof as
+  it should.
+* The moved checks passed: the grade's port comparison and its failing
+  copy, the placed constraints, floorplan check on bad inputs and
+  equivalence of the grade and of the derivative (with its failing case),
+  and 4.0's placed constraints, floorplan check with its bad inputs,
+  equivalence and early check. 4.0's joined the moved checks with 5.0 and
+  had not run there before.
+* 31 checks on bad inputs failed as they should.
+
+The routed DEF files of all eight releases and the spare maps of 1.2 to
+5.0 were byte-identical to those of the working build. Commits after
+4f09f77 change only documents.
+
+An earlier run of 55ac4e1 was started at the start of the session and
+stopped by hand in 1.0's sign-off at 20:34, because that commit had no head
+proofs yet. Its results are not used.
+
+CI (``.ci/run``, which runs ``make ci``) passed in a fresh clone of f153c0d,
+whose files differ from 4f09f77 only in ``runs/head_proofs.rst``, with an
+empty HOME in 18.6 minutes, beside the release run.
+
+Sign-off command, configuration of 5.0, from this run::
+
+    PASS  lock         3 of 3 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        4 of 4 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS diaspore_spmm_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Release 5.0
 -----------
 

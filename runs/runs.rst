@@ -483,3 +483,26 @@ in the files named in the last column.
      - SIGNOFF PASS on all eight, DEFs byte-identical; stopped in its last
        steps
      - release.rst
+   * - Clean checkout of 55ac4e1, make signoff with the release bars, all
+       eight releases (stopped)
+     - 55ac4e1
+     - 1.0 laid out, in its sign-off
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - stopped by hand after 19 minutes for a commit with the head proofs
+     - release.rst
+   * - Clean checkout of 4f09f77, make signoff with the release bars, all
+       eight releases, with the head proofs
+     - 4f09f77
+     - routed, filled, GDS, views, eight releases
+     - +42.4 (5.0, sign-off)
+     - 0
+     - +7.91 (5.0, sign-off)
+     - 0 (5.0)
+     - 0
+     - SIGNOFF PASS on all eight, DEFs byte-identical, head proofs and moved
+       checks passed; exit 0 after 229.2 minutes
+     - release.rst

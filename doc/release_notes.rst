@@ -119,7 +119,8 @@ These change no RTL, layout or locked file, and no figure of a release.
   to the working build's, gave SIGNOFF PASS with the release bars on all
   eight, and every read-back, own check, proof and moved check passed,
   4.0's placed constraint, equivalence and early checks among them
-  (``runs/release.rst``). CI passed on f153c0d in 18.6 minutes.
+  (``runs/release.rst``). CI passed on f153c0d in 18.6 minutes and on
+  608a677, with these records, in 21.2 minutes.
 * The spare maps of 2.0, 3.0 and 4.0 name in their header the stage file
   that wrote them at release (``flow/grade/spare_map.tcl``, and the same
   under ``flow/lane1`` and ``flow/lowpower``). The flow merge of 5.0

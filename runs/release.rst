@@ -40,7 +40,10 @@ proofs yet. Its results are not used.
 
 CI (``.ci/run``, which runs ``make ci``) passed in a fresh clone of f153c0d,
 whose files differ from 4f09f77 only in ``runs/head_proofs.rst``, with an
-empty HOME in 18.6 minutes, beside the release run.
+empty HOME in 18.6 minutes, beside the release run. After the records of
+this run were written, it passed again in a fresh clone of 608a677, alone
+on the machine, in 21.2 minutes. The commit after it changes only the
+wording of the README and the CI figures.
 
 Sign-off command, configuration of 5.0, from this run::
 

@@ -118,8 +118,10 @@ low in cycles 4 to 6 and B3 leaves in cycle 7.
 
 A chunk that closes no row makes no beat, so gaps in res_valid are normal even
 when the stream is full (cycle 2 above). Row gaps above 255 are sent as extra
-nonzeros of value zero, and each of them comes back as a result with a zero
-sum that the streamer can drop.
+nonzeros of value zero, and each of them comes back as a result that the
+streamer can drop. A pad's sum is zero when its column selects a finite x
+element in every lane. Otherwise it is NaN and sets the non-finite flag like
+any result, so the streamer gives pads such a column.
 
 
 Latency
@@ -137,7 +139,9 @@ because the block ends the pass right behind its last chunk.
 
 Both figures count unstalled cycles. Cycles with res_ready low and the write
 cycles of a tile load add to them, and so does a pass whose descriptor is
-committed only after its first chunk has reached the head of the FIFO.
+committed only after its first chunk has reached the head of the FIFO. These
+cycles also delay every later chunk until a pause in the stream lets the FIFO
+drain.
 
 
 Descriptors

@@ -354,9 +354,9 @@ nz and fill follow the usual valid/ready rule. A beat moves on a rising
 core_clk edge at which valid and ready are both high. The block does not need
 valid to stay high until the beat moves.
 
-nz_ready is a register. It is high while the input register and the FIFO have
-room for two more beats and the core is out of reset. It falls only when the
-FIFO fills or the core is reset.
+nz_ready is a register. It is high in a cycle when, in the cycle before, the
+core was out of reset and the FIFO level plus the beat in the input register
+was at most 126. It falls only when the FIFO fills or the core is reset.
 
 fill_ready is a register. It is high only during a tile load, from the cycle in
 which the load can take its first row until the cycle in which it accepts row
@@ -499,16 +499,18 @@ writes CTRL.
 STATUS bits
 -----------
 
-* **descriptor pending** is set from the cycle after a COMMIT takes effect and
-  clears within two cfg_clk cycles after the issue stage takes the descriptor.
-  After a cfg reset it shows whether the core still holds a descriptor.
-* **loading** is high from the take of a descriptor with LOAD_ROWS above 0
-  until its last row is written.
-* **pass open** is high from the take of a descriptor with PASS_CHUNKS above 0
-  until its pass end issues. Back-to-back passes with merged pass ends keep it
-  high.
+* **descriptor pending** is set from the cycle after a COMMIT takes effect.
+  After a take in core cycle n it reads 0 from the first cfg_clk edge after
+  edge n+1, which is edge n+2 or n+3. After a cfg reset it shows whether the
+  core still holds a descriptor.
+* **loading** is high from the cycle after the take of a descriptor with
+  LOAD_ROWS above 0 through the cycle in which the last row is written.
+* **pass open** is high from the cycle after the take of a descriptor with
+  PASS_CHUNKS above 0 through the cycle in which its pass end issues.
+  Back-to-back passes with merged pass ends keep it high.
 * **core in reset** is core_rst_q as it stands at the cfg_clk edge.
-* **FIFO level** is the number of chunks in the FIFO macros, 0 to 128.
+* **FIFO level** is the number of chunks written to the FIFO and not yet
+  captured at its head, 0 to 128, in every release.
 
 Bits [1], [2] and [15:8] read 0 while the core is in reset.
 
@@ -668,6 +670,9 @@ When requests meet
      - The previous pass ends with a token. The new pass is not affected.
    * - AXI read of a counter or STATUS while it changes
      - The value as it stands at the cfg_clk edge that ends the arready cycle.
+       A read sampled at cfg_clk edge S counts the results of beats on the
+       port in cycles up to S-2, and the nonzero beats accepted and the cycles
+       with the result or load term set in cycles up to S-3.
    * - Read and write of one address accepted in the same cycle
      - The read returns the value from before the write.
    * - W1C of an IRQ_STATUS bit at the edge at which its event sets it
@@ -738,16 +743,18 @@ The two resets can overlap in any way and be released in either order.
      - Other domain
    * - core alone
      - The FIFO empties, chunks in flight and any open pass or load are
-       dropped, and the pending descriptor is dropped. The counters read 0.
+       dropped, and the pending descriptor is dropped. The counters clear at
+       the end of the reset's first cycle, so a read sampled at that edge
+       still returns the old count.
        nz_ready, fill_ready and res_valid are low from the first cycle of the
        reset. A beat that moved at the edge which first sampled the reset is
        dropped with the rest. The x copies keep their contents, but a load cut
        short leaves the tile incomplete.
-     - STATUS shows core in reset, and descriptor pending reads 0, except
-       after a COMMIT that was answered OKAY at the cfg_clk edge at which the
-       reset began: as the STATUS bits say, that COMMIT shows descriptor
-       pending in the next cfg cycle. Later COMMITs are answered SLVERR. A
-       load done or pass done in flight is lost, and none is created. CTRL, the staging registers, IRQ_STATUS and NONFINITE_ROW
+     - STATUS shows core in reset, and descriptor pending reads 0, except at
+       the first cfg_clk edge after a COMMIT that was answered OKAY, where it
+       reads 1 although the reset drops that descriptor. Later COMMITs are
+       answered SLVERR. A load done or pass done in flight is lost, and none
+       is created. CTRL, the staging registers, IRQ_STATUS and NONFINITE_ROW
        keep their values. A non-finite event that is pending in the core and
        not yet taken is lost.
    * - cfg alone

@@ -26,8 +26,10 @@ Data flow
 A chunk is one 192-bit beat with four slots. Each slot holds an FP32 value, an
 8-bit column into the x tile and an 8-bit row increment. An increment other
 than zero starts a new row. The streamer sends a row gap larger than 255 as extra
-nonzeros of value zero, and each of them closes as a row of its own with a zero
-sum.
+nonzeros of value zero, and each of them closes as a row of its own. A pad's
+sum is zero when its column selects a finite x element in every lane.
+Otherwise it is NaN and sets the non-finite flag like any result, so the
+streamer gives pads such a column.
 
 A beat is registered at the port and written into the nonzero FIFO, which is
 three 128x64 macros side by side, 128 chunks deep. The FIFO absorbs the
@@ -234,7 +236,9 @@ is then free again. If LOAD_ROWS is not zero the tile load runs first, and the
 pass's chunks issue after it. A descriptor with PASS_CHUNKS = 0 only loads the
 tile and opens no pass. The issue stage counts the chunks it issues against
 PASS_CHUNKS. The first chunk of a pass stays at the FIFO head until its
-descriptor is committed, so the stream may run ahead of software.
+descriptor is committed, so the stream may run ahead of software. With
+LOAD_ROWS = 0 and the pass's first chunk at the FIFO head, that chunk issues in
+the cycle of the take.
 
 The pass ends right behind its last chunk, in one of two ways.
 
@@ -277,11 +281,11 @@ Its next value is the OR of three terms:
 * **Load term.** A fill beat is accepted in this cycle, so the stall is high
   in the cycle in which that row is written. The x copies' single port is busy
   with the write in that cycle.
-* **Idle term.** The input register and the FIFO hold no beat, nothing has
-  issued for more than 40 unstalled cycles, and no pass end, load or pending
-  descriptor is waiting. It only saves clock power on an empty pipeline. It
-  clears as soon as a beat is in the input register, so the first chunk after
-  an idle period is not delayed.
+* **Idle term.** The input register, the FIFO and the chunk captured at its
+  head hold no beat, nothing has issued for more than 40 unstalled cycles, and
+  no pass end, load or pending descriptor is waiting. It only saves clock power
+  on an empty pipeline. It clears as soon as a beat is in the input register,
+  so the first chunk after an idle period is not delayed.
 
 In a stalled cycle, every pipeline register from the FIFO read side to the
 result register holds. Every macro on the compute side keeps its enable and
@@ -292,25 +296,27 @@ its word has been captured in an unstalled cycle. The open-row accumulator
 holds, and res_valid is low, except that in a split-hold cycle the chunk's
 first beat leaves when res_ready was high in the cycle before (the top
 registers res_ready for this), and the result register then takes the second
-beat, which leaves in the next unstalled cycle. A split chunk thus costs one
-extra cycle with res_ready high, and every beat leaves exactly once. The input register, the FIFO write port and the fill writes are not held,
+beat, which leaves in the next unstalled cycle. While res_ready was low in the
+cycle before, the split hold is set again in the next cycle. A split chunk thus
+costs one extra cycle with res_ready high, and every beat leaves exactly once.
+The input register, the FIFO write port and the fill writes are not held,
 because they have their own flow control.
 
 The idle term is exact to the cycle, because it can hold a descriptor. The
 issue stage counts unstalled cycles since its last issue (a chunk or a pass-end
-token). The count restarts after each issue and stops at 41, so with the cycle
-after the issue as the first, the term can first be set in the 42nd unstalled
-cycle, and it stays set until one of its conditions goes away. The stall is
-high in the cycle after each cycle with the term set. A descriptor is taken in
-the first cycle in which it is pending, no pass is open or ending, no load is
-running and the stall is low. A descriptor that becomes pending in the 43rd
-quiet cycle or later is therefore taken one cycle later than one that becomes
-pending earlier. With LOAD_ROWS above 0, fill_ready then rises one cycle later
-too, and this is the only place where the term shows at the ports. A load holds
-the term off up to and including the cycle in which its last row is written.
-After a quiet period of 41 cycles or more, a descriptor that becomes pending
-in the first cycle after that is taken at once, and one that becomes pending a
-cycle later is taken one cycle late.
+token). The count restarts after each issue and stops at 41. A core reset sets
+the count to 0. With the cycle after the issue as the first, the term can first
+be set in the 42nd unstalled cycle, and it stays set until one of its
+conditions goes away. The stall is high in the cycle after each cycle with the
+term set. A descriptor is taken in the first cycle in which it is pending, no
+pass is open or ending, no load is running and the stall is low. A descriptor
+that becomes pending in the 43rd quiet cycle or later is therefore taken one
+cycle later than one that becomes pending earlier. With LOAD_ROWS above 0,
+fill_ready then rises one cycle later too, and this is the only place where the
+term shows at the ports. A load holds the term off up to and including the
+cycle in which its last row is written. After a quiet period of 41 cycles or
+more, a descriptor that becomes pending in the first cycle after that is taken
+at once, and one that becomes pending a cycle later is taken one cycle late.
 
 A COMMIT write flips the commit toggle at the cfg_clk edge that accepts it.
 The descriptor is pending from the next core_clk edge. When nothing holds it,
@@ -327,10 +333,10 @@ exactly N cycles, at most 256.
 Flow control
 ============
 
-nz_ready is a register that is high while the input register and the FIFO have
-room for two more beats. The spare place covers the beat that can arrive in the
-cycle in which nz_ready falls. While the FIFO is empty and chunks are still in
-flight, the issue stage sends bubbles and the pipeline keeps moving.
+nz_ready is a register, so a beat can still arrive in the cycle in which it
+falls. It therefore falls while the FIFO still has room for that beat, and the
+interface document gives the exact rule. While the FIFO is empty and chunks are
+still in flight, the issue stage sends bubbles and the pipeline keeps moving.
 
 fill_ready is high only during a tile load, until the load's last row has been
 accepted.
@@ -392,9 +398,9 @@ the next core_clk edge. The two trees are balanced at the crossing registers.
 
 Events cross as toggles. A commit on the cfg side flips a toggle register, and
 the core side compares it with its own copy, so it sees each commit once. Load
-done, pass done and descriptor taken cross the other way in the same manner.
-Levels that software only reads (the counters, FIFO level, loading, pass open
-and core in reset) are read directly over the timed path, as they stand at the
+done and pass done cross the other way in the same manner. Levels that software
+only reads (the counters, descriptor pending, FIFO level, loading, pass open and
+core in reset) are read directly over the timed path, as they stand at the
 cfg_clk edge.
 
 

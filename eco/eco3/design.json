@@ -77,7 +77,6 @@
       "+test=random +case=random +seed=1",
       "+test=random +case=random +seed=2",
       "+test=reset_core +case=passes",
-      "+test=status_reset +case=passes",
       "+test=reset_cfg +case=random",
       "+test=reset_both +case=passes +verilator+rand+reset+2",
       "+test=axi +case=short"

@@ -132,10 +132,15 @@
    // ---------------------------------------------------------------------------
  
    // A cfg reset from ten cycles before to two after a probe's non-finite beat, so that the beat falls
-@@ -4395,6 +4520,7 @@
+@@ -4394,7 +4519,11 @@
+       "random": test_random();
        "passes": test_passes();
        "axi": test_axi();
-       "reset_core": test_reset_core();
+-      "reset_core": test_reset_core();
++      "reset_core": begin
++        test_reset_core();
++        test_status_reset();
++      end
 +      "status_reset": test_status_reset();
        "reset_cfg": test_reset_cfg();
        "reset_both": test_reset_both();

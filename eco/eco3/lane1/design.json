@@ -77,7 +77,6 @@
       "+test=random +case=random +seed=1 +case_root=tests/cases/lane1",
       "+test=random +case=random +seed=2 +case_root=tests/cases/lane1",
       "+test=reset_core +case=passes +case_root=tests/cases/lane1",
-      "+test=status_reset +case=passes +case_root=tests/cases/lane1",
       "+test=reset_cfg +case=random +case_root=tests/cases/lane1",
       "+test=reset_both +case=passes +verilator+rand+reset+2 +case_root=tests/cases/lane1",
       "+test=axi +case=short +case_root=tests/cases/lane1"

@@ -410,9 +410,13 @@ stage_file = $(firstword $(wildcard $(1)/$(2).tcl) flow/stages/$(2).tcl)
 # $(call flow_env,RELEASE_FOLDER,BUILD): the environment of a stage
 flow_env = FLOW_SETTINGS=$(1)/settings.tcl FLOW_BUILD=$(2)
 
+# $(call settings_files,RELEASE_FOLDER): the release's settings file and
+# the one that it sources, if any
+settings_files = $(shell sed -n 's/^source \(flow\/[^ ]*\/settings.tcl\)$$/\1/p' $(1)/settings.tcl) $(1)/settings.tcl
+
 # $(call setting,RELEASE_FOLDER,NAME): one word that the release's
-# settings file sets, for the steps outside the layout tool
-setting = $(or $(shell sed -n 's/^set $(2) \([^ ]*\)$$/\1/p' $(1)/settings.tcl),$(error $(1)/settings.tcl sets no $(2)))
+# settings set, for the steps outside the layout tool
+setting = $(or $(shell sed -n 's/^set $(2) \([^ ]*\)$$/\1/p' $(call settings_files,$(1)) | tail -1),$(error $(1)/settings.tcl sets no $(2)))
 
 # Options of the spare planner by the release's rule
 spare_rule = --pitch $(call setting,$(1),spare_pitch) --bound $(call setting,$(1),spare_bound)
@@ -597,7 +601,6 @@ LANE1 := build/lane1
 LANE1_TRIAL := build/lane1_trial
 LANE1_SRC := $(LANE1)/src
 LANE1_PATCHES := $(sort $(wildcard lane1/*.patch))
-LANE1_LAYOUT_COMMON := $(FLOW_COMMON) flow/lane1/settings.tcl constraints/lane1/func.sdc
 
 $(LANE1_SRC)/inputs.sha: $(RTL) tb/diaspore_spmm_tb.sv $(ECO1_PATCHES) $(ECO2_PATCHES) $(LANE1_PATCHES) FORCE
 	$(update_stamp)
@@ -627,61 +630,69 @@ $(LANE1)/synth/diaspore_spmm.v: $(LANE1)/synth/inputs.sha | $(ECO2_SRC)/applied
 lane1_synth: $(LANE1)/synth/diaspore_spmm.v
 
 # Layout stages of the derivative, each with its database and DEF in
-# build/lane1/pd/STAGE/
-# $(call lane1_stage,STAGE,PREVIOUS,EXTRA_INPUTS)
+# BUILD/pd/STAGE/. The folder holds the settings, and a stage file there
+# stands in for the one of flow/stages/.
+# $(call lane1_stage,BUILD,FOLDER,STAGE,PREVIOUS,EXTRA_INPUTS)
 define lane1_stage
-$(LANE1)/pd/$(1)/inputs.sha: $(call stage_file,flow/lane1,$(1)) $(LANE1_LAYOUT_COMMON) $(3) $(if $(2),$(LANE1)/pd/$(2)/inputs.sha) FORCE
+$(1)/pd/$(3)/inputs.sha: $(call stage_file,$(2),$(3)) $(FLOW_COMMON) $(call settings_files,$(2)) constraints/lane1/func.sdc $(5) $(if $(4),$(1)/pd/$(4)/inputs.sha) FORCE
 	$$(update_stamp)
 
-$(LANE1)/pd/$(1)/diaspore_spmm.odb: $(LANE1)/pd/$(1)/inputs.sha | $(if $(2),$(LANE1)/pd/$(2)/diaspore_spmm.odb)
-	$(call flow_env,flow/lane1,$(LANE1)) FLOW_PREVIOUS=$(2) $$(PNR) $(call stage_file,flow/lane1,$(1)) > $(LANE1)/pd/$(1)/$(1).log 2>&1 || { tail -20 $(LANE1)/pd/$(1)/$(1).log; exit 1; }
-	@if grep -E 'STA-[0-9]+\] .* not found' $(LANE1)/pd/$(1)/$(1).log; then echo "$(1): a constraint names nothing"; exit 1; fi
-	@grep -E '^(floorplan|macros|scan_swap|scan_stitch|place|spares|cts|finish):|^(wns|tns|worst slack) ' $(LANE1)/pd/$(1)/$(1).log || true
+$(1)/pd/$(3)/diaspore_spmm.odb: $(1)/pd/$(3)/inputs.sha | $(if $(4),$(1)/pd/$(4)/diaspore_spmm.odb)
+	$(call flow_env,$(2),$(1)) FLOW_PREVIOUS=$(4) $$(PNR) $(call stage_file,$(2),$(3)) > $(1)/pd/$(3)/$(3).log 2>&1 || { tail -20 $(1)/pd/$(3)/$(3).log; exit 1; }
+	@if grep -E 'STA-[0-9]+\] .* not found' $(1)/pd/$(3)/$(3).log; then echo "$(3): a constraint names nothing"; exit 1; fi
+	@grep -E '^(floorplan|macros|scan_swap|scan_stitch|place|spares|cts|finish):|^(wns|tns|worst slack) ' $(1)/pd/$(3)/$(3).log || true
 endef
-
-$(eval $(call lane1_stage,floorplan,,$(LANE1)/synth/diaspore_spmm.v))
-$(eval $(call lane1_stage,macros,floorplan,flow/lane1/pin_order.txt))
-$(eval $(call lane1_stage,pins,macros,flow/lane1/pin_order.txt))
-$(eval $(call lane1_stage,pdn,pins))
-$(eval $(call lane1_stage,scan_swap,pdn))
-$(eval $(call lane1_stage,global_place,scan_swap))
-$(eval $(call lane1_stage,scan_stitch,global_place))
-$(eval $(call lane1_stage,place,scan_stitch))
 
 # Spare groups, planned on free sites of the legal placement by the
 # planner of 1.2 and placed ahead of the clock trees
 LANE1_SPARE_PLAN = $(PYTHON) flow/spare_plan.py $(addprefix --lef ,$(filter-out %/$(X_MACRO).lef,$(SPARE_LEFS)) $(PLATFORM)/lef/fakeram7_256x32.lef)
 
-$(LANE1)/pd/spares/spares.tsv: $(LANE1)/pd/place/inputs.sha flow/spare_plan.py | $(LANE1)/pd/place/diaspore_spmm.odb
-	@mkdir -p $(@D)
-	$(LANE1_SPARE_PLAN) $(call spare_rule,flow/lane1) --def $(LANE1)/pd/place/diaspore_spmm.def --out $@.new > $(@D)/plan.log 2>&1 || { cat $(@D)/plan.log; exit 1; }
-	sed -i '1s/.*/# Spare cells of release 3.0, written by flow\/spare_plan.py/' $@.new
-	@mv $@.new $@
-	@cat $(@D)/plan.log
+# $(call lane1_layout,BUILD,NAME,FOLDER): every stage from the floorplan
+# to the final files, spare map and GDS of one build at LANES = 1. The
+# spares follow the rule of 3.0.
+define lane1_layout
+$(call lane1_stage,$(1),$(3),floorplan,,$(1)/synth/diaspore_spmm.v)
+$(call lane1_stage,$(1),$(3),macros,floorplan,flow/lane1/pin_order.txt)
+$(call lane1_stage,$(1),$(3),pins,macros,flow/lane1/pin_order.txt)
+$(call lane1_stage,$(1),$(3),pdn,pins)
+$(call lane1_stage,$(1),$(3),scan_swap,pdn)
+$(call lane1_stage,$(1),$(3),global_place,scan_swap)
+$(call lane1_stage,$(1),$(3),scan_stitch,global_place)
+$(call lane1_stage,$(1),$(3),place,scan_stitch)
 
-$(eval $(call lane1_stage,spares,place,$(LANE1)/pd/spares/spares.tsv))
-$(eval $(call lane1_stage,cts,spares))
-$(eval $(call lane1_stage,global_route,cts))
-$(eval $(call lane1_stage,route,global_route))
-$(eval $(call lane1_stage,finish,route))
+$(1)/pd/spares/spares.tsv: $(1)/pd/place/inputs.sha flow/spare_plan.py | $(1)/pd/place/diaspore_spmm.odb
+	@mkdir -p $$(@D)
+	$$(LANE1_SPARE_PLAN) $$(call spare_rule,flow/lane1) --def $(1)/pd/place/diaspore_spmm.def --out $$@.new > $$(@D)/plan.log 2>&1 || { cat $$(@D)/plan.log; exit 1; }
+	sed -i '1s/.*/# Spare cells of $(2), written by flow\/spare_plan.py/' $$@.new
+	@mv $$@.new $$@
+	@cat $$(@D)/plan.log
 
-LANE1_FINAL := $(LANE1)/final
+$(call lane1_stage,$(1),$(3),spares,place,$(1)/pd/spares/spares.tsv)
+$(call lane1_stage,$(1),$(3),cts,spares)
+$(call lane1_stage,$(1),$(3),global_route,cts)
+$(call lane1_stage,$(1),$(3),route,global_route)
+$(call lane1_stage,$(1),$(3),finish,route)
 
-$(addprefix $(LANE1_FINAL)/diaspore_spmm,.def .v _ss.spef _ff.spef): $(LANE1)/pd/finish/diaspore_spmm.odb
-	@test -s $@
+$(addprefix $(1)/final/diaspore_spmm,.def .v _ss.spef _ff.spef): $(1)/pd/finish/diaspore_spmm.odb
+	@test -s $$@
 
-$(LANE1_FINAL)/spare_map.tsv: $(LANE1)/pd/finish/inputs.sha flow/stages/spare_map.tcl | $(LANE1)/pd/finish/diaspore_spmm.odb
+$(1)/final/spare_map.tsv: $(1)/pd/finish/inputs.sha flow/stages/spare_map.tcl | $(1)/pd/finish/diaspore_spmm.odb
 	@for corner in SS FF; do \
-	    $(call flow_env,flow/lane1,$(LANE1)) CORNER=$$corner $(PNR) flow/stages/spare_map.tcl > $(LANE1)/pd/finish/spare_map_$$corner.log 2>&1 \
-	        || { tail -20 $(LANE1)/pd/finish/spare_map_$$corner.log; exit 1; }; \
-	    grep '^spare_map' $(LANE1)/pd/finish/spare_map_$$corner.log; \
+	    $(call flow_env,$(3),$(1)) CORNER=$$$$corner $$(PNR) flow/stages/spare_map.tcl > $(1)/pd/finish/spare_map_$$$$corner.log 2>&1 \
+	        || { tail -20 $(1)/pd/finish/spare_map_$$$$corner.log; exit 1; }; \
+	    grep '^spare_map' $(1)/pd/finish/spare_map_$$$$corner.log; \
 	done
 
-$(LANE1_FINAL)/gds_inputs.sha: flow/merge_gds.py $(LANE1)/pd/finish/inputs.sha FORCE
-	$(update_stamp)
+$(1)/final/gds_inputs.sha: flow/merge_gds.py $(1)/pd/finish/inputs.sha FORCE
+	$$(update_stamp)
 
-$(LANE1_FINAL)/diaspore_spmm.gds: $(LANE1_FINAL)/gds_inputs.sha | $(LANE1_FINAL)/diaspore_spmm.def
-	$(call merge_gds,$(LANE1_FINAL),fakeram7_256x32)
+$(1)/final/diaspore_spmm.gds: $(1)/final/gds_inputs.sha | $(1)/final/diaspore_spmm.def
+	$$(call merge_gds,$(1)/final,fakeram7_256x32)
+endef
+
+$(eval $(call lane1_layout,$(LANE1),release 3.0,flow/lane1))
+
+LANE1_FINAL := $(LANE1)/final
 
 .PHONY: lane1 lane1_place lane1_route lane1_classes lane1_place_classes lane1_trial_picture
 lane1: $(LANE1_FINAL)/diaspore_spmm.gds $(LANE1_FINAL)/spare_map.tsv
@@ -922,7 +933,7 @@ $(eval $(call lowpower_synth,$(LOWPOWER),$(LOWPOWER_SRC),$(RTL) $(ECO1_PATCHES) 
 
 # $(call release_stage,BUILD,STAGE,PREVIOUS,EXTRA_INPUTS,RELEASE_FOLDER)
 define release_stage
-$(1)/pd/$(2)/inputs.sha: $(call stage_file,$(5),$(2)) $(FLOW_COMMON) $(5)/settings.tcl $(call setting,$(5),constraints)/func.sdc $(4) $(if $(3),$(1)/pd/$(3)/inputs.sha) FORCE
+$(1)/pd/$(2)/inputs.sha: $(call stage_file,$(5),$(2)) $(FLOW_COMMON) $(call settings_files,$(5)) $(call setting,$(5),constraints)/func.sdc $(4) $(if $(3),$(1)/pd/$(3)/inputs.sha) FORCE
 	$$(update_stamp)
 
 $(1)/pd/$(2)/diaspore_spmm.odb: $(1)/pd/$(2)/inputs.sha | $(if $(3),$(1)/pd/$(3)/diaspore_spmm.odb)
@@ -1126,6 +1137,127 @@ compact_place: $(COMPACT)/pd/place/diaspore_spmm.odb
 compact_route: $(COMPACT)/pd/global_route/diaspore_spmm.odb
 compact_trial: $(COMPACT_TRIAL)/pd/global_route/diaspore_spmm.odb
 
+# ECO 3: the core state that STATUS reads during a core reset
+# The patches in eco/eco3/ apply to copies, after those of the release that
+# they mend. Release 5.1 is the RTL and bench of 5.0 with them, and 3.1
+# those of 3.0. Both are laid out again from synthesis with the settings,
+# constraints and outline of the release that they mend.
+ECO3 := build/eco3
+ECO3_SRC := $(ECO3)/src
+ECO3_LANE1 := build/eco3_lane1
+ECO3_LANE1_SRC := $(ECO3_LANE1)/src
+ECO3_PATCHES := $(ECO1_PATCHES) $(ECO2_PATCHES) $(LOWPOWER_PATCHES) eco/eco3/rtl.patch $(wildcard eco/eco3/tb.patch)
+ECO3_LANE1_PATCHES := $(ECO1_PATCHES) $(ECO2_PATCHES) $(LANE1_PATCHES) eco/eco3/rtl.patch $(wildcard eco/eco3/lane1/tb.patch)
+
+# $(call patched_copy,FOLDER,PATCHES): the locked RTL and bench with the
+# patches applied in order
+define patched_copy
+$(1)/inputs.sha: $(RTL) tb/diaspore_spmm_tb.sv $(2) FORCE
+	$$(update_stamp)
+
+$(1)/applied: $(1)/inputs.sha
+	rm -rf $(1)/rtl $(1)/tb
+	cp -r rtl tb $(1)/
+	for patch in $(2); do patch -s -d $(1) -p1 --no-backup-if-mismatch < $$$$patch || exit 1; done
+	@echo $(2) > $$@
+
+$(1)/tb/diaspore_spmm_tb.sv: $(1)/applied
+	@test -s $$@
+endef
+
+$(eval $(call patched_copy,$(ECO3_SRC),$(ECO3_PATCHES)))
+$(eval $(call patched_copy,$(ECO3_LANE1_SRC),$(ECO3_LANE1_PATCHES)))
+
+.PHONY: eco3_src eco3_lane1_src
+eco3_src: $(ECO3_SRC)/applied
+eco3_lane1_src: $(ECO3_LANE1_SRC)/applied
+
+# Release 5.1: synthesis as for 4.0 and the layout of 5.0 (flow/eco3/)
+$(eval $(call lowpower_synth,$(ECO3),$(ECO3_SRC),$(RTL) $(ECO1_PATCHES) $(ECO2_PATCHES) lowpower/rtl.patch eco/eco3/rtl.patch))
+$(eval $(call release_layout,$(ECO3),release 5.1,flow/eco3))
+
+# Release 3.1: synthesis as for 3.0, at LANES = 1, and the layout of 3.0
+# with stronger FIFO buffers on the macro clock branch (flow/eco3_lane1/)
+ECO3_LANE1_RTL = $(ECO3_LANE1_SRC)/rtl/diaspore_pkg.sv $$(ls $(ECO3_LANE1_SRC)/rtl/*.sv | grep -v /diaspore_pkg.sv)
+
+$(ECO3_LANE1)/synth/inputs.sha: $(RTL) $(ECO1_PATCHES) $(ECO2_PATCHES) eco/eco3/rtl.patch tools/synth.tcl constraints/func.sdc FORCE
+	$(update_stamp)
+
+$(ECO3_LANE1)/synth/diaspore_spmm.v: $(ECO3_LANE1)/synth/inputs.sha | $(ECO3_LANE1_SRC)/applied
+	LANES=1 SYNTH_DIR=$(ECO3_LANE1)/synth $(SYNTH) tools/synth.tcl $(ECO3_LANE1_RTL) > $(ECO3_LANE1)/synth/synth.log 2>&1 || { tail -20 $(ECO3_LANE1)/synth/synth.log; exit 1; }
+	@cat $(ECO3_LANE1)/synth/report.txt
+
+$(eval $(call lane1_layout,$(ECO3_LANE1),release 3.1,flow/eco3_lane1))
+
+# The bench of each mended release, on the RTL of the release that it
+# mends, must fail in the STATUS test of ECO 3, and pass there on its own
+# RTL. The sign-off of 5.1 and 3.1 runs their whole benches.
+ECO3_BAD := build/checks/eco3
+# The test runs at the end of the reset_core run, because a bench may have
+# twelve runs at most, and by its own name here.
+ECO3_STATUS_RUN = $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+    d["bench"]["plusargs"] = [p.replace("+test=reset_core", "+test=status_reset") for p in d["bench"]["plusargs"] if "+test=reset_core" in p.split()]; \
+    json.dump(d, open(sys.argv[2], "w"), indent=2)'
+
+.PHONY: eco3_status eco3_status_bad
+eco3_status: eco3_src eco3_lane1_src
+	@mkdir -p $(ECO3_BAD)
+	$(ECO3_STATUS_RUN) eco/eco3/design.json $(ECO3_BAD)/status_only.json
+	$(ECO3_STATUS_RUN) eco/eco3/lane1/design.json $(ECO3_BAD)/status_only_lane1.json
+	$(PYTHON) scripts/bench_runs.py --tb $(ECO3_SRC)/tb/diaspore_spmm_tb.sv --design $(ECO3_BAD)/status_only.json --lanes 2 \
+	    --rtl $(ECO3_SRC)/rtl --work $(ECO3)/bench/status
+	$(PYTHON) scripts/bench_runs.py --tb $(ECO3_LANE1_SRC)/tb/diaspore_spmm_tb.sv --design $(ECO3_BAD)/status_only_lane1.json --lanes 1 \
+	    --rtl $(ECO3_LANE1_SRC)/rtl --work $(ECO3_LANE1)/bench/status
+
+eco3_status_bad: eco3_src eco3_lane1_src lowpower_src lane1_src
+	@mkdir -p $(ECO3_BAD)
+	$(ECO3_STATUS_RUN) eco/eco3/design.json $(ECO3_BAD)/status_only.json
+	$(ECO3_STATUS_RUN) eco/eco3/lane1/design.json $(ECO3_BAD)/status_only_lane1.json
+	$(call must_fail,eco3_status_on_5.0,STATUS at a core reset with a pass open and chunks in the FIFO: STATUS 0000[0-9a-f]*c,$(PYTHON) scripts/bench_runs.py --tb $(ECO3_SRC)/tb/diaspore_spmm_tb.sv --design $(ECO3_BAD)/status_only.json --lanes 2 --rtl $(LOWPOWER_SRC)/rtl --work $(ECO3_BAD)/on_5.0)
+	$(call must_fail,eco3_status_on_3.0,STATUS at a core reset during a tile load: STATUS 0000000a,$(PYTHON) scripts/bench_runs.py --tb $(ECO3_LANE1_SRC)/tb/diaspore_spmm_tb.sv --design $(ECO3_BAD)/status_only_lane1.json --lanes 1 --rtl $(LANE1_SRC)/rtl --work $(ECO3_BAD)/on_3.0)
+
+# Checks of the placed designs of 5.1 and 3.1: the constraints of both
+# modes, floorplan and scan targets, equivalence of the placed netlist
+# with the patched RTL, and the early sign-off. The checks on bad inputs
+# are those of 5.0 and 3.0, whose scripts and settings these share.
+# $(call eco3_placed_checks,NAME,BUILD,FOLDER,SOURCES,CONFIG,FLOORPLAN_ARGS,ENV)
+define eco3_placed_checks
+.PHONY: $(1)_check_sdc $(1)_check_floorplan $(1)_equiv $(1)_early
+$(1)_check_sdc: $(2)/pd/place/diaspore_spmm.odb
+	@for mode in func shift; do \
+	    $(call flow_env,$(3),$(2)) MODE=$$$$mode $$(PNR) flow/stages/check_sdc.tcl > $(2)/pd/place/check_sdc_$$$$mode.log 2>&1 \
+	        || { tail -5 $(2)/pd/place/check_sdc_$$$$mode.log; exit 1; }; \
+	    if grep -E 'STA-[0-9]+\] .* not found' $(2)/pd/place/check_sdc_$$$$mode.log; then echo "check_sdc: $$$$mode names nothing"; exit 1; fi; \
+	    grep '^check_sdc:' $(2)/pd/place/check_sdc_$$$$mode.log; \
+	done
+
+$(1)_check_floorplan: $(2)/pd/place/diaspore_spmm.odb
+	$$(PYTHON) scripts/check_floorplan.py --floorplan $(2)/pd/floorplan/diaspore_spmm.def $(6) --placed $(2)/pd/place/diaspore_spmm.def
+
+$(1)_equiv: $(2)/pd/place/diaspore_spmm.odb | $(4)/applied
+	$(7) $$(EQUIV_CHECK) -netlist $(2)/pd/place/diaspore_spmm.v -synth $(2)/synth -rtl $(4)/rtl -out build/equiv/$(1)_place
+
+$(1)_early: $(2)/pd/place/diaspore_spmm.odb
+	signoff run $(5) --early $(2)/pd/place/diaspore_spmm.def --out build/signoff/ci-$(1)-early
+endef
+
+$(eval $(call eco3_placed_checks,eco3,$(ECO3),flow/eco3,$(ECO3_SRC),signoff/diaspore_spmm_eco3.toml,$$(COMPACT_FLOORPLAN_ARGS),))
+$(eval $(call eco3_placed_checks,eco3_lane1,$(ECO3_LANE1),flow/eco3_lane1,$(ECO3_LANE1_SRC),signoff/diaspore_spmm_eco3_lane1.toml,$$(LANE1_FLOORPLAN_ARGS),LANES=1))
+
+# Function checks of the two patched configurations
+.PHONY: eco3_function eco3_lane1_function
+eco3_function: eco3_src
+	signoff run signoff/diaspore_spmm_eco3.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/ci-eco3-function
+
+eco3_lane1_function: eco3_lane1_src
+	signoff run signoff/diaspore_spmm_eco3_lane1.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/ci-eco3-lane1-function
+
+.PHONY: eco3 eco3_lane1 eco3_place eco3_lane1_place
+eco3: $(ECO3)/final/diaspore_spmm.gds $(ECO3)/final/spare_map.tsv
+eco3_lane1: $(ECO3_LANE1)/final/diaspore_spmm.gds $(ECO3_LANE1)/final/spare_map.tsv
+eco3_place: $(ECO3)/pd/place/diaspore_spmm.odb
+eco3_lane1_place: $(ECO3_LANE1)/pd/place/diaspore_spmm.odb
+
 # Path classes at placement, global route and sign-off's corner of the
 # flow's extraction
 COMPACT_CLASSES = $(call flow_env,$(5),$(1)) STAGE=$(2) PARASITICS=$(3) CLOCKS=$(4) OUT=$(1)/classes_$(2).tsv \
@@ -1228,6 +1360,10 @@ compact_early: $(COMPACT)/pd/place/diaspore_spmm.odb
 	signoff run signoff/diaspore_spmm_compact.toml --early $(COMPACT)/pd/place/diaspore_spmm.def --out build/signoff/ci-compact-early
 
 # Macro clock gates of the final layout, as for 4.0
+.PHONY: eco3_macro_gates
+eco3_macro_gates: $(ECO3)/final/diaspore_spmm.def
+	$(PYTHON) scripts/check_macro_gates.py $<
+
 .PHONY: compact_macro_gates compact_macro_gates_bad
 compact_macro_gates: $(COMPACT)/final/diaspore_spmm.def
 	$(PYTHON) scripts/check_macro_gates.py $<
@@ -1326,7 +1462,7 @@ lowpower_head_mutants_bad: lowpower_src
 # rules that follow are made for each release in RELEASES, as views-1.1,
 # read_views-1.1, views_match-1.1, final_checks-1.1, crossing_slack-1.1,
 # ir_drop-1.1 and picture-1.1.
-RELEASES := 1.0 1.1 1.2 1.3 2.0 3.0 4.0 5.0
+RELEASES := 1.0 1.1 1.2 1.3 2.0 3.0 4.0 5.0 5.1 3.1
 
 # Release 1.0, built from the RTL
 # Its views' stamp leaves out the SDC script, as it did when 1.0 was signed
@@ -1502,6 +1638,61 @@ define EXTRA_MAKES_5.0
 +@$(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_5.0)/diaspore_spmm.def MAP=$(FINAL_5.0)/spare_map.tsv $(call record,spare_checks_bad)
 +@$(MAKE) --no-print-directory compact_macro_gates compact_macro_gates_bad $(call record,macro_gates)
 endef
+
+# Release 5.1, the RTL of 5.0 with ECO 3, laid out again with the settings
+# of 5.0. Its views keep the LEF, pin order and ports of 5.0.
+FINAL_5.1 := $(ECO3)/final
+DATABASE_5.1 := $(ECO3)/pd/finish/diaspore_spmm.odb
+VIEWS_5.1 := $(ECO3)/views
+VIEW_SCRIPTS_5.1 := flow/views.tcl flow/stages/views_sdc.tcl
+VIEW_SDC_SCRIPT_5.1 := flow/stages/views_sdc.tcl
+VIEW_COPIES_5.1 := spare_map.tsv
+SDC_DIR_5.1 := constraints/lowpower
+CHECKS_5.1 := $(ECO3)/checks
+IR_5.1 := $(ECO3)/ir
+CHAINS_5.1 := $(ECO3)/pd/scan_stitch/chains.txt
+TESTBENCH_5.1 := $(ECO3_SRC)/tb/diaspore_spmm_tb.sv
+SOURCES_5.1 := $(ECO3_SRC)/applied
+SIGNOFF_CONFIG_5.1 := signoff/diaspore_spmm_eco3.toml
+PICTURE_5.1 := doc/images/diaspore_spmm_eco3.png
+REFERENCE_5.1 := 5.0
+CROSSING_CHECK_5.1 := yes
+FLOORPLAN_5.1 := $(ECO3)/pd/floorplan/diaspore_spmm.def
+CHECK_ARGS_5.1 := --spare-map $(FINAL_5.1)/spare_map.tsv
+FLOORPLAN_ARGS_5.1 = $(COMPACT_FLOORPLAN_ARGS)
+define EXTRA_MAKES_5.1
++@$(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_5.1)/diaspore_spmm.def MAP=$(FINAL_5.1)/spare_map.tsv $(call record,spare_checks_bad)
++@$(MAKE) --no-print-directory eco3_macro_gates $(call record,macro_gates)
++@$(MAKE) --no-print-directory eco3_status eco3_status_bad $(call record,eco3_status)
+endef
+
+# Release 3.1, the RTL of 3.0 with ECO 3, laid out again with the settings
+# of 3.0 and stronger FIFO branch buffers. Its views keep the LEF, pin
+# order and ports of 3.0.
+FINAL_3.1 := $(ECO3_LANE1)/final
+DATABASE_3.1 := $(ECO3_LANE1)/pd/finish/diaspore_spmm.odb
+LANES_3.1 := 1
+VIEWS_3.1 := $(ECO3_LANE1)/views
+VIEW_SCRIPTS_3.1 := flow/views.tcl flow/stages/views_sdc.tcl
+VIEW_SDC_SCRIPT_3.1 := flow/stages/views_sdc.tcl
+VIEW_COPIES_3.1 := spare_map.tsv
+PIN_ORDER_3.1 := flow/lane1/pin_order.txt
+SDC_DIR_3.1 := constraints/lane1
+CHECKS_3.1 := $(ECO3_LANE1)/checks
+IR_3.1 := $(ECO3_LANE1)/ir
+CHAINS_3.1 := $(ECO3_LANE1)/pd/scan_stitch/chains.txt
+TESTBENCH_3.1 := $(ECO3_LANE1_SRC)/tb/diaspore_spmm_tb.sv
+SOURCES_3.1 := $(ECO3_LANE1_SRC)/applied
+SIGNOFF_CONFIG_3.1 := signoff/diaspore_spmm_eco3_lane1.toml
+PICTURE_3.1 := doc/images/diaspore_spmm_eco3_lane1.png
+REFERENCE_3.1 := 3.0
+CROSSING_CHECK_3.1 := yes
+FLOORPLAN_3.1 := $(ECO3_LANE1)/pd/floorplan/diaspore_spmm.def
+IR_SIM_ARGS_3.1 := +case_root=tests/cases/lane1
+MACRO_MW_3.1 := fakeregfile_128x64 2.0 fakeram7_256x32 2.0
+CHECK_ARGS_3.1 := --spare-map $(FINAL_3.1)/spare_map.tsv
+FLOORPLAN_ARGS_3.1 := $(LANE1_FLOORPLAN_ARGS)
+EXTRA_MAKES_3.1 = +@$(MAKE) --no-print-directory spare_checks_bad DEF=$(FINAL_3.1)/diaspore_spmm.def MAP=$(FINAL_3.1)/spare_map.tsv $(call record,spare_checks_bad)
 
 # The grade's floorplan targets: the synthesized cells and macros of the
 # trial over the fixed core (8,410.8 + 3,651.6 um2 over 22,062.6 um2), and
@@ -1727,6 +1918,11 @@ PICTURE_RESOLUTION_3.0 := 0.17
 PICTURE_MARKS_3.0 = -fill none -stroke '\#ff2020' -strokewidth 2 \
     -draw "$$($(PYTHON) flow/mark_spares.py --map $(FINAL_3.0)/spare_map.tsv --area '$(PICTURE_AREA_3.0)' --resolution $(PICTURE_RESOLUTION_3.0))"
 
+PICTURE_AREA_3.1 := $(LANE1_PICTURE_AREA)
+PICTURE_RESOLUTION_3.1 := 0.17
+PICTURE_MARKS_3.1 = -fill none -stroke '\#ff2020' -strokewidth 2 \
+    -draw "$$($(PYTHON) flow/mark_spares.py --map $(FINAL_3.1)/spare_map.tsv --area '$(PICTURE_AREA_3.1)' --resolution $(PICTURE_RESOLUTION_3.1))"
+
 picture-%: $$(FINAL_$$*)/diaspore_spmm.def
 	QT_QPA_PLATFORM=offscreen STAGE=final DEF=$< IMAGE_OUT=$(PICTURE_$*) \
 	    $(if $(PICTURE_AREA_$*),IMAGE_AREA="$(PICTURE_AREA_$*)" IMAGE_RESOLUTION=$(PICTURE_RESOLUTION_$*),IMAGE_WIDTH=640) \
@@ -1843,14 +2039,14 @@ eco1_views_match_bad: views-1.1 views-1.0
 	$(call must_fail,eco1_views_port,ss Liberty ports differ,$(MAKE) --no-print-directory views_match-1.1 MATCH_VIEWS=$(ECO1_BAD)/lib)
 
 # Continuous integration
-# Function checks of both released RTL configurations (1.3 at LANES = 2
-# and the derivative at LANES = 1) and of 4.0, the bench targets of the
-# derivative and of 4.0, the flow of 4.0 through placement with its own
-# checks, equivalence of its placed netlist, and the early sign-off on its
-# placed DEF. Each own check is also run on a bad input and must fail
-# there.
-ci: model_tests check_scripts check_mask_diff ci_functions lane1_benches lowpower_benches \
-    compact_place compact_check_sdc compact_check_floorplan compact_check_floorplan_bad compact_equiv compact_early
+# Function checks of the RTL of 1.3 and of the current two-lane and
+# one-lane releases (5.1 and 3.1), the bench targets of 3.0 and 4.0, the
+# STATUS test of 5.1 and 3.1 with its failing case, the flow of 5.1 through
+# placement with its own checks, equivalence of its placed netlist, and the
+# early sign-off on its placed DEF. Each own check is also run on a bad
+# input and must fail there.
+ci: model_tests check_scripts check_mask_diff ci_functions lane1_benches lowpower_benches eco3_status eco3_status_bad \
+    eco3_place eco3_check_sdc eco3_check_floorplan eco3_equiv eco3_early
 	@echo "ci: all steps passed"
 
 # The function checks of the three configurations run side by side, five
@@ -1858,19 +2054,22 @@ ci: model_tests check_scripts check_mask_diff ci_functions lane1_benches lowpowe
 FUNCTION_JOBS ?= 8
 
 .PHONY: ci_functions
-ci_functions: eco2_src lane1_src lowpower_src
-	+$(MAKE) --no-print-directory -j 3 ci_eco2_function lane1_function lowpower_function FUNCTION_JOBS=5
+ci_functions: eco2_src eco3_src eco3_lane1_src
+	+$(MAKE) --no-print-directory -j 3 ci_eco2_function eco3_function eco3_lane1_function FUNCTION_JOBS=5
 
 # Checks that left CI for make signoff as newer releases came in: the
 # grade's per-cycle port comparison with its failing case, its placed
 # constraints, floorplan check on bad inputs and equivalence, the
 # derivative's placed constraints, floorplan check on bad inputs and
-# equivalence with its failing case, and the same placed checks of 4.0
-# with its early sign-off
+# equivalence with its failing case, the same placed checks of 4.0 and
+# 5.0 with their early sign-off, and those of 3.1. The function checks of
+# 3.0 and 4.0 that left CI are part of their whole sign-off runs.
 .PHONY: moved_checks
 moved_checks: grade_ports grade_ports_bad grade_check_sdc grade_check_floorplan_bad grade_equiv \
     lane1_check_sdc lane1_check_floorplan_bad lane1_equiv lane1_equiv_bad \
-    lowpower_check_sdc lowpower_check_floorplan lowpower_check_floorplan_bad lowpower_equiv lowpower_early
+    lowpower_check_sdc lowpower_check_floorplan lowpower_check_floorplan_bad lowpower_equiv lowpower_early \
+    compact_check_sdc compact_check_floorplan compact_check_floorplan_bad compact_equiv compact_early \
+    eco3_lane1_check_sdc eco3_lane1_check_floorplan eco3_lane1_equiv eco3_lane1_early
 
 model_tests:
 	$(PYTHON) model/test_model.py

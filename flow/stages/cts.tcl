@@ -88,6 +88,15 @@ proc sta_pins {iterms} {
 # sinks of each macro, its clock pins or its gates. The branch clocks them
 # with the registers or a little ahead, so the 50 ps hold time of their
 # inputs needs no hold buffers.
+# A release may size a macro's buffer by its number of sinks
+# (macro_branch_buffers, from count to cell), and BUFx4 drives the rest.
+proc macro_buffer {sinks} {
+    if {[info exists ::macro_branch_buffers] && [dict exists $::macro_branch_buffers $sinks]} {
+        return [dict get $::macro_branch_buffers $sinks]
+    }
+    return BUFx4_ASAP7_75t_L
+}
+
 foreach port {core_clk cfg_clk} {
     set by_macro [dict create]
     foreach sink $macro_sinks {
@@ -103,7 +112,7 @@ foreach port {core_clk cfg_clk} {
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [sta_pins $iterms] \
         -location [pin_location $iterms] -buffer_name macro_clk_trunk -net_name macro_clk_trunk
     dict for {macro macro_iterms} $by_macro {
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta_pins $macro_iterms] \
+        insert_buffer -buffer_cell [macro_buffer [llength $macro_iterms]] -load_pins [sta_pins $macro_iterms] \
             -location [pin_location $macro_iterms] -buffer_name macro_clkbuf -net_name macro_clk
     }
     puts "cts: [dict size $by_macro] macros on a branch from [$root_net getName]"

@@ -99,6 +99,46 @@ diaspore_spmm_eco2,setup_slack_ns,0.041981
 diaspore_spmm_eco2,synth_cells,56379
 diaspore_spmm_eco2,timed_endpoints,56708
 diaspore_spmm_eco2,wire_length_um,300056
+diaspore_spmm_eco3,bench_chunks_per_kcycle,1000
+diaspore_spmm_eco3,bench_close_latency_max,35
+diaspore_spmm_eco3,bench_cycles,3010
+diaspore_spmm_eco3,bench_load_stall_max,256
+diaspore_spmm_eco3,bench_pass_end_latency_max,37
+diaspore_spmm_eco3,bench_row_latency_max,36
+diaspore_spmm_eco3,bench_stream_end_ns,2813
+diaspore_spmm_eco3,bench_stream_start_ns,311
+diaspore_spmm_eco3,cell_area_um2,10401.3
+diaspore_spmm_eco3,core_area_um2,19744.8
+diaspore_spmm_eco3,die_area_um2,21383.6
+diaspore_spmm_eco3,excepted_endpoints,0
+diaspore_spmm_eco3,exceptions,2
+diaspore_spmm_eco3,hold_slack_ns,0.007894
+diaspore_spmm_eco3,period_ns,1
+diaspore_spmm_eco3,power_mw,79.9648
+diaspore_spmm_eco3,setup_slack_ns,0.03729
+diaspore_spmm_eco3,synth_cells,58192
+diaspore_spmm_eco3,timed_endpoints,58972
+diaspore_spmm_eco3,wire_length_um,290670
+diaspore_spmm_eco3_lane1,bench_chunks_per_kcycle,1000
+diaspore_spmm_eco3_lane1,bench_close_latency_max,35
+diaspore_spmm_eco3_lane1,bench_cycles,3010
+diaspore_spmm_eco3_lane1,bench_load_stall_max,256
+diaspore_spmm_eco3_lane1,bench_pass_end_latency_max,36
+diaspore_spmm_eco3_lane1,bench_row_latency_max,36
+diaspore_spmm_eco3_lane1,bench_stream_end_ns,2813
+diaspore_spmm_eco3_lane1,bench_stream_start_ns,311
+diaspore_spmm_eco3_lane1,cell_area_um2,5806.73
+diaspore_spmm_eco3_lane1,core_area_um2,12774.4
+diaspore_spmm_eco3_lane1,die_area_um2,14098.3
+diaspore_spmm_eco3_lane1,excepted_endpoints,0
+diaspore_spmm_eco3_lane1,exceptions,2
+diaspore_spmm_eco3_lane1,hold_slack_ns,0.007416
+diaspore_spmm_eco3_lane1,period_ns,1
+diaspore_spmm_eco3_lane1,power_mw,67.5156
+diaspore_spmm_eco3_lane1,setup_slack_ns,0.043618
+diaspore_spmm_eco3_lane1,synth_cells,31811
+diaspore_spmm_eco3_lane1,timed_endpoints,34706
+diaspore_spmm_eco3_lane1,wire_length_um,154525
 diaspore_spmm_lane1,bench_chunks_per_kcycle,1000
 diaspore_spmm_lane1,bench_close_latency_max,35
 diaspore_spmm_lane1,bench_cycles,3010

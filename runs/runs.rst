@@ -506,3 +506,75 @@ in the files named in the last column.
      - SIGNOFF PASS on all eight, DEFs byte-identical, head proofs and moved
        checks passed; exit 0 after 229.2 minutes
      - release.rst
+   * - 3.1, first layout from the RTL of 3.0 with ECO 3
+     - working tree before cb7949f
+     - clock trees, stopped
+     - +53.4 (placement)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - macros 3.5 ps ahead of the registers where 15 ps are required
+     - eco3.rst
+   * - 5.1, layout from the RTL of 5.0 with ECO 3
+     - cb7949f
+     - routed, filled, GDS
+     - +31.1 (flow)
+     - 0
+     - +7.86 (flow)
+     - 1 track at global route
+     - 0
+     - 10,401 (placed cells)
+     - eco3.rst
+   * - 3.1, layout with a BUFx6f for each FIFO macro on the clock branch
+     - cb7949f
+     - routed, filled, GDS
+     - +37.4 (flow)
+     - 0
+     - +6.96 (flow)
+     - 6 tracks at global route
+     - 0
+     - 5,807 (placed cells)
+     - eco3.rst
+   * - 2.0 to 5.0 rebuilt with the changed tree stage
+     - cb7949f
+     - routed, filled, GDS
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - DEFs and spare maps byte for byte as before the change
+     - eco3.rst
+   * - First sign-off of 5.1
+     - working tree before b746b57
+     - sign-off, stopped
+     - +37.3 (sign-off)
+     - 0
+     - +7.89 (sign-off)
+     - 1 track
+     - 0
+     - design check failed: 13 bench runs where 12 are allowed
+     - eco3.rst
+   * - Sign-off of 5.1 and 3.1 with --record, working build
+     - cb7949f
+     - sign-off, read-back, own checks
+     - +37.3 / +43.6 (sign-off)
+     - 0
+     - +7.89 / +7.42 (sign-off)
+     - 1 / 6 tracks
+     - 0
+     - SIGNOFF PASS, 28 checks each; every own check passed
+     - eco3.rst
+   * - Clean checkout of 2851c68, make signoff-5.1, signoff-3.1 and
+       moved_checks with the release bars
+     - 2851c68
+     - routed, filled, GDS, views of 5.0, 5.1, 3.0 and 3.1
+     - +37.3 / +43.6 (sign-off)
+     - 0
+     - +7.89 / +7.42 (sign-off)
+     - 1 / 6 tracks
+     - 0
+     - SIGNOFF PASS on 5.1 and 3.1 (29 checks each), DEFs byte-identical,
+       own and moved checks passed; 79.5 minutes
+     - eco3.rst

@@ -46,6 +46,10 @@ verification, and no RTL change followed.
 Findings A1 to A5 are faults found in the plan of the area-recovery
 release (5.0), before its flow settings, trial and layout were made.
 
+Finding S1 came after 5.0 was signed off, from a STATUS read at the first
+cfg_clk edge of a core reset. It is a fault of the RTL of every release up
+to 5.0, mended in 5.1 and 3.1.
+
 The last column names the testbench run (``+test=NAME``) or flow run that
 covers each case. Their results are kept in the run table, not here.
 
@@ -649,3 +653,17 @@ covers each case. Their results are kept in the run table, not here.
        the values of 2.0 to 4.0 written out. A change to a shared stage is
        landed only after 2.0 to 4.0 are rebuilt and compared.
      - The rebuilds of 2.0 to 4.0 recorded in ``runs/runs.rst``.
+   * - S1
+     - A STATUS read sampled at the first cfg_clk edge of a core reset
+       returns core in reset beside the pending, loading, pass-open and
+       FIFO-level state from before the reset (0x0000300C with a pass open
+       and 48 chunks sent), because the core's registers clear at that same
+       edge and the register block does not mask them.
+     - medium
+     - The register block masks the four core values with core in reset
+       where it forms STATUS and keeps the COMMIT flight bit, so a COMMIT
+       answered OKAY at that edge still reads as pending one edge later
+       (ECO 3, releases 5.1 and 3.1). 1.0 to 5.0 are not mended.
+     - The STATUS test at the end of the reset_core run of the benches of
+       5.1 and 3.1, and ``make eco3_status_bad`` (the same test fails on
+       the RTL of 5.0 and 3.0), ``runs/eco3.rst``.

@@ -12,7 +12,7 @@ and the view reads of the commit that the README names.
 
 Release 1.3, release 2.0 (the 1.2 GHz grade) and release 3.0 (the
 one-lane derivative for a smaller solver chip) have their own sections
-below. The sections before them describe release 1.2, which is release
+below, and so have 4.0, 5.0 and the mended releases 5.1 and 3.1. The sections before them describe release 1.2, which is release
 1.1 with spare cells for later metal-only fixes. Release 1.1 added the non-finite result flag
 (IRQ_STATUS[2], CTRL[2] and NONFINITE_ROW) to 1.0 by an ECO on the routed
 1.0 database. Pins, outline, LEF and pin order are those of 1.0 in every
@@ -964,3 +964,155 @@ in ps:
 The streamer's budgets of the limits (400 ps into the block and 450 ps out
 of it, each from the clock at the pin) hold, and the sign-off times them
 with the block's own paths.
+
+Releases 5.1 and 3.1, STATUS mended
+===================================
+
+Releases 5.1 and 3.1 are 5.0 and 3.0 with one change in the register
+block: a STATUS read sampled at the first cfg_clk edge of a core reset
+shows only core in reset, as the interface document gives it, where 5.0
+and 3.0 show the state from before the reset beside it. Everything else at
+the ports is cycle for cycle as in 5.0 and 3.0. Both are laid out again
+from synthesis with the outline, pins and pin order of the release that
+they mend, and the read-back of their views (``make read_views-5.1``,
+``make read_views-3.1``) shows a LEF and pin order equal to those of 5.0
+and 3.0 and Liberty models with the same 722 pins and buses. Each takes
+the slot of the release that it mends, with new masks throughout.
+
+* Clocks. The crossing paths have 75.5 ps (5.1) and 97.8 ps (3.1) of hold
+  slack at SS and 31.6 ps and 32.8 ps at FF beyond the 8 ps of
+  uncertainty, so the 20 ps pin skew budget holds. The skew of core_clk
+  is 23.0 ps at SS and 21.7 ps at FF on 5.1, and 17.8 ps and 14.6 ps on
+  3.1.
+* Power and IR drop. The workload draws 79.96 mW on 5.1 (33.85 mW in the
+  macros) and 67.52 mW on 3.1 (41.92 mW), at TT. The block's own static
+  drop is 1.15% on VDD and 0.82% on VSS on 5.1, and 1.52% and 1.30% on
+  3.1 (own check).
+* Spares. 90 groups (5.1) and 58 groups (3.1) of the kinds of 1.2, each
+  with its own spare map among the views.
+* Scan. 16 chains of 134 to 946 flops (5.1) and of 134 to 546 flops
+  (3.1). The test patterns are the releases' own.
+
+Port timing of 5.1 from its models (``make read_views-5.1``), at the pin,
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Corner
+     - Setup
+     - Hold
+     - Clock to out (max / min)
+   * - Streamer nonzeros
+     - SS
+     - 12
+     - 184
+     - 589 / 530
+   * - Streamer fill
+     - SS
+     - 85
+     - 170
+     - 565 / 487
+   * - Result
+     - SS
+     - 118
+     - 181
+     - 561 / 367
+   * - AXI4-Lite
+     - SS
+     - 290
+     - 233
+     - 607 / 412
+   * - Interrupt
+     - SS
+     -
+     -
+     - 470 / 449
+   * - Streamer nonzeros
+     - FF
+     - -16
+     - 123
+     - 331 / 289
+   * - Streamer fill
+     - FF
+     - 22
+     - 115
+     - 308 / 279
+   * - Result
+     - FF
+     - 42
+     - 115
+     - 305 / 203
+   * - AXI4-Lite
+     - FF
+     - 114
+     - 140
+     - 318 / 230
+   * - Interrupt
+     - FF
+     -
+     -
+     - 252 / 246
+
+Port timing of 3.1 from its models (``make read_views-3.1``), at the pin,
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Corner
+     - Setup
+     - Hold
+     - Clock to out (max / min)
+   * - Streamer nonzeros
+     - SS
+     - 54
+     - 112
+     - 430 / 355
+   * - Streamer fill
+     - SS
+     - 135
+     - 110
+     - 459 / 387
+   * - Result
+     - SS
+     - 130
+     - 88
+     - 461 / 291
+   * - AXI4-Lite
+     - SS
+     - 334
+     - 179
+     - 475 / 354
+   * - Interrupt
+     - SS
+     -
+     -
+     - 400 / 379
+   * - Streamer nonzeros
+     - FF
+     - 14
+     - 77
+     - 239 / 189
+   * - Streamer fill
+     - FF
+     - 47
+     - 78
+     - 248 / 211
+   * - Result
+     - FF
+     - 49
+     - 67
+     - 251 / 165
+   * - AXI4-Lite
+     - FF
+     - 147
+     - 109
+     - 251 / 194
+   * - Interrupt
+     - FF
+     -
+     -
+     - 214 / 208

@@ -794,13 +794,13 @@ pass done or non-finite event after the reset raises irq even if software has
 not written CTRL.
 
 
-One lane (release 3.0)
-======================
+One lane (releases 3.0 and 3.1)
+===============================
 
-Release 3.0 is built with LANES = 1. Its ports, register map, handshakes,
-resets and cycle timing are those above. Inside, each of the four x copies
-is one fakeram7_256x32 macro of 256 rows of 32 bits, and a chunk is four
-multiply-adds, one per slot. What a streamer or software sees differently
+Releases 3.0 and 3.1 are built with LANES = 1. Their ports, register map,
+handshakes, resets and cycle timing are those above. Inside, each of the
+four x copies is one fakeram7_256x32 macro of 256 rows of 32 bits, and a
+chunk is four multiply-adds, one per slot. What a streamer or software sees differently
 is listed here.
 
 .. list-table::

@@ -2,6 +2,104 @@
 Diaspore-SpMM release notes
 ===========================
 
+Releases 5.1 and 3.1
+====================
+
+Releases 5.1 and 3.1 are 5.0 and 3.0 with one fix in the register block.
+A STATUS read sampled at the first cfg_clk edge of a core reset returned
+core in reset beside descriptor pending, loading, pass open and the FIFO
+level as they stood before the reset (0x0000300C, for example, where
+0x00000008 was due), because the core's registers clear at that same edge.
+In 5.1 and 3.1 those bits read 0 from the reset's first cfg_clk edge, as
+the interface document gives it, and a COMMIT answered OKAY at that edge
+still shows descriptor pending one edge later (0x00000009). Nothing else
+changes at the ports, and the benches of 5.0 and 3.0 pass on them with
+the new test.
+
+Both are new layouts from synthesis with the settings, outline, pins and
+pin order of 5.0 and 3.0. Their LEF, pin order and Liberty ports equal
+those of 5.0 and 3.0, so each takes the slot of the release that it mends,
+but every mask is new. The sign-off gave
++37.3 ps of setup and +7.89 ps of hold slack and 79.96 mW on 5.1, and
++43.6 ps, +7.42 ps and 67.52 mW on 3.1. The record is
+``runs/eco3.rst``, and the pictures of the final layouts are
+``doc/images/diaspore_spmm_eco3.png`` (``make picture-5.1``) and
+``doc/images/diaspore_spmm_eco3_lane1.png`` (``make picture-3.1``).
+
+Releases 1.0 to 5.0 are not mended. Their RTL, layouts and figures stay
+as released, and each lists the fault among its known weaknesses.
+
+Sources and build of 5.1 and 3.1
+--------------------------------
+
+The patch ``eco/eco3/rtl.patch`` changes ``cfg_regs.sv`` and applies after
+the patches of 5.0 and of 3.0, whose register blocks are the same. The
+bench patches (``eco/eco3/tb.patch`` for the bench of 5.0 and
+``eco/eco3/lane1/tb.patch`` for that of 3.0) add the STATUS test at the end
+of the reset_core run. ``make eco3`` and ``make eco3_lane1`` synthesize the
+patched copies as 5.0 and 3.0 were synthesized and lay them out under
+``build/eco3`` and ``build/eco3_lane1`` with the settings in ``flow/eco3``
+and ``flow/eco3_lane1``, which source those of 5.0 and 3.0. The
+configurations ``signoff/diaspore_spmm_eco3.toml`` and
+``signoff/diaspore_spmm_eco3_lane1.toml`` include the locked limits of 5.0
+and 3.0 and name the design descriptions ``eco/eco3/design.json`` and
+``eco/eco3/lane1/design.json``.
+
+The clock-tree stage takes the buffer of each macro on the clock branch
+from the settings by its number of sinks, with BUFx4 where the settings
+name none, and 3.1 gives the FIFO macros, with a read and a write clock
+pin each, a BUFx6f. Built with the changed stage, 2.0 to 5.0 give routed
+DEFs and spare maps byte for byte as before.
+
+What 5.1 and 3.1 change for the chip
+------------------------------------
+
+* STATUS during a core reset, as above. Software needs no change.
+* Every mask, with the LEF, pin order and Liberty ports of 5.0 and 3.0.
+  The port timing of their own models is in the integration notes.
+* Their own spare maps, scan chains and test patterns.
+
+Sign-off verdict of 5.1 and 3.1
+-------------------------------
+
+The configurations include the locked limits of 5.0 and 3.0 unchanged.
+``make signoff-5.1`` and ``make signoff-3.1`` in the working build passed
+every check (28 each) and every read-back and own check, including the
+STATUS test on the RTL of 5.0 and 3.0, where it must fail. In a clean
+clone of 2851c68 the same targets with the release bars gave SIGNOFF PASS
+on both (29 checks each, the record among them), with routed DEFs equal to
+the working build's, and every read-back, own check and ``make
+moved_checks`` passed. The whole ``make signoff`` over all ten releases
+has not run from one clean clone. The runs and their figures are in
+``runs/eco3.rst``.
+
+Checks in CI and in make signoff from 5.1 on
+--------------------------------------------
+
+``make ci`` runs the function checks of 1.3, 5.1 and 3.1 side by side, the
+STATUS test on 5.1 and 3.1 and on the RTL of 5.0 and 3.0, where it must
+fail, and 5.1's flow through placement with its constraint, floorplan,
+equivalence and early checks. The function checks of 3.0 and 4.0 left CI
+and stay in their whole sign-offs, and the placed checks of 5.0 and 3.1
+run in ``make moved_checks``. ``.ci/run`` installs the Python packages in
+a virtual environment, since a system Python may refuse them.
+
+Known weaknesses of 5.1 and 3.1
+-------------------------------
+
+* The weaknesses of 5.0 and 3.0 that concern the method hold for 5.1 and
+  3.1.
+* The STATUS test reads in one reset phase only, where core_rst_q rises
+  in the core cycle just before the read's cfg_clk edge. In the other
+  phase the core's registers have cleared before the first cfg_clk edge
+  that shows core in reset, and that phase is not tested.
+* Hold at FF is the thinnest margin (+7.89 ps on 5.1, +7.42 ps on 3.1).
+  Setup slack is +37.3 ps on 5.1 against +42.4 ps on 5.0, on a path of
+  the scan adders, and +43.6 ps on 3.1 against +55.3 ps on 3.0, from an
+  accumulator control register to the non-finite row register.
+* The macro clock branch of 3.1 leads the registers by 21.8 ps, where the
+  tree stage aims at 30 ps and requires 15 ps.
+
 Release 5.0
 ===========
 
@@ -130,6 +228,11 @@ These change no RTL, layout or locked file, and no figure of a release.
 Known weaknesses of 5.0
 -----------------------
 
+* Not mended: a STATUS read sampled at the first cfg_clk edge of a core
+  reset shows descriptor pending, loading, pass open and the FIFO level as
+  they stood before the reset, beside core in reset. Software should ignore
+  the other bits of a STATUS read that shows core in reset. Releases 5.1
+  and 3.1 mend it (``runs/eco3.rst``).
 * Those of 4.0 that concern the method and the power (typical-only SRAM
   views, activity without cell delays) hold for 5.0.
 * Hold at FF is the thinnest margin (+7.91 ps at sign-off).
@@ -267,6 +370,11 @@ Other changes to the project with 4.0:
 Known weaknesses of 4.0
 -----------------------
 
+* Not mended: a STATUS read sampled at the first cfg_clk edge of a core
+  reset shows descriptor pending, loading, pass open and the FIFO level as
+  they stood before the reset, beside core in reset. Software should ignore
+  the other bits of a STATUS read that shows core in reset. Releases 5.1
+  and 3.1 mend it (``runs/eco3.rst``).
 * The weaknesses of 1.0 that concern the method (SRAM views, equivalence
   rule, idle term, IR figure, DRC windows) hold for 4.0 as well. Power
   rests on the macros' typical-only views, which charge only their clock
@@ -421,6 +529,11 @@ grade_place ci_grade_early`` run the others alone.
 Known weaknesses of 3.0
 -----------------------
 
+* Not mended: a STATUS read sampled at the first cfg_clk edge of a core
+  reset shows descriptor pending, loading, pass open and the FIFO level as
+  they stood before the reset, beside core in reset. Software should ignore
+  the other bits of a STATUS read that shows core in reset. Releases 5.1
+  and 3.1 mend it (``runs/eco3.rst``).
 * The weaknesses of 1.0 that concern the method (SRAM views, equivalence
   rule, idle term, IR figure, DRC windows) hold for 3.0 as well.
 * Its thinnest margin is hold at FF (+7.10 ps at sign-off), on the reset
@@ -512,6 +625,11 @@ ports to 1.0's.
 Known weaknesses of 2.0
 -----------------------
 
+* Not mended: a STATUS read sampled at the first cfg_clk edge of a core
+  reset shows descriptor pending, loading, pass open and the FIFO level as
+  they stood before the reset, beside core in reset. Software should ignore
+  the other bits of a STATUS read that shows core in reset. Releases 5.1
+  and 3.1 mend it (``runs/eco3.rst``).
 * The weaknesses of 1.0 that concern the method (SRAM views, equivalence
   rule, idle term, IR figure, DRC windows) hold for 2.0 as well.
 * Its RTL is that of 1.3, so the per-cycle port comparison compares two
@@ -910,6 +1028,11 @@ database, and ``make read_views`` reads them back:
 Known weaknesses of 1.0
 -----------------------
 
+* Not mended: a STATUS read sampled at the first cfg_clk edge of a core
+  reset shows descriptor pending, loading, pass open and the FIFO level as
+  they stood before the reset, beside core in reset. Software should ignore
+  the other bits of a STATUS read that shows core in reset. Releases 5.1
+  and 3.1 mend it (``runs/eco3.rst``).
 * SRAM timing and power rest on typical-only macro views and stated macro
   figures, so every path through a macro, the power and the IR drop are
   estimates.

@@ -1193,3 +1193,24 @@ against 12 um in 4.0, and the halos stay at 2 um. One micron on all three
 channels takes about 118 um2 of the free area that placement sees, and in
 4.0's layout the wires leaving the pins used about half of a channel's
 vertical tracks at its mouth.
+
+
+STATUS in a core reset (releases 5.1 and 3.1)
+=============================================
+
+Releases 5.1 and 3.1 are the RTL of 5.0 and 3.0 with one change in the
+register block. STATUS takes descriptor pending, loading, pass open and
+the FIFO level from the core, whose registers clear at the edge that ends
+the first cycle of a core reset. A read sampled at that edge, which is the
+first cfg_clk edge with core in reset when the reset begins in the core
+cycle before it, would see them unchanged. The register block therefore
+masks the four with core in reset where it forms STATUS. It does not mask
+its own COMMIT flight bit, so a COMMIT answered OKAY at the reset's first
+edge still reads as pending one edge later, as the interface document
+says. Releases 1.0 to 5.0 are not mended.
+
+Floorplan, macros, pins and power grid are those of 5.0 and 3.0, and both
+are laid out again from synthesis. In 3.1 each FIFO macro, with a read
+and a write clock pin, hangs on the macro clock branch behind a BUFx6f
+instead of a BUFx4, so that the FIFO is clocked level with the x copies
+and the branch stays at least 15 ps ahead of the registers.

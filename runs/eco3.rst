@@ -221,7 +221,8 @@ The STATUS test failed on the RTL of 5.0 and 3.0 in both runs, as it must
 CI (``.ci/run`` with an empty HOME and only the system directories on
 PATH) first stopped after 7 seconds: the system's Python refused packages
 from pip. With the packages in a virtual environment (5986e4a) it passed
-in 26.1 minutes, beside the sign-off of 3.1.
+in 26.1 minutes, beside the sign-off of 3.1, and on 97efffa in 21.6
+minutes with the machine to itself.
 
 In a clean clone of 2851c68 with an empty build folder, ``make
 signoff-5.1``, ``make signoff-3.1`` and ``make moved_checks``, each with
